@@ -1,0 +1,1022 @@
+=======================
+Imbed-EOS specification
+=======================
+
+Imbed-EOS is the receive slice of a multiservice transport framer. It takes
+four STM-64 lanes, finds the VC-4 members in them, compensates the
+differential delay of each virtual concatenation group (VCG), puts the group
+payload back in sequence order, runs the LCAS sink, delineates GFP-F frames
+and hands Ethernet frames to the MAC. It is built in ASAP7 with a core clock
+of 1.0625 GHz (941 ps).
+
+The design has two levels. The top level ``eos_top`` holds four copies of the
+hardened partition ``eos_lane`` (instances ``u_lane0`` to ``u_lane3``, one per
+line) and all 22 SRAMs. Each lane frames, descrambles and interprets its line
+and reports payload bytes with their positions. The top stores the bytes in
+compensation banks, releases each group when all its members have arrived,
+reorders the bytes through a byte crossbar and runs GFP-F and the packet FIFOs.
+
+The read path carries eight payload bytes per core cycle (68 Gb/s) against
+4.51 bytes per cycle of VC-4 payload on four full lanes (38.3 Gb/s of C-4
+payload in 40 Gb/s of line). The number of groups tracked is the package
+parameter ``GROUPS``, 8 as planned and anywhere from 4 to 16 after trial
+synthesis. Group identifiers are always four bits wide, and only groups below
+``GROUPS`` are used. The throughput does not depend on ``GROUPS``.
+
+The ports, registers and protocols are specified in the interface
+specification.
+
+Data flow
+=========
+
+Each lane takes 32-bit words and a frame-start hint on its recovered clock
+``rx_clkN``. In the rx domain the framer finds the A1/A2 pattern at any byte
+offset, the descrambler removes the frame-synchronous scrambling, and the
+words enter an eight-entry elastic buffer. The buffer's Gray pointers are the
+only multi-bit signals that cross between clock domains. Everything after the
+buffer runs on ``core_clk``.
+
+On ``core_clk`` four slot engines, one per byte lane of the word, interpret
+the AU-4 pointers, extract the C-4 payload and decode H4 for 16 members each.
+The lane sends each payload byte to the top with its member's provisioned
+position and its bank address on the ``pw_`` stream. It sends each group's
+lowest and highest write positions on ``gp_``, and member events from the
+control packets on ``me_``.
+
+At the top, one bank write unit per lane merges the bytes into 128-bit lines
+and writes them into that lane's four compensation banks. The read controller
+releases a group once all its members have written past the group's read
+position, and then reads up to eight bytes of the group per cycle. The byte
+pointer table tells it which bank and byte lane hold each sequence number. The
+selected bytes pass through the 64-to-1 byte crossbar into an 8-byte
+register, in sequence order. The LCAS sink follows the control words, keeps
+the pointer table up to date and reports member status to the local transmit
+mapper. GFP-F delineates the frames per group, descrambles their payload,
+realigns it into 8-byte words and checks the Ethernet FCS. The words go into
+four packet FIFOs, one per client port, and out on the channelized client
+stream.
+
+Positions
+=========
+
+A payload byte has the position N = MFI x 2340 + k. MFI is the 12-bit
+multiframe count of the VC-4 that carries the byte (MFI2 x 16 + MFI1) and k is
+the byte's index in the C-4, from 0 to 2339. Positions run modulo
+4096 x 2340 = 9,584,640, a cycle of 512 ms. Positions are carried whole in 24
+bits, so a member that falls a whole multiframe behind is seen as late, not
+as aligned. Two positions are compared through their
+difference modulo 9,584,640, read as a signed number. The cycle length is a
+multiple of 256, so the bank address N mod 256 runs on without a step when N
+wraps.
+
+Each member is provisioned with a position in its lane's banks, a bank (0 to
+3) and a byte lane (0 to 15), together p = 16 x bank + byte lane. The members
+of a group on one lane take consecutive positions in expected-SQ order.
+Because consecutive positions differ in their byte lane for up to 16 members,
+any eight consecutive members of a group on one lane sit in distinct byte
+lanes. A member keeps its provisioned position through LCAS changes.
+
+Lane
+====
+
+Framer
+------
+
+The framer searches for the last three A1 bytes (0xF6) followed by the first
+three A2 bytes (0x28) at each of the four byte offsets of the word. ``rx_fs``
+marks the word that the deserializer takes to hold the first A1. The framer
+checks the pattern itself whatever the hint says, so a wrong hint delays
+framing but cannot frame the lane on a wrong position. The lane goes in frame
+when the pattern is found at the expected place in two consecutive frames and
+goes out of frame after four consecutive frames without it. A frame is
+155,520 bytes (38,880 words). Once in frame, the framer shifts the byte stream
+so that the first A1 of a frame is byte 0 of a word, and byte lane b then
+always carries the bytes at positions congruent to b modulo 4.
+
+The framer is the only rx-domain logic that runs while the lane is out of
+frame.
+
+Descrambler
+-----------
+
+The descrambler applies the frame-synchronous x^7+x^6+1 sequence, restarted
+after the first row of section overhead (576 bytes), which is not scrambled.
+Four bytes are descrambled per ``rx_clk`` cycle.
+
+Elastic buffer
+--------------
+
+The elastic buffer has eight entries of 32 data bits and a frame-start tag.
+The write side runs on ``rx_clk`` and the read side on ``core_clk``. The two
+4-bit Gray pointers cross through one two-flop synchronizer per bit. The read
+side takes a word whenever the buffer is not empty, at most one per core cycle.
+The depth is derived in section Sizes and margins.
+
+When either side is in reset, the other side sees that reset through a
+synchronizer and holds its own pointer at zero, so the buffer is empty when
+both sides leave reset. Words written before an rx reset are not read after
+it.
+
+Slot engines and pointer interpreter
+------------------------------------
+
+Within a row, the 64 AU-4s are byte interleaved, and the byte at offset c from
+the start of the row belongs to time slot t = c mod 64. Member m of a lane is
+time slot m. Byte lane b of a word thus carries slots t with
+t mod 4 = b, and slot engine b serves the 16 members 4i + b (i from 0 to 15).
+Each slot engine has a single-ported slice of the per-member tables and
+handles at most one byte per core cycle. A word arrives every 3.4 core cycles
+on average, so the engines are idle most of the time.
+
+The pointer interpreter follows the standard AU-4 pointer states (NORM, AIS
+and LOP). It accepts a new pointer value on an enabled NDF or on three equal
+consecutive new values, applies increments and decrements by majority vote of
+the I and D bits, enters AIS on three consecutive all-ones pointers and LOP
+on eight consecutive invalid pointers or NDFs. A negative justification takes
+the three H3 bytes as payload, and a positive justification skips the three
+bytes after H3.
+
+Payload extraction
+------------------
+
+Starting at J1, the engine counts the VC-4 bytes of its member, removes the
+POH column (nine bytes per frame) and numbers the 2340 C-4 bytes k = 0 to
+2339. The MFI of a VC-4 is the previous MFI plus one, checked against H4 when
+H4 arrives in the sixth row of the VC-4. The C-4 bytes of each enabled member
+are sent on ``pw_`` with the member's position and the address N mod 256. A
+member in AIS or LOP has no payload to send.
+
+H4 decode and CRC-8
+-------------------
+
+H4 bits 5 to 8 carry MFI1, and bits 1 to 4 carry the multiframe's control
+fields in the order below (bit 1 is the most significant bit of the byte).
+
+.. list-table::
+   :header-rows: 1
+
+   * - MFI1
+     - H4 bits 1 to 4
+   * - 0, 1
+     - MFI2, high and low nibble
+   * - 2
+     - CTRL
+   * - 3
+     - GID in bit 4
+   * - 4, 5
+     - reserved
+   * - 6, 7
+     - CRC-8, high and low nibble
+   * - 8, 9
+     - MST of the return direction
+   * - 10
+     - RS-Ack of the return direction in bit 4
+   * - 11 to 13
+     - reserved
+   * - 14, 15
+     - SQ, high and low nibble
+
+A control packet spans the 16 frames from MFI1 = 8 to MFI1 = 7 of the next
+multiframe. The CRC-8 (x^8+x^2+x+1) covers bits 1 to 4 of the packet's first
+fourteen H4 bytes and is carried in its last two. At the packet's last frame
+the engine sends one member event on ``me_`` with CTRL, SQ, GID, the CRC
+result and the MFI of that frame. The values of a packet apply to payload from
+the frame after the packet, position (MFI + 1) x 2340. A packet with a bad
+CRC is reported with its CRC flag clear and counted in ``LANE_CRC_ERRORS``,
+and its values are not used. The MST and RS-Ack fields received in H4 belong
+to the return direction and are not used by this slice.
+
+A member is in multiframe once MFI1 has counted correctly through one
+multiframe and MFI2 has been received. It enters loss of multiframe (LOM)
+when MFI1 is wrong in two consecutive frames or when MFI2 is not the previous
+value plus one.
+
+In a fixed group the received SQ is compared with the member's expected SQ,
+and a difference is shown as an SQ mismatch in ``MEMBER_STATUS``. The data
+path does not act on it.
+
+Per-member tables
+-----------------
+
+Each member has about 82 bits of state, 5,300 flops for the 64 members of a
+lane: the pointer value, state and persistence counts, the row and column
+count within the VC-4, k, the MFI and LOM count, the partly received control
+packet (MFI2, CTRL, GID, SQ) and the running CRC-8. The tables are held in
+flops, in four slices of 16 members, one per slot engine. A member's entry
+is held at its reset value while the lane is out of frame.
+
+Member configuration (``MEMBER_CONFIG``) holds the enable, the group, the
+position and the expected SQ. It sits on the ungated branch with the lane's
+register block.
+
+Streams to the top
+------------------
+
+The ``pw_`` stream carries at most one word per core cycle, one byte per byte
+lane. The ``gp_`` stream visits each group at least once per 16-word sweep
+and gives the lowest and highest next-write position over the group's counted
+members. A member is counted when it is provisioned, in the group, released
+by the top's LCAS sink (``cfg_release``) and not failed. The ``me_`` stream
+carries one event per member per control packet. ``st_in_frame`` and
+``st_member_fail`` come from logic that is never clock gated. A member fails
+when the lane is out of frame or the member is in AIS, LOP or LOM.
+
+Top
+===
+
+Bank write units
+----------------
+
+Each lane has one bank write unit (``u_writer0`` to ``u_writer3``), which owns
+the SRAM pins of that lane's four banks. It registers the ``pw_`` stream and
+merges bytes with equal bank and address into one 128-bit line over each
+16-word sweep. A line that holds all used byte lanes of its bank is written
+directly in one bank cycle. A byte lane is used when an enabled member holds
+that position, and unused byte lanes are written with any value. Any other
+line is written by read-modify-write, a read and a write of the bank.
+
+Reads of the read controller have priority at the bank. Writes go in cycles
+where the bank is not read. A queued line is forced when it has waited
+``FORCE_AGE`` cycles, which is less than one sweep, and a forced write takes
+the bank ahead of the read controller. When the read controller asks for an
+address that has a line still merging or queued in the same bank, the read is
+refused and that line is forced next, so a byte is read only after it is in
+the bank. The access budget is derived in section Sizes and margins.
+
+Compensation banks
+------------------
+
+Sixteen 256x128 banks hold member payload, four per lane (bank 4k + j is bank
+j of lane k). A member's byte at position N is stored at address N mod 256 in
+the byte lane of its position. All members of a group share one address for
+a given N. Each member has a window of 256 bytes, 13.7 us at the C-4
+rate, which covers the 12 us of differential delay required.
+
+Read controller
+---------------
+
+The read controller keeps, for each group, the read position R, a state
+(IDLE, RUN or LOA), the table half in use and the step within the current N.
+It registers the ``gp_`` streams of the four lanes into a lowest position,
+highest position and present flag per lane and group.
+
+A group in RUN is released at R when each lane with the group present shows
+a lowest position above R. The ``gp_`` figures cover only bytes already sent
+on ``pw_``, and a read of an address with a pending write is refused, so a
+released byte is always read after it has been written.
+
+The active members of a group, numbered 0 to K - 1 in SQ order, form its
+active order. The controller starts one step per cycle, round robin over the
+released groups whose client port is not almost full. A step covers up to
+eight members of one group that are consecutive in the active order, at one
+N, and never spans two values of N. A
+group of K members takes ceil(K/8) steps per N, and its last step holds
+K - 8 (ceil(K/8) - 1) bytes. After the last step R advances by one.
+
+Step s of a group reads one entry of the pointer table, which holds the
+eight positions (lane and bank position) of active order 8s to 8s + 7. Each
+bank that holds a byte of the step is read at address R mod 256. For each
+lane, a 16-byte word is built by taking each byte lane from its own bank, and
+the 64-to-1 byte crossbar selects the step's bytes from the four lane words
+into an 8-byte register, byte i holding active order 8s + i.
+
+A bank conflict occurs when two bytes of a step sit in the same byte lane of
+one lane, which is possible only when a group has more than 16 members on one
+lane and LCAS has removed some of them, or when the bank write unit refuses a
+read. The bytes that were read are kept and the rest are read again in the
+next cycle. The step is complete when all its bytes have been read. This retry
+loop is why the bank read, the byte lane select and the crossbar must
+complete in one cycle.
+
+Loss of alignment and realignment
+---------------------------------
+
+A group stops reading when its members spread by more than the window or
+when its fastest member runs more than 256 bytes ahead of its read position.
+Over the lanes where the group is present, the first case is
+max(highest) - min(lowest) > 256 and raises the loss of alignment alarm. The
+second case is max(highest) - R > 256 and raises the overrun alarm. Both put
+the group in state LOA and flush it. A group in LOA is not released. When its
+spread is back within the window, it realigns by setting R to the smallest
+lowest position over its present lanes and returns to RUN.
+
+A group that is enabled starts in IDLE and enters RUN through the same
+realignment once it has members present. A group whose active set becomes
+empty returns to IDLE and is flushed. A flush tells GFP to close an open
+frame of the group with an end word marked as an error.
+
+Pointer table halves and switching
+----------------------------------
+
+The byte pointer table is one 128x64 SRAM in two halves of 64 entries. Each
+entry holds eight 8-bit positions (lane in bits 7 and 6, bank position in bits
+5 to 0). A group of K active members uses ceil(K/8) consecutive entries from
+its base, in active order. One half is in use while the LCAS sink writes the other
+(the shadow half).
+
+A rebuild writes the whole shadow half, all groups packed from entry 0, and
+then sends a table switch for the changed group with its new base and member
+count. The switch takes effect when the group's R reaches the switch position,
+before R = switch position is read, or at once for a failed member. All
+other groups switch at once, because their entries in the new half hold the
+same positions. A new rebuild waits until all groups use the same half.
+
+A switch whose position the group's R has already reached takes effect at
+once. The switch position of a control packet lies at least 780 bytes (rows 7
+to 9 of the VC-4) after the H4 byte that ends the packet. The group's other
+members can be up to 256 bytes further on, so R reaches the switch position no
+sooner than 524 bytes, 28 us, after that H4 byte. The event, the rebuild
+(at most 48 entry writes) and the switch fit easily in that time. When two
+groups change within that time, the second rebuild waits until the first
+group has switched. If the second group reaches its switch position
+first, it switches late, and its frames across the change are damaged and
+marked by the FCS check.
+
+The read controller reads the table once per step. A table write by the LCAS
+sink has priority, and a step whose table read was displaced starts one
+cycle later.
+
+LCAS sink
+---------
+
+The LCAS sink keeps the state of the 256 members in one 256x32 SRAM (index
+lane x 64 + member): received CTRL and SQ, group, MST and sink state. It takes
+the ``me_`` events of the four lanes through a small queue and the member fail
+lines of the four lanes, and it updates the member's entry by read-modify-write.
+
+In an LCAS group, the active set is the provisioned members of the group whose
+last good control packet carried NORM, EOS or FIXED and that are not failed,
+in order of received SQ. ADD, IDLE and DNU members carry no payload. When the
+active set or its order changes through a control packet, the sink rebuilds
+the table and the group switches at the position (MFI + 1) x 2340 of that
+packet. When a member fails, the sink rebuilds without it and the group
+switches at once.
+
+Clearing a member's enable removes it from its group at once, as a failure
+does. Its position, group and expected SQ are changed only while it is
+disabled, as the interface specification states.
+
+The sink also sets ``cfg_release`` for each member, which decides whether the
+lane counts it in ``gp_``. A joining member enters before the switch position
+is read. A leaving member stays until the read position has passed the switch
+position. A failed member leaves at once.
+
+MST is OK for a provisioned member of an enabled group that is not failed,
+and FAIL otherwise. An update is sent on the ``lcas_`` bus when a member's
+MST changes, for every provisioned member after a refresh request, and for
+a member when it is provisioned. RS-Ack of a group toggles when the sink has
+switched the group to a new active set announced by control packets. The new
+value is carried on the group's next update, and an update for the group's
+lowest active SQ is sent when it toggles. A rebuild after a failure does not
+toggle RS-Ack.
+
+Fixed groups
+------------
+
+A group in fixed (non-LCAS) mode takes its provisioned members that are not
+failed, in expected-SQ order, as its active set from the moment it is
+enabled. No control packet is needed before data flows, and received CTRL
+words are ignored. The lane still decodes H4, and a received SQ that differs
+from the expected one is reported as a mismatch. A member that fails leaves
+the active set at once, as in an LCAS group. A member that recovers rejoins at
+the switch position of its next good control packet. Until it does, the
+group's frames are damaged and are marked by the FCS check.
+
+GFP-F
+-----
+
+GFP-F keeps one context per group: the delineation state, the remaining
+payload length, a partly received header, the x^43+1 descrambler history (43
+bits), a realignment carry of up to seven bytes and the CRC-32 state. It takes
+one step per cycle from the read controller and works on its bytes in the
+context of the step's group.
+
+Delineation comes first:
+
+* The core header is the two-byte PLI and its two-byte cHEC (CRC-16,
+  x^16+x^12+x^5+1), XORed with 0xB6AB31E0.
+* In HUNT the context tries each byte offset until four bytes hold a correct
+  cHEC, without correction, and moves to PRESYNC.
+* In PRESYNC the next header, PLI + 4 bytes on, must be correct without
+  correction. One correct header moves the context to SYNC (DELTA = 1), and a
+  wrong one returns it to HUNT.
+* In SYNC a single-bit header error is corrected. An uncorrectable header
+  returns the context to HUNT and raises the header error alarm.
+* Idle frames (PLI = 0) and control frames (PLI of 1 to 3) are skipped.
+
+Only the payload area (the PLI bytes after a core header) is descrambled, with
+the self-synchronous x^43+1 descrambler, because the descrambler must skip
+every core header. The history runs on across frames of the same group.
+
+The descrambled payload area starts with the payload header, a two-byte type
+and its two-byte tHEC (CRC-16 over the type). A frame is delivered only when
+the tHEC is correct and the type is 0x0001 (Ethernet, frame mapped, no
+extension header, no payload FCS). Frames of any other type are discarded,
+and a tHEC error discards the frame and raises the header error alarm. The
+delivered Ethernet frame is the rest of the payload area, PLI - 4 bytes from
+the destination address to the FCS included. Frames are delivered from the
+header that brings the context into SYNC. The frame is realigned into 8-byte
+words, first byte in bits 7 to 0. The FCS is checked over the whole frame
+(CRC-32 residue 0xC704DD7B), and a bad FCS is marked on the frame's last word.
+
+A step can end one frame and start the next, and the realignment carry can
+then give two words in one cycle, so GFP and the FIFOs take two words per
+cycle. On a flush, GFP writes an end word with the error mark if the group has
+a frame open, and returns the context to HUNT. The end word carries the bytes
+left in the carry, or eight bytes of no meaning when the carry is empty.
+
+Packet FIFOs
+------------
+
+The four packet FIFOs, one per client port, share the four 256x64 SRAMs. Port
+p uses addresses 64p to 64p + 63 of each macro, 64 rows. Row r holds its tag
+word in macro r mod 4 and its data words 3r, 3r + 1 and 3r + 2 in the other
+three macros in increasing macro order. A port holds 192 words
+(1,536 bytes). Two consecutive data words are always in different macros. A
+tag word holds the three 12-bit tags of its row (group, start, end, byte count,
+error and a valid flag).
+
+Reads take priority. A write that meets a read on one macro waits one cycle in
+its skid register. When a port's FIFO is empty and the port can take a word,
+the word bypasses the SRAMs. Each port raises its almost-full flag to the read
+controller as derived in section Sizes and margins, and the read controller
+starts no step for the groups of that port.
+
+Client port
+-----------
+
+The client port sends one word per cycle. It serves round robin the ports that
+have a word and whose ready input was high in the previous cycle. A word
+refused by its port stays at the head of that port's FIFO and is offered again
+later, and the other ports go on meanwhile. Words of one group stay in order.
+Words of different groups, on one port as well, may interleave and are told
+apart by ``client_group``.
+
+Registers and lcas\_ bus
+------------------------
+
+The register block (``u_regs``) serves the register port, holds the group
+configuration and forwards lane register accesses on the lanes' ``cfg_``
+ports. It sees each write to a lane's ``MEMBER_CONFIG`` before forwarding it
+and passes it to the LCAS sink and, as the set of used positions, to the bank
+write units. The ``lcas_`` bus carries one member update per valid cycle.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+     - Access
+   * - Compensation banks
+     - fakeram_256x128
+     - 16
+     - ``eos_bank_ram``
+     - merged line writes and read-modify-writes, reads by the read controller
+   * - Byte pointer table
+     - fakeram7_128x64
+     - 1
+     - ``eos_pointer_ram``
+     - one read per step, shadow half written by the LCAS sink
+   * - LCAS member state
+     - fakeram7_256x32
+     - 1
+     - ``eos_lcas_ram``
+     - read-modify-write per member event
+   * - Packet FIFOs
+     - fakeram_256x64
+     - 4
+     - ``eos_fifo_ram``
+     - GFP writes and client reads, rows of three data words and a tag word
+
+The SRAMs are single ported. Read data is valid in the cycle after the access,
+a read of an address being written returns the old content, and there is no
+byte write enable. The wrappers contain no logic. The kit ships no model for
+the 128x64 macro, so the project provides one. All SRAMs are at the top, and
+the lanes have none. The SRAMs have a typical view only and take a 10% derate
+at sign-off, so the figures that depend on them are estimates.
+
+Clocking and resets
+===================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 941 ps (1.0625 GHz)
+     - top and the core side of the lanes
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 3214.9 ps (311.04 MHz, +20 ppm)
+     - rx side of one lane each, asynchronous to all others
+   * - ``scan_clk``
+     - 10 ns
+     - all registers, shift mode only
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The lane
+receives both its clocks through ports. In shift mode, clock multiplexers at
+the top select ``scan_clk`` for the core tree and each rx tree, and the lanes'
+clock ports receive the multiplexed clocks.
+
+The core tree meets 595 ps of insertion delay, 80 ps of skew within a
+partition and 100 ps across the hierarchy. Each rx tree meets 350 ps of
+insertion delay from the lane's pin and 80 ps of skew. The SRAM clock pins
+hang on the register tree, not on a separate tree.
+
+Resets
+------
+
+Each domain has its own active-low reset: ``core_rst_n`` and ``rx_rst_n0`` to
+``rx_rst_n3``. At each level and in each domain, a reset synchronizer asserts
+its output at once and releases it on the second clock edge. All other flops
+use a synchronous reset from that output, so that it can be a scan flop. The
+lanes synchronize the raw reset pins themselves. In scan mode the
+synchronizers hold their outputs released.
+
+No port accepts a transfer while the logic behind it is in reset. The effect
+of each reset alone is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - The top and the core side of all four lanes return to their reset
+       state: configuration, group and member state, read positions, GFP
+       contexts and FIFO pointers. Open frames on the client stream end
+       without an end word. The register port ignores requests. The rx sides
+       keep framing, and each elastic buffer is held empty because its write
+       side sees the core reset through a synchronizer.
+   * - ``rx_rst_nN`` alone
+     - Lane N's rx side returns to its reset state and the lane goes out of
+       frame. The lane's core side holds the buffer's read pointer at zero,
+       takes no word from the buffer and holds its member entries at their
+       reset value. All members of the lane fail, so the LCAS sink removes
+       them from their groups at once and reports MST FAIL. Groups with no
+       member left are flushed. The other lanes, the top and the register
+       port go on. After release the lane hunts for frame again.
+
+Clock gating
+------------
+
+Idle means the recovered clocks running with no lane in frame, and idle power
+of the standard cells must be at most 15% of full load. The gates are
+``eos_clock_gate`` instances. Each gate is forced open while its domain's reset is
+asserted and for four cycles after release, so that synchronous resets take
+effect, and also while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Branch behind it
+     - Open while
+   * - lane core gate
+     - slot engines, per-member state, ``pw_``, ``gp_`` and ``me_`` logic
+     - the lane is in frame, or it still has data to send
+   * - lane rx gate
+     - descrambler and buffer write side
+     - the framer is in frame
+   * - top gate a
+     - bank write units and read controller with the crossbar
+     - any lane is in frame, or the branch is not drained
+   * - top gate b
+     - GFP and packet FIFOs
+     - any lane is in frame, or the branch is not drained
+
+The ungated branches hold the lane's buffer read side and synchronizers,
+in-frame status, member fail outputs, member configuration and register
+block, and at the top the register port, the LCAS sink, the reset logic and
+the gate control. The lane's in-frame and member fail signals must keep
+working out of frame, because they report that the lane has gone out of frame.
+
+The lane core gate opens before the first word of a new in-frame period
+reaches the slot engines.
+
+A top branch closes only when no lane is in frame and the logic behind it has
+drained: no valid word in its pipelines, the FIFOs empty and no frame open.
+A frame left open when the lanes go out of frame is closed by the flush of its
+group, with an end word marked as an error, before the gates close. The gates
+sit at equal depth on all branches near the root, so that the tree still meets
+its insertion and skew targets.
+
+Modes and scan
+==============
+
+The design has two modes. In ``func`` the clocks are ``core_clk`` and
+``rx_clk0`` to ``rx_clk3``. In ``shift`` all trees run on ``scan_clk`` with
+``scan_mode`` and ``scan_en`` high, and the scan ports have 4 ns of input and
+output delay.
+
+All flops are scan flops except the first stages of the synchronizers and the
+reset synchronizers. ASAP7's scan flop has only an inverted output, so the
+chains invert from stage to stage. The flow replaces flops and stitches the
+chains by location with a database script of the project. Chains stay within one clock
+domain and one level and hold at most 400 flops. Chains of different domains
+never meet, so no lockup latch is needed. Each lane has 24 chains (up to 9,600
+flops against about 7,000 estimated), and the top has 32 of its own. The top
+ports ``scan_in`` and ``scan_out`` are 128 bits wide. Bit 24k + i is chain i
+of lane k, and bit 96 + j is top chain j.
+
+Floorplan
+=========
+
+The top is one rectangle at 52% utilization, counting standard cells, macros
+and partition outlines over the core area. Each lane is at 58% standard-cell
+utilization. Plain channels between partitions are at most 12 um wide.
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power.
+
+The lanes form the west column, lane 0 at the north, separated by 10 um
+channels. Each lane has its ``rx_`` pins on the die's west edge and its
+``pw_``, ``gp_``, ``me_``, ``cfg_`` and ``st_`` pins on its east edge.
+Inside a lane, the rx-domain logic and the elastic buffer sit at the west
+edge, with the buffer's synchronizers beside it, and the slot engines and
+tables fill the rest toward the east pins.
+
+East of the lanes the banks form two rows of eight, lanes 0 and 1 in the north
+row and lanes 2 and 3 in the south row, each lane's banks beside it. Banks
+stand in pairs, one mirrored (MY) and one not, so that both pin edges face a
+shared channel that holds that pair's merge and bank select logic. The read
+controller, the crossbar and GFP sit in the horizontal channel between the two
+rows, at the centre of the sixteen banks, so that no bank pin is more than
+about 180 um (Manhattan) from the crossbar register. The 256x128 macro has its
+read data pins on the lowest 37 um of its pin edge and its address and control
+pins at the top, so with R0 and MY only, the north row's read data pins and
+the south row's address pins face the central channel. The four packet FIFOs
+stand at the east side by the ``client_`` pins. The pointer table and LCAS
+SRAMs sit north of the read controller, near the ``lcas_`` and ``reg_`` pins.
+Each macro has a halo, and channels between macros that carry only wires are
+blocked for placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - lane data and rx clocks and resets
+     - west, beside each lane
+   * - client stream
+     - east
+   * - ``lcas_`` bus, register port, ``core_clk``, ``core_rst_n``
+     - north
+   * - scan
+     - south
+
+Power grid
+==========
+
+Standard-cell rows have M1 and M2 rails. Each lane has M5 and M6 straps and
+its supply pins on M6. The top has M5 and M6 straps over its own logic, a
+macro grid that reaches the SRAMs' M4 pins, and M8 and M9 straps over the
+whole die that drop onto the lanes' M6 pins.
+
+Static IR drop is at most 3% per rail. The drops of the two levels add, so the
+limit is shared as 2.0% at the top and 1.0% in each lane. The top's drop is
+analysed from a flip-chip bump map, with each rail's bumps on a 50 um pitch,
+16 um pads and the source points on the M9 straps under each pad. The SRAMs
+count 3.0 mW for each 256x128 macro and 1.8 mW for each other macro.
+
+Sizes and margins
+=================
+
+Outlines
+--------
+
+The outlines follow from the cell areas and the utilization targets. With
+A_lane the lane's cell area including scan flops and clock tree, A_top the
+top's own cell area and A_macro the macro area,
+
+* lane outline = A_lane / 0.58
+* top core area = (A_top + A_macro + 4 x lane outline) / 0.52
+
+The macro area is 16 x 1,404 + 4 x 702 + 361 + 351 = 25,990 um2 (256x128 is
+16.72 x 84.0 um, 256x64 is 16.72 x 42.0 um, 128x64 is 16.72 x 21.6 um and
+256x32 is 8.36 x 42.0 um). The starting figures are the plan's estimates, to
+be replaced by the areas of the first synthesis of each level with scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan's estimate
+   * - lane flops
+     - about 5,300 in the member tables (64 x 82 bits) plus framer, buffer
+       and engines
+   * - lane cells
+     - 24,000 cells, about 3,300 um2
+   * - lane outline
+     - 3,300 / 0.58 = 5,690 um2, about 88 x 65 um
+   * - top cells
+     - 18,000 cells, about 2,100 um2
+   * - top core
+     - (2,100 + 25,990 + 4 x 5,700) / 0.52 = 97,900 um2, about 320 x 310 um
+
+The lane column is 4 x 65 + 3 x 10 = 290 um tall, which fits in the 310 um
+core. When the first synthesis gives other areas, the lane height, the die
+and the bank-to-crossbar distance are derived again with the same formulas.
+
+Critical loop budgets
+---------------------
+
+The three loops below are single-cycle by design and are budgeted at the slow
+corner (SS, 0.63 V, 100 C). Each loop has 941 - 28 = 913 ps after setup
+uncertainty, and 833 ps once the 80 ps of skew between its launching and
+capturing clock pins is taken off. OCV of 5% is applied to cells and nets,
+the SRAM figures carry the 10% derate, and the setup of the capturing scan
+flop (about 40 ps at SS) includes its input multiplexer. The logic and wire
+figures are estimates that make up the plan's loop budgets of about 600, 500
+and 700 ps, and the first placement replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop 1: bank read through the crossbar
+     - ps
+   * - bank clock to data, 218 x 1.10
+     - 240
+   * - wire to the byte lane select, 4:1 select, 64:1 crossbar, 305 x 1.05
+     - 320
+   * - scan flop setup
+     - 40
+   * - total, against 833
+     - 600 (slack 233)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop 2: pointer entry to bank address
+     - ps
+   * - entry register clock to output, 120 x 1.05
+     - 126
+   * - bank enables and byte lane selects from the eight positions,
+       forced-write and pending-write checks, address select and wire,
+       300 x 1.05
+     - 315
+   * - bank address setup, 50 x 1.10
+     - 55
+   * - total, against 833
+     - 496 (slack 337)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop 3: GFP per-group delineation
+     - ps
+   * - context register clock to output, 120 x 1.05
+     - 126
+   * - PLI count, boundary offset, header extraction at any byte, cHEC
+       check, 510 x 1.05
+     - 536
+   * - scan flop setup
+     - 40
+   * - total, against 833
+     - 702 (slack 131)
+
+A loop that does not fit is fixed in the RTL before the floorplan work, not by
+the tools.
+
+Bank access budget
+------------------
+
+A sweep of 16 words (64 bytes, one byte per member) takes
+16 x 3214.9 ps = 51.44 ns, 54.7 core cycles. In that time each bank receives
+at most one byte for each of its 16 positions, because a member has at most
+one payload byte per sweep. The worst provisioning gives each of the 16
+members of a bank a different address, for example 16 single-member groups or
+members of one group with different delays, so that no line is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank cycles per sweep
+     - Worst provisioning
+     - One group filling the bank, equal delays
+   * - full line writes, one cycle each
+     - 0
+     - 1
+   * - read-modify-writes, two cycles each
+     - 16 x 2 = 32
+     - 0
+   * - reads at line rate
+     - 16 (one byte each)
+     - 2 (eight bytes each)
+   * - total, against 54.7
+     - 48 (6.7 spare, 12%)
+     - 3
+
+Other provisionings lie between these two columns.
+
+While a backlog drains, a group can read one bank in each cycle. The forced
+writes then take at most 32 cycles of that bank per sweep,
+and the group's reads get the rest. Groups with a multiple of eight members
+in whole bank words write full lines, one cycle per bank per sweep, which is
+why the workload run uses them.
+
+Window margin
+-------------
+
+The window is 256 bytes per member, and a C-4 byte lasts 125 us / 2340 =
+53.42 ns, so the window is 13.7 us. The required 12 us is 225 bytes. The other
+31 bytes cover the burst structure of the frame (the section overhead and POH
+columns of different members fall at different times, up to 10 bytes), pointer
+justification (3 bytes), the age of the ``gp_`` figures and the merge sweep
+(2 bytes) and client stalls (16 bytes, 0.85 us).
+
+Read capacity
+-------------
+
+At the line rate each member delivers one value of N every 125 us / 2340 =
+53.42 ns, one N every 56.77 core cycles. The read controller starts one step
+per cycle. A group of K members needs ceil(K/8) steps per N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Steps per N
+     - Bytes per step
+     - Share of the read cycles at line rate
+     - Line rate, bytes per cycle
+   * - 7
+     - 1
+     - 7
+     - 1.8%
+     - 0.12
+   * - 8
+     - 1
+     - 8
+     - 1.8%
+     - 0.14
+   * - 64
+     - 8
+     - 8
+     - 14.1%
+     - 1.13
+   * - 65
+     - 9
+     - eight of 8, one of 1
+     - 15.9%
+     - 1.15
+   * - 256
+     - 32
+     - 8
+     - 56.4%
+     - 4.51
+
+Over all groups, the steps per N are at most sum ceil(K/8) <= 256/8 + GROUPS,
+48 with 16 groups and 40 with 8. That is at most 85% of the 56.77 cycles per
+N, and the rest covers retries after refused reads. A K that is a multiple of
+eight gives eight bytes in each step. A group with a backlog drains at up to
+8 bytes per cycle, 1.8 times the rate of a full 256-member group.
+
+Byte lane conflicts do not occur as provisioned, because any eight consecutive
+members on one lane sit in distinct byte lanes. They appear only when LCAS
+removes members from a group with more than 16 members on one lane, and each
+costs one retry cycle. With many such conflicts a large group can be read
+below its line rate (see section Rules from the second review).
+
+Pointer table capacity
+----------------------
+
+A group uses ceil(K/8) entries, and each group wastes less than one entry, so
+a half holds at most 256/8 + 16 = 48 entries for 256 members in 16 groups
+(46 when counted exactly). The half has 64 entries, so a rebuild always fits.
+
+Cut-through budget
+------------------
+
+The latency of a FIFO word is counted in core cycles from the granted bank read
+of its last byte to the cycle in which the word is written into its FIFO
+macro, or offered on the client port when it bypasses the SRAMs. A word cannot
+leave before its last byte exists. The last word of a frame is written at the
+frame's end without waiting for more data. The limit agreed with the MAC is
+nine cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - bank read and crossbar into the step register
+     - 1
+   * - delineation and header correction
+     - 2
+   * - descrambling and realignment
+     - 1
+   * - FCS
+     - 2
+   * - FIFO write
+     - 1
+   * - total
+     - 7
+
+The two spare cycles cover one cycle in a skid register when a write meets a
+read on its macro, and one cycle for a pipeline stage that the RTL may need in
+the GFP loop.
+
+Packet FIFO size and almost-full threshold
+------------------------------------------
+
+Each port takes a quarter of the four 256x64 macros, 64 rows of three data
+words, 192 words. The FIFO does not need to hold a whole frame, because the
+path is cut-through. Its job is to absorb the words in flight when the
+almost-full flag stops the read controller and to keep the client stream fed
+while the read controller resumes.
+
+From the flag's register to the FIFO write of the last word started before the
+controller saw it takes at most 16 cycles (flag register, controller register,
+step selection, pointer table read and entry register, seven pipeline stages,
+skid register and margin). GFP gives at most two words per cycle, so 32 words
+can still arrive. The flag is high while the port holds more than
+160 words, counting the skid registers. When the client stops, the port fills
+to at most 192 words. When the client resumes, the flag falls after a few
+words, and the port still holds well over 100 words to give at one word per
+cycle while the controller restarts, far more than the 16 cycles that the
+restart takes. A held group keeps filling its banks and overruns only
+when its fastest member runs 256 bytes ahead of its read position.
+
+Elastic buffer depth
+--------------------
+
+The core reads the buffer about 3.4 times as fast as the line writes it, so
+the buffer holds few words. The write side sees the read pointer through two
+synchronizer stages and a launch register, three ``rx_clk`` cycles late, and
+takes the buffer to hold up to three words that have already been read. The
+write pointer reaches the core side within three core cycles, about one
+``rx_clk`` cycle, and one word is being read. The write side sees at
+most 1 + 1 + 3 = 5 words, and the eight entries leave three spare. The
+pointers have four bits, three for the address and one for the wrap.
+
+Each Gray pointer bus meets its target from launch to the first synchronizer
+flop (under 700 ps) and bit-to-bit arrival spread (under 250 ps) by placing
+the synchronizers beside the buffer.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Inputs other
+than clocks, resets and scan are registered at the boundary, and outputs are
+driven from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Time inside the block
+   * - ``rx_dataN``, ``rx_fsN``
+     - input 1.45 ns on ``rx_clkN``
+     - 3214.9 - 96 - 1450 = 1,669 ps
+   * - ``client_`` outputs and ``client_ready``
+     - 470 ps
+     - 941 - 28 - 470 = 443 ps
+   * - ``lcas_`` bus
+     - output 520 ps
+     - 941 - 28 - 520 = 393 ps
+   * - register port
+     - 330 ps each way
+     - 941 - 28 - 330 = 583 ps
+
+Port drivers are BUFx4 and port loads 4 fF.
+
+Rules from the second review
+============================
+
+The plan was reviewed a second time for hazards in its own rules. Five of its six
+cases led to the rules below, and one remains open.
+
+1. A failed member leaves its group at once. The lane drops it from the
+   ``gp_`` figures on ``st_member_fail``, and the LCAS sink rebuilds the group
+   without it and switches at once, without waiting for a multiframe boundary
+   or a DNU. Without this, a failed member holds the group's release check for
+   good.
+2. Not built. Positions are fixed by provisioning. After LCAS removes members
+   from a group with more than 16 members on one lane, two of the eight
+   members of a step can fall on one byte lane of one lane, and each such pair costs a retry
+   cycle. The retry keeps the data correct, but a large group with many
+   conflicts can be read below its line rate. Reassigning positions at LCAS
+   switches would remove the conflicts and is left open.
+3. The set of members counted in ``gp_`` is decided by the top
+   (``cfg_release``). A joining member enters before the switch position, a
+   leaving member stays until the read position has passed the switch
+   position, and a failed member leaves at once. Without this, removing the
+   slowest member lets the reader take its bytes before they are written.
+4. GFP and the packet FIFOs take two words per cycle, because frame ends in
+   interleaved groups can give two words in one cycle.
+5. A word refused by its client port may be withdrawn and offered again
+   later, so that one stalled port does not block the other three.
+6. When a group stops in mid-frame, GFP writes an end word with
+   ``client_err`` and returns the context to HUNT, and a root clock gate
+   closes only after the logic behind it has drained. Without this, loss of
+   frame could freeze the client stream with valid high and a frame open.
