@@ -1,0 +1,327 @@
+from .checks import crc8_nibbles, frame_scrambler_sequence
+
+A1 = 0xF6
+A2 = 0x28
+ROWS = 9
+AU_COLUMNS = 270
+SOH_COLUMNS = 9
+VC4_COLUMNS = 261
+VC4_BYTES = ROWS * VC4_COLUMNS
+C4_BYTES = 2340
+POINTER_OFFSETS = 783
+H4_INDEX = 5 * VC4_COLUMNS
+MULTIFRAMES = 4096
+
+POINTER_NORM = 0
+POINTER_AIS = 1
+POINTER_LOP = 2
+
+I_BITS = 0x2AA
+D_BITS = 0x155
+
+
+def frame_size(aus):
+    return ROWS * AU_COLUMNS * aus
+
+
+def words_to_bytes(words):
+    return b"".join((word & 0xFFFFFFFF).to_bytes(4, "big") for word in words)
+
+
+def bytes_to_words(data):
+    return [int.from_bytes(data[index:index + 4], "big") for index in range(0, len(data) - 3, 4)]
+
+
+class Framer:
+    def __init__(self, aus=64):
+        self.aus = aus
+        self.frame_bytes = frame_size(aus)
+        self.pattern = bytes([A1] * 3 + [A2] * 3)
+        self.pattern_offset = 3 * aus - 3
+        self.clear_bytes = SOH_COLUMNS * aus
+        sequence = frame_scrambler_sequence(self.frame_bytes - self.clear_bytes)
+        self.sequence = int.from_bytes(sequence, "big")
+        self.buffer = bytearray()
+        self.in_frame = False
+        self.bad_patterns = 0
+        self.lof_seen = False
+
+    def _pattern_at(self, start):
+        begin = start + self.pattern_offset
+        return self.buffer[begin:begin + len(self.pattern)] == self.pattern
+
+    def descramble(self, frame):
+        body = int.from_bytes(frame[self.clear_bytes:], "big") ^ self.sequence
+        return bytes(frame[:self.clear_bytes]) + body.to_bytes(len(frame) - self.clear_bytes, "big")
+
+    def push(self, data):
+        """returns a list of (descrambled frame or None when out of frame)"""
+        self.buffer += data
+        frames = []
+        size = self.frame_bytes
+        while True:
+            if self.in_frame:
+                if len(self.buffer) < size:
+                    break
+                if self._pattern_at(0):
+                    self.bad_patterns = 0
+                else:
+                    self.bad_patterns += 1
+                    if self.bad_patterns >= 4:
+                        self.in_frame = False
+                        self.lof_seen = True
+                        frames.append(None)
+                        del self.buffer[:1]
+                        continue
+                frames.append(self.descramble(self.buffer[:size]))
+                del self.buffer[:size]
+                continue
+
+            # hunt, then confirm one frame later
+            found = self.buffer.find(self.pattern, self.pattern_offset)
+            if found < 0:
+                keep = self.pattern_offset + len(self.pattern) - 1
+                if len(self.buffer) > keep:
+                    del self.buffer[:len(self.buffer) - keep]
+                break
+            del self.buffer[:found - self.pattern_offset]
+            if len(self.buffer) < size + self.pattern_offset + len(self.pattern):
+                break
+            if self._pattern_at(size):
+                del self.buffer[:size]
+                self.in_frame = True
+                self.bad_patterns = 0
+            else:
+                del self.buffer[:1]
+        return frames
+
+
+def _ones(value):
+    return bin(value).count("1")
+
+
+class PointerInterpreter:
+    def __init__(self):
+        self.state = POINTER_LOP
+        self.pointer = 0
+        self.invalid_count = 0
+        self.ais_count = 0
+        self.new_value = None
+        self.new_count = 0
+        self.since_adjust = 3
+
+    def step(self, h1, h2):
+        """returns (action, j1 data index or None); action normal, inc, dec, new or none"""
+        self.since_adjust += 1
+        ndf = h1 >> 4
+        value = ((h1 & 3) << 8) | h2
+        old = self.pointer
+
+        if h1 == 0xFF and h2 == 0xFF:
+            self.ais_count += 1
+            self.new_count = 0
+            self.invalid_count = 0
+            if self.ais_count >= 3:
+                self.state = POINTER_AIS
+            return self._keep()
+        self.ais_count = 0
+
+        ndf_enabled = _ones(ndf ^ 0b1001) <= 1
+        ndf_normal = _ones(ndf ^ 0b0110) <= 1
+
+        if self.state == POINTER_NORM and ndf_normal:
+            if value == old:
+                self.invalid_count = 0
+                self.new_count = 0
+                return ("normal", 3 * old)
+            difference = value ^ old
+            if self.since_adjust >= 3:
+                if _ones(difference & I_BITS) >= 3 and _ones(difference & D_BITS) <= 2:
+                    self._adjust((old + 1) % POINTER_OFFSETS)
+                    return ("inc", 3 * old)
+                if _ones(difference & D_BITS) >= 3 and _ones(difference & I_BITS) <= 2:
+                    self._adjust((old - 1) % POINTER_OFFSETS)
+                    return ("dec", 3 * old)
+
+        if ndf_enabled and value < POINTER_OFFSETS and self.state != POINTER_LOP:
+            self._adjust(value)
+            self.state = POINTER_NORM
+            return ("new", 3 * value)
+
+        if (ndf_normal or ndf_enabled) and value < POINTER_OFFSETS:
+            self.invalid_count = 0
+            if value == self.new_value:
+                self.new_count += 1
+            else:
+                self.new_value = value
+                self.new_count = 1
+            if self.new_count >= 3:
+                self._adjust(value)
+                self.state = POINTER_NORM
+                return ("new", 3 * value)
+            return self._keep()
+
+        self.new_count = 0
+        self.invalid_count += 1
+        if self.invalid_count >= 8:
+            self.state = POINTER_LOP
+        return self._keep()
+
+    def _adjust(self, value):
+        self.pointer = value
+        self.since_adjust = 0
+        self.new_count = 0
+        self.new_value = None
+        self.invalid_count = 0
+
+    def _keep(self):
+        if self.state == POINTER_NORM:
+            return ("normal", 3 * self.pointer)
+        return ("none", None)
+
+
+class ControlPacket:
+    __slots__ = ("member", "ctrl", "sq", "gid", "rsack", "mst", "crc_ok", "mfi")
+
+    def __init__(self, member, nibbles, mfi):
+        self.member = member
+        self.mst = (nibbles[0] << 4) | nibbles[1]
+        self.rsack = nibbles[2] & 1
+        self.sq = (nibbles[6] << 4) | nibbles[7]
+        self.ctrl = nibbles[10]
+        self.gid = nibbles[11] & 1
+        crc = (nibbles[14] << 4) | nibbles[15]
+        self.crc_ok = crc8_nibbles(nibbles[:14]) == crc
+        self.mfi = mfi
+
+
+class MemberReceiver:
+    """one VC-4 member: AU-4 pointer, VC-4 extraction, H4 decode and payload positions"""
+
+    def __init__(self, slot):
+        self.slot = slot
+        self.pointer = PointerInterpreter()
+        self.window_index = None
+        self.j1_index = None
+        self.vc4_index = None
+        self.vc4_mfi = None
+        self.aligned = False
+        self.mfi1_errors = 0
+        self.mfi2_errors = 0
+        self.last_mfi1 = None
+        self.mfi2_high = 0
+        self.packet = None
+        self.last_h4_mfi1 = None
+        self.segments = []
+        self.packets = []
+
+    @property
+    def failed(self):
+        return self.pointer.state != POINTER_NORM or not self.aligned
+
+    def reset(self):
+        self.__init__(self.slot)
+
+    def process_row(self, row, data):
+        """data is this member's 270 bytes of one frame row"""
+        if row < 3:
+            self._push(data[SOH_COLUMNS:])
+            return
+        if row == 3:
+            action, j1 = self.pointer.step(data[0], data[3])
+            if action == "none":
+                self.window_index = None
+                self.vc4_index = None
+                return
+            self.window_index = 0
+            self.j1_index = j1
+            payload = data[SOH_COLUMNS:]
+            if action == "inc":
+                payload = payload[3:]
+            if action == "dec":
+                payload = data[6:9] + payload
+            self._push(payload)
+            return
+        self._push(data[SOH_COLUMNS:])
+
+    def _push(self, chunk):
+        if self.window_index is None:
+            return
+        offset = self.j1_index - self.window_index
+        self.window_index += len(chunk)
+        if 0 <= offset < len(chunk):
+            self._feed(chunk[:offset])
+            if self.vc4_index not in (None, VC4_BYTES):
+                self.segments.append(None)
+            self.vc4_index = 0
+            self._feed(chunk[offset:])
+        else:
+            self._feed(chunk)
+
+    def _feed(self, data):
+        position = 0
+        while position < len(data) and self.vc4_index is not None and self.vc4_index < VC4_BYTES:
+            index = self.vc4_index
+            row, column = divmod(index, VC4_COLUMNS)
+            if column == 0:
+                if row == 0:
+                    self.vc4_mfi = (self.vc4_mfi + 1) % MULTIFRAMES if self.aligned else None
+                if row == 5:
+                    self._h4(data[position])
+                position += 1
+                self.vc4_index += 1
+                continue
+            count = min(VC4_COLUMNS - column, len(data) - position)
+            if self.aligned:
+                k = row * (VC4_COLUMNS - 1) + column - 1
+                self.segments.append((self.vc4_mfi * C4_BYTES + k, bytes(data[position:position + count])))
+            position += count
+            self.vc4_index += count
+
+    def _h4(self, h4):
+        mfi1 = h4 & 0xF
+        nibble = h4 >> 4
+
+        # multiframe alignment
+        if self.aligned:
+            if mfi1 != self.vc4_mfi & 0xF:
+                self.mfi1_errors += 1
+                if self.mfi1_errors >= 2:
+                    self.aligned = False
+                    self.segments.append(None)
+            else:
+                self.mfi1_errors = 0
+        if mfi1 == 0:
+            self.mfi2_high = nibble
+        if mfi1 == 1 and self.last_mfi1 == 0:
+            candidate = (((self.mfi2_high << 4) | nibble) << 4) | 1
+            if not self.aligned:
+                self.aligned = True
+                self.mfi1_errors = 0
+                self.mfi2_errors = 0
+                self.vc4_mfi = candidate
+                self.packet = None
+            elif candidate != self.vc4_mfi:
+                self.mfi2_errors += 1
+                if self.mfi2_errors >= 2:
+                    self.vc4_mfi = candidate
+                    self.mfi2_errors = 0
+                    self.segments.append(None)
+            else:
+                self.mfi2_errors = 0
+        self.last_mfi1 = mfi1
+
+        # control packet, MFI1 8..15 then 0..7
+        if not self.aligned:
+            self.packet = None
+            return
+        if mfi1 == 8:
+            self.packet = [nibble]
+        elif self.packet is not None and mfi1 == (self.last_h4_mfi1 + 1) % 16:
+            self.packet.append(nibble)
+        else:
+            self.packet = None
+        self.last_h4_mfi1 = mfi1
+        if self.packet is not None and len(self.packet) == 16:
+            self.packets.append(ControlPacket(self.slot, self.packet, self.vc4_mfi))
+            self.packet = None
