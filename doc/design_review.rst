@@ -127,7 +127,9 @@ The runs are those of the top-level testbench unless named otherwise.
      - high
      - The failed member leaves ``gp_`` at once, and the group is rebuilt
        without it and switched at once.
-     - alarms: a member of a running group fails, the group keeps releasing
+     - alarms: a member of a running group fails, the group keeps releasing.
+       Model-checking cases lost_update and failure_switch_deadlock
+       (alarms) and idle_group_deadlock (lcas).
      - not yet run
    * - S2
      - After LCAS removes members from a group with more than 16 members on
@@ -146,7 +148,7 @@ The runs are those of the top-level testbench unless named otherwise.
        members enter before the switch, and leaving members stay until it
        has been read.
      - lcas: the slowest member removed, byte scoreboard. Murphi pipeline
-       model.
+       model. Model-checking case add_not_counted (lcas).
      - not yet run
    * - S4
      - Frame ends in interleaved groups give two FIFO words in one cycle.

@@ -224,9 +224,21 @@ flow control. An update is sent:
 
 An update carries the member's current MST and its group's current RS-Ack.
 ``lcas_sq`` is the member's received SQ in an LCAS group and its expected SQ
-in a fixed group. MST is OK for a provisioned member of an enabled group that
-is not failed, and FAIL otherwise. RS-Ack toggles when the group has switched
-to a new active set announced by control packets, and not after a failure.
+in a fixed group. MST is FAIL for a member that is failed, not provisioned or
+in a disabled group. In an LCAS group it is also FAIL from provisioning until
+the member's first good control packet other than IDLE, and again after a
+good IDLE packet, so that MST turns OK only after an ADD has arrived. MST is
+OK otherwise. A member whose sink state is OK reports OK as soon as it
+recovers from a failure, but it carries payload again only after a NORM or
+EOS packet received after its recovery. Control packets that a member receives while it is failed are
+ignored.
+
+RS-Ack toggles when the group switches to a new active set announced by
+control packets, in the cycle in which its read position reaches the switch
+position, and not after a failure. A packet that leaves the active set and
+its order unchanged toggles nothing. A packet that arrives after its group has
+read its switch position changes MST only, and its change is taken, and
+acknowledged, at the switch position of the group's next control packet.
 When several updates are due at once they are sent one per cycle, in an order
 that is free.
 
@@ -691,7 +703,19 @@ Requests that meet
    * - switch position already reached when the switch arrives
      - The group switches at once.
    * - second table rebuild while a group still uses the other half
-     - The rebuild waits until all groups use the same half.
+     - The rebuild waits until all groups use the same half. A group whose
+       change waits meanwhile is not read at its switch position until it
+       has switched, and it can overrun its window while it waits.
+   * - two events of one member within the LCAS sink's read-modify-write
+     - The second waits until the first has been written. They take effect
+       in the order in which they arrived.
+   * - failure of a member and its control packet close together
+     - A packet handled after the failure is ignored, and an event still
+       queued at the failure is dropped. The member rejoins only through a
+       packet received after it has recovered.
+   * - control packet whose switch position the group has already read
+     - MST is updated and no switch is set. The change is taken at the next
+       control packet's switch position.
    * - FIFO write and read on one macro in one cycle
      - The read is served and the write waits one cycle in a skid register.
    * - two words of one port written in one cycle

@@ -319,7 +319,8 @@ then sends a table switch for the changed group with its new base and member
 count. The switch takes effect when the group's R reaches the switch position,
 before R = switch position is read, or at once for a failed member. All
 other groups switch at once, because their entries in the new half hold the
-same positions. A new rebuild waits until all groups use the same half.
+set that each of them reads now (sink rules 5 and 6). A new rebuild waits
+until all groups use the same half.
 
 A switch whose position the group's R has already reached takes effect at
 once. The switch position of a control packet lies at least 780 bytes (rows 7
@@ -328,9 +329,9 @@ members can be up to 256 bytes further on, so R reaches the switch position no
 sooner than 524 bytes, 28 us, after that H4 byte. The event, the rebuild
 (at most 48 entry writes) and the switch fit easily in that time. When two
 groups change within that time, the second rebuild waits until the first
-group has switched. If the second group reaches its switch position
-first, it switches late, and its frames across the change are damaged and
-marked by the FCS check.
+group has switched, and the second group is held at its switch position until
+its own switch has taken effect (sink rule 8). How long that hold can last is
+still open, as described in section LCAS sink.
 
 The read controller reads the table once per step. A table write by the LCAS
 sink has priority, and a step whose table read was displaced starts one
@@ -343,32 +344,100 @@ The LCAS sink keeps the state of the 256 members in one 256x32 SRAM (index
 lane x 64 + member): received CTRL and SQ, group, MST and sink state. It takes
 the ``me_`` events of the four lanes through a small queue and the member fail
 lines of the four lanes, and it updates the member's entry by read-modify-write.
+The SRAM has one port, so an event takes a read cycle and then a write cycle,
+and no read is made in a write cycle.
 
-In an LCAS group, the active set is the provisioned members of the group whose
-last good control packet carried NORM, EOS or FIXED and that are not failed,
-in order of received SQ. ADD, IDLE and DNU members carry no payload. When the
+The sink state of a member is IDLE after provisioning and after a good IDLE
+packet, and OK after any other good control packet received while the member
+is not failed. In an LCAS group, the active set is the provisioned members of
+the group whose last good control packet carried NORM, EOS or FIXED and that
+are not failed, in order of received SQ. Members with equal SQ are taken in
+order of their index. ADD, IDLE and DNU members carry no payload. When the
 active set or its order changes through a control packet, the sink rebuilds
 the table and the group switches at the position (MFI + 1) x 2340 of that
 packet. When a member fails, the sink rebuilds without it and the group
-switches at once.
+switches at once. A packet that leaves the active set and its order unchanged
+causes no rebuild.
 
 Clearing a member's enable removes it from its group at once, as a failure
 does. Its position, group and expected SQ are changed only while it is
 disabled, as the interface specification states.
 
 The sink also sets ``cfg_release`` for each member, which decides whether the
-lane counts it in ``gp_``. A joining member enters before the switch position
-is read. A leaving member stays until the read position has passed the switch
-position. A failed member leaves at once.
+lane counts it in ``gp_``. A member is counted while it is in the set that its
+group reads or in the set waiting to be switched, and also while its sink
+state is OK and it is not failed. A joining member is therefore counted from
+its ADD packet on, a leaving member stays until the read position has passed
+the switch position, and a failed member leaves at once.
 
-MST is OK for a provisioned member of an enabled group that is not failed,
-and FAIL otherwise. An update is sent on the ``lcas_`` bus when a member's
+MST is FAIL for a member that is failed, not provisioned or in a disabled
+group. In an LCAS group it is also FAIL while the member's sink state is IDLE,
+so that the source sees MST turn OK only after its ADD packet has arrived.
+MST is OK otherwise. An update is sent on the ``lcas_`` bus when a member's
 MST changes, for every provisioned member after a refresh request, and for
-a member when it is provisioned. RS-Ack of a group toggles when the sink has
-switched the group to a new active set announced by control packets. The new
-value is carried on the group's next update, and an update for the group's
-lowest active SQ is sent when it toggles. A rebuild after a failure does not
-toggle RS-Ack.
+a member when it is provisioned. RS-Ack of a group toggles when the group
+switches to a new active set announced by control packets, that is when its
+read position reaches the switch position, not when the packet arrives. The
+new value is carried on the group's next update, and an update for the
+group's lowest active SQ is sent when it toggles. A rebuild after a failure
+does not toggle RS-Ack.
+
+The following rules were set by model checking (section Model checking). The
+failing case that each one removes is named in section Testbench runs.
+
+1. When a member fails, its received CTRL is set to DNU and its events still
+   in the queue are dropped, and its control packets are ignored while it is
+   failed. The member rejoins only through a good control packet received
+   after it has recovered. Without this, a packet that was in flight or queued
+   at the failure lets the recovered member rejoin on a record that the
+   source has since changed.
+2. A control packet whose switch position its group has already read updates
+   the member's entry and MST but sets no switch. The change takes effect at
+   the switch position of the next control packet of the group. Such a packet
+   can only come from a member that was not counted in ``gp_``, because the
+   group waits for the bytes of every counted member. Without this, a switch
+   is set for a position that has been read.
+3. A member is counted in ``gp_`` from its ADD packet on, as stated above.
+   Without this, a group that reads ahead of a slower joining member passes
+   the switch position of the member's NORM or EOS packet before that packet
+   has arrived, and the member's payload is never read.
+4. An event of a member whose previous event has been read from the SRAM but
+   not yet written back waits until that write is done. Without this, a
+   control packet handled right after a failure of the same member writes the
+   member back as not failed, and the failed member stays in the table.
+5. A rebuild writes, for each group other than the changed one, the set that
+   the group reads now, not the set held in its member entries. Without this,
+   a group whose own change waits for its switch position is switched to its
+   new set with the others, before that position.
+6. The groups other than the changed one switch as soon as the rebuild ends,
+   whether or not they are being read, and between two steps of one N as
+   well. Without this, a group that is not read (idle, in LOA or held back)
+   never switches, and the next rebuild waits for it for good.
+7. The group of a failed member also switches as soon as its rebuild ends,
+   between two steps of one N as well. When its step number is then beyond
+   its new entry count, the N is complete and R advances. The position being
+   read has lost the failed member's bytes in any case. Without this, a
+   group that has caught up with its members waits for a step to take the
+   switch, and a rebuild of another group waits for that switch, so both
+   stop.
+8. While a group's change waits for the table, because a rebuild of another
+   group is running or waiting for a switch, the group is not read at its
+   switch position. The read controller holds it before the first step at
+   that position until its own rebuild has ended and the group has switched.
+   Without this, the group reads its switch position with its old set.
+
+Rule 8 leaves one question of the design open. A group can be held for longer
+than its 256-byte window. Its members keep writing while it is held, and its
+rebuild cannot start before the group that changed first has reached its own
+switch position. That group's R reaches its switch position 524 to 1,036 bytes
+(780 - 256 to 780 + 256) after the H4 byte that ends its packet, while the
+held group can reach its switch position 524 bytes after its own. When two
+groups' packets end together, the hold can last up to about 512 bytes (27 us),
+twice the window, and longer when the first group is itself held back by its
+client port or by loss of alignment. The held group's fastest member then runs
+256 bytes ahead of its read position, the group raises the overrun alarm and
+is flushed. Rule 8 keeps the data correct, but the hold is not yet bounded by
+the window, and how to bound it is not settled.
 
 Fixed groups
 ------------
@@ -1020,3 +1089,210 @@ cases led to the rules below, and one remains open.
    ``client_err`` and returns the context to HUNT, and a root clock gate
    closes only after the logic behind it has drained. Without this, loss of
    frame could freeze the client stream with valid high and a frame open.
+
+Verification
+============
+
+The specification and a transaction-level reference model in Python come
+before the RTL, and the LCAS sink is model-checked before its RTL is written.
+The self-checking top-level testbench builds STM-64 lines from Ethernet frames
+(GFP-F, VCAT distribution, AU-4 pointers, H4 and scrambling) and checks the
+client stream, the ``lcas_`` bus and the registers. A frame is 38,880 words
+per lane and 132,800 core cycles, so runs are sized in frames.
+
+Model checking
+--------------
+
+Two Murphi models of the LCAS sink are run by ``make model`` with rumur. The
+checker is compiled with -O2 -mcx16 and runs on two threads. A state from
+which no rule can fire is a deadlock, and a message that a state does not
+expect is an error. Fields that a state does not use are left undefined, to
+keep the number of states down. Both models are sized so that the events of
+two members, or of two groups, can collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 26 10 9 5
+
+   * - Model
+     - Contents
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - message model
+     - LCAS source and sink of one group, exchanging data and control
+       packets over one delayed path per member. The sink has its event
+       queue, member records, table and pending switch, and returns MST and
+       RS-Ack to the source.
+     - 2 members (one carries the group, one is added), 7 packet periods,
+       paths 2 messages deep, 3 queued events, one ADD, one removal, one
+       path failure
+     - 8,739,684
+     - 35,393,345
+     - 70 s
+   * - pipeline model
+     - The sink cycle by cycle: member SRAM read-modify-write on one port,
+       event queue, rebuild requests, a rebuild writing one entry per cycle
+       into the shadow half, both table halves, and the read controller's
+       switches, read positions and steps.
+     - 2 groups, each with one fixed member and one that LCAS adds or
+       removes, 6 positions, halves of 4 entries, 6 queued events and
+       requests, 5 control packets, 2 failures
+     - 6,933,653
+     - 16,001,492
+     - 39 s
+
+The message model was also run at three members and four packet periods
+(27,205,257 states, 278 s). It is kept at two members in ``make model``
+because three members come close to the five-minute limit.
+
+The message model checks that the sink reads payload only from members that
+carry it, in the order in which the source sent it, and reads the payload of
+every active member. It also checks that no failed member is in the table and
+that no switch is set for a position already read. An ADD for an active
+member and a NORM or EOS for a member in IDLE are errors. Payload lost from a
+failed member is excused until the source stops using the member. The
+pipeline model checks that every table entry read has been written, belongs
+to the group, is the step expected and holds the member set in force at that
+position, that no switch position is read before its switch is set, and
+that neither queue overflows.
+
+The message model leaves out more than one group, the GID, bad CRCs, the
+table layout, the read steps and the bank window (payload behind the read
+position is dropped). The sink handles an event in one step, and every event
+for a switch position is handled before that position is read, which stands
+for the margin of at least 524 bytes (section Pointer table halves and
+switching). MST and RS-Ack reach the source as levels sampled after a delay,
+so a value that changes back before it is sampled is not seen. The source
+makes one change at a time and waits for RS-Ack. It puts an added member in
+sequence only on an MST OK reported for the ADD packet or later, and it takes
+a change as acknowledged only by a switch at or after the change's own switch
+position.
+
+The pipeline model leaves out reordering within a group (with one changing
+member, a group's set is only present or absent), bank reads and data,
+``gp_`` and ``cfg_release``, the window, loss of alignment and client
+holdback, so it cannot show the hold of sink rule 8 outlasting the window. A
+table read displaced by a table write is modelled as no read during a
+rebuild. The line moves on by one position only while the sink has no work in
+hand, which again stands for the margin before a switch position. Packets of
+one group come a multiframe apart, so a group's previous change has been read
+before its next packet arrives.
+
+The models found nine counterexamples. Each was removed by one of the sink
+rules 1 to 8 (section LCAS sink), rule 1 removing two of them, and each is a
+case of a testbench run below.
+
+Testbench runs
+--------------
+
+Each run is one test of the top-level testbench, chosen by name. There are at
+most twelve runs, and new cases are added to the run that fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Sustained drain of several groups through a differential delay,
+       ``FIGURE payload_bytes_per_cycle``, latency monitor, activity for
+       power
+   * - groups
+     - Many small groups, two groups per client port, short frames,
+       pointer justifications, GFP header, tHEC and FCS errors
+   * - gfp_offsets
+     - GFP frames at every byte offset, back-to-back and idle frames,
+       interleaved groups ending frames in one cycle
+   * - alignment
+     - Differential delay within and beyond the window, backlog drain with a
+       byte scoreboard, loss of alignment and realignment
+   * - client_stalls
+     - ``client_ready`` patterns on one and on several ports, two groups on
+       one port in mid-frame
+   * - lcas
+     - LCAS changes: ADD, NORM, EOS, IDLE and DNU across 64 members,
+       reordering, the slowest member removed, and the cases below
+   * - alarms
+     - Loss of frame, AIS, LOP and loss of multiframe, member failure in a
+       running group, alarm registers, and the cases below
+   * - source
+     - The testbench's own decoder checks the line source
+   * - idle
+     - Clocks running with no lane in frame, activity for idle power, an rx
+       reset alone while out of frame
+   * - resets
+     - Each reset alone in mid-traffic, and an access in the first cycle
+       after each reset
+
+The cases from model checking check the client stream with the byte
+scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and ``GROUP_ALARM``. A
+failure at a chosen cycle is raised by an rx reset of the member's lane,
+swept over the cycles around the event concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Case
+     - Run
+     - Rule
+     - Stimulus and check
+   * - stale_record
+     - lcas
+     - 1
+     - A member fails while the IDLE packet that removes it is on the line,
+       and recovers after it. It must not rejoin the group, and no byte of
+       it is delivered.
+   * - add_not_counted
+     - lcas
+     - 3
+     - A member is added on a path about 200 bytes behind the group's other
+       members. The group waits for it and takes it in at the switch
+       position of its EOS packet, with every frame good.
+   * - other_group_early
+     - lcas
+     - 5
+     - A member of one group fails while another LCAS group has a change
+       waiting for its switch position. The second group switches at that
+       position, not before.
+   * - idle_group_deadlock
+     - lcas
+     - 6
+     - A member of one group fails while another enabled group is not read,
+       and the first group then changes again. Both rebuilds end and the
+       change takes effect at its switch position.
+   * - second_rebuild_late
+     - lcas
+     - 8
+     - Two LCAS groups change with packets ending in one frame, the second
+       reaching its switch position first. The second group is held and
+       switches at its position with no damaged frame. The hold in bytes and
+       any overrun alarm are reported (the open question of rule 8).
+   * - queued_event
+     - alarms
+     - 1
+     - A member fails while the event of its NORM packet is still queued in
+       the sink, and the IDLE packet that removes it arrives during the
+       failure. After it recovers it must stay out of the group.
+   * - late_packet
+     - alarms
+     - 2
+     - A member fails across its EOS packet and recovers behind its group's
+       read position, so that the packet arrives after the switch position
+       has been read. No switch is set for that position, MST follows the
+       packet and the change is taken at the next packet.
+   * - lost_update
+     - alarms
+     - 4
+     - A failure and a control packet of one member reach the sink in
+       consecutive cycles. The member leaves the group at once and stays
+       out while it is failed.
+   * - failure_switch_deadlock
+     - alarms
+     - 7
+     - A member fails while its group has read up to its members' write
+       positions and another group's change waits for the table. Both
+       groups switch and go on releasing.
