@@ -1,0 +1,542 @@
+module eos_lane_slot_engine (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        valid,
+  input  logic [7:0]  data,
+  input  logic [3:0]  slot_index,
+  input  logic        pointer_h1,
+  input  logic        pointer_h2,
+  input  logic        pointer_h3,
+  input  logic        stuff_place,
+  input  logic        payload_area,
+  input  logic [11:0] area_index,
+  input  logic [1:0]  read_state,
+  input  logic        read_lom,
+  input  logic [15:0] member_enable,
+  input  logic [63:0] member_group,
+  input  logic [95:0] member_position,
+  input  logic [15:0] member_release,
+  input  logic [15:0] member_fail,
+  input  logic [3:0]  port_index,
+  output logic [11:0] port_mfi,
+  output logic [7:0]  port_sq,
+  output logic [3:0]  port_ctrl,
+  output logic        port_gid,
+  output logic        port_crc_ok,
+  output logic        flags_write,
+  output logic [3:0]  flags_index,
+  output logic [1:0]  flags_state,
+  output logic        flags_lom,
+  output logic        event_set,
+  output logic [3:0]  event_index,
+  output logic        busy,
+  output logic        pw_valid,
+  output logic [7:0]  pw_data,
+  output logic [5:0]  pw_position,
+  output logic [7:0]  pw_address,
+  output logic        gp_valid,
+  output logic        gp_counted,
+  output logic [3:0]  gp_slot,
+  output logic [3:0]  gp_group,
+  output logic [23:0] gp_position
+);
+
+  localparam logic [1:0] NORM = 2'd0;
+  localparam logic [1:0] AIS = 2'd1;
+  localparam logic [1:0] LOP = 2'd2;
+  localparam logic [9:0] LAST_POINTER = 10'd782;
+  localparam logic [9:0] AIS_VALUE = 10'h3ff;
+  localparam logic [8:0] LAST_VC_COLUMN = 9'd260;
+  localparam logic [3:0] H4_ROW = 4'd5;
+  localparam logic [3:0] WRAP_ROW = 4'd9;
+
+  typedef struct packed {
+    logic [9:0]  active;
+    logic [9:0]  candidate;
+    logic [1:0]  candidate_count;
+    logic [2:0]  bad_count;
+    logic        h1_enabled;
+    logic        h1_normal;
+    logic        h1_ones;
+    logic [1:0]  h1_value;
+    logic        increment;
+    logic        decrement;
+    logic        aligned;
+    logic [3:0]  vc_row;
+    logic [8:0]  vc_column;
+    logic [11:0] mfi;
+    logic [1:0]  mf_count;
+    logic        mfi2_seen;
+    logic        packet_open;
+    logic [3:0]  nibble;
+    logic [7:0]  sq;
+    logic [3:0]  ctrl;
+    logic        gid;
+    logic [7:0]  crc;
+  } member_t;
+
+  function automatic logic [7:0] crc_nibble(input logic [7:0] crc, input logic [3:0] nibble);
+    logic [7:0] value;
+    value = crc;
+    for (int i = 3; i >= 0; i--) begin
+      value = {value[6:0], 1'b0} ^ ((value[7] ^ nibble[i]) ? 8'h07 : 8'h00);
+    end
+    return value;
+  endfunction
+
+  function automatic logic majority(input logic [4:0] bits);
+    return (bits[0] & bits[1] & (bits[2] | bits[3] | bits[4]))
+         | (bits[2] & bits[3] & (bits[0] | bits[1] | bits[4]))
+         | (bits[4] & (bits[0] | bits[1]) & (bits[2] | bits[3]));
+  endfunction
+
+  function automatic logic three_of_four(input logic [3:0] bits, input logic [3:0] pattern);
+    logic [3:0] same;
+    same = ~(bits ^ pattern);
+    return (same[0] & same[1] & (same[2] | same[3])) | (same[2] & same[3] & (same[0] | same[1]));
+  endfunction
+
+  member_t table_read;
+  member_t table_write;
+  member_t entry;
+  logic [3:0]  table_index;
+
+  logic        first_valid;
+  logic [7:0]  first_data;
+  logic [3:0]  first_slot;
+  logic        first_h1;
+  logic        first_h2;
+  logic        first_h3;
+  logic        first_stuff;
+  logic        first_payload;
+  logic [11:0] first_area;
+  logic [1:0]  first_state;
+  logic        first_lom;
+
+  logic [9:0]  pointer_value;
+  logic [9:0]  flips;
+  logic [11:0] three_pointer;
+
+  logic        second_valid;
+  logic        second_ais;
+  logic        second_in_range;
+  logic        second_increment;
+  logic        second_decrement;
+  logic        second_equal_active;
+  logic        second_equal_candidate;
+  logic        second_hit;
+  logic [3:0]  second_row_next;
+  logic [8:0]  second_column_next;
+  logic [11:0] second_mfi_next;
+  logic        second_mfi1_match;
+  logic [7:0]  second_crc;
+  logic [9:0]  second_active_up;
+  logic [9:0]  second_active_down;
+
+  logic [1:0]  state_new;
+  logic        lom_new;
+  logic        norm;
+  logic        data_byte;
+  logic        hit_now;
+  logic        aligned_now;
+  logic        vc_start;
+  logic [3:0]  row_this;
+  logic [8:0]  column_this;
+  logic        poh;
+  logic        h4;
+  logic        c4;
+  logic [3:0]  mfi1;
+  logic [3:0]  upper;
+  logic        expected;
+  logic [11:0] mfi_this;
+
+  logic        third_valid;
+  logic        third_c4;
+  logic        third_fail;
+  logic [7:0]  third_data;
+  logic [3:0]  third_slot;
+  logic [3:0]  third_row;
+  logic [8:0]  third_column;
+  logic [11:0] third_mfi;
+  logic [21:0] mfi_product;
+  logic [11:0] position_base;
+
+  logic        fourth_valid;
+  logic        fourth_c4;
+  logic        fourth_fail;
+  logic [7:0]  fourth_data;
+  logic [3:0]  fourth_slot;
+  logic [21:0] fourth_product;
+  logic [11:0] fourth_base;
+  logic [23:0] next_position;
+  logic [7:0]  byte_address;
+
+  // one table read per cycle, words first
+  assign table_index = valid ? slot_index : port_index;
+
+  eos_lane_member_table #(
+    .WIDTH($bits(member_t))
+  ) u_table (
+    .clock(clock),
+    .reset_n(reset_n),
+    .read_index(table_index),
+    .read_data(table_read),
+    .write(second_valid),
+    .write_index(first_slot),
+    .write_data(table_write)
+  );
+
+  assign port_mfi = table_read.mfi;
+  assign port_sq = table_read.sq;
+  assign port_ctrl = table_read.ctrl;
+  assign port_gid = table_read.gid;
+  assign port_crc_ok = table_read.crc == 8'd0;
+
+  // member state read
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      first_valid <= 1'b0;
+      entry <= '0;
+      first_data <= '0;
+      first_slot <= '0;
+      first_h1 <= 1'b0;
+      first_h2 <= 1'b0;
+      first_h3 <= 1'b0;
+      first_stuff <= 1'b0;
+      first_payload <= 1'b0;
+      first_area <= '0;
+      first_state <= LOP;
+      first_lom <= 1'b1;
+    end else begin
+      first_valid <= valid;
+      if (valid) begin
+        entry <= table_read;
+        first_data <= data;
+        first_slot <= slot_index;
+        first_h1 <= pointer_h1;
+        first_h2 <= pointer_h2;
+        first_h3 <= pointer_h3;
+        first_stuff <= stuff_place;
+        first_payload <= payload_area;
+        first_area <= area_index;
+        first_state <= read_state;
+        first_lom <= read_lom;
+      end
+    end
+  end
+
+  // pointer decode and payload precompute
+  assign pointer_value = {entry.h1_value, first_data};
+  assign flips = pointer_value ^ entry.active;
+  assign three_pointer = {2'b00, entry.active} + {1'b0, entry.active, 1'b0};
+
+  // words are at least two cycles apart, so the first stage holds for both cycles
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      second_valid <= 1'b0;
+      second_ais <= 1'b0;
+      second_in_range <= 1'b0;
+      second_increment <= 1'b0;
+      second_decrement <= 1'b0;
+      second_equal_active <= 1'b0;
+      second_equal_candidate <= 1'b0;
+      second_hit <= 1'b0;
+      second_row_next <= '0;
+      second_column_next <= '0;
+      second_mfi_next <= '0;
+      second_mfi1_match <= 1'b0;
+      second_crc <= '0;
+      second_active_up <= '0;
+      second_active_down <= '0;
+    end else begin
+      second_valid <= first_valid;
+      if (first_valid) begin
+        second_ais <= entry.h1_ones && first_data == 8'hff;
+        second_in_range <= pointer_value <= LAST_POINTER;
+        second_increment <= majority({flips[9], flips[7], flips[5], flips[3], flips[1]})
+                            && !majority({flips[8], flips[6], flips[4], flips[2], flips[0]});
+        second_decrement <= majority({flips[8], flips[6], flips[4], flips[2], flips[0]})
+                            && !majority({flips[9], flips[7], flips[5], flips[3], flips[1]});
+        second_equal_active <= pointer_value == entry.active;
+        second_equal_candidate <= pointer_value == entry.candidate;
+        second_hit <= first_area == three_pointer;
+        if (entry.vc_column == LAST_VC_COLUMN) begin
+          second_row_next <= entry.vc_row + 4'd1;
+          second_column_next <= '0;
+        end else begin
+          second_row_next <= entry.vc_row;
+          second_column_next <= entry.vc_column + 9'd1;
+        end
+        second_mfi_next <= entry.mfi + 12'd1;
+        second_mfi1_match <= first_data[3:0] == entry.mfi[3:0];
+        second_crc <= crc_nibble(first_data[3:0] == 4'd8 ? 8'd0 : entry.crc, first_data[7:4]);
+        second_active_up <= entry.active == LAST_POINTER ? 10'd0 : entry.active + 10'd1;
+        second_active_down <= entry.active == 10'd0 ? LAST_POINTER : entry.active - 10'd1;
+      end
+    end
+  end
+
+  // member update
+  always_comb begin
+    table_write = entry;
+    state_new = first_state;
+    lom_new = first_lom;
+
+    // h1 kept for h2
+    if (first_h1) begin
+      table_write.h1_enabled = three_of_four(first_data[7:4], 4'b1001);
+      table_write.h1_normal = three_of_four(first_data[7:4], 4'b0110);
+      table_write.h1_ones = first_data == 8'hff;
+      table_write.h1_value = first_data[1:0];
+      table_write.increment = 1'b0;
+      table_write.decrement = 1'b0;
+    end
+
+    // pointer interpretation
+    if (first_h2) begin
+      if (second_ais) begin
+        table_write.bad_count = '0;
+        if (first_state != AIS) begin
+          if (entry.candidate == AIS_VALUE) begin
+            table_write.candidate_count = entry.candidate_count + 2'd1;
+            if (entry.candidate_count == 2'd2) begin
+              state_new = AIS;
+              table_write.candidate_count = '0;
+            end
+          end else begin
+            table_write.candidate = AIS_VALUE;
+            table_write.candidate_count = 2'd1;
+          end
+        end
+      end else if (first_state == NORM && entry.h1_enabled && second_in_range) begin
+        table_write.active = pointer_value;
+        table_write.candidate_count = '0;
+        table_write.bad_count = '0;
+      end else if (first_state == NORM && entry.h1_normal && second_in_range && second_equal_active) begin
+        table_write.candidate_count = '0;
+        table_write.bad_count = '0;
+      end else if (first_state == NORM && entry.h1_normal && second_increment) begin
+        table_write.active = second_active_up;
+        table_write.increment = 1'b1;
+        table_write.candidate_count = '0;
+        table_write.bad_count = '0;
+      end else if (first_state == NORM && entry.h1_normal && second_decrement) begin
+        table_write.active = second_active_down;
+        table_write.decrement = 1'b1;
+        table_write.candidate_count = '0;
+        table_write.bad_count = '0;
+      end else if (first_state == AIS && entry.h1_enabled && second_in_range) begin
+        state_new = NORM;
+        table_write.active = pointer_value;
+        table_write.candidate_count = '0;
+        table_write.bad_count = '0;
+      end else if ((entry.h1_normal || (first_state == LOP && entry.h1_enabled)) && second_in_range) begin
+        table_write.bad_count = '0;
+        if (second_equal_candidate) begin
+          table_write.candidate_count = entry.candidate_count + 2'd1;
+          if (entry.candidate_count == 2'd2) begin
+            state_new = NORM;
+            table_write.active = pointer_value;
+            table_write.candidate_count = '0;
+          end
+        end else begin
+          table_write.candidate = pointer_value;
+          table_write.candidate_count = 2'd1;
+        end
+      end else begin
+        table_write.candidate_count = '0;
+        if (first_state != LOP) begin
+          table_write.bad_count = entry.bad_count + 3'd1;
+          if (entry.bad_count == 3'd7) begin
+            state_new = LOP;
+            table_write.bad_count = '0;
+          end
+        end
+      end
+    end
+
+    // virtual container position
+    norm = state_new == NORM;
+    data_byte = norm && ((first_payload && !(first_stuff && entry.increment))
+                         || (first_h3 && entry.decrement));
+    hit_now = data_byte && second_hit;
+    aligned_now = norm && (entry.aligned || hit_now);
+    vc_start = data_byte && aligned_now && (hit_now || entry.vc_row == WRAP_ROW);
+    row_this = vc_start ? 4'd0 : entry.vc_row;
+    column_this = vc_start ? 9'd0 : entry.vc_column;
+    mfi_this = vc_start ? second_mfi_next : entry.mfi;
+    poh = column_this == 9'd0;
+    h4 = data_byte && aligned_now && poh && row_this == H4_ROW;
+    c4 = data_byte && aligned_now && !poh;
+    table_write.aligned = aligned_now;
+    table_write.mfi = mfi_this;
+    if (data_byte) begin
+      if (vc_start) begin
+        table_write.vc_row = 4'd0;
+        table_write.vc_column = 9'd1;
+      end else begin
+        table_write.vc_row = second_row_next;
+        table_write.vc_column = second_column_next;
+      end
+    end
+
+    // multiframe and control packet
+    mfi1 = first_data[3:0];
+    upper = first_data[7:4];
+    expected = second_mfi1_match;
+    event_set = 1'b0;
+    if (!aligned_now) begin
+      lom_new = 1'b1;
+      table_write.mf_count = '0;
+      table_write.mfi2_seen = 1'b0;
+      table_write.packet_open = 1'b0;
+    end else if (h4) begin
+      if (mfi1 == 4'd0 || mfi1 == 4'd14) begin
+        table_write.nibble = upper;
+      end
+      if (!first_lom) begin
+        if (expected) begin
+          table_write.mf_count = '0;
+          if (mfi1 == 4'd1) begin
+            table_write.mfi = {entry.nibble, upper, mfi1};
+          end
+        end else if (entry.mf_count == 2'd2) begin
+          lom_new = 1'b1;
+          table_write.mf_count = '0;
+          table_write.mfi2_seen = 1'b0;
+          table_write.mfi[3:0] = mfi1;
+        end else begin
+          table_write.mf_count = entry.mf_count + 2'd1;
+        end
+      end else if (expected) begin
+        if (entry.mf_count != 2'd2) begin
+          table_write.mf_count = entry.mf_count + 2'd1;
+        end
+        if (mfi1 == 4'd1 && entry.mf_count != 2'd0) begin
+          table_write.mfi = {entry.nibble, upper, mfi1};
+          table_write.mfi2_seen = 1'b1;
+        end
+        if (entry.mf_count != 2'd0 && (entry.mfi2_seen || (mfi1 == 4'd1))) begin
+          lom_new = 1'b0;
+          table_write.mf_count = '0;
+        end
+      end else begin
+        table_write.mfi[3:0] = mfi1;
+        table_write.mf_count = '0;
+      end
+
+      if (!lom_new && expected) begin
+        table_write.crc = second_crc;
+        case (mfi1)
+          4'd2: table_write.ctrl = upper;
+          4'd3: table_write.gid = upper[0];
+          4'd15: table_write.sq = {entry.nibble, upper};
+          default: begin
+          end
+        endcase
+        if (mfi1 == 4'd8) begin
+          table_write.packet_open = 1'b1;
+        end else if (mfi1 == 4'd7) begin
+          table_write.packet_open = 1'b0;
+          event_set = second_valid && entry.packet_open;
+        end
+      end else begin
+        table_write.packet_open = 1'b0;
+      end
+    end
+  end
+
+  assign flags_write = second_valid;
+  assign flags_index = first_slot;
+  assign flags_state = state_new;
+  assign flags_lom = lom_new;
+  assign event_index = first_slot;
+
+  // position of the member's next byte
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      third_valid <= 1'b0;
+      third_c4 <= 1'b0;
+      third_fail <= 1'b1;
+      third_data <= '0;
+      third_slot <= '0;
+      third_row <= '0;
+      third_column <= '0;
+      third_mfi <= '0;
+    end else begin
+      third_valid <= second_valid;
+      if (second_valid) begin
+        third_c4 <= c4 && !lom_new;
+        third_fail <= state_new != NORM || lom_new;
+        third_data <= first_data;
+        third_slot <= first_slot;
+        third_row <= table_write.vc_row;
+        third_column <= table_write.vc_column;
+        third_mfi <= table_write.mfi;
+      end
+    end
+  end
+
+  // N = MFI x 2340 + k, with 2340 = 4 x 585 and k = row x 260 + column - 1
+  assign mfi_product = {10'd0, third_mfi} + {7'd0, third_mfi, 3'd0} + {4'd0, third_mfi, 6'd0}
+                     + {1'b0, third_mfi, 9'd0};
+  assign position_base = {third_row, 8'd0} + {6'd0, third_row, 2'd0}
+                       + (third_column == 9'd0 ? 12'd0 : {3'd0, third_column} - 12'd1);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      fourth_valid <= 1'b0;
+      fourth_c4 <= 1'b0;
+      fourth_fail <= 1'b1;
+      fourth_data <= '0;
+      fourth_slot <= '0;
+      fourth_product <= '0;
+      fourth_base <= '0;
+    end else begin
+      fourth_valid <= third_valid;
+      if (third_valid) begin
+        fourth_c4 <= third_c4;
+        fourth_fail <= third_fail;
+        fourth_data <= third_data;
+        fourth_slot <= third_slot;
+        fourth_product <= mfi_product;
+        fourth_base <= position_base;
+      end
+    end
+  end
+
+  assign next_position = {fourth_product, 2'b00} + {12'd0, fourth_base};
+  assign byte_address = {fourth_product[5:0], 2'b00} + fourth_base[7:0] - 8'd1;
+
+  // payload bytes and group positions
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pw_valid <= 1'b0;
+      pw_data <= '0;
+      pw_position <= '0;
+      pw_address <= '0;
+      gp_valid <= 1'b0;
+      gp_counted <= 1'b0;
+      gp_slot <= '0;
+      gp_group <= '0;
+      gp_position <= '0;
+    end else begin
+      pw_valid <= fourth_valid && fourth_c4 && member_enable[fourth_slot]
+                  && !member_fail[fourth_slot];
+      gp_valid <= fourth_valid;
+      if (fourth_valid) begin
+        pw_data <= fourth_data;
+        pw_position <= member_position[6 * fourth_slot +: 6];
+        pw_address <= byte_address;
+        gp_counted <= member_enable[fourth_slot] && member_release[fourth_slot]
+                      && !member_fail[fourth_slot] && !fourth_fail;
+        gp_slot <= fourth_slot;
+        gp_group <= member_group[4 * fourth_slot +: 4];
+        gp_position <= next_position;
+      end
+    end
+  end
+
+  assign busy = first_valid || second_valid || third_valid || fourth_valid || pw_valid || gp_valid;
+
+endmodule

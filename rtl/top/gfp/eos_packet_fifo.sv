@@ -1,0 +1,525 @@
+module eos_packet_fifo
+  import eos_pkg::*;
+(
+  input  logic clock,
+  input  logic reset_n,
+
+  input  logic [1:0] gf_valid,
+  input  logic [3:0] gf_group,
+  input  logic [63:0] gf_data0,
+  input  logic [63:0] gf_data1,
+  input  logic [1:0] gf_sop,
+  input  logic [1:0] gf_eop,
+  input  logic [2:0] gf_bytes0,
+  input  logic [2:0] gf_bytes1,
+  input  logic [1:0] gf_err,
+
+  input  logic [GROUPS-1:0][1:0] group_port,
+  output logic [3:0] fifo_almost_full,
+  output logic fifo_drained,
+
+  output logic [63:0] client_data,
+  output logic client_valid,
+  input  logic [3:0] client_ready,
+  output logic [1:0] client_port,
+  output logic [3:0] client_group,
+  output logic client_sop,
+  output logic client_eop,
+  output logic [2:0] client_bytes,
+  output logic client_err
+);
+
+  localparam int INDEX_BITS = $clog2(GROUPS);
+  localparam int PORTS = 4;
+  localparam int MACROS = 4;
+  localparam int WORDS = 192;
+
+  // 16 cycles of two words in flight after the flag
+  localparam int ALMOST_FULL = WORDS - 32;
+
+  typedef struct packed {
+    logic [5:0] row;
+    logic [1:0] slot;
+  } place_t;
+
+  function automatic place_t advance(input place_t place);
+    place_t next;
+    if (place.slot == 2'd2) begin
+      next.row = place.row + 6'd1;
+      next.slot = 2'd0;
+    end else begin
+      next.row = place.row;
+      next.slot = place.slot + 2'd1;
+    end
+    return next;
+  endfunction
+
+  // data words use the three macros other than the row's tag macro, in increasing order
+  function automatic logic [1:0] data_macro(input place_t place);
+    return (place.slot < place.row[1:0]) ? place.slot : place.slot + 2'd1;
+  endfunction
+
+  // per port state
+  place_t write_place [PORTS];
+  logic [35:0] row_tags [PORTS];
+  logic [PORTS-1:0] tag_pending;
+  logic [35:0] pending_tags [PORTS];
+  place_t read_place [PORTS];
+  place_t issue_place [PORTS];
+  logic [7:0] stored [PORTS];
+  logic [1:0] issued [PORTS];
+  logic [3:0] ready_last;
+  logic [1:0] last_served;
+
+  // per macro skid register
+  logic [MACROS-1:0] skid_valid;
+  logic [7:0] skid_address [MACROS];
+  logic [63:0] skid_data [MACROS];
+
+  logic [MACROS-1:0] macro_enable;
+  logic [MACROS-1:0] macro_write;
+  logic [7:0] macro_address [MACROS];
+  logic [63:0] macro_write_data [MACROS];
+  logic [63:0] macro_read_data [MACROS];
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_ram
+    eos_fifo_ram u_fifo_ram (
+      .clock(clock),
+      .chip_enable(macro_enable[m]),
+      .write_enable(macro_write[m]),
+      .address(macro_address[m]),
+      .write_data(macro_write_data[m]),
+      .read_data(macro_read_data[m])
+    );
+  end
+
+  // write side
+  // every port's write is prepared from its own pointer, and the group's port only picks one
+  // at the end, so that the group lookup does not sit in front of the macro select
+  logic [1:0] write_port;
+  place_t place0;
+  place_t place1;
+  logic [11:0] tag0;
+  logic [11:0] tag1;
+  logic [35:0] tags_with0;
+  logic [35:0] tags_with1;
+  logic defer;
+  logic [35:0] row_tags_next;
+  logic flush_pending_tag;
+  logic [MACROS-1:0] new_valid;
+  logic [7:0] new_address [MACROS];
+  logic [63:0] new_data [MACROS];
+  logic [1:0] new_source [MACROS];
+  logic [35:0] tag_word;
+
+  place_t port_place0 [PORTS];
+  place_t port_place1 [PORTS];
+  logic [35:0] port_with0 [PORTS];
+  logic [35:0] port_with1 [PORTS];
+  logic [PORTS-1:0] port_defer;
+  logic [PORTS-1:0] port_flush_tag;
+  logic [35:0] port_row_tags [PORTS];
+  logic [35:0] port_tag_word [PORTS];
+  logic [MACROS-1:0] port_valid [PORTS];
+  logic [7:0] port_address [PORTS][MACROS];
+  logic [1:0] port_source [PORTS][MACROS];
+
+  localparam logic [1:0] FROM_DATA0 = 2'd0;
+  localparam logic [1:0] FROM_DATA1 = 2'd1;
+  localparam logic [1:0] FROM_TAG = 2'd2;
+  localparam logic [1:0] FROM_PENDING = 2'd3;
+
+  assign write_port = group_port[gf_group[INDEX_BITS-1:0]];
+  assign tag0 = {1'b0, 1'b1, gf_err[0], gf_bytes0, gf_eop[0], gf_sop[0], gf_group};
+  assign tag1 = {1'b0, 1'b1, gf_err[1], gf_bytes1, gf_eop[1], gf_sop[1], gf_group};
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      place_t here;
+      place_t after;
+      logic [1:0] macro0;
+      logic [1:0] macro1;
+      logic [1:0] tag_macro;
+      logic [1:0] pending_macro;
+      logic complete0;
+      logic complete1;
+      logic tag_write;
+      here = write_place[p];
+      after = advance(here);
+      macro0 = data_macro(here);
+      macro1 = data_macro(after);
+      tag_macro = here.row[1:0];
+      pending_macro = 2'(here.row[1:0] - 2'd1);
+      port_place0[p] = here;
+      port_place1[p] = after;
+
+      port_with0[p] = row_tags[p];
+      port_with0[p][12 * here.slot +: 12] = tag0;
+      port_with1[p] = port_with0[p];
+      port_with1[p][12 * after.slot +: 12] = tag1;
+
+      // a tag word is written when its row is complete
+      complete0 = gf_valid[0] && here.slot == 2'd2;
+      complete1 = gf_valid[1] && after.slot == 2'd2;
+      port_defer[p] = complete0 && gf_valid[1] && here.row[1:0] == 2'd0;
+      tag_write = (complete0 && !port_defer[p]) || complete1;
+      port_tag_word[p] = complete1 ? port_with1[p] : port_with0[p];
+      if (complete0) begin
+        port_row_tags[p] = gf_valid[1] ? {24'h000000, tag1} : '0;
+      end else if (complete1) begin
+        port_row_tags[p] = '0;
+      end else if (gf_valid[1]) begin
+        port_row_tags[p] = port_with1[p];
+      end else begin
+        port_row_tags[p] = port_with0[p];
+      end
+
+      // the next row's first data word shares macro 0 with a completed row-0-mod-4 tag word, so that
+      // tag word is held and written with the port's next write, which never uses macro 0
+      port_flush_tag[p] = gf_valid[0] && tag_pending[p];
+
+      port_valid[p] = '0;
+      for (int m = 0; m < MACROS; m++) begin
+        port_address[p][m] = {2'(p), here.row};
+        port_source[p][m] = FROM_DATA0;
+      end
+      if (gf_valid[0]) begin
+        port_valid[p][macro0] = 1'b1;
+      end
+      if (gf_valid[1]) begin
+        port_valid[p][macro1] = 1'b1;
+        port_address[p][macro1] = {2'(p), after.row};
+        port_source[p][macro1] = FROM_DATA1;
+      end
+      if (tag_write) begin
+        port_valid[p][tag_macro] = 1'b1;
+        port_address[p][tag_macro] = {2'(p), here.row};
+        port_source[p][tag_macro] = FROM_TAG;
+      end
+      if (port_flush_tag[p]) begin
+        port_valid[p][pending_macro] = 1'b1;
+        port_address[p][pending_macro] = {2'(p), here.row - 6'd1};
+        port_source[p][pending_macro] = FROM_PENDING;
+      end
+    end
+
+    place0 = port_place0[write_port];
+    place1 = port_place1[write_port];
+    tags_with0 = port_with0[write_port];
+    tags_with1 = port_with1[write_port];
+    defer = port_defer[write_port];
+    row_tags_next = port_row_tags[write_port];
+    flush_pending_tag = port_flush_tag[write_port];
+    tag_word = port_tag_word[write_port];
+    new_valid = port_valid[write_port];
+    for (int m = 0; m < MACROS; m++) begin
+      new_address[m] = port_address[write_port][m];
+      new_source[m] = port_source[write_port][m];
+      case (new_source[m])
+        FROM_DATA0: new_data[m] = gf_data0;
+        FROM_DATA1: new_data[m] = gf_data1;
+        FROM_TAG: new_data[m] = {28'h0000000, tag_word};
+        default: new_data[m] = {28'h0000000, pending_tags[write_port]};
+      endcase
+    end
+  end
+
+  // read candidates, one per port
+  // no read is issued to a macro whose skid register is full, so every skid drains in the next cycle
+  logic [PORTS-1:0] eligible;
+  logic [PORTS-1:0] bypass;
+  logic [PORTS-1:0] data_skid;
+  logic [PORTS-1:0] data_memory;
+  logic [PORTS-1:0] tag_row_open;
+  logic [PORTS-1:0] tag_deferred;
+  logic [PORTS-1:0] tag_skid;
+  logic [PORTS-1:0] tag_memory;
+  logic [PORTS-1:0] empty;
+  logic [MACROS-1:0] skid_hit [PORTS];
+  logic [MACROS-1:0] port_request [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      place_t place;
+      place_t written;
+      logic [1:0] data_index;
+      logic [1:0] tag_index;
+      place = issue_place[p];
+      written = write_place[p];
+      data_index = data_macro(place);
+      tag_index = place.row[1:0];
+      for (int m = 0; m < MACROS; m++) begin
+        skid_hit[p][m] = skid_valid[m] && skid_address[m] == {2'(p), place.row};
+      end
+      empty[p] = stored[p] == 8'(issued[p]);
+      bypass[p] = empty[p] && gf_valid[0] && write_port == 2'(p);
+      data_skid[p] = skid_hit[p][data_index];
+      data_memory[p] = !bypass[p] && !data_skid[p];
+      tag_row_open[p] = place.row == written.row && place.slot < written.slot;
+      tag_deferred[p] = tag_pending[p] && place.row == written.row - 6'd1;
+      tag_skid[p] = skid_hit[p][tag_index];
+      tag_memory[p] = !bypass[p] && !tag_row_open[p] && !tag_deferred[p] && !tag_skid[p];
+      eligible[p] = ready_last[p]
+                  && (bypass[p]
+                   || (!empty[p]
+                    && !(data_memory[p] && skid_valid[data_index])
+                    && !(tag_memory[p] && skid_valid[tag_index])));
+      port_request[p] = '0;
+      if (data_memory[p]) begin
+        port_request[p][data_index] = 1'b1;
+      end
+      if (tag_memory[p]) begin
+        port_request[p][tag_index] = 1'b1;
+      end
+    end
+  end
+
+  // round robin after the port served last
+  logic issue;
+  logic [1:0] chosen;
+  logic [PORTS-1:0] grant;
+  logic [PORTS-1:0] ahead [PORTS];
+
+  always_comb begin
+    issue = 1'b0;
+    chosen = last_served;
+    for (int k = 4; k >= 1; k--) begin
+      if (eligible[2'(last_served + 2'(k))]) begin
+        issue = 1'b1;
+        chosen = 2'(last_served + 2'(k));
+      end
+    end
+
+    // one-hot form of the same choice for the macro controls
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        ahead[p][q] = 2'(q - 32'(last_served) - 1) < 2'(p - 32'(last_served) - 1);
+      end
+      grant[p] = eligible[p] && (eligible & ahead[p]) == '0;
+    end
+  end
+
+  // read source of the chosen word
+  place_t chosen_place;
+  logic [1:0] chosen_data_macro;
+  logic [1:0] chosen_tag_macro;
+  logic [63:0] forward_data;
+  logic [9:0] forward_tag;
+
+  always_comb begin
+    chosen_place = issue_place[chosen];
+    chosen_data_macro = data_macro(chosen_place);
+    chosen_tag_macro = chosen_place.row[1:0];
+    if (bypass[chosen]) begin
+      forward_data = gf_data0;
+    end else begin
+      forward_data = skid_data[chosen_data_macro];
+    end
+    if (bypass[chosen]) begin
+      forward_tag = tag0[9:0];
+    end else if (tag_row_open[chosen]) begin
+      forward_tag = row_tags[chosen][12 * chosen_place.slot +: 10];
+    end else if (tag_deferred[chosen]) begin
+      forward_tag = pending_tags[chosen][12 * chosen_place.slot +: 10];
+    end else begin
+      forward_tag = skid_data[chosen_tag_macro][12 * chosen_place.slot +: 10];
+    end
+  end
+
+  // macro access order is skid drain, read, new write
+  // a new write that meets a read or a drain waits in the skid register for one cycle
+  logic [MACROS-1:0] read_request;
+  logic [7:0] read_address;
+
+  always_comb begin
+    read_request = '0;
+    read_address = 8'h00;
+    for (int p = 0; p < PORTS; p++) begin
+      if (grant[p]) begin
+        read_request = read_request | port_request[p];
+        read_address = read_address | {2'(p), issue_place[p].row};
+      end
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      macro_enable[m] = skid_valid[m] || read_request[m] || new_valid[m];
+      macro_write[m] = skid_valid[m] || (!read_request[m] && new_valid[m]);
+      macro_write_data[m] = skid_valid[m] ? skid_data[m] : new_data[m];
+      if (skid_valid[m]) begin
+        macro_address[m] = skid_address[m];
+      end else if (read_request[m]) begin
+        macro_address[m] = read_address;
+      end else begin
+        macro_address[m] = new_address[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      skid_valid <= '0;
+      for (int m = 0; m < MACROS; m++) begin
+        skid_address[m] <= '0;
+        skid_data[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        skid_valid[m] <= new_valid[m] && (skid_valid[m] || read_request[m]);
+        if (new_valid[m]) begin
+          skid_address[m] <= new_address[m];
+          skid_data[m] <= new_data[m];
+        end
+      end
+    end
+  end
+
+  // offer and refusal
+  logic taken;
+  logic refused;
+  logic [1:0] read_stage_port;
+  logic read_stage_valid;
+  logic [1:0] read_stage_slot;
+  logic read_stage_data_memory;
+  logic read_stage_tag_memory;
+  logic [1:0] read_stage_data_macro;
+  logic [1:0] read_stage_tag_macro;
+  logic [63:0] read_stage_data;
+  logic [9:0] read_stage_tag;
+  logic [63:0] word_data;
+  logic [9:0] word_tag;
+  logic keep_read_stage;
+  logic keep_issue;
+
+  assign taken = client_valid && client_ready[client_port];
+  assign refused = client_valid && !client_ready[client_port];
+  assign keep_read_stage = read_stage_valid && !(refused && read_stage_port == client_port);
+  assign keep_issue = issue && !(refused && chosen == client_port);
+
+  always_comb begin
+    word_data = read_stage_data_memory ? macro_read_data[read_stage_data_macro] : read_stage_data;
+    if (read_stage_tag_memory) begin
+      word_tag = macro_read_data[read_stage_tag_macro][12 * read_stage_slot +: 10];
+    end else begin
+      word_tag = read_stage_tag;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_stage_valid <= 1'b0;
+      read_stage_port <= 2'd0;
+      read_stage_slot <= 2'd0;
+      read_stage_data_memory <= 1'b0;
+      read_stage_tag_memory <= 1'b0;
+      read_stage_data_macro <= 2'd0;
+      read_stage_tag_macro <= 2'd0;
+      read_stage_data <= '0;
+      read_stage_tag <= '0;
+      last_served <= 2'd0;
+    end else begin
+      read_stage_valid <= keep_issue;
+      if (issue) begin
+        read_stage_port <= chosen;
+        read_stage_slot <= chosen_place.slot;
+        read_stage_data_memory <= data_memory[chosen];
+        read_stage_tag_memory <= tag_memory[chosen];
+        read_stage_data_macro <= chosen_data_macro;
+        read_stage_tag_macro <= chosen_tag_macro;
+        read_stage_data <= forward_data;
+        read_stage_tag <= forward_tag;
+        last_served <= chosen;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      client_valid <= 1'b0;
+      client_data <= '0;
+      client_port <= 2'd0;
+      client_group <= 4'h0;
+      client_sop <= 1'b0;
+      client_eop <= 1'b0;
+      client_bytes <= 3'd0;
+      client_err <= 1'b0;
+    end else begin
+      client_valid <= keep_read_stage;
+      if (read_stage_valid) begin
+        client_data <= word_data;
+        client_port <= read_stage_port;
+        client_group <= word_tag[3:0];
+        client_sop <= word_tag[4];
+        client_eop <= word_tag[5];
+        client_bytes <= word_tag[8:6];
+        client_err <= word_tag[9];
+      end
+    end
+  end
+
+  // pointers and counts
+  logic [7:0] stored_next [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      stored_next[p] = stored[p];
+      if (gf_valid[0] && write_port == 2'(p)) begin
+        stored_next[p] = stored_next[p] + 8'(gf_valid[0]) + 8'(gf_valid[1]);
+      end
+      if (taken && client_port == 2'(p)) begin
+        stored_next[p] = stored_next[p] - 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        write_place[p] <= '0;
+        row_tags[p] <= '0;
+        pending_tags[p] <= '0;
+        read_place[p] <= '0;
+        issue_place[p] <= '0;
+        stored[p] <= '0;
+        issued[p] <= '0;
+      end
+      tag_pending <= '0;
+      ready_last <= '0;
+      fifo_almost_full <= '0;
+      fifo_drained <= 1'b1;
+    end else begin
+      ready_last <= client_ready;
+      fifo_drained <= 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        stored[p] <= stored_next[p];
+        fifo_almost_full[p] <= stored_next[p] > 8'(ALMOST_FULL);
+        if (stored_next[p] != 8'd0) begin
+          fifo_drained <= 1'b0;
+        end
+
+        if (gf_valid[0] && write_port == 2'(p)) begin
+          write_place[p] <= gf_valid[1] ? advance(place1) : place1;
+          row_tags[p] <= row_tags_next;
+          if (defer) begin
+            tag_pending[p] <= 1'b1;
+            pending_tags[p] <= tags_with0;
+          end else if (flush_pending_tag) begin
+            tag_pending[p] <= 1'b0;
+          end
+        end
+
+        if (refused && client_port == 2'(p)) begin
+          issue_place[p] <= read_place[p];
+          issued[p] <= 2'd0;
+        end else begin
+          if (issue && chosen == 2'(p)) begin
+            issue_place[p] <= advance(issue_place[p]);
+          end
+          issued[p] <= issued[p] + 2'(issue && chosen == 2'(p)) - 2'(taken && client_port == 2'(p));
+        end
+        if (taken && client_port == 2'(p)) begin
+          read_place[p] <= advance(read_place[p]);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,705 @@
+module eos_read_ctrl
+  import eos_pkg::*;
+(
+  input  logic clock,
+  input  logic reset_n,
+
+  input  logic [LANES-1:0] gp_valid,
+  input  logic [GROUP_BITS*LANES-1:0] gp_group,
+  input  logic [LANES-1:0] gp_present,
+  input  logic [POSITION_BITS*LANES-1:0] gp_min,
+  input  logic [POSITION_BITS*LANES-1:0] gp_max,
+
+  input  logic [GROUPS-1:0] group_enable,
+  input  logic [2*GROUPS-1:0] group_port,
+  input  logic [3:0] fifo_almost_full,
+
+  input  logic sw_valid,
+  input  logic [GROUP_BITS-1:0] sw_group,
+  input  logic sw_half,
+  input  logic [5:0] sw_base,
+  input  logic [8:0] sw_count,
+  input  logic [POSITION_BITS-1:0] sw_position,
+  input  logic sw_now,
+
+  input  logic table_write,
+  input  logic [6:0] table_address,
+  input  logic [63:0] table_data,
+
+  output logic pointer_enable,
+  output logic pointer_write,
+  output logic [6:0] pointer_address,
+  output logic [63:0] pointer_write_data,
+  input  logic [63:0] pointer_read_data,
+
+  output logic [4*LANES-1:0] rc_read,
+  output logic [7:0] rc_address,
+  input  logic [4*LANES-1:0] rc_grant,
+  input  logic [512*LANES-1:0] bank_data,
+
+  output logic rd_valid,
+  output logic [GROUP_BITS-1:0] rd_group,
+  output logic [63:0] rd_data,
+  output logic [3:0] rd_count,
+  output logic [POSITION_BITS-1:0] rd_position,
+  output logic group_flush_valid,
+  output logic [GROUP_BITS-1:0] group_flush_group,
+
+  output logic [POSITION_BITS*GROUPS-1:0] read_position,
+  output logic [GROUPS-1:0] group_released,
+  output logic [GROUPS-1:0] group_loa,
+  output logic [GROUPS-1:0] loa_event,
+  output logic [GROUPS-1:0] overrun_event
+);
+
+  localparam int GROUP_INDEX = $clog2(GROUPS);
+  localparam int STEP_BITS = 5;
+  localparam int AVAIL_BITS = 9;
+  localparam int STEP_BYTES = 8;
+  localparam int LANE_BYTES = 16;
+  localparam int BANKS = 4;
+
+  // N runs from 0 to 4096 x 2340 - 1 and then wraps
+  localparam logic [POSITION_BITS-1:0] POSITION_LAST = 24'd9584639;
+  localparam logic signed [POSITION_BITS:0] MODULUS = 25'sd9584640;
+  localparam logic signed [POSITION_BITS:0] HALF = 25'sd4792320;
+  localparam logic signed [POSITION_BITS:0] WINDOW_LIMIT = 25'sd256;
+  localparam logic signed [POSITION_BITS:0] AVAIL_LIMIT = 25'sd511;
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_ALIGN = 2'd1;
+  localparam logic [1:0] STATE_RUN = 2'd2;
+
+  function automatic logic signed [POSITION_BITS:0] difference(
+    input logic [POSITION_BITS-1:0] later,
+    input logic [POSITION_BITS-1:0] earlier
+  );
+    logic signed [POSITION_BITS:0] wide_later;
+    logic signed [POSITION_BITS:0] wide_earlier;
+    wide_later = {1'b0, later};
+    wide_earlier = {1'b0, earlier};
+    return wide_later - wide_earlier;
+  endfunction
+
+  // modular order and distance from one signed difference
+  function automatic logic at_or_past(input logic signed [POSITION_BITS:0] delta);
+    return (delta >= 0 && delta < HALF) || (delta < -HALF);
+  endfunction
+
+  function automatic logic distance_at_most(
+    input logic signed [POSITION_BITS:0] delta,
+    input logic signed [POSITION_BITS:0] limit
+  );
+    return (delta >= 0 && delta <= limit) || (delta < 0 && delta <= limit - MODULUS);
+  endfunction
+
+  // lane reports, lane k group g at index GROUPS x k + g
+  logic [LANES*GROUPS-1:0] lane_present;
+  logic [POSITION_BITS*LANES*GROUPS-1:0] lane_min;
+  logic [POSITION_BITS*LANES*GROUPS-1:0] lane_max;
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!reset_n) begin
+          lane_present[GROUPS*k+g] <= 1'b0;
+        end else if (gp_valid[k] && gp_group[GROUP_BITS*k +: GROUP_BITS] == GROUP_BITS'(g)) begin
+          lane_present[GROUPS*k+g] <= gp_present[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (gp_valid[k] && gp_group[GROUP_BITS*k +: GROUP_BITS] == GROUP_BITS'(g)) begin
+          lane_min[POSITION_BITS*(GROUPS*k+g) +: POSITION_BITS] <= gp_min[POSITION_BITS*k +: POSITION_BITS];
+          lane_max[POSITION_BITS*(GROUPS*k+g) +: POSITION_BITS] <= gp_max[POSITION_BITS*k +: POSITION_BITS];
+        end
+      end
+    end
+  end
+
+  // group state, gathered from the group blocks below
+  logic [POSITION_BITS*GROUPS-1:0] position_all;
+  logic [STEP_BITS*GROUPS-1:0] step_all;
+  logic [STEP_BITS*GROUPS-1:0] last_step_all;
+  logic [9*GROUPS-1:0] member_count_all;
+  logic [GROUPS-1:0] table_half_all;
+  logic [6*GROUPS-1:0] table_base_all;
+  logic [GROUPS-1:0] flush_pending;
+  logic [GROUPS-1:0] eligible;
+
+  // alignment check, one group per cycle in three stages
+  logic [GROUP_INDEX-1:0] check_group;
+  logic check_valid;
+  logic [GROUP_INDEX-1:0] check_group_selected;
+  logic [LANES-1:0] check_present;
+  logic [POSITION_BITS*LANES-1:0] check_min;
+  logic [POSITION_BITS*LANES-1:0] check_max;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      check_group <= '0;
+      check_valid <= 1'b0;
+    end else begin
+      check_group <= (check_group == GROUP_INDEX'(GROUPS - 1)) ? '0 : check_group + 1'b1;
+      check_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    check_group_selected <= check_group;
+    for (int k = 0; k < LANES; k++) begin
+      check_present[k] <= lane_present[GROUPS*k + int'(check_group)];
+      check_min[POSITION_BITS*k +: POSITION_BITS] <= lane_min[POSITION_BITS*(GROUPS*k + int'(check_group)) +: POSITION_BITS];
+      check_max[POSITION_BITS*k +: POSITION_BITS] <= lane_max[POSITION_BITS*(GROUPS*k + int'(check_group)) +: POSITION_BITS];
+    end
+  end
+
+  // earliest minimum and latest maximum over present lanes
+  logic [1:0] pair_present;
+  logic [2*POSITION_BITS-1:0] pair_low;
+  logic [2*POSITION_BITS-1:0] pair_high;
+  logic span_present;
+  logic [POSITION_BITS-1:0] span_low;
+  logic [POSITION_BITS-1:0] span_high;
+  logic [POSITION_BITS-1:0] first_min;
+  logic [POSITION_BITS-1:0] second_min;
+  logic [POSITION_BITS-1:0] first_max;
+  logic [POSITION_BITS-1:0] second_max;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      first_min = check_min[POSITION_BITS*(2*h) +: POSITION_BITS];
+      second_min = check_min[POSITION_BITS*(2*h+1) +: POSITION_BITS];
+      first_max = check_max[POSITION_BITS*(2*h) +: POSITION_BITS];
+      second_max = check_max[POSITION_BITS*(2*h+1) +: POSITION_BITS];
+      pair_present[h] = check_present[2*h] || check_present[2*h+1];
+      if (!check_present[2*h]) begin
+        pair_low[POSITION_BITS*h +: POSITION_BITS] = second_min;
+        pair_high[POSITION_BITS*h +: POSITION_BITS] = second_max;
+      end else if (!check_present[2*h+1]) begin
+        pair_low[POSITION_BITS*h +: POSITION_BITS] = first_min;
+        pair_high[POSITION_BITS*h +: POSITION_BITS] = first_max;
+      end else begin
+        pair_low[POSITION_BITS*h +: POSITION_BITS] = at_or_past(difference(second_min, first_min)) ? first_min : second_min;
+        pair_high[POSITION_BITS*h +: POSITION_BITS] = at_or_past(difference(first_max, second_max)) ? first_max : second_max;
+      end
+    end
+    span_present = |pair_present;
+    if (!pair_present[0]) begin
+      span_low = pair_low[POSITION_BITS +: POSITION_BITS];
+      span_high = pair_high[POSITION_BITS +: POSITION_BITS];
+    end else if (!pair_present[1]) begin
+      span_low = pair_low[0 +: POSITION_BITS];
+      span_high = pair_high[0 +: POSITION_BITS];
+    end else begin
+      span_low = at_or_past(difference(pair_low[POSITION_BITS +: POSITION_BITS], pair_low[0 +: POSITION_BITS]))
+                 ? pair_low[0 +: POSITION_BITS] : pair_low[POSITION_BITS +: POSITION_BITS];
+      span_high = at_or_past(difference(pair_high[0 +: POSITION_BITS], pair_high[POSITION_BITS +: POSITION_BITS]))
+                  ? pair_high[0 +: POSITION_BITS] : pair_high[POSITION_BITS +: POSITION_BITS];
+    end
+  end
+
+  logic judge_valid;
+  logic [GROUP_INDEX-1:0] judge_group;
+  logic judge_present;
+  logic [POSITION_BITS-1:0] judge_low;
+  logic [POSITION_BITS-1:0] judge_high;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      judge_valid <= 1'b0;
+    end else begin
+      judge_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    judge_group <= check_group_selected;
+    judge_present <= span_present;
+    judge_low <= span_low;
+    judge_high <= span_high;
+  end
+
+  // window checks against the group's read position
+  logic [POSITION_BITS-1:0] judge_position;
+  logic signed [POSITION_BITS:0] ahead_delta;
+  logic signed [POSITION_BITS:0] lead_delta;
+  logic spread_over;
+  logic ahead_over;
+  logic [AVAIL_BITS-1:0] lead;
+
+  always_comb begin
+    judge_position = position_all[POSITION_BITS*judge_group +: POSITION_BITS];
+    ahead_delta = difference(judge_high, judge_position);
+    lead_delta = difference(judge_low, judge_position);
+    spread_over = !distance_at_most(difference(judge_high, judge_low), WINDOW_LIMIT);
+    ahead_over = at_or_past(ahead_delta) && !distance_at_most(ahead_delta, WINDOW_LIMIT);
+    if (!judge_present || !at_or_past(lead_delta)) begin
+      lead = '0;
+    end else if (distance_at_most(lead_delta, AVAIL_LIMIT)) begin
+      lead = lead_delta[AVAIL_BITS-1:0];
+    end else begin
+      lead = '1;
+    end
+  end
+
+  // holdback by client port
+  logic [3:0] almost_full;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      almost_full <= '0;
+    end else begin
+      almost_full <= fifo_almost_full;
+    end
+  end
+
+  // step scheduling
+  logic [GROUP_INDEX-1:0] last_served;
+  logic chosen_valid;
+  logic [GROUP_INDEX-1:0] chosen;
+  logic flush_any;
+  logic [GROUP_INDEX-1:0] flush_chosen;
+  logic room;
+  logic issue_step;
+  logic issue_flush;
+  logic [STEP_BITS-1:0] chosen_step;
+  logic [2:0] chosen_remainder;
+  logic [3:0] step_count;
+  logic [6:0] step_address;
+
+  logic transfer_valid;
+  logic transfer_read;
+  logic [GROUP_INDEX-1:0] transfer_group;
+  logic [POSITION_BITS-1:0] transfer_position;
+  logic [3:0] transfer_count;
+  logic transfer_flush;
+
+  logic [1:0] queue_count;
+
+  // round robin from the group after the last one served
+  always_comb begin
+    chosen_valid = 1'b0;
+    chosen = '0;
+    for (int offset = GROUPS; offset >= 1; offset--) begin
+      if (eligible[(int'(last_served) + offset) % GROUPS]) begin
+        chosen_valid = 1'b1;
+        chosen = GROUP_INDEX'((int'(last_served) + offset) % GROUPS);
+      end
+    end
+    flush_any = |flush_pending;
+    flush_chosen = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (flush_pending[g]) begin
+        flush_chosen = GROUP_INDEX'(g);
+      end
+    end
+  end
+
+  // at most two entries may wait behind the step in progress
+  assign room = queue_count == 2'd0 || (queue_count == 2'd1 && !transfer_valid);
+  assign issue_flush = room && flush_any;
+  assign issue_step = room && !flush_any && chosen_valid && !table_write;
+
+  always_comb begin
+    chosen_step = step_all[STEP_BITS*chosen +: STEP_BITS];
+    chosen_remainder = member_count_all[9*chosen +: 3];
+    if (chosen_step == last_step_all[STEP_BITS*chosen +: STEP_BITS] && chosen_remainder != 3'd0) begin
+      step_count = {1'b0, chosen_remainder};
+    end else begin
+      step_count = 4'd8;
+    end
+    step_address = {table_half_all[chosen], table_base_all[6*chosen +: 6] + 6'(chosen_step)};
+  end
+
+  // pointer table port, table writes first
+  assign pointer_enable = table_write || issue_step;
+  assign pointer_write = table_write;
+  assign pointer_address = table_write ? table_address : step_address;
+  assign pointer_write_data = table_data;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      last_served <= '0;
+    end else if (issue_step) begin
+      last_served <= chosen;
+    end
+  end
+
+  // per group state
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [1:0] state;
+    logic [POSITION_BITS-1:0] position;
+    logic [STEP_BITS-1:0] step;
+    logic [AVAIL_BITS-1:0] avail;
+    logic table_half;
+    logic [5:0] table_base;
+    logic [8:0] member_count;
+    logic switch_valid;
+    logic switch_now;
+    logic switch_half;
+    logic [5:0] switch_base;
+    logic [8:0] switch_count;
+    logic [POSITION_BITS-1:0] switch_position;
+    logic [STEP_BITS-1:0] last_step;
+    logic switch_due;
+    logic judged;
+    logic issued;
+    logic advance;
+    logic [AVAIL_BITS-1:0] avail_base;
+
+    assign last_step = STEP_BITS'((member_count - 9'd1) >> 3);
+    assign switch_due = switch_valid && step == '0 && (switch_now || position == switch_position);
+    assign eligible[g] = state == STATE_RUN && group_enable[g] && avail != '0 && member_count != '0
+                         && !switch_due && !flush_pending[g] && !almost_full[group_port[2*g +: 2]];
+    assign judged = judge_valid && judge_group == GROUP_INDEX'(g);
+    assign issued = issue_step && chosen == GROUP_INDEX'(g);
+    assign advance = issued && step == last_step;
+    assign avail_base = (judged && state == STATE_RUN) ? lead : avail;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        state <= STATE_IDLE;
+        position <= '0;
+        step <= '0;
+        avail <= '0;
+        flush_pending[g] <= 1'b0;
+        loa_event[g] <= 1'b0;
+        overrun_event[g] <= 1'b0;
+        table_half <= 1'b0;
+        table_base <= '0;
+        member_count <= '0;
+        switch_valid <= 1'b0;
+        switch_now <= 1'b0;
+      end else begin
+        loa_event[g] <= 1'b0;
+        overrun_event[g] <= 1'b0;
+
+        // step issue
+        if (issued) begin
+          step <= advance ? '0 : step + 1'b1;
+        end
+        if (advance) begin
+          position <= (position == POSITION_LAST) ? '0 : position + 1'b1;
+        end
+        if (advance && avail_base != '0) begin
+          avail <= avail_base - 1'b1;
+        end else begin
+          avail <= avail_base;
+        end
+
+        if (issue_flush && flush_chosen == GROUP_INDEX'(g)) begin
+          flush_pending[g] <= 1'b0;
+        end
+
+        // alignment
+        case (state)
+          STATE_IDLE: begin
+            if (group_enable[g] && member_count != '0) begin
+              state <= STATE_ALIGN;
+            end
+          end
+          STATE_ALIGN: begin
+            if (!group_enable[g] || member_count == '0) begin
+              state <= STATE_IDLE;
+            end else if (judged && judge_present && !spread_over) begin
+              state <= STATE_RUN;
+              position <= judge_low;
+              step <= '0;
+              avail <= '0;
+              switch_now <= 1'b1;
+            end
+          end
+          STATE_RUN: begin
+            if (!group_enable[g] || member_count == '0) begin
+              state <= STATE_IDLE;
+              step <= '0;
+              flush_pending[g] <= 1'b1;
+            end else if (judged && judge_present && (spread_over || ahead_over)) begin
+              state <= STATE_ALIGN;
+              step <= '0;
+              flush_pending[g] <= 1'b1;
+              loa_event[g] <= spread_over;
+              overrun_event[g] <= !spread_over;
+            end
+          end
+          default: begin
+            state <= STATE_IDLE;
+          end
+        endcase
+
+        // table switch
+        if (switch_due) begin
+          table_half <= switch_half;
+          table_base <= switch_base;
+          member_count <= switch_count;
+          switch_valid <= 1'b0;
+        end
+        if (sw_valid && sw_group == GROUP_BITS'(g)) begin
+          switch_valid <= 1'b1;
+          switch_now <= sw_now;
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (sw_valid && sw_group == GROUP_BITS'(g)) begin
+        switch_half <= sw_half;
+        switch_base <= sw_base;
+        switch_count <= sw_count;
+        switch_position <= sw_position;
+      end
+    end
+
+    assign position_all[POSITION_BITS*g +: POSITION_BITS] = position;
+    assign step_all[STEP_BITS*g +: STEP_BITS] = step;
+    assign last_step_all[STEP_BITS*g +: STEP_BITS] = last_step;
+    assign member_count_all[9*g +: 9] = member_count;
+    assign table_half_all[g] = table_half;
+    assign table_base_all[6*g +: 6] = table_base;
+
+    assign read_position[POSITION_BITS*g +: POSITION_BITS] = position;
+    assign group_released[g] = state == STATE_RUN;
+    assign group_loa[g] = state == STATE_ALIGN;
+  end
+
+  // table read in flight
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      transfer_valid <= 1'b0;
+      transfer_read <= 1'b0;
+    end else begin
+      transfer_valid <= issue_step || issue_flush;
+      transfer_read <= issue_step;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    transfer_group <= issue_flush ? flush_chosen : chosen;
+    transfer_position <= position_all[POSITION_BITS*chosen +: POSITION_BITS];
+    transfer_count <= issue_flush ? 4'd0 : step_count;
+    transfer_flush <= issue_flush;
+  end
+
+  // entry queue
+  typedef struct packed {
+    logic [63:0] entry;
+    logic [GROUP_INDEX-1:0] group;
+    logic [POSITION_BITS-1:0] position;
+    logic [3:0] count;
+    logic flush;
+  } step_t;
+
+  step_t transfer_step;
+  step_t queue_first;
+  step_t queue_second;
+  step_t head;
+
+  assign transfer_step.entry = transfer_read ? pointer_read_data : '0;
+  assign transfer_step.group = transfer_group;
+  assign transfer_step.position = transfer_position;
+  assign transfer_step.count = transfer_count;
+  assign transfer_step.flush = transfer_flush;
+
+  logic step_valid;
+  logic step_done;
+  logic step_load;
+  logic head_valid;
+  logic queue_pop;
+  logic queue_push;
+
+  assign step_load = !step_valid || step_done;
+  assign head_valid = queue_count != 2'd0 || transfer_valid;
+  assign queue_pop = step_load && queue_count != 2'd0;
+  assign queue_push = transfer_valid && !(step_load && queue_count == 2'd0);
+  assign head = (queue_count != 2'd0) ? queue_first : transfer_step;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (queue_pop) begin
+      if (queue_push && queue_count == 2'd1) begin
+        queue_first <= transfer_step;
+      end else begin
+        queue_first <= queue_second;
+      end
+      if (queue_push && queue_count == 2'd2) begin
+        queue_second <= transfer_step;
+      end
+    end else if (queue_push) begin
+      if (queue_count == 2'd0) begin
+        queue_first <= transfer_step;
+      end else begin
+        queue_second <= transfer_step;
+      end
+    end
+  end
+
+  // step in progress, byte i from lane [8i+7:8i+6], bank [8i+5:8i+4], byte lane [8i+3:8i]
+  logic [63:0] step_entry;
+  logic [GROUP_INDEX-1:0] step_group;
+  logic [POSITION_BITS-1:0] step_position;
+  logic [3:0] step_total;
+  logic step_flush;
+  logic [STEP_BYTES-1:0] remaining;
+  logic [STEP_BYTES-1:0] winner;
+  logic [STEP_BYTES-1:0] served;
+
+  // two bytes on one lane and byte lane: the lower one goes first
+  always_comb begin
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      winner[i] = remaining[i];
+      for (int p = 0; p < STEP_BYTES; p++) begin
+        if (p < i && remaining[p] && step_entry[8*p+6 +: 2] == step_entry[8*i+6 +: 2]
+            && step_entry[8*p +: 4] == step_entry[8*i +: 4]) begin
+          winner[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4 * LANES; r++) begin
+      rc_read[r] = 1'b0;
+      for (int i = 0; i < STEP_BYTES; i++) begin
+        if (winner[i] && step_entry[8*i+4 +: 4] == 4'(r)) begin
+          rc_read[r] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      served[i] = winner[i] && rc_grant[step_entry[8*i+4 +: 4]];
+    end
+  end
+
+  assign rc_address = step_position[7:0];
+  assign step_done = step_valid && (remaining & ~served) == '0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      step_valid <= 1'b0;
+      remaining <= '0;
+    end else if (step_load) begin
+      step_valid <= head_valid;
+      remaining <= head_valid ? STEP_BYTES'((9'd1 << head.count) - 9'd1) : '0;
+    end else begin
+      remaining <= remaining & ~served;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (step_load) begin
+      step_entry <= head.entry;
+      step_group <= head.group;
+      step_position <= head.position;
+      step_total <= head.count;
+      step_flush <= head.flush;
+    end
+  end
+
+  // selects for the data cycle, set before the bank data arrives
+  logic [2*LANES*LANE_BYTES-1:0] bank_select;
+
+  always_comb begin
+    for (int s = 0; s < LANES * LANE_BYTES; s++) begin
+      bank_select[2*s +: 2] = '0;
+      for (int i = 0; i < STEP_BYTES; i++) begin
+        if (winner[i] && step_entry[8*i+6 +: 2] == 2'(s / LANE_BYTES) && step_entry[8*i +: 4] == 4'(s % LANE_BYTES)) begin
+          bank_select[2*s +: 2] = bank_select[2*s +: 2] | step_entry[8*i+4 +: 2];
+        end
+      end
+    end
+  end
+
+  logic data_valid;
+  logic data_done;
+  logic [STEP_BYTES-1:0] data_served;
+  logic [2*LANES*LANE_BYTES-1:0] data_bank_select;
+  logic [6*STEP_BYTES-1:0] data_byte_select;
+  logic [GROUP_INDEX-1:0] data_group;
+  logic [POSITION_BITS-1:0] data_position;
+  logic [3:0] data_count;
+  logic data_flush;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    data_done <= step_done;
+    data_served <= served;
+    data_bank_select <= bank_select;
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      data_byte_select[6*i +: 6] <= {step_entry[8*i+6 +: 2], step_entry[8*i +: 4]};
+    end
+    data_group <= step_group;
+    data_position <= step_position;
+    data_count <= step_total;
+    data_flush <= step_flush;
+  end
+
+  // byte lane select and crossbar, lane word byte s = 16 x lane + byte lane
+  logic [8*LANES*LANE_BYTES-1:0] lane_word;
+  logic [8*STEP_BYTES-1:0] crossbar;
+
+  always_comb begin
+    for (int s = 0; s < LANES * LANE_BYTES; s++) begin
+      lane_word[8*s +: 8] = '0;
+      for (int j = 0; j < BANKS; j++) begin
+        if (data_bank_select[2*s +: 2] == 2'(j)) begin
+          lane_word[8*s +: 8] = lane_word[8*s +: 8]
+                                | bank_data[128*(BANKS*(s / LANE_BYTES) + j) + 8*(s % LANE_BYTES) +: 8];
+        end
+      end
+    end
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      crossbar[8*i +: 8] = '0;
+      for (int s = 0; s < LANES * LANE_BYTES; s++) begin
+        if (data_byte_select[6*i +: 6] == 6'(s)) begin
+          crossbar[8*i +: 8] = crossbar[8*i +: 8] | lane_word[8*s +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      if (data_valid && data_served[i]) begin
+        rd_data[8*i +: 8] <= crossbar[8*i +: 8];
+      end
+    end
+  end
+
+  // output to GFP
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      rd_valid <= 1'b0;
+      group_flush_valid <= 1'b0;
+    end else begin
+      rd_valid <= data_valid && data_done && !data_flush;
+      group_flush_valid <= data_valid && data_flush;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    rd_group <= GROUP_BITS'(data_group);
+    rd_count <= data_count;
+    rd_position <= data_position;
+    group_flush_group <= GROUP_BITS'(data_group);
+  end
+
+endmodule
