@@ -374,7 +374,7 @@ module eos_gfp
   logic [1:0] ph_first;
   logic ph_done;
   logic gap_high;
-  logic [16:0] gap_less;
+  logic [16:0] gap_remaining;
 
   always_comb begin
     entry = s1_flush ? '0 : s1_context;
@@ -475,7 +475,7 @@ module eos_gfp
     end
 
     // context after the step
-    gap_less = entry.gap - 17'(count);
+    gap_remaining = entry.gap - 17'(count);
     delineation_next = entry;
     delineation_next.state = found2 ? state2 : state1;
     if (accept2) begin
@@ -489,7 +489,7 @@ module eos_gfp
       delineation_next.fresh = !(candidate1 && room_after[end1]);
       delineation_next.header_left = left_after[end1];
     end else if (!hunting && !found1) begin
-      delineation_next.gap = gap_less;
+      delineation_next.gap = gap_remaining;
       delineation_next.candidate = current && !eop_current;
       delineation_next.fresh = entry.fresh && !(current && eth_current != 4'd0);
       delineation_next.header_left = (current && entry.header_left != 3'd0)

@@ -66,6 +66,7 @@ module eos_packet_fifo
   logic [35:0] pending_tags [PORTS];
   place_t read_place [PORTS];
   place_t issue_place [PORTS];
+  logic [1:0] issue_macro [PORTS];
   logic [7:0] stored [PORTS];
   logic [1:0] issued [PORTS];
   logic [3:0] ready_last;
@@ -97,12 +98,10 @@ module eos_packet_fifo
   // every port's write is prepared from its own pointer, and the group's port only picks one
   // at the end, so that the group lookup does not sit in front of the macro select
   logic [1:0] write_port;
-  place_t place0;
   place_t place1;
   logic [11:0] tag0;
   logic [11:0] tag1;
   logic [35:0] tags_with0;
-  logic [35:0] tags_with1;
   logic defer;
   logic [35:0] row_tags_next;
   logic flush_pending_tag;
@@ -112,7 +111,6 @@ module eos_packet_fifo
   logic [1:0] new_source [MACROS];
   logic [35:0] tag_word;
 
-  place_t port_place0 [PORTS];
   place_t port_place1 [PORTS];
   logic [35:0] port_with0 [PORTS];
   logic [35:0] port_with1 [PORTS];
@@ -150,7 +148,6 @@ module eos_packet_fifo
       macro1 = data_macro(after);
       tag_macro = here.row[1:0];
       pending_macro = 2'(here.row[1:0] - 2'd1);
-      port_place0[p] = here;
       port_place1[p] = after;
 
       port_with0[p] = row_tags[p];
@@ -203,10 +200,8 @@ module eos_packet_fifo
       end
     end
 
-    place0 = port_place0[write_port];
     place1 = port_place1[write_port];
     tags_with0 = port_with0[write_port];
-    tags_with1 = port_with1[write_port];
     defer = port_defer[write_port];
     row_tags_next = port_row_tags[write_port];
     flush_pending_tag = port_flush_tag[write_port];
@@ -235,40 +230,51 @@ module eos_packet_fifo
   logic [PORTS-1:0] tag_skid;
   logic [PORTS-1:0] tag_memory;
   logic [PORTS-1:0] empty;
+  logic [PORTS-1:0] memory_ready;
+  logic [GROUPS-1:0] port_groups [PORTS];
   logic [MACROS-1:0] skid_hit [PORTS];
   logic [MACROS-1:0] port_request [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        port_groups[p][g] = group_port[g] == 2'(p);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
       place_t place;
       place_t written;
       logic [1:0] data_index;
       logic [1:0] tag_index;
+      logic tag_stored;
       place = issue_place[p];
       written = write_place[p];
-      data_index = data_macro(place);
+      data_index = issue_macro[p];
       tag_index = place.row[1:0];
       for (int m = 0; m < MACROS; m++) begin
         skid_hit[p][m] = skid_valid[m] && skid_address[m] == {2'(p), place.row};
       end
       empty[p] = stored[p] == 8'(issued[p]);
-      bypass[p] = empty[p] && gf_valid[0] && write_port == 2'(p);
+      bypass[p] = empty[p] && gf_valid[0] && port_groups[p][gf_group[INDEX_BITS-1:0]];
       data_skid[p] = skid_hit[p][data_index];
       data_memory[p] = !bypass[p] && !data_skid[p];
       tag_row_open[p] = place.row == written.row && place.slot < written.slot;
       tag_deferred[p] = tag_pending[p] && place.row == written.row - 6'd1;
       tag_skid[p] = skid_hit[p][tag_index];
       tag_memory[p] = !bypass[p] && !tag_row_open[p] && !tag_deferred[p] && !tag_skid[p];
-      eligible[p] = ready_last[p]
-                  && (bypass[p]
-                   || (!empty[p]
-                    && !(data_memory[p] && skid_valid[data_index])
-                    && !(tag_memory[p] && skid_valid[tag_index])));
+
+      // the memory side of the choice does not wait for the incoming word, since a port that
+      // can take the bypass is empty and reads no macro
+      tag_stored = !tag_row_open[p] && !tag_deferred[p] && !tag_skid[p];
+      memory_ready[p] = !empty[p]
+                      && !(!data_skid[p] && skid_valid[data_index])
+                      && !(tag_stored && skid_valid[tag_index]);
+      eligible[p] = ready_last[p] && (bypass[p] || memory_ready[p]);
       port_request[p] = '0;
-      if (data_memory[p]) begin
+      if (!empty[p] && !data_skid[p]) begin
         port_request[p][data_index] = 1'b1;
       end
-      if (tag_memory[p]) begin
+      if (!empty[p] && tag_stored) begin
         port_request[p][tag_index] = 1'b1;
       end
     end
@@ -308,7 +314,7 @@ module eos_packet_fifo
 
   always_comb begin
     chosen_place = issue_place[chosen];
-    chosen_data_macro = data_macro(chosen_place);
+    chosen_data_macro = issue_macro[chosen];
     chosen_tag_macro = chosen_place.row[1:0];
     if (bypass[chosen]) begin
       forward_data = gf_data0;
@@ -329,25 +335,30 @@ module eos_packet_fifo
   // macro access order is skid drain, read, new write
   // a new write that meets a read or a drain waits in the skid register for one cycle
   logic [MACROS-1:0] read_request;
-  logic [7:0] read_address;
+  logic [7:0] read_address [MACROS];
 
   always_comb begin
     read_request = '0;
-    read_address = 8'h00;
+    for (int m = 0; m < MACROS; m++) begin
+      read_address[m] = 8'h00;
+    end
     for (int p = 0; p < PORTS; p++) begin
-      if (grant[p]) begin
-        read_request = read_request | port_request[p];
-        read_address = read_address | {2'(p), issue_place[p].row};
+      for (int m = 0; m < MACROS; m++) begin
+        if (grant[p] && port_request[p][m]) begin
+          read_request[m] = 1'b1;
+          read_address[m] = {2'(p), issue_place[p].row};
+        end
       end
     end
     for (int m = 0; m < MACROS; m++) begin
       macro_enable[m] = skid_valid[m] || read_request[m] || new_valid[m];
       macro_write[m] = skid_valid[m] || (!read_request[m] && new_valid[m]);
       macro_write_data[m] = skid_valid[m] ? skid_data[m] : new_data[m];
-      if (skid_valid[m]) begin
+      // a read never goes to a macro with a full skid register, so the late read choice is the last select
+      if (read_request[m]) begin
+        macro_address[m] = read_address[m];
+      end else if (skid_valid[m]) begin
         macro_address[m] = skid_address[m];
-      end else if (read_request[m]) begin
-        macro_address[m] = read_address;
       end else begin
         macro_address[m] = new_address[m];
       end
@@ -478,6 +489,7 @@ module eos_packet_fifo
         pending_tags[p] <= '0;
         read_place[p] <= '0;
         issue_place[p] <= '0;
+        issue_macro[p] <= data_macro('0);
         stored[p] <= '0;
         issued[p] <= '0;
       end
@@ -508,10 +520,13 @@ module eos_packet_fifo
 
         if (refused && client_port == 2'(p)) begin
           issue_place[p] <= read_place[p];
+          issue_macro[p] <= data_macro(read_place[p]);
           issued[p] <= 2'd0;
         end else begin
           if (issue && chosen == 2'(p)) begin
             issue_place[p] <= advance(issue_place[p]);
+            // data macro of the next word kept with the pointer, off the arbitration path
+            issue_macro[p] <= data_macro(advance(issue_place[p]));
           end
           issued[p] <= issued[p] + 2'(issue && chosen == 2'(p)) - 2'(taken && client_port == 2'(p));
         end
