@@ -1,0 +1,165 @@
+`timescale 1ns/1ps
+
+module eos_line_source #(
+  parameter int LANE = 0
+) (
+  input  logic rx_clk,
+  output logic [31:0] rx_data,
+  output logic rx_fs
+);
+
+  import eos_tb_pkg::*;
+
+  int row = 0;
+  int column = 0;
+  longint frame_count = 0;
+  bit started = 0;
+  logic [31:0] random_state = 32'h1234567 + LANE;
+
+  // next VC-4 byte of every member
+  longint vc_frame [64];
+  int vc_row [64];
+  int vc_column [64];
+  int justify [64];
+
+  function automatic void start_members();
+    longint index;
+    int m;
+    for (int t = 0; t < 64; t++) begin
+      m = LANE * 64 + t;
+      index = longint'(start_frame) * VC4_BYTES - 3 * lane_base_pointer[LANE] - member_delay[m] - AREA_BYTES_BEFORE_H1;
+      vc_frame[t] = index / VC4_BYTES;
+      vc_row[t] = int'(index % VC4_BYTES) / VC4_COLUMNS;
+      vc_column[t] = int'(index % VC4_BYTES) % VC4_COLUMNS;
+      justify[t] = 0;
+    end
+  endfunction
+
+  // next byte of a member's VC-4
+  function automatic logic [7:0] member_byte(int t);
+    int m;
+    logic [7:0] value;
+    longint position;
+    m = LANE * 64 + t;
+    member_frame[m] = vc_frame[t];
+    if (vc_column[t] == 0) begin
+      case (vc_row[t])
+        2: value = 8'h1B;
+        5: value = h4_byte(m, vc_frame[t]);
+        default: value = 8'h00;
+      endcase
+    end else begin
+      position = vc_frame[t] * C4_BYTES + vc_row[t] * 260 + vc_column[t] - 1;
+      member_position[m] = position;
+      value = payload_byte(m, position);
+    end
+    vc_column[t]++;
+    if (vc_column[t] == VC4_COLUMNS) begin
+      vc_column[t] = 0;
+      vc_row[t]++;
+      if (vc_row[t] == 9) begin
+        vc_row[t] = 0;
+        vc_frame[t]++;
+      end
+    end
+    if (member_ais[m]) value = 8'hFF;
+    return value;
+  endfunction
+
+  // pointer word of a member for this frame
+  function automatic logic [15:0] pointer_word(int t);
+    int m;
+    int offset;
+    logic [9:0] value;
+    logic [31:0] h;
+    m = LANE * 64 + t;
+    if (member_ais[m]) return 16'hFFFF;
+    offset = (VC4_BYTES - (vc_row[t] * VC4_COLUMNS + vc_column[t])) % VC4_BYTES;
+    if (offset % 3 != 0) fail($sformatf("lane %0d slot %0d pointer offset %0d", LANE, t, offset));
+    value = 10'(offset / 3);
+    if (justify[t] > 0) value ^= 10'b1010101010;
+    if (justify[t] < 0) value ^= 10'b0101010101;
+    if (member_lop[m]) begin
+      h = mix(m, 32'(frame_count), 5);
+      value = 10'd800 + 10'(h[7:0] % 200);
+    end
+    return {4'b1001, 2'b10, value};
+  endfunction
+
+  function automatic logic [7:0] line_byte(int r, int c);
+    int t;
+    int j;
+    logic [7:0] value;
+    logic [15:0] word;
+    if (c < SOH_COLUMNS) begin
+      if (r == 0) begin
+        if (c < 192) return 8'hF6;
+        if (c < 384) return 8'h28;
+        return 8'h00;
+      end
+      if (r != 3) return 8'h00;
+      if (c < 64) begin
+        word = pointer_word(c);
+        return word[15:8];
+      end
+      if (c < 192) return 8'h9B;
+      if (c < 256) begin
+        word = pointer_word(c - 192);
+        return word[7:0];
+      end
+      if (c < 384) return 8'hFF;
+      t = (c - 384) % 64;
+      if (member_ais[LANE * 64 + t]) return 8'hFF;
+      if (justify[t] < 0) return member_byte(t);
+      return 8'h00;
+    end
+    t = (c - SOH_COLUMNS) % 64;
+    j = (c - SOH_COLUMNS) / 64;
+    if (r == 3 && j < 3 && justify[t] > 0) begin
+      if (member_ais[LANE * 64 + t]) return 8'hFF;
+      return 8'h00;
+    end
+    return member_byte(t);
+  endfunction
+
+  always @(posedge rx_clk) begin
+    logic [31:0] word;
+    int index;
+    if (!started) begin
+      start_members();
+      started = 1;
+    end
+
+    // justifications take effect from the frame start
+    if (row == 0 && column == 0) begin
+      for (int t = 0; t < 64; t++) begin
+        justify[t] = member_justify[LANE * 64 + t];
+        member_justify[LANE * 64 + t] = 0;
+      end
+    end
+
+    index = row * ROW_BYTES + column;
+    for (int i = 0; i < 4; i++) word[31 - 8 * i -: 8] = line_byte(row, column + i) ^ frame_scrambler[index + i];
+    if (lane_mode[LANE] == LANE_RANDOM) begin
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      rx_data <= random_state;
+      rx_fs <= 1'b0;
+    end else begin
+      rx_data <= word;
+      rx_fs <= (row == 0 && column == 0);
+    end
+
+    column += 4;
+    if (column == ROW_BYTES) begin
+      column = 0;
+      row++;
+      if (row == 9) begin
+        row = 0;
+        frame_count++;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,937 @@
+`timescale 1ns/1ps
+
+module eos_tb;
+
+  import eos_tb_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic rx_clk0 = 0;
+  logic rx_clk1 = 0;
+  logic rx_clk2 = 0;
+  logic rx_clk3 = 0;
+  logic core_rst_n = 0;
+  logic rx_rst_n0 = 0;
+  logic rx_rst_n1 = 0;
+  logic rx_rst_n2 = 0;
+  logic rx_rst_n3 = 0;
+
+  // lanes
+  logic [31:0] rx_data0;
+  logic [31:0] rx_data1;
+  logic [31:0] rx_data2;
+  logic [31:0] rx_data3;
+  logic rx_fs0;
+  logic rx_fs1;
+  logic rx_fs2;
+  logic rx_fs3;
+
+  // client, lcas_ and register ports
+  logic [63:0] client_data;
+  logic client_valid;
+  logic [3:0] client_ready;
+  logic [1:0] client_port;
+  logic [3:0] client_group;
+  logic client_sop;
+  logic client_eop;
+  logic [2:0] client_bytes;
+  logic client_err;
+  logic lcas_valid;
+  logic [3:0] lcas_group;
+  logic [7:0] lcas_sq;
+  logic lcas_mst;
+  logic lcas_rsack;
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [15:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [127:0] scan_out;
+
+  eos_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk0(rx_clk0),
+    .rx_clk1(rx_clk1),
+    .rx_clk2(rx_clk2),
+    .rx_clk3(rx_clk3),
+    .rx_rst_n0(rx_rst_n0),
+    .rx_rst_n1(rx_rst_n1),
+    .rx_rst_n2(rx_rst_n2),
+    .rx_rst_n3(rx_rst_n3),
+    .rx_data0(rx_data0),
+    .rx_data1(rx_data1),
+    .rx_data2(rx_data2),
+    .rx_data3(rx_data3),
+    .rx_fs0(rx_fs0),
+    .rx_fs1(rx_fs1),
+    .rx_fs2(rx_fs2),
+    .rx_fs3(rx_fs3),
+    .client_data(client_data),
+    .client_valid(client_valid),
+    .client_ready(client_ready),
+    .client_port(client_port),
+    .client_group(client_group),
+    .client_sop(client_sop),
+    .client_eop(client_eop),
+    .client_bytes(client_bytes),
+    .client_err(client_err),
+    .lcas_valid(lcas_valid),
+    .lcas_group(lcas_group),
+    .lcas_sq(lcas_sq),
+    .lcas_mst(lcas_mst),
+    .lcas_rsack(lcas_rsack),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(128'h0),
+    .scan_out(scan_out)
+  );
+
+  eos_line_source #(.LANE(0)) u_source0 (.rx_clk(rx_clk0), .rx_data(rx_data0), .rx_fs(rx_fs0));
+  eos_line_source #(.LANE(1)) u_source1 (.rx_clk(rx_clk1), .rx_data(rx_data1), .rx_fs(rx_fs1));
+  eos_line_source #(.LANE(2)) u_source2 (.rx_clk(rx_clk2), .rx_data(rx_data2), .rx_fs(rx_fs2));
+  eos_line_source #(.LANE(3)) u_source3 (.rx_clk(rx_clk3), .rx_data(rx_data3), .rx_fs(rx_fs3));
+
+  bit decoder_enable = 0;
+
+  eos_line_decoder #(.LANE(0)) u_decoder (.rx_clk(rx_clk0), .enable(decoder_enable), .rx_data(rx_data0), .rx_fs(rx_fs0));
+
+  eos_mac_model u_mac (
+    .core_clk(core_clk),
+    .client_data(client_data),
+    .client_valid(client_valid),
+    .client_port(client_port),
+    .client_group(client_group),
+    .client_sop(client_sop),
+    .client_eop(client_eop),
+    .client_bytes(client_bytes),
+    .client_err(client_err),
+    .client_ready(client_ready)
+  );
+
+  eos_lcas_monitor u_lcas (
+    .core_clk(core_clk),
+    .lcas_valid(lcas_valid),
+    .lcas_group(lcas_group),
+    .lcas_sq(lcas_sq),
+    .lcas_mst(lcas_mst),
+    .lcas_rsack(lcas_rsack)
+  );
+
+  // run settings
+  string test_name = "workload";
+  real core_period_ns = 0.941;
+  real rx_period_ns = 3.2149;
+  longint watchdog_cycles = 4000000;
+
+  // recovered clocks: lane offsets of 0, +20, -20 and +10 ppm
+  real rx_ppm [4] = '{0.0, 20.0, -20.0, 10.0};
+
+  task automatic run_clock(ref logic clock, input real period, input real phase);
+    real edge_time;
+    edge_time = phase;
+    forever begin
+      edge_time += period / 2.0;
+      #(edge_time - $realtime);
+      clock = ~clock;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if ($value$plusargs("rx_ps=%f", rx_period_ns)) rx_period_ns = rx_period_ns / 1000.0;
+    void'($value$plusargs("start_frame=%d", start_frame));
+    fork
+      run_clock(core_clk, core_period_ns, 0.0);
+      run_clock(rx_clk0, rx_period_ns * (1.0 + rx_ppm[0] * 1.0e-6), 0.3);
+      run_clock(rx_clk1, rx_period_ns * (1.0 + rx_ppm[1] * 1.0e-6), 1.1);
+      run_clock(rx_clk2, rx_period_ns * (1.0 + rx_ppm[2] * 1.0e-6), 0.7);
+      run_clock(rx_clk3, rx_period_ns * (1.0 + rx_ppm[3] * 1.0e-6), 2.3);
+    join_none
+  end
+
+  always @(posedge core_clk) core_cycle++;
+
+  // no port is active while the core is in reset
+  int reset_cycles = 0;
+  bit outstanding = 0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n) reset_cycles++;
+    else reset_cycles = 0;
+    if (reset_cycles >= 3 && (client_valid || lcas_valid || reg_ack))
+      fail($sformatf("output active in core reset (client_valid %0d lcas_valid %0d reg_ack %0d)", client_valid, lcas_valid, reg_ack));
+    if (reg_ack && !outstanding) fail("reg_ack without a request");
+    if (reg_ack) outstanding = 0;
+    if (reg_req) outstanding = 1;
+  end
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, core_cycle));
+      finish_run();
+    end
+  end
+
+  bit finished = 0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    $display("run %s: simulated %0.1f ns, %0d core cycles", test_name, $realtime, core_cycle);
+    $display("lcas_ updates: %0d, %0d repeating the last one, %0d with MST OK for a group not enabled",
+             lcas_updates, lcas_repeats, lcas_disabled_ok);
+    for (int g = 0; g < GROUP_IDS; g++)
+      if (group_used[g])
+        $display("group %0d: %0d frames good, %0d with FCS error, %0d cut or errored while resynchronizing, last seq %0d",
+                 g, frames_good[g], frames_fcs[g], frames_tolerated[g], last_seq[g]);
+    if (latency_max > 0) $display("line to client latency of a frame's last byte: %0d to %0d core cycles", latency_min, latency_max);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    finished = 1;
+    quiet = 1;
+    $finish(0);
+  endfunction
+
+  // register port
+  task automatic reg_access(input bit we, input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    int waited;
+    @(posedge core_clk);
+    reg_req <= 1'b1;
+    reg_we <= we;
+    reg_addr <= address;
+    reg_wdata <= data;
+    @(posedge core_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    while (!reg_ack && waited < 64) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!reg_ack) fail($sformatf("no reg_ack for %s of address %h", we ? "write" : "read", address));
+    read_data = reg_rdata;
+    if (reg_ack && we && reg_rdata != 0) fail($sformatf("reg_rdata %h on a write ack", reg_rdata));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, data, data);
+  endtask
+
+  function automatic logic [15:0] lane_address(int lane, int address);
+    return 16'(32'h1000 + 32'h400 * lane + address);
+  endfunction
+
+  // provisioning
+  int provisioned [$];
+  int member_bank_position [MEMBERS];
+  int group_mode [GROUP_IDS];
+
+  function automatic int aug_slot(int index);
+    return 16 * (index % 4) + 4 * ((index / 4) % 4) + index / 16;
+  endfunction
+
+  function automatic void add_member(int lane, int slot, int group, int position, int sq, int delay, logic [3:0] ctrl);
+    int m;
+    m = lane * 64 + slot;
+    member_used[m] = 1;
+    member_group[m] = group;
+    member_delay[m] = delay;
+    member_sq_old[m] = 8'(sq);
+    member_sq_new[m] = 8'(sq);
+    member_ctrl_old[m] = ctrl;
+    member_ctrl_new[m] = ctrl;
+    member_change_frame[m] = 64'h7FFFFFFFFFFF;
+    member_bank_position[m] = position;
+    provisioned.push_back(m);
+  endfunction
+
+  function automatic void add_group(int group, int port, bit lcas_mode, int length_min, int length_max, int idle_max);
+    group_used[group] = 1;
+    group_port[group] = port;
+    group_mode[group] = lcas_mode;
+    group_length_min[group] = length_min;
+    group_length_max[group] = length_max;
+    group_idle_max[group] = idle_max;
+    add_epoch(group, start_frame);
+  endfunction
+
+  task automatic provision_members();
+    int m;
+    lcas_quiet_from = core_cycle + 4 * provisioned.size() + 20000;
+    for (int i = 0; i < provisioned.size(); i++) begin
+      m = provisioned[i];
+      reg_write(lane_address(m / 64, m % 64),
+                {13'h0, member_sq_old[m], 6'(member_bank_position[m]), 4'(member_group[m]), 1'b1});
+    end
+    m = provisioned[provisioned.size() - 1];
+    expect_register(lane_address(m / 64, m % 64), 32'hFFFFFFFF,
+                    {13'h0, member_sq_old[m], 6'(member_bank_position[m]), 4'(member_group[m]), 1'b1}, "MEMBER_CONFIG read back");
+  endtask
+
+  task automatic enable_groups();
+    logic [31:0] value;
+    lcas_quiet_from = core_cycle + 20000;
+    for (int g = 0; g < GROUP_IDS; g++)
+      if (group_used[g]) begin
+        value = {28'h0, 1'(group_mode[g]), 2'(group_port[g]), 1'b1};
+        group_enabled[g] = 1;
+        reg_write(16'h0010 + 16'(g), value);
+        expect_register(16'h0010 + 16'(g), 32'hFFFFFFFF, value, "GROUP_CONFIG read back");
+      end
+  endtask
+
+  // until no provisioned member of the given lanes is failed
+  task automatic wait_members(int lanes, int frames);
+    longint limit;
+    bit done;
+    int m;
+    int failed;
+    logic [31:0] data;
+    limit = core_cycle + longint'(frames) * 132800;
+    done = 0;
+    while (!done && core_cycle < limit) begin
+      wait_cycles(40000);
+      done = 1;
+      failed = 0;
+      for (int i = 0; i < provisioned.size(); i++) begin
+        m = provisioned[i];
+        if (lanes[m / 64]) begin
+          reg_read(lane_address(m / 64, 16'h040 + m % 64), data);
+          if (data[27]) begin
+            done = 0;
+            failed++;
+            break;
+          end
+        end
+      end
+    end
+    if (!done) begin
+      fail($sformatf("provisioned members still failed after %0d frames", frames));
+      finish_run();
+      wait (0);
+    end
+    $display("members in multiframe at %0.1f ns, cycle %0d", $realtime, core_cycle);
+    $fflush();
+  endtask
+
+  // members first, groups once the members are found, so fixed groups need no control packet
+  task automatic provision(int lanes = 'hF);
+    provision_members();
+    wait_members(lanes, 30);
+    enable_groups();
+  endtask
+
+  // resets
+  task automatic power_up();
+    core_rst_n = 0;
+    rx_rst_n0 = 0;
+    rx_rst_n1 = 0;
+    rx_rst_n2 = 0;
+    rx_rst_n3 = 0;
+    #40.13;
+    rx_rst_n0 = 1;
+    rx_rst_n1 = 1;
+    rx_rst_n2 = 1;
+    rx_rst_n3 = 1;
+    #3.3;
+    core_rst_n = 1;
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic report_groups();
+    logic [31:0] status;
+    logic [31:0] alarm;
+    for (int g = 0; g < GROUP_IDS; g++)
+      if (group_used[g]) begin
+        reg_read(16'h0020 + 16'(g), status);
+        reg_read(16'h0030 + 16'(g), alarm);
+        $display("group %0d: GROUP_STATUS %h (released %0d, LOA %0d, in sync %0d, K %0d), GROUP_ALARM %h, %0d client words",
+                 g, status, status[0], status[1], status[2], status[12:4], alarm, words_seen[g]);
+      end
+  endtask
+
+  // until every listed group has delivered a checked frame
+  task automatic wait_flowing(int groups, int frames);
+    longint limit;
+    bit done;
+    void'($value$plusargs("flow_frames=%d", frames));
+    limit = core_cycle + longint'(frames) * 132800;
+    done = 0;
+    while (!done && core_cycle < limit) begin
+      wait_cycles(1000);
+      done = 1;
+      for (int g = 0; g < GROUP_IDS; g++) if (groups[g] && frames_good[g] == 0) done = 0;
+    end
+    if (!done) begin
+      fail($sformatf("groups did not start delivering within %0d frames", frames));
+      report_groups();
+      finish_run();
+      wait (0);
+    end
+    $display("groups flowing at %0.1f ns, cycle %0d", $realtime, core_cycle);
+    $fflush();
+  endtask
+
+  task automatic wait_frames(int group, int count, int frames);
+    longint limit;
+    int target;
+    limit = core_cycle + longint'(frames) * 132800;
+    target = frames_good[group] + count;
+    while (frames_good[group] < target && core_cycle < limit) wait_cycles(500);
+    if (frames_good[group] < target) fail($sformatf("group %0d delivered %0d of %0d frames in time", group, frames_good[group] - target + count, count));
+  endtask
+
+  task automatic wait_source_frame(int member, longint frame);
+    while (member_frame[member] < frame) wait_cycles(1000);
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != value) fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic clear_alarms();
+    for (int g = 0; g < GROUP_IDS; g++) if (group_used[g]) reg_write(16'h0030 + 16'(g), 32'hF);
+    for (int l = 0; l < 4; l++) reg_write(lane_address(l, 16'h081), 32'h3);
+  endtask
+
+  task automatic check_group_alarms(int group, logic [31:0] mask, logic [31:0] value, string what);
+    expect_register(16'h0030 + 16'(group), mask, value, what);
+  endtask
+
+  // drain measurement: hold every port, then release and measure
+  task automatic measure_drain(int hold, int window, string figure, int release_mode);
+    real start_ns;
+    real rate;
+    for (int p = 0; p < 4; p++) ready_mode[p] = 1;
+    wait_cycles(hold);
+    for (int p = 0; p < 4; p++) ready_mode[p] = release_mode;
+    wait_cycles(300);
+    start_ns = $realtime;
+    measure_bytes = 0;
+    measure_cycles = 0;
+    measure = 1;
+    wait_cycles(window);
+    measure = 0;
+    rate = real'(measure_bytes) / real'(measure_cycles);
+    $display("FIGURE drain_start_ns %0.1f", start_ns);
+    $display("FIGURE drain_end_ns %0.1f", $realtime);
+    $display("FIGURE %s %0.4f", figure, rate);
+    $display("drain window: %0d VCAT payload bytes in %0d core cycles", measure_bytes, measure_cycles);
+    if (rate < 7.95) fail($sformatf("%s %0.4f is below 7.95", figure, rate));
+    for (int p = 0; p < 4; p++) ready_mode[p] = 0;
+  endtask
+
+  // schedules a control word change for the packet that follows the source's current one
+  function automatic longint next_packet(int group);
+    longint latest;
+    latest = 0;
+    for (int m = 0; m < MEMBERS; m++)
+      if (member_used[m] && member_group[m] == group && member_frame[m] > latest) latest = member_frame[m];
+    return packet_start(latest) + 16;
+  endfunction
+
+  function automatic void change_member(int member, logic [3:0] ctrl, longint packet);
+    if (packet_start(member_frame[member]) >= member_change_frame[member]) begin
+      member_ctrl_old[member] = member_ctrl_new[member];
+      member_sq_old[member] = member_sq_new[member];
+    end
+    member_ctrl_new[member] = ctrl;
+    member_change_frame[member] = packet;
+  endfunction
+
+  task automatic check_active(int group, int count, string what);
+    expect_register(16'h0020 + 16'(group), 32'h1FF0, 32'(count) << 4, what);
+  endtask
+
+  task automatic wait_mst(int group, int sq, int value, int frames, string what);
+    longint limit;
+    limit = core_cycle + longint'(frames) * 132800;
+    while (mst[group][sq] != value && core_cycle < limit) wait_cycles(500);
+    if (mst[group][sq] != value) fail($sformatf("%s: MST of group %0d SQ %0d is %0d, expected %0d", what, group, sq, mst[group][sq], value));
+  endtask
+
+  // the test program
+  initial begin
+    reset_source();
+    build_scrambler();
+    check_crcs();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("start_frame=%d", start_frame));
+    $display("run %s: core period %0.4f ns, rx period %0.4f ns, %0.2f core cycles per rx word",
+             test_name, core_period_ns, rx_period_ns, rx_period_ns / core_period_ns);
+    // design review findings by run: R1, R3 and R4 workload, R2 groups and workload, R5
+    // groups and lcas, R6 idle, alarms and resets, R7 alarms, R8 and R9 groups, R10 workload
+    // (every member table entry in use; the lane outline itself is checked by synthesis)
+    case (test_name)
+      "workload": test_workload();
+      "groups": test_groups();
+      "alarms": test_alarms();
+      "lcas": test_lcas();
+      "idle": test_idle();
+      "resets": test_resets();
+      "source": test_source();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Four VC-4-64v in the AUG numbering, SQ rotating over the lanes, each group in whole
+  // bank words. The first drain runs on four ports with the MAC ready. The groups are then
+  // moved to port 0 and drain again with its ready low one cycle in a thousand.
+  task automatic test_workload();
+    int lane;
+    int index;
+    watchdog_cycles = 40 * 132800;
+    for (int g = 0; g < 4; g++) begin
+      for (int s = 0; s < 64; s++) begin
+        lane = s % 4;
+        index = 16 * g + s / 4;
+        add_member(lane, aug_slot(index), g, index, s, 3 * ((s * 7 + g * 3) % 11), CTRL_FIXED);
+      end
+      add_group(g, g, 0, 64, 1518, 1);
+    end
+    power_up();
+    provision();
+    wait_flowing('hF, 10);
+    clear_alarms();
+    wait_cycles(3000);
+
+    // VCAT payload bytes: every client byte plus eight GFP header bytes per frame and
+    // four bytes per idle frame ahead of it, over the drain window
+    measure_drain(9000, 7000, "payload_bytes_per_cycle", 0);
+    wait_cycles(10000);
+    for (int g = 0; g < 4; g++) begin
+      check_group_alarms(g, 32'hF, 32'h0, "no alarm after the drain");
+      check_active(g, 64, "active members");
+    end
+
+    // all groups on port 0
+    for (int g = 0; g < 4; g++) begin
+      reg_write(16'h0010 + 16'(g), 32'h0);
+      lenient[g] = 1;
+    end
+    wait_cycles(100);
+    for (int g = 0; g < 4; g++) begin
+      group_port[g] = 0;
+      reg_write(16'h0010 + 16'(g), 32'h1);
+    end
+    lcas_quiet_from = core_cycle + 20000;
+    for (int g = 0; g < 4; g++) wait_frames(g, 2, 2);
+    clear_alarms();
+    measure_drain(9000, 7000, "stall_payload_bytes_per_cycle", 2);
+    wait_cycles(10000);
+    for (int g = 0; g < 4; g++) begin
+      check_group_alarms(g, 32'hF, 32'h0, "no alarm after the drain on one port");
+      wait_frames(g, 4, 1);
+    end
+  endtask
+
+  function automatic void inject(int group, int seq, int kind);
+    inject_seq[group].push_back(seq);
+    inject_kind[group].push_back(kind);
+  endfunction
+
+  // Seven VC-4-7v and one VC-4-3v, two groups per port, short frames with up to three idle
+  // frames between them, pointer justifications, header, tHEC and FCS errors on group 0,
+  // and one port stalled while the others flow.
+  task automatic test_groups();
+    int lane;
+    int base;
+    int count;
+    int previous [GROUP_IDS];
+    logic [31:0] fcs_before;
+    logic [31:0] fcs_after;
+    logic [31:0] frames_register;
+    watchdog_cycles = 40 * 132800;
+    for (int g = 0; g < 8; g++) begin
+      lane = g % 4;
+      base = (g < 4) ? 0 : 16;
+      count = (g == 7) ? 3 : 7;
+      for (int s = 0; s < count; s++)
+        add_member(lane, aug_slot(base + s), g, base + s, s, 3 * ((s * 5 + g) % 7), CTRL_FIXED);
+      add_group(g, g / 2, 0, 64, 300, 3);
+    end
+    power_up();
+    provision();
+    wait_flowing('hFF, 10);
+    clear_alarms();
+    latency_check = 1;
+    reg_read(16'h0050, fcs_before);
+
+    // one increment and one decrement
+    member_justify[0 * 64 + aug_slot(2)] = 1;
+    member_justify[1 * 64 + aug_slot(4)] = -1;
+
+    // errors on group 0
+    base = next_seq[0] + 4;
+    inject(0, base + 4, KIND_HEADER_ONE);
+    inject(0, base + 10, KIND_FCS);
+    inject(0, base + 16, KIND_TYPE);
+    inject(0, base + 30, KIND_HEADER_TWO);
+    inject(0, base + 40, KIND_FCS);
+    inject(0, base + 46, KIND_HEADER_ONE);
+    inject(0, base + 52, KIND_THEC);
+    while (last_seq[0] < base + 22) wait_cycles(1000);
+    check_group_alarms(0, 32'hC, 32'h8, "FCS error and no header error yet");
+    while (last_seq[0] < base + 58) wait_cycles(1000);
+    check_group_alarms(0, 32'hC, 32'hC, "header and FCS errors");
+    reg_read(16'h0050, fcs_after);
+    if (fcs_after - fcs_before != 2) fail($sformatf("GROUP_FCS_ERRORS counted %0d, expected 2", fcs_after - fcs_before));
+    if (frames_fcs[0] != 2) fail($sformatf("%0d frames with client_err, expected 2", frames_fcs[0]));
+    reg_read(16'h0041, frames_register);
+    if (frames_register < frames_good[1] || frames_register > frames_good[1] + 8)
+      fail($sformatf("GROUP_FRAMES of group 1 reads %0d, the MAC received %0d", frames_register, frames_good[1]));
+
+    // port 2 stalled
+    for (int g = 0; g < 8; g++) previous[g] = words_seen[g];
+    ready_mode[2] = 1;
+    wait_cycles(5000);
+    for (int g = 0; g < 8; g++) begin
+      if (g / 2 == 2 && words_seen[g] != previous[g]) fail($sformatf("group %0d moved on a stalled port", g));
+      if (g / 2 != 2 && words_seen[g] == previous[g]) fail($sformatf("group %0d stopped while another port was stalled", g));
+    end
+    ready_mode[2] = 0;
+    wait_cycles(30000);
+    for (int g = 0; g < 8; g++) begin
+      check_group_alarms(g, (g == 0) ? 32'h3 : 32'hF, 32'h0, "no alarm");
+      check_active(g, (g == 7) ? 3 : 7, "active members");
+      wait_frames(g, 3, 1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d words of one group between two words of another group's open frame", p, interleaves[p]);
+      if (interleaves[p] == 0) fail($sformatf("the frames of two groups never interleaved on port %0d", p));
+    end
+  endtask
+
+  // A group with one member 1,128 VC-4 bytes late (about 1,124 positions), an overrun by a
+  // stalled port, then loss of frame on lane 0 and AIS, LOP and loss of multiframe on one
+  // member each of lanes 1 to 3, with group 4 on lane 3 healthy throughout.
+  task automatic test_alarms();
+    int ais_member;
+    int lop_member;
+    int lom_member;
+    bit done;
+    longint limit;
+    logic [31:0] data;
+    watchdog_cycles = 48 * 132800;
+    for (int g = 0; g < 4; g++) begin
+      for (int s = 0; s < 8; s++) add_member(g, aug_slot(s), g, s, s, 3 * s, CTRL_FIXED);
+      add_group(g, g, 0, 64, 512, 2);
+    end
+    for (int s = 0; s < 8; s++) add_member(3, aug_slot(16 + s), 4, 16 + s, s, 0, CTRL_FIXED);
+    add_group(4, 0, 0, 64, 512, 2);
+    for (int s = 0; s < 8; s++) add_member(2, aug_slot(16 + s), 5, 16 + s, s, (s == 5) ? 1128 : 3 * s, CTRL_FIXED);
+    add_group(5, 1, 0, 64, 512, 2);
+    for (int s = 0; s < 8; s++) add_member(1, aug_slot(16 + s), 6, 16 + s, s, 3 * s, CTRL_FIXED);
+    add_group(6, 3, 0, 64, 512, 2);
+    ais_member = 1 * 64 + aug_slot(2);
+    lop_member = 2 * 64 + aug_slot(3);
+    lom_member = 3 * 64 + aug_slot(4);
+    power_up();
+    provision();
+    wait_flowing('h5F, 10);
+
+    // loss of alignment
+    wait_cycles(132800);
+    if (words_seen[5] != 0) fail($sformatf("group 5 released %0d words with one member beyond the window", words_seen[5]));
+    expect_register(16'h0025, 32'h3, 32'h2, "group 5 in loss of alignment");
+    check_group_alarms(5, 32'h1, 32'h1, "group 5 LOA alarm");
+    clear_alarms();
+
+    // port 3 held past the window
+    ready_mode[3] = 1;
+    lenient[3] = 1;
+    lenient[6] = 1;
+    wait_cycles(20000);
+    ready_mode[3] = 0;
+    check_group_alarms(3, 32'h2, 32'h2, "overrun of group 3 behind a stalled port");
+    check_group_alarms(6, 32'h2, 32'h2, "overrun of group 6 behind a stalled port");
+    wait_frames(3, 3, 3);
+    wait_frames(6, 3, 3);
+    for (int g = 0; g < 5; g++) if (g != 3) check_group_alarms(g, 32'hF, 32'h0, "groups on other ports");
+
+    // line alarms
+    clear_alarms();
+    for (int g = 0; g < 4; g++) lenient[g] = 1;
+    lane_mode[0] = LANE_RANDOM;
+    member_ais[ais_member] = 1;
+    member_lop[lop_member] = 1;
+    member_lom[lom_member] = 1;
+    limit = core_cycle + 14 * 132800;
+    done = 0;
+    while (!done && core_cycle < limit) begin
+      wait_cycles(20000);
+      done = 1;
+      reg_read(16'h0002, data);
+      if (data[3:0] != 4'b1110) done = 0;
+      reg_read(lane_address(1, 16'h040 + ais_member % 64), data);
+      if (data[1:0] != 2'd1 || !data[27]) done = 0;
+      reg_read(lane_address(2, 16'h040 + lop_member % 64), data);
+      if (data[1:0] != 2'd2 || !data[27]) done = 0;
+      reg_read(lane_address(3, 16'h040 + lom_member % 64), data);
+      if (!data[2] || !data[27]) done = 0;
+      for (int s = 0; s < 8; s++) if (mst[0][s] != 1) done = 0;
+      if (mst[1][2] != 1 || mst[2][3] != 1 || mst[3][4] != 1) done = 0;
+    end
+    expect_register(16'h0002, 32'hF, 32'hE, "lane 0 out of frame");
+    expect_register(lane_address(0, 16'h080), 32'h1, 32'h0, "lane 0 status");
+    expect_register(lane_address(0, 16'h081), 32'h1, 32'h1, "lane 0 LOF seen");
+    expect_register(lane_address(0, 16'h040 + aug_slot(0)), 32'hFFFFFFFF, 32'h08000006, "lane 0 member status out of frame");
+    expect_register(lane_address(1, 16'h040 + ais_member % 64), 32'h0800_0003, 32'h0800_0001, "AIS member status");
+    expect_register(lane_address(2, 16'h040 + lop_member % 64), 32'h0800_0003, 32'h0800_0002, "LOP member status");
+    expect_register(lane_address(3, 16'h040 + lom_member % 64), 32'h0800_0004, 32'h0800_0004, "LOM member status");
+    for (int s = 0; s < 8; s++) if (mst[0][s] != 1) fail($sformatf("lane 0 out of frame, MST of SQ %0d is %0d", s, mst[0][s]));
+    if (mst[1][2] != 1) fail("AIS member not reported FAIL");
+    if (mst[2][3] != 1) fail("LOP member not reported FAIL");
+    if (mst[3][4] != 1) fail("LOM member not reported FAIL");
+    for (int s = 0; s < 8; s++) if (mst[4][s] != 0) fail($sformatf("healthy member SQ %0d of group 4 has MST %0d", s, mst[4][s]));
+    check_group_alarms(4, 32'hF, 32'h0, "healthy group");
+    wait_frames(4, 3, 1);
+    if (words_seen[5] != 0) fail("group 5 released words");
+  endtask
+
+  // LCAS on 64 members of lane 0 and one of lane 1. The first packet carries the new member
+  // in ADD, the next one moves it to EOS (64 to 65 members) and the one after that takes it
+  // out with IDLE and puts SQ 10 in DNU (65 to 63).
+  task automatic test_lcas();
+    int joining;
+    int toggles;
+    longint packet;
+    watchdog_cycles = 60 * 132800;
+    for (int s = 0; s < 64; s++) add_member(0, aug_slot(s), 0, s, s, 0, (s == 63) ? CTRL_EOS : CTRL_NORM);
+    add_member(1, aug_slot(0), 0, 0, 64, 0, CTRL_ADD);
+    joining = 1 * 64 + aug_slot(0);
+    add_group(0, 0, 1, 64, 1518, 1);
+    lane_mode[2] = LANE_RANDOM;
+    lane_mode[3] = LANE_RANDOM;
+    power_up();
+    provision('h3);
+    wait_mst(0, 64, 0, 4, "member in ADD");
+
+    // ADD to EOS, announced once the first packet after multiframe is under way
+    packet = next_packet(0);
+    wait_source_frame(aug_slot(0), packet + 1);
+    packet = next_packet(0);
+    change_member(joining, CTRL_EOS, packet);
+    change_member(aug_slot(63), CTRL_NORM, packet);
+    add_epoch(0, packet);
+    $display("ADD to EOS in the packet of frame %0d", packet);
+    wait_flowing('h1, 45);
+    check_active(0, 64, "first packet");
+    for (int s = 0; s < 65; s++) if (mst[0][s] != 0) fail($sformatf("MST of SQ %0d is %0d with the member healthy", s, mst[0][s]));
+    toggles = rsack_toggles[0];
+    wait_source_frame(aug_slot(0), packet + 1);
+
+    // IDLE and DNU
+    packet = next_packet(0);
+    change_member(joining, CTRL_IDLE, packet);
+    change_member(aug_slot(63), CTRL_EOS, packet);
+    change_member(aug_slot(10), CTRL_DNU, packet);
+    add_epoch(0, packet);
+    $display("IDLE and DNU in the packet of frame %0d", packet);
+    wait_source_frame(aug_slot(0), packet + 2);
+    check_active(0, 65, "65 members");
+    if (rsack_toggles[0] == toggles) fail("RS-Ack did not toggle after the member was added");
+    toggles = rsack_toggles[0];
+    wait_source_frame(aug_slot(0), packet + 18);
+    check_active(0, 63, "63 members");
+    if (mst[0][64] != 0) fail("healthy member in IDLE reported FAIL");
+    if (rsack_toggles[0] == toggles) fail("RS-Ack did not toggle after the member was removed");
+    wait_frames(0, 3, 1);
+  endtask
+
+  // the bench's own decoder checks lane 0 of the source, with justifications both ways
+  task automatic test_source();
+    watchdog_cycles = 12 * 132800;
+    for (int s = 0; s < 8; s++) add_member(0, aug_slot(s), 0, s, s, 3 * ((s * 5) % 8), CTRL_FIXED);
+    add_group(0, 0, 0, 64, 600, 3);
+    decoder_enable = 1;
+    power_up();
+    wait_cycles(8 * 132800 + 60000);
+    member_justify[aug_slot(1)] = 1;
+    member_justify[aug_slot(6)] = -1;
+    wait_cycles(2 * 132800);
+    $display("source self-check: %0d frames decoded, last seq %0d", decoded_frames, decoded_last);
+    if (decoded_frames < 100) fail($sformatf("source self-check decoded only %0d frames", decoded_frames));
+  endtask
+
+  // clocks running, no lane in frame, then an rx reset alone while out of frame
+  task automatic test_idle();
+    logic [31:0] data;
+    watchdog_cycles = 200000;
+    for (int l = 0; l < 4; l++) lane_mode[l] = LANE_RANDOM;
+    for (int s = 0; s < 8; s++) add_member(0, aug_slot(s), 0, s, s, 0, CTRL_FIXED);
+    add_group(0, 0, 0, 64, 512, 0);
+    power_up();
+    provision_members();
+    enable_groups();
+    lcas_quiet_from = core_cycle + 20000;
+    reg_write(16'h0001, 32'h1);
+    wait_cycles(5000);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(30000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "ID");
+    expect_register(16'h0002, 32'hF, 32'h0, "no lane in frame");
+    expect_register(16'h0020, 32'h1, 32'h0, "group not released");
+    for (int s = 0; s < 8; s++) if (mst[0][s] != 1) fail($sformatf("out of frame, MST of SQ %0d is %0d", s, mst[0][s]));
+
+    // rx reset of lane 2 alone, with a register access in the first cycle after it
+    @(posedge rx_clk2);
+    rx_rst_n2 = 0;
+    repeat (10) @(posedge rx_clk2);
+    first_cycle_access(2);
+    wait_cycles(3000);
+    expect_register(lane_address(2, 16'h080), 32'h3, 32'h0, "lane 2 after its reset");
+    if (words_seen[0] != 0) fail("client words with no lane in frame");
+  endtask
+
+  // Releases a reset just after an edge of its clock and presents a register read in the
+  // first cycle after it, which begins at the second edge of that clock.
+  task automatic first_cycle_access(int lane);
+    int waited;
+    logic [15:0] address;
+    address = (lane < 0) ? 16'h0000 : lane_address(lane, 16'h080);
+    case (lane)
+      -1: @(posedge core_clk);
+      0: @(posedge rx_clk0);
+      1: @(posedge rx_clk1);
+      2: @(posedge rx_clk2);
+      default: @(posedge rx_clk3);
+    endcase
+    #0.05;
+    case (lane)
+      -1: core_rst_n = 1;
+      0: rx_rst_n0 = 1;
+      1: rx_rst_n1 = 1;
+      2: rx_rst_n2 = 1;
+      default: rx_rst_n3 = 1;
+    endcase
+    case (lane)
+      -1: repeat (2) @(posedge core_clk);
+      0: repeat (2) @(posedge rx_clk0);
+      1: repeat (2) @(posedge rx_clk1);
+      2: repeat (2) @(posedge rx_clk2);
+      default: repeat (2) @(posedge rx_clk3);
+    endcase
+    if (lane >= 0) @(posedge core_clk);
+    #0.05;
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = address;
+    @(posedge core_clk);
+    #0.05;
+    reg_req = 0;
+    waited = 0;
+    while (!reg_ack && waited < 64) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (reg_ack) begin
+      $display("access in the first cycle after reset: acknowledged after %0d cycles, data %h", waited + 1, reg_rdata);
+      if (lane < 0 && reg_rdata != 32'h454F5301) fail($sformatf("ID read in the first cycle after core reset returned %h", reg_rdata));
+    end else fail($sformatf("register read in the first cycle after the %s reset not acknowledged", (lane < 0) ? "core" : "rx"));
+    wait_cycles(2);
+  endtask
+
+  // An rx reset of lane 1 alone in mid-traffic, then a core reset alone. After the core
+  // reset the members are provisioned again and must find their pointers, which is as far
+  // as the run goes because multiframe acquisition takes more than 20 frames.
+  task automatic test_resets();
+    int previous [GROUP_IDS];
+    int waited;
+    logic [31:0] data;
+    watchdog_cycles = 40 * 132800;
+    for (int g = 0; g < 3; g++) begin
+      for (int s = 0; s < 8; s++) add_member(g, aug_slot(s), g, s, s, 3 * s, CTRL_FIXED);
+      add_group(g, g, 0, 64, 512, 1);
+    end
+    power_up();
+    provision();
+    wait_flowing('h7, 10);
+    wait_cycles(3000);
+
+    // rx reset of lane 1
+    lenient[1] = 1;
+    for (int g = 0; g < 3; g++) previous[g] = frames_good[g];
+    @(posedge rx_clk1);
+    #0.4;
+    rx_rst_n1 = 0;
+    repeat (20) @(posedge rx_clk1);
+    expect_register(lane_address(1, 16'h080), 32'hFFFFFFFF, 32'h2, "lane 1 status in rx reset");
+    expect_register(lane_address(1, 16'h040 + aug_slot(0)), 32'hFFFFFFFF, 32'h08000006, "lane 1 member status in rx reset");
+    first_cycle_access(1);
+    wait_cycles(40000);
+    for (int s = 0; s < 8; s++) if (mst[1][s] != 1) fail($sformatf("lane 1 reset, MST of SQ %0d is %0d", s, mst[1][s]));
+    if (frames_good[0] == previous[0] || frames_good[2] == previous[2]) fail("groups of other lanes stopped during the rx reset of lane 1");
+    waited = 0;
+    data = 0;
+    while (!data[0] && waited < 6) begin
+      wait_cycles(66400);
+      reg_read(lane_address(1, 16'h080), data);
+      waited++;
+    end
+    if (!data[0]) fail("lane 1 not back in frame three frames after its reset");
+    for (int g = 0; g < 3; g += 2) wait_frames(g, 3, 1);
+
+    // core reset, with a request inside it that must stay unanswered
+    for (int g = 0; g < 3; g++) lenient[g] = 1;
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    for (int g = 0; g < GROUP_IDS; g++) group_enabled[g] = 0;
+    wait_cycles(10);
+    #0.05;
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = 16'h0000;
+    @(posedge core_clk);
+    #0.05;
+    reg_req = 0;
+    waited = 0;
+    while (!reg_ack && waited < 30) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (reg_ack) fail("register request acknowledged during core reset");
+    first_cycle_access(-1);
+    for (int g = 0; g < 3; g++) previous[g] = words_seen[g];
+    expect_register(16'h0010, 32'hF, 32'h0, "group configuration after core reset");
+    expect_register(lane_address(0, 16'h000 + aug_slot(0)), 32'hFFFFFFFF, 32'h0, "member configuration after core reset");
+    expect_register(16'h0002, 32'hF, 32'hF, "lanes still in frame after core reset");
+    provision_members();
+    enable_groups();
+    waited = 0;
+    data = 32'h3;
+    while (data[1:0] != 2'd0 && waited < 12) begin
+      wait_cycles(66400);
+      reg_read(lane_address(0, 16'h040 + aug_slot(0)), data);
+      waited++;
+    end
+    if (data[1:0] != 2'd0) fail($sformatf("pointer not found again after core reset, member status %h", data));
+    wait_cycles(20000);
+    for (int g = 0; g < 3; g++)
+      if (words_seen[g] != previous[g]) fail($sformatf("group %0d delivered %0d words after core reset with no member in multiframe", g, words_seen[g] - previous[g]));
+  endtask
+
+endmodule
