@@ -26,7 +26,8 @@ module eos_bank_writer
   localparam int FORCE_AGE = 16;
   localparam int URGENT_AGE = 18;
 
-  // two input registers, the first one tells which slots fill next cycle
+  // two input registers, so that the slots a word fills are known two
+  // cycles ahead at the port and one cycle ahead from a flop
   logic [BYTES-1:0] ahead_valid;
   logic [31:0] ahead_data;
   logic [23:0] ahead_position;
@@ -83,13 +84,14 @@ module eos_bank_writer
     logic rmw_forced;
     logic crowded;
 
-    // line chosen in the previous cycle
-    logic plan_valid;
+    // line chosen in the previous cycle, kept as its set of byte lanes
+    logic [BYTE_LANES-1:0] plan_mask;
     logic [7:0] plan_address;
 
     logic [BYTE_LANES-1:0] used;
-    logic [BYTE_LANES-1:0] incoming;
+    // slots that fill in two cycles and in the next cycle
     logic [BYTE_LANES-1:0] arriving;
+    logic [BYTE_LANES-1:0] incoming;
     logic [BYTE_LANES-1:0] match_read;
     logic [BYTE_LANES-1:0] urgent;
     logic [BYTE_LANES-1:0] due;
@@ -108,19 +110,14 @@ module eos_bank_writer
 
     // slot flags
     always_comb begin
-      incoming = '0;
       arriving = '0;
       for (int b = 0; b < BYTES; b++) begin
-        if (ahead_valid[b] && ahead_position[6*b+4 +: 2] == 2'(j)) begin
-          incoming[ahead_position[6*b +: 4]] = 1'b1;
-        end
         if (pw_valid[b] && pw_position[6*b+4 +: 2] == 2'(j)) begin
           arriving[pw_position[6*b +: 4]] = 1'b1;
         end
       end
       for (int s = 0; s < BYTE_LANES; s++) begin
         match_read[s] = slot_valid[s] && slot_address[8*s +: 8] == rc_address;
-        mask[s] = plan_valid && slot_valid[s] && slot_address[8*s +: 8] == plan_address;
         // a byte alone in its bank waits until its slot is about to refill, so
         // that the bytes of a sweep spread over all sixteen words still merge
         due[s] = slot_valid[s] && crowded && slot_age[AGE_BITS*s +: AGE_BITS] >= AGE_BITS'(FORCE_AGE);
@@ -140,6 +137,7 @@ module eos_bank_writer
     end
 
     // planned line
+    assign mask = plan_mask;
     assign line_valid = |mask;
     assign full = &(mask | ~used);
     assign line_urgent = |(mask & urgent);
@@ -188,6 +186,8 @@ module eos_bank_writer
     logic [1:0] best_rank;
     logic [1:0] line_rank;
     logic [3:0] next_slot;
+    logic [7:0] next_address;
+    logic [BYTE_LANES-1:0] next_line;
     logic keep_line;
     logic rmw_start;
     logic replan;
@@ -232,6 +232,10 @@ module eos_bank_writer
           next_slot = 4'(s);
         end
       end
+      next_address = slot_address[8*next_slot +: 8];
+      for (int s = 0; s < BYTE_LANES; s++) begin
+        next_line[s] = left[s] && slot_address[8*s +: 8] == next_address;
+      end
     end
 
     // an unwritten line stays planned while nothing outranks it
@@ -239,8 +243,11 @@ module eos_bank_writer
     assign rmw_start = !rmw_active && write_go && !full;
     assign replan = !rmw_start && (write_line || !keep_line);
 
-    // arrivals
+    // arrivals, and those that join the planned or the next line
     logic [BYTE_LANES-1:0] fill;
+    logic [BYTE_LANES-1:0] load;
+    logic [BYTE_LANES-1:0] fill_at_plan;
+    logic [BYTE_LANES-1:0] fill_at_next;
     logic [BYTE_LANES-1:0] fill_hit;
     logic [8*BYTE_LANES-1:0] fill_data;
     logic [8*BYTE_LANES-1:0] fill_address;
@@ -248,6 +255,9 @@ module eos_bank_writer
     always_comb begin
       bank_overflow[j] = 1'b0;
       fill = '0;
+      load = '0;
+      fill_at_plan = '0;
+      fill_at_next = '0;
       fill_hit = '0;
       fill_data = '0;
       fill_address = '0;
@@ -258,14 +268,22 @@ module eos_bank_writer
           end
         end
       end
+      // the byte registers load without waiting for the write decision; they
+      // differ from the fill only on an overflow, which is already an error
       for (int s = 0; s < BYTE_LANES; s++) begin
         for (int b = 0; b < BYTES; b++) begin
           if (in_valid[b] && in_position[6*b+4 +: 2] == 2'(j) && in_position[6*b +: 4] == 4'(s)
-              && (!slot_valid[s] || written[s])) begin
-            fill[s] = 1'b1;
-            fill_hit[s] = fill_hit[s] | in_hit[b];
+              && (!slot_valid[s] || mask[s])) begin
+            load[s] = 1'b1;
             fill_data[8*s +: 8] = fill_data[8*s +: 8] | in_data[8*b +: 8];
             fill_address[8*s +: 8] = fill_address[8*s +: 8] | in_address[8*b +: 8];
+          end
+          if (in_valid[b] && in_position[6*b+4 +: 2] == 2'(j) && in_position[6*b +: 4] == 4'(s)
+              && (!slot_valid[s] || written[s])) begin
+            fill[s] = 1'b1;
+            fill_at_plan[s] = fill_at_plan[s] | (in_address[8*b +: 8] == plan_address);
+            fill_at_next[s] = fill_at_next[s] | (in_address[8*b +: 8] == next_address);
+            fill_hit[s] = fill_hit[s] | in_hit[b];
           end
         end
       end
@@ -279,7 +297,8 @@ module eos_bank_writer
         rmw_active <= 1'b0;
         rmw_forced <= 1'b0;
         crowded <= 1'b0;
-        plan_valid <= 1'b0;
+        plan_mask <= '0;
+        incoming <= '0;
       end else begin
         slot_valid <= (slot_valid & ~written) | fill;
         for (int s = 0; s < BYTE_LANES; s++) begin
@@ -299,21 +318,24 @@ module eos_bank_writer
         rmw_active <= rmw_start;
         rmw_forced <= !rmw_active && force_now;
         crowded <= left_crowded;
+        incoming <= arriving;
         if (replan) begin
-          plan_valid <= left_crowded;
+          plan_mask <= left_crowded ? next_line | fill_at_next : '0;
+        end else begin
+          plan_mask <= plan_mask | fill_at_plan;
         end
       end
     end
 
     always_ff @(posedge clock) begin
       for (int s = 0; s < BYTE_LANES; s++) begin
-        if (fill[s]) begin
+        if (load[s]) begin
           slot_data[8*s +: 8] <= fill_data[8*s +: 8];
           slot_address[8*s +: 8] <= fill_address[8*s +: 8];
         end
       end
       if (replan) begin
-        plan_address <= slot_address[8*next_slot +: 8];
+        plan_address <= next_address;
       end
     end
   end

@@ -58,6 +58,7 @@ module eos_read_ctrl
   localparam int STEP_BYTES = 8;
   localparam int LANE_BYTES = 16;
   localparam int BANKS = 4;
+  localparam int SPREAD_BITS = 9;
 
   // N runs from 0 to 4096 x 2340 - 1 and then wraps
   localparam logic [POSITION_BITS-1:0] POSITION_LAST = 24'd9584639;
@@ -96,7 +97,23 @@ module eos_read_ctrl
   // lane reports, lane k group g at index GROUPS x k + g
   logic [LANES*GROUPS-1:0] lane_present;
   logic [POSITION_BITS*LANES*GROUPS-1:0] lane_min;
-  logic [POSITION_BITS*LANES*GROUPS-1:0] lane_max;
+  logic [SPREAD_BITS*LANES*GROUPS-1:0] lane_spread;
+
+  // the maximum is kept as its distance above the minimum, and a distance
+  // past the window saturates at 257, which still fails the spread check
+  logic [SPREAD_BITS*LANES-1:0] report_spread;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic signed [POSITION_BITS:0] delta;
+      delta = difference(gp_max[POSITION_BITS*k +: POSITION_BITS], gp_min[POSITION_BITS*k +: POSITION_BITS]);
+      if (distance_at_most(delta, WINDOW_LIMIT)) begin
+        report_spread[SPREAD_BITS*k +: SPREAD_BITS] = delta[SPREAD_BITS-1:0];
+      end else begin
+        report_spread[SPREAD_BITS*k +: SPREAD_BITS] = SPREAD_BITS'(WINDOW_LIMIT + 1);
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < LANES; k++) begin
@@ -115,7 +132,7 @@ module eos_read_ctrl
       for (int g = 0; g < GROUPS; g++) begin
         if (gp_valid[k] && gp_group[GROUP_BITS*k +: GROUP_BITS] == GROUP_BITS'(g)) begin
           lane_min[POSITION_BITS*(GROUPS*k+g) +: POSITION_BITS] <= gp_min[POSITION_BITS*k +: POSITION_BITS];
-          lane_max[POSITION_BITS*(GROUPS*k+g) +: POSITION_BITS] <= gp_max[POSITION_BITS*k +: POSITION_BITS];
+          lane_spread[SPREAD_BITS*(GROUPS*k+g) +: SPREAD_BITS] <= report_spread[SPREAD_BITS*k +: SPREAD_BITS];
         end
       end
     end
@@ -149,13 +166,30 @@ module eos_read_ctrl
     end
   end
 
+  // maximum rebuilt from the minimum, N wraps at 4096 x 2340
+  logic [POSITION_BITS*LANES-1:0] select_min;
+  logic [POSITION_BITS*LANES-1:0] select_max;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [POSITION_BITS:0] sum;
+      select_min[POSITION_BITS*k +: POSITION_BITS] = lane_min[POSITION_BITS*(GROUPS*k + int'(check_group)) +: POSITION_BITS];
+      sum = {1'b0, select_min[POSITION_BITS*k +: POSITION_BITS]}
+            + (POSITION_BITS+1)'(lane_spread[SPREAD_BITS*(GROUPS*k + int'(check_group)) +: SPREAD_BITS]);
+      if (sum > {1'b0, POSITION_LAST}) begin
+        sum = sum - (POSITION_BITS+1)'(MODULUS);
+      end
+      select_max[POSITION_BITS*k +: POSITION_BITS] = sum[POSITION_BITS-1:0];
+    end
+  end
+
   always_ff @(posedge clock) begin
     check_group_selected <= check_group;
     for (int k = 0; k < LANES; k++) begin
       check_present[k] <= lane_present[GROUPS*k + int'(check_group)];
-      check_min[POSITION_BITS*k +: POSITION_BITS] <= lane_min[POSITION_BITS*(GROUPS*k + int'(check_group)) +: POSITION_BITS];
-      check_max[POSITION_BITS*k +: POSITION_BITS] <= lane_max[POSITION_BITS*(GROUPS*k + int'(check_group)) +: POSITION_BITS];
     end
+    check_min <= select_min;
+    check_max <= select_max;
   end
 
   // earliest minimum and latest maximum over present lanes
@@ -282,13 +316,22 @@ module eos_read_ctrl
   logic [1:0] queue_count;
 
   // round robin from the group after the last one served
+  logic [GROUPS-1:0] eligible_after;
+
   always_comb begin
-    chosen_valid = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      eligible_after[g] = eligible[g] && GROUP_INDEX'(g) > last_served;
+    end
+    chosen_valid = |eligible;
     chosen = '0;
-    for (int offset = GROUPS; offset >= 1; offset--) begin
-      if (eligible[(int'(last_served) + offset) % GROUPS]) begin
-        chosen_valid = 1'b1;
-        chosen = GROUP_INDEX'((int'(last_served) + offset) % GROUPS);
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (eligible[g]) begin
+        chosen = GROUP_INDEX'(g);
+      end
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (eligible_after[g]) begin
+        chosen = GROUP_INDEX'(g);
       end
     end
     flush_any = |flush_pending;
@@ -352,6 +395,12 @@ module eos_read_ctrl
     logic advance;
     logic [AVAIL_BITS-1:0] avail_base;
 
+    // the increment is kept as its own net so that synthesis leaves the
+    // issue decision as the last select rather than the carry input
+    (* keep *) logic [POSITION_BITS-1:0] position_plus;
+
+    assign position_plus = (position == POSITION_LAST) ? '0 : position + 1'b1;
+
     assign last_step = STEP_BITS'((member_count - 9'd1) >> 3);
     assign switch_due = switch_valid && step == '0 && (switch_now || position == switch_position);
     assign eligible[g] = state == STATE_RUN && group_enable[g] && avail != '0 && member_count != '0
@@ -384,7 +433,7 @@ module eos_read_ctrl
           step <= advance ? '0 : step + 1'b1;
         end
         if (advance) begin
-          position <= (position == POSITION_LAST) ? '0 : position + 1'b1;
+          position <= position_plus;
         end
         if (advance && avail_base != '0) begin
           avail <= avail_base - 1'b1;
@@ -485,7 +534,8 @@ module eos_read_ctrl
     transfer_flush <= issue_flush;
   end
 
-  // entry queue
+  // steps in a ring of three entries, the one in progress and up to two
+  // behind it; a step's grant moves only the read index, never the entries
   typedef struct packed {
     logic [63:0] entry;
     logic [GROUP_INDEX-1:0] group;
@@ -494,10 +544,17 @@ module eos_read_ctrl
     logic flush;
   } step_t;
 
+  localparam int RING = 3;
+
   step_t transfer_step;
-  step_t queue_first;
-  step_t queue_second;
-  step_t head;
+  step_t ring [RING];
+  step_t step;
+  logic [STEP_BYTES*STEP_BYTES-1:0] transfer_conflict;
+  logic [STEP_BYTES*STEP_BYTES-1:0] ring_conflict [RING];
+  logic [1:0] ring_read;
+  logic [1:0] ring_write;
+  logic [1:0] ring_next;
+  logic [1:0] ring_count;
 
   assign transfer_step.entry = transfer_read ? pointer_read_data : '0;
   assign transfer_step.group = transfer_group;
@@ -505,43 +562,55 @@ module eos_read_ctrl
   assign transfer_step.count = transfer_count;
   assign transfer_step.flush = transfer_flush;
 
+  // two bytes on one lane and byte lane: the lower one goes first, and the
+  // pairs are found on arrival to keep them out of the grant loop
+  always_comb begin
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      for (int p = 0; p < STEP_BYTES; p++) begin
+        transfer_conflict[STEP_BYTES*i+p] = p < i
+          && transfer_step.entry[8*p+6 +: 2] == transfer_step.entry[8*i+6 +: 2]
+          && transfer_step.entry[8*p +: 4] == transfer_step.entry[8*i +: 4];
+      end
+    end
+  end
+
   logic step_valid;
   logic step_done;
-  logic step_load;
+  logic head_stored;
   logic head_valid;
-  logic queue_pop;
-  logic queue_push;
+  logic [3:0] head_count;
+  logic [7:0] head_address;
+  logic [7:0] step_bank_address;
 
-  assign step_load = !step_valid || step_done;
-  assign head_valid = queue_count != 2'd0 || transfer_valid;
-  assign queue_pop = step_load && queue_count != 2'd0;
-  assign queue_push = transfer_valid && !(step_load && queue_count == 2'd0);
-  assign head = (queue_count != 2'd0) ? queue_first : transfer_step;
+  assign step_valid = ring_count != 2'd0;
+  assign step = ring[ring_read];
+  assign ring_next = (ring_read == 2'(RING - 1)) ? 2'd0 : ring_read + 2'd1;
+  assign head_stored = ring_count > 2'(step_valid);
+  assign head_count = head_stored ? ring[ring_next].count : transfer_step.count;
+  assign head_address = head_stored ? ring[ring_next].position[7:0] : transfer_step.position[7:0];
+  assign head_valid = head_stored || transfer_valid;
+  assign queue_count = step_valid ? ring_count - 2'd1 : 2'd0;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      queue_count <= '0;
+      ring_read <= '0;
+      ring_write <= '0;
+      ring_count <= '0;
     end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      if (transfer_valid) begin
+        ring_write <= (ring_write == 2'(RING - 1)) ? 2'd0 : ring_write + 2'd1;
+      end
+      if (step_done) begin
+        ring_read <= ring_next;
+      end
+      ring_count <= ring_count + 2'(transfer_valid) - 2'(step_done);
     end
   end
 
   always_ff @(posedge clock) begin
-    if (queue_pop) begin
-      if (queue_push && queue_count == 2'd1) begin
-        queue_first <= transfer_step;
-      end else begin
-        queue_first <= queue_second;
-      end
-      if (queue_push && queue_count == 2'd2) begin
-        queue_second <= transfer_step;
-      end
-    end else if (queue_push) begin
-      if (queue_count == 2'd0) begin
-        queue_first <= transfer_step;
-      end else begin
-        queue_second <= transfer_step;
-      end
+    if (transfer_valid) begin
+      ring[ring_write] <= transfer_step;
+      ring_conflict[ring_write] <= transfer_conflict;
     end
   end
 
@@ -551,81 +620,63 @@ module eos_read_ctrl
   logic [POSITION_BITS-1:0] step_position;
   logic [3:0] step_total;
   logic step_flush;
+  logic [STEP_BYTES*STEP_BYTES-1:0] step_conflict;
   logic [STEP_BYTES-1:0] remaining;
   logic [STEP_BYTES-1:0] winner;
   logic [STEP_BYTES-1:0] served;
+  logic [4*LANES*STEP_BYTES-1:0] byte_bank;
 
-  // two bytes on one lane and byte lane: the lower one goes first
+  assign step_entry = step.entry;
+  assign step_group = step.group;
+  assign step_position = step.position;
+  assign step_total = step.count;
+  assign step_flush = step.flush;
+  assign step_conflict = ring_conflict[ring_read];
+
   always_comb begin
     for (int i = 0; i < STEP_BYTES; i++) begin
-      winner[i] = remaining[i];
-      for (int p = 0; p < STEP_BYTES; p++) begin
-        if (p < i && remaining[p] && step_entry[8*p+6 +: 2] == step_entry[8*i+6 +: 2]
-            && step_entry[8*p +: 4] == step_entry[8*i +: 4]) begin
-          winner[i] = 1'b0;
-        end
-      end
+      winner[i] = remaining[i] && !(|(remaining & step_conflict[STEP_BYTES*i +: STEP_BYTES]));
+      byte_bank[4*LANES*i +: 4*LANES] = (4*LANES)'(1) << step_entry[8*i+4 +: 4];
     end
-  end
-
-  always_comb begin
     for (int r = 0; r < 4 * LANES; r++) begin
       rc_read[r] = 1'b0;
       for (int i = 0; i < STEP_BYTES; i++) begin
-        if (winner[i] && step_entry[8*i+4 +: 4] == 4'(r)) begin
+        if (winner[i] && byte_bank[4*LANES*i + r]) begin
           rc_read[r] = 1'b1;
         end
       end
     end
     for (int i = 0; i < STEP_BYTES; i++) begin
-      served[i] = winner[i] && rc_grant[step_entry[8*i+4 +: 4]];
+      served[i] = winner[i] && |(rc_grant & byte_bank[4*LANES*i +: 4*LANES]);
     end
   end
 
-  assign rc_address = step_position[7:0];
-  assign step_done = step_valid && (remaining & ~served) == '0;
+  // done when every byte left is a winner and every bank asked for is granted
+  assign rc_address = step_bank_address;
+  assign step_done = step_valid && remaining == winner && (rc_read & ~rc_grant) == '0;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      step_valid <= 1'b0;
       remaining <= '0;
-    end else if (step_load) begin
-      step_valid <= head_valid;
-      remaining <= head_valid ? STEP_BYTES'((9'd1 << head.count) - 9'd1) : '0;
+    end else if (!step_valid || step_done) begin
+      remaining <= head_valid ? STEP_BYTES'((9'd1 << head_count) - 9'd1) : '0;
     end else begin
       remaining <= remaining & ~served;
     end
   end
 
+  // own copy of the step's address, because it fans out to every bank
   always_ff @(posedge clock) begin
-    if (step_load) begin
-      step_entry <= head.entry;
-      step_group <= head.group;
-      step_position <= head.position;
-      step_total <= head.count;
-      step_flush <= head.flush;
-    end
-  end
-
-  // selects for the data cycle, set before the bank data arrives
-  logic [2*LANES*LANE_BYTES-1:0] bank_select;
-
-  always_comb begin
-    for (int s = 0; s < LANES * LANE_BYTES; s++) begin
-      bank_select[2*s +: 2] = '0;
-      for (int i = 0; i < STEP_BYTES; i++) begin
-        if (winner[i] && step_entry[8*i+6 +: 2] == 2'(s / LANE_BYTES) && step_entry[8*i +: 4] == 4'(s % LANE_BYTES)) begin
-          bank_select[2*s +: 2] = bank_select[2*s +: 2] | step_entry[8*i+4 +: 2];
-        end
-      end
+    if (!step_valid || step_done) begin
+      step_bank_address <= head_address;
     end
   end
 
   logic data_valid;
   logic data_done;
   logic [STEP_BYTES-1:0] data_served;
-  logic [2*LANES*LANE_BYTES-1:0] data_bank_select;
   logic [6*STEP_BYTES-1:0] data_byte_select;
+  logic [2*STEP_BYTES-1:0] data_byte_bank;
   logic [GROUP_INDEX-1:0] data_group;
   logic [POSITION_BITS-1:0] data_position;
   logic [3:0] data_count;
@@ -642,9 +693,9 @@ module eos_read_ctrl
   always_ff @(posedge clock) begin
     data_done <= step_done;
     data_served <= served;
-    data_bank_select <= bank_select;
     for (int i = 0; i < STEP_BYTES; i++) begin
       data_byte_select[6*i +: 6] <= {step_entry[8*i+6 +: 2], step_entry[8*i +: 4]};
+      data_byte_bank[2*i +: 2] <= step_entry[8*i+4 +: 2];
     end
     data_group <= step_group;
     data_position <= step_position;
@@ -652,11 +703,21 @@ module eos_read_ctrl
     data_flush <= step_flush;
   end
 
-  // byte lane select and crossbar, lane word byte s = 16 x lane + byte lane
+  // byte lane select and crossbar, lane word byte s = 16 x lane + byte lane;
+  // the selects settle from flops while the banks are still reading
+  logic [2*LANES*LANE_BYTES-1:0] data_bank_select;
   logic [8*LANES*LANE_BYTES-1:0] lane_word;
   logic [8*STEP_BYTES-1:0] crossbar;
 
   always_comb begin
+    for (int s = 0; s < LANES * LANE_BYTES; s++) begin
+      data_bank_select[2*s +: 2] = '0;
+      for (int i = 0; i < STEP_BYTES; i++) begin
+        if (data_served[i] && data_byte_select[6*i +: 6] == 6'(s)) begin
+          data_bank_select[2*s +: 2] = data_bank_select[2*s +: 2] | data_byte_bank[2*i +: 2];
+        end
+      end
+    end
     for (int s = 0; s < LANES * LANE_BYTES; s++) begin
       lane_word[8*s +: 8] = '0;
       for (int j = 0; j < BANKS; j++) begin

@@ -1,0 +1,76 @@
+{
+  "top": "eos_lane",
+  "files": [
+    "rtl/common/eos_pkg.sv",
+    "rtl/common/eos_sync.sv",
+    "rtl/common/eos_reset_sync.sv",
+    "rtl/common/eos_clock_gate.sv",
+    "rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 3.2149,
+      "target_ns": 3.2149
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eos_tb",
+    "files": [
+      "rtl/common/eos_clock_mux.sv",
+      "rtl/top/read/*.sv",
+      "rtl/top/gfp/*.sv",
+      "rtl/top/*.sv",
+      "tb/eos_tb_pkg.sv",
+      "tb/eos_line_source.sv",
+      "tb/eos_line_decoder.sv",
+      "tb/eos_mac_model.sv",
+      "tb/eos_lcas_monitor.sv",
+      "tb/eos_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/eos_model/receiver.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/eos_lane/config.mk",
+    "sdc": [
+      "flow/eos_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
