@@ -7,8 +7,8 @@ package eos_pkg;
   localparam int MEMBERS = 64;
   localparam int POSITION_BITS = 24;
   localparam int WINDOW = 256;
-  localparam int LANE_CHAINS = 24;
-  localparam int TOP_CHAINS = 32;
+  localparam int LANE_CHAINS = 32;
+  localparam int TOP_CHAINS = 48;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
 
   // payload bytes of one C-4 per VC-4 frame

@@ -1,0 +1,68 @@
+export DESIGN_NAME = eos_top
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export EOS_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+LANE_RESULTS = $(WORK_HOME)/../eos_lane/results/asap7/eos_lane/base
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/asap7
+SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+
+# sources
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/common/eos_pkg.sv \
+                       $(PROJECT_DIR)/rtl/common/eos_sync.sv \
+                       $(PROJECT_DIR)/rtl/common/eos_reset_sync.sv \
+                       $(PROJECT_DIR)/rtl/common/eos_clock_gate.sv \
+                       $(PROJECT_DIR)/rtl/common/eos_clock_mux.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/read/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/gfp/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/eos_top.func.sdc
+
+# macros and the hardened lane
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lef/$(sram).lef) $(LANE_RESULTS)/eos_lane.lef
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lib/NLDM/$(sram).lib)
+export SYNTH_BLACKBOXES = eos_lane
+
+# corners
+# The SRAMs have one typical view, which serves at every corner.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_RESULTS)/eos_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_RESULTS)/eos_lane_fast.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(EOS_SCRIPTS)/synth_top.tcl
+
+# floorplan
+export EOS_UTILIZATION = 0.52
+export EOS_LANE_CHANNEL = 10
+export EOS_PAIR_CHANNEL = 20
+export EOS_HALO = 2
+export PRE_FLOORPLAN_TCL = $(EOS_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(EOS_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(EOS_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(EOS_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(EOS_SCRIPTS)/top_pins.tcl
+export EOS_SCAN_FIRST = 128
+export EOS_SCAN_CHAINS = 48
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EOS_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(EOS_SCRIPTS)/supplies.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

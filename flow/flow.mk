@@ -1,0 +1,71 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+FLOW_CORES ?= 8
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can
+# add DFFHQx4, which has no scan twin. Synthesis also leaves out SLVT,
+# which ABC would otherwise pick for two cells in five at equal area, so
+# that only timing repair brings SLVT in (at most 32% of cells).
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
+	NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE) $(2)'
+no_slvt = *_ASAP7_75t_SL
+lane_results = $(FLOW_BUILD)/eos_lane/results/asap7/eos_lane/base
+top_results = $(FLOW_BUILD)/eos_top/results/asap7/eos_top/base
+
+# Stages after synthesis take the netlist as it stands, so that an RTL edit
+# during a run cannot bring back a netlist that the scan swap has not seen.
+lane_netlist = -o $(abspath $(lane_results))/1_1_yosys_canonicalize.rtlil
+top_netlist = -o $(abspath $(top_results))/1_1_yosys_canonicalize.rtlil
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-early
+.PHONY: top-synth top-floorplan top-place top-check top-early flow-ci
+
+# lane
+lane-synth:
+	$(call orfs,eos_lane,$(no_slvt)) synth
+
+# The scan swap edits the synthesized database in place and leaves a
+# database that it has already swapped unchanged.
+lane-floorplan: lane-synth
+	EOS_ODB=$(lane_results)/1_synth.odb openroad -no_init -exit flow/scripts/scan_swap.tcl
+	$(call orfs,eos_lane) $(lane_netlist) floorplan
+
+lane-place: lane-floorplan
+	$(call orfs,eos_lane) $(lane_netlist) place
+
+# One session per corner, so that each view keeps its own corner's delays.
+lane-views: lane-place
+	$(call orfs,eos_lane) $(lane_netlist) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call orfs,eos_lane) $(lane_netlist) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(call orfs,eos_lane) $(lane_netlist) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+
+lane-check: lane-place
+	EOS_LEVEL=eos_lane EOS_ODB=$(lane_results)/3_place.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+lane-early: lane-place
+	signoff run signoff/eos_lane.toml --early $(lane_results)/3_place.odb
+
+# top
+top-synth:
+	$(call orfs,eos_top,$(no_slvt)) $(abspath $(top_results))/1_2_yosys.v
+
+top-floorplan: top-synth lane-views
+	$(call orfs,eos_top,$(no_slvt)) synth
+	EOS_ODB=$(top_results)/1_synth.odb openroad -no_init -exit flow/scripts/scan_swap.tcl
+	$(call orfs,eos_top) $(top_netlist) floorplan
+
+top-place: top-floorplan
+	$(call orfs,eos_top) $(top_netlist) place
+
+top-check: top-place
+	EOS_LEVEL=eos_top EOS_ODB=$(top_results)/3_place.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+top-early: top-synth
+	signoff run signoff/eos_top.toml --early $(top_results)/1_2_yosys.v
+
+# CI runs the lane through global placement. The early run fails on an
+# unconstrained endpoint or a constraint that matches nothing, and the
+# floorplan check on an illegal macro or an unconnected supply.
+flow-ci: lane-check lane-early

@@ -1,0 +1,2 @@
+# supplies of the cells that repair added
+global_connect

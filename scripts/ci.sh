@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# runs each step, goes on after a failure, and ends on one summary line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step lock signoff lock
+step model-tests python3 -m pytest -q model/tests
+step top-function signoff run signoff/eos_top.toml --only lock,design,bench --out build/ci/eos_top.function
+step lane-function signoff run signoff/eos_lane.toml --only lock,design,bench --out build/ci/eos_lane.function
+step lane-flow make --no-print-directory lane-place
+step lane-early signoff run signoff/eos_lane.toml --early build/eos_lane/results/asap7/eos_lane/base/3_place.odb --out build/ci/eos_lane.early
+step lane-floorplan make --no-print-directory lane-check
+step top-synth make --no-print-directory top-synth
+step top-early signoff run signoff/eos_top.toml --early build/eos_top/results/asap7/eos_top/base/1_2_yosys.v --out build/ci/eos_top.early
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]

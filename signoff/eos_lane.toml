@@ -1,0 +1,132 @@
+include = "signoff/eos_lane.limits.toml"
+design = "designs/eos_lane.json"
+
+[vars]
+build = "build"
+stage = "6_final"
+
+[files]
+synth = "$build/eos_lane/results/asap7/eos_lane/base/1_2_yosys.v"
+odb = "$build/eos_lane/results/asap7/eos_lane/base/$stage.odb"
+gds = "$build/eos_lane/results/asap7/eos_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/eos_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/eos_lane.shift.sdc"]
+
+# the lane's own port budgets, from the top's registers
+[[timing.port]]
+name = "rx_data*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "rx_fs"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "pw_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "gp_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "me_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
+# every other port meets the top's registers on scan_clk while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SRAMs of the rest of the design, which the bench simulates around the lane
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# crossings between rx_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_write.write_gray", "u_buffer_read.read_gray", "u_buffer_read.read_pointer[3]"]
+reason = "Gray pointers of the elastic buffer, one eos_sync for each bit; synthesis shares the read pointer's top bit with its Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_write.overflow_toggle", "u_framer.state[1]"]
+reason = "the overflow toggle and the framer's in-frame state, each through one eos_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second", "u_rx_reset.second"]
+reason = "each side's synchronized reset, which the other side sees through an eos_sync and uses to hold its pointer at zero"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer_write.storage"]
+reason = "elastic buffer words, read only once the Gray write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "raw reset pins, asserted asynchronously and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers while shifting"

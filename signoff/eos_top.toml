@@ -1,0 +1,64 @@
+include = "signoff/eos_top.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eos_top/results/asap7/eos_top/base/1_2_yosys.v"
+odb = "$build/eos_top/results/asap7/eos_top/base/6_final.odb"
+gds = "$build/eos_top/results/asap7/eos_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/eos_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/eos_top.shift.sdc"]
+
+# the functional ports meet the tester on scan_clk while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "eos_lane"
+lef = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane.lef"
+gds = "$build/eos_lane/results/asap7/eos_lane/base/6_final.gds"
+lib = { slow = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane_slow.lib", typical = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane_typical.lib", fast = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane_fast.lib" }
+
+# The raw core reset reaches the top's reset synchronizer, and each lane
+# synchronizes its own resets inside.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer is bypassed by scan_mode while shifting"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
