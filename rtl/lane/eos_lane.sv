@@ -92,15 +92,30 @@ module eos_lane
   logic [7:0]  flags_state;
   logic [3:0]  flags_lom;
 
+  logic        port_status;
+  logic        port_event;
   logic [3:0]  port_index;
+  logic [1:0]  port_engine;
   logic [47:0] port_mfi;
   logic [31:0] port_sq;
   logic [15:0] port_ctrl;
   logic [3:0]  port_gid;
   logic [3:0]  port_crc_ok;
+  logic        read_status;
+  logic        read_event;
+  logic [11:0] read_mfi;
+  logic [7:0]  read_sq;
+  logic [3:0]  read_ctrl;
+  logic        read_gid;
+  logic        read_crc_ok;
+  logic [1:0]  read_state;
+  logic        read_lom;
+  logic        read_fail;
   logic [3:0]  event_set;
   logic [15:0] event_index;
-  logic [3:0]  event_slot;
+  logic        event_request;
+  logic [5:0]  event_member;
+  logic        event_read;
   logic        event_busy;
 
   logic [3:0]  engine_busy;
@@ -306,8 +321,56 @@ module eos_lane
   );
 
   // register and event reads use table cycles without a word
-  assign status_grant = status_request && !word_valid;
-  assign port_index = status_request ? status_member[5:2] : event_slot;
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      port_status <= 1'b0;
+      port_event <= 1'b0;
+      port_index <= '0;
+      port_engine <= '0;
+    end else begin
+      port_status <= status_request;
+      port_event <= event_request && !status_request;
+      if (status_request) begin
+        port_index <= status_member[5:2];
+        port_engine <= status_member[1:0];
+      end else begin
+        port_index <= event_member[5:2];
+        port_engine <= event_member[1:0];
+      end
+    end
+  end
+
+  // the port index is a cycle old, so a reader waits one cycle for its own index
+  assign status_grant = status_request && port_status && !word_valid;
+
+  // selected table entry
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      read_status <= 1'b0;
+      read_event <= 1'b0;
+      read_mfi <= '0;
+      read_sq <= '0;
+      read_ctrl <= '0;
+      read_gid <= 1'b0;
+      read_crc_ok <= 1'b0;
+      read_state <= '0;
+      read_lom <= 1'b0;
+      read_fail <= 1'b0;
+    end else begin
+      read_status <= status_grant;
+      read_event <= event_read;
+      if (!word_valid) begin
+        read_mfi <= port_mfi[12 * port_engine +: 12];
+        read_sq <= port_sq[8 * port_engine +: 8];
+        read_ctrl <= port_ctrl[4 * port_engine +: 4];
+        read_gid <= port_gid[port_engine];
+        read_crc_ok <= port_crc_ok[port_engine];
+        read_state <= status_state;
+        read_lom <= status_lom;
+        read_fail <= status_fail;
+      end
+    end
+  end
 
   eos_lane_registers u_registers (
     .clock(core_clk),
@@ -327,12 +390,13 @@ module eos_lane
     .status_request(status_request),
     .status_member(status_member),
     .status_grant(status_grant),
-    .status_state(status_state),
-    .status_lom(status_lom),
-    .status_fail(status_fail),
-    .status_mfi(port_mfi[12 * status_member[1:0] +: 12]),
-    .status_sq(port_sq[8 * status_member[1:0] +: 8]),
-    .status_ctrl(port_ctrl[4 * status_member[1:0] +: 4]),
+    .status_done(read_status),
+    .status_state(read_state),
+    .status_lom(read_lom),
+    .status_fail(read_fail),
+    .status_mfi(read_mfi),
+    .status_sq(read_sq),
+    .status_ctrl(read_ctrl),
     .member_enable(member_enable),
     .member_group(member_group),
     .member_position(member_position)
@@ -431,15 +495,18 @@ module eos_lane
     .reset_n(core_reset_n),
     .event_set(event_set),
     .event_index(event_index),
-    .port_free(!word_valid && !status_request),
-    .port_slot(event_slot),
-    .port_mfi(port_mfi),
-    .port_sq(port_sq),
-    .port_ctrl(port_ctrl),
-    .port_gid(port_gid),
-    .port_crc_ok(port_crc_ok),
-    .busy(event_busy),
+    .port_free(port_event && !word_valid),
     .me_ready(me_ready),
+    .port_request(event_request),
+    .port_member(event_member),
+    .port_read(event_read),
+    .read_valid(read_event),
+    .read_mfi2(read_mfi[11:4]),
+    .read_sq(read_sq),
+    .read_ctrl(read_ctrl),
+    .read_gid(read_gid),
+    .read_crc_ok(read_crc_ok),
+    .busy(event_busy),
     .me_valid(me_valid),
     .me_member(me_member),
     .me_ctrl(me_ctrl),

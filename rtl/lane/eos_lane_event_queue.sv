@@ -5,12 +5,15 @@ module eos_lane_event_queue (
   input  logic [15:0] event_index,
   input  logic        port_free,
   input  logic        me_ready,
-  output logic [3:0]  port_slot,
-  input  logic [47:0] port_mfi,
-  input  logic [31:0] port_sq,
-  input  logic [15:0] port_ctrl,
-  input  logic [3:0]  port_gid,
-  input  logic [3:0]  port_crc_ok,
+  output logic        port_request,
+  output logic [5:0]  port_member,
+  output logic        port_read,
+  input  logic        read_valid,
+  input  logic [7:0]  read_mfi2,
+  input  logic [7:0]  read_sq,
+  input  logic [3:0]  read_ctrl,
+  input  logic        read_gid,
+  input  logic        read_crc_ok,
   output logic        busy,
   output logic        me_valid,
   output logic [5:0]  me_member,
@@ -24,12 +27,8 @@ module eos_lane_event_queue (
   logic [63:0] pending;
   logic        selected;
   logic [5:0]  scan_member;
-  logic [1:0]  engine;
-  logic        port_read;
-  logic [5:0]  port_member;
 
-  assign engine = port_member[1:0];
-  assign port_slot = port_member[5:2];
+  assign port_request = selected;
   assign port_read = selected && port_free && me_ready;
 
   // member m is slot m div 4 of engine m mod 4
@@ -62,6 +61,8 @@ module eos_lane_event_queue (
     end
   end
 
+  // the entry read arrives one cycle after port_read, and port_member holds
+  // until then because a new member is chosen only after selected has dropped
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       me_valid <= 1'b0;
@@ -72,18 +73,18 @@ module eos_lane_event_queue (
       me_crc_ok <= 1'b0;
       me_mfi <= '0;
     end else begin
-      me_valid <= port_read;
-      if (port_read) begin
+      me_valid <= read_valid;
+      if (read_valid) begin
         me_member <= port_member;
-        me_ctrl <= port_ctrl[4 * engine +: 4];
-        me_sq <= port_sq[8 * engine +: 8];
-        me_gid <= port_gid[engine];
-        me_crc_ok <= port_crc_ok[engine];
-        me_mfi <= {port_mfi[12 * engine + 4 +: 8], 4'd7};
+        me_ctrl <= read_ctrl;
+        me_sq <= read_sq;
+        me_gid <= read_gid;
+        me_crc_ok <= read_crc_ok;
+        me_mfi <= {read_mfi2, 4'd7};
       end
     end
   end
 
-  assign busy = selected || pending != 64'd0 || me_valid;
+  assign busy = selected || pending != 64'd0 || read_valid || me_valid;
 
 endmodule

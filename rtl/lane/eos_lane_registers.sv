@@ -18,6 +18,7 @@ module eos_lane_registers
   output logic        status_request,
   output logic [5:0]  status_member,
   input  logic        status_grant,
+  input  logic        status_done,
   input  logic [1:0]  status_state,
   input  logic        status_lom,
   input  logic        status_fail,
@@ -141,6 +142,7 @@ module eos_lane_registers
         cfg_rdata <= write ? 32'd0 : read_value;
       end else if (status_request && status_grant) begin
         status_request <= 1'b0;
+      end else if (status_done) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= {3'd0, status_enable && !status_fail && status_sq != status_expected, status_fail,
                       status_ctrl, status_sq, status_mfi, status_lom, status_state};
