@@ -115,7 +115,7 @@ module eos_lane_group_scan
       emit <= 1'b0;
       emit_group <= '0;
     end else begin
-      emit <= pair_valid && pair_last && pair_slot < 4'(GROUPS);
+      emit <= pair_valid && pair_last && 5'(pair_slot) < 5'(GROUPS);
       emit_group <= pair_slot;
     end
   end

@@ -75,7 +75,7 @@ module eos_lane_registers
   always_ff @(posedge clock) begin
     for (int m = 0; m < 64; m++) begin
       if (!reset_n || (request && write && config_page && member == 6'(m)
-                       && write_data[4:1] < 4'(GROUPS))) begin
+                       && 5'(write_data[4:1]) < 5'(GROUPS))) begin
         member_enable[m] <= reset_n && write_data[0];
         member_group[4 * m +: 4] <= reset_n ? write_data[4:1] : 4'd0;
         member_position[6 * m +: 6] <= reset_n ? write_data[10:5] : 6'd0;
