@@ -1,7 +1,7 @@
 package eos_pkg;
 
   // sizing
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 4;
   localparam int GROUP_BITS = 4;
   localparam int LANES = 4;
   localparam int MEMBERS = 64;
