@@ -755,7 +755,7 @@ module eos_tb;
     toggles = rsack_toggles[0];
     wait_source_frame(aug_slot(0), packet + 18);
     check_active(0, 63, "63 members");
-    if (mst[0][64] != 0) fail("healthy member in IDLE reported FAIL");
+    if (mst[0][64] != 1) fail("member in IDLE not reported FAIL");
     if (rsack_toggles[0] == toggles) fail("RS-Ack did not toggle after the member was removed");
     wait_frames(0, 3, 1);
   endtask

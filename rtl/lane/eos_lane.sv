@@ -387,6 +387,7 @@ module eos_lane
     .overflow(overflow_sync != overflow_last),
     .me_valid(me_valid),
     .me_crc_ok(me_crc_ok),
+    .me_member(me_member),
     .status_request(status_request),
     .status_member(status_member),
     .status_grant(status_grant),

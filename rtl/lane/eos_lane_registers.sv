@@ -15,6 +15,7 @@ module eos_lane_registers
   input  logic        overflow,
   input  logic        me_valid,
   input  logic        me_crc_ok,
+  input  logic [5:0]  me_member,
   output logic        status_request,
   output logic [5:0]  status_member,
   input  logic        status_grant,
@@ -43,6 +44,8 @@ module eos_lane_registers
   logic [7:0]  expected_sq [64];
   logic [7:0]  status_expected;
   logic        status_enable;
+  logic        status_received;
+  logic [63:0] sq_received;
   logic [1:0]  alarm;
   logic [15:0] crc_errors;
   logic        config_page;
@@ -105,6 +108,20 @@ module eos_lane_registers
     end
   end
 
+  // a member has no received sq until its first good packet
+  always_ff @(posedge clock) begin
+    if (!reset_n || !in_frame) begin
+      sq_received <= '0;
+    end else begin
+      if (request && write && config_page) begin
+        sq_received[member] <= 1'b0;
+      end
+      if (me_valid && me_crc_ok) begin
+        sq_received[me_member] <= 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     read_value = '0;
     if (config_page) begin
@@ -128,6 +145,7 @@ module eos_lane_registers
       status_member <= '0;
       status_expected <= '0;
       status_enable <= 1'b0;
+      status_received <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
@@ -137,15 +155,19 @@ module eos_lane_registers
         status_member <= member;
         status_expected <= expected_sq[member];
         status_enable <= member_enable[member];
+        status_received <= sq_received[member];
       end else if (request) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= write ? 32'd0 : read_value;
       end else if (status_request && status_grant) begin
         status_request <= 1'b0;
+      end else if (status_done && !in_frame) begin
+        cfg_ack <= 1'b1;
+        cfg_rdata <= 32'h0800_0006;
       end else if (status_done) begin
         cfg_ack <= 1'b1;
-        cfg_rdata <= {3'd0, status_enable && !status_fail && status_sq != status_expected, status_fail,
-                      status_ctrl, status_sq, status_mfi, status_lom, status_state};
+        cfg_rdata <= {3'd0, status_enable && status_received && !status_fail && status_sq != status_expected,
+                      status_fail, status_ctrl, status_sq, status_mfi, status_lom, status_state};
       end
     end
   end

@@ -77,9 +77,10 @@ module eos_lcas_sink
     REBUILD_SWITCH = 3'd4
   } rebuild_state_t;
 
+  // mst holds the status last sent for the member
   typedef struct packed {
     logic        fail;
-    logic        crc_good;
+    logic        mst;
     sink_state_t state;
     logic [7:0]  received_sq;
     logic [7:0]  expected_sq;
@@ -371,13 +372,25 @@ module eos_lcas_sink
   logic         new_group_lcas;
   logic         old_active;
   logic         new_active;
-  logic         old_mst;
   logic         new_mst;
+  logic         new_counted;
   logic [7:0]   old_key;
   logic [7:0]   new_key;
   logic         send_update;
 
   assign old_word = update_valid ? update_word : '0;
+
+  assign old_group_on = 32'(old_word.group) < GROUPS && group_enable[old_word.group[SLOT_BITS-1:0]];
+  assign old_group_lcas = 32'(old_word.group) < GROUPS && group_lcas[old_word.group[SLOT_BITS-1:0]];
+
+  // a failure ends the member's part in an enabled group, and a member in an
+  // lcas group that was idle stays idle so that its mst stays fail
+  logic fail_rise;
+  logic packet_taken;
+
+  assign fail_rise = update_fail && !old_word.fail && old_group_on
+                     && !(old_group_lcas && old_word.state == STATE_IDLE);
+  assign packet_taken = update_job.argument[12] && !update_fail && !old_word.fail;
 
   always_comb begin
     new_word = old_word;
@@ -390,46 +403,48 @@ module eos_lcas_sink
         if (!old_word.enable || old_word.group != update_job.argument[4:1]) begin
           new_word.state = STATE_IDLE;
           new_word.received_sq = update_job.argument[18:11];
-          new_word.crc_good = 1'b0;
         end
       end
       JOB_EVENT: begin
-        new_word.crc_good = update_job.argument[12];
-        if (update_job.argument[12]) begin
-          new_word.state = decode_ctrl(update_job.argument[24:21], old_word.state);
+        if (packet_taken) begin
           new_word.received_sq = update_job.argument[20:13];
+          if (old_group_lcas) begin
+            new_word.state = decode_ctrl(update_job.argument[24:21], old_word.state);
+          end else begin
+            new_word.state = STATE_FIXED;
+          end
         end
       end
       default: new_word = old_word;
     endcase
-    if (update_job.kind == JOB_CONFIG || update_job.kind == JOB_SWEEP) begin
-      new_word.fail = update_fail;
+    new_word.fail = update_fail;
+    if (update_job.kind != JOB_CONFIG && fail_rise) begin
+      new_word.state = STATE_DNU;
     end
     if (update_job.kind != JOB_CONFIG && !old_word.enable) begin
       new_word = old_word;
     end
+
+    new_group_on = 32'(new_word.group) < GROUPS && group_enable[new_word.group[SLOT_BITS-1:0]];
+    new_group_lcas = 32'(new_word.group) < GROUPS && group_lcas[new_word.group[SLOT_BITS-1:0]];
+    new_mst = !new_word.enable || !new_group_on || new_word.fail
+              || (new_group_lcas && new_word.state == STATE_IDLE);
+    if (update_job.kind == JOB_CONFIG || old_word.enable) begin
+      new_word.mst = new_mst;
+    end
   end
 
-  assign old_group_on = 32'(old_word.group) < GROUPS && group_enable[old_word.group[SLOT_BITS-1:0]];
-  assign new_group_on = 32'(new_word.group) < GROUPS && group_enable[new_word.group[SLOT_BITS-1:0]];
-  assign old_group_lcas = 32'(old_word.group) < GROUPS && group_lcas[old_word.group[SLOT_BITS-1:0]];
-  assign new_group_lcas = 32'(new_word.group) < GROUPS && group_lcas[new_word.group[SLOT_BITS-1:0]];
-
+  // a fixed group drops a member that failed until its next good packet
   assign old_active = old_word.enable && old_group_on && !old_word.fail
-                      && (!old_group_lcas || carries_payload(old_word.state));
+                      && (old_group_lcas ? carries_payload(old_word.state) : old_word.state != STATE_DNU);
   assign new_active = new_word.enable && new_group_on && !new_word.fail
-                      && (!new_group_lcas || carries_payload(new_word.state));
-  assign old_mst = old_word.fail || (old_group_lcas && !old_word.crc_good);
-  assign new_mst = new_word.fail || (new_group_lcas && !new_word.crc_good);
+                      && (new_group_lcas ? carries_payload(new_word.state) : new_word.state != STATE_DNU);
   assign old_key = old_group_lcas ? old_word.received_sq : old_word.expected_sq;
   assign new_key = new_group_lcas ? new_word.received_sq : new_word.expected_sq;
 
-  // a sweep changes nothing but the fail flag, so the sorter and the release
-  // take this shorter view of it
-  logic sweep_active;
-
-  assign sweep_active = old_word.enable && old_group_on && !update_fail
-                        && (!old_group_lcas || carries_payload(old_word.state));
+  // counted in gp_ while active, and in an lcas group from its add packet on
+  assign new_counted = new_word.enable && new_group_on && !new_word.fail
+                       && (new_active || !new_group_lcas || new_word.state != STATE_IDLE);
 
   assign word_write = update_job.valid && (update_job.kind == JOB_CONFIG || new_word != old_word);
 
@@ -437,10 +452,10 @@ module eos_lcas_sink
     send_update = 1'b0;
     if (update_job.valid) begin
       case (update_job.kind)
-        JOB_CONFIG: send_update = new_word.enable;
-        JOB_EVENT: send_update = new_word.enable && new_mst != old_mst;
+        JOB_CONFIG: send_update = new_word.enable || (old_word.enable && new_word.mst != old_word.mst);
         JOB_RSACK: send_update = 1'b1;
-        default: send_update = new_word.enable && (new_mst != old_mst || refresh_count != 9'd0);
+        JOB_SWEEP: send_update = new_word.enable && (new_word.mst != old_word.mst || refresh_count != 9'd0);
+        default: send_update = new_word.enable && new_word.mst != old_word.mst;
       endcase
     end
   end
@@ -541,7 +556,7 @@ module eos_lcas_sink
           lcas_mst <= 1'b1;
         end else begin
           lcas_sq <= new_key;
-          lcas_mst <= new_mst;
+          lcas_mst <= new_word.mst;
         end
         lcas_rsack <= 32'(update_group) < GROUPS && rsack[update_group[SLOT_BITS-1:0]];
       end
@@ -596,10 +611,10 @@ module eos_lcas_sink
     end else begin
       scan_result <= update_job.valid && update_job.kind == JOB_SWEEP && rebuild_state == REBUILD_SCAN;
       scan_candidate <= update_job.valid && update_job.kind == JOB_SWEEP && rebuild_state == REBUILD_SCAN
-                        && sweep_active && old_word.group == 4'(rebuild_group)
-                        && (!threshold_valid || old_key > threshold);
-      candidate_key <= old_key;
-      candidate_byte <= {update_job.member[7:6], old_word.position};
+                        && new_active && new_word.group == 4'(rebuild_group)
+                        && (!threshold_valid || new_key > threshold);
+      candidate_key <= new_key;
+      candidate_byte <= {update_job.member[7:6], new_word.position};
       candidate_member <= update_job.member;
     end
   end
@@ -954,8 +969,8 @@ module eos_lcas_sink
       release_clear <= 1'b0;
       release_flags <= '0;
     end else begin
-      release_set <= update_job.valid && update_job.kind == JOB_SWEEP && sweep_active;
-      release_clear <= update_job.valid && update_job.kind == JOB_SWEEP && !sweep_active && quiet
+      release_set <= update_job.valid && update_job.kind == JOB_SWEEP && new_counted;
+      release_clear <= update_job.valid && update_job.kind == JOB_SWEEP && !new_counted && quiet
                        && old_word.fail == update_fail;
       if (release_set) begin
         release_flags[write_member] <= 1'b1;

@@ -346,6 +346,7 @@ module eos_top
   logic [3:0]  rd_group;
   logic [63:0] rd_data;
   logic [3:0]  rd_count;
+  logic [1:0]  rd_port;
   logic [23:0] rd_position;
   logic        group_flush_valid;
   logic [3:0]  group_flush_group;
@@ -384,6 +385,7 @@ module eos_top
     .rd_group(rd_group),
     .rd_data(rd_data),
     .rd_count(rd_count),
+    .rd_port(rd_port),
     .rd_position(rd_position),
     .group_flush_valid(group_flush_valid),
     .group_flush_group(group_flush_group),
@@ -423,6 +425,7 @@ module eos_top
   // gfp and packet fifo
   logic [1:0]  gf_valid;
   logic [3:0]  gf_group;
+  logic [1:0]  gf_port;
   logic [63:0] gf_data0;
   logic [63:0] gf_data1;
   logic [1:0]  gf_sop;
@@ -440,11 +443,13 @@ module eos_top
     .rd_group(rd_group),
     .rd_data(rd_data),
     .rd_count(rd_count),
+    .rd_port(rd_port),
     .rd_position(rd_position),
     .group_flush_valid(group_flush_valid),
     .group_flush_group(group_flush_group),
     .gf_valid(gf_valid),
     .gf_group(gf_group),
+    .gf_port(gf_port),
     .gf_data0(gf_data0),
     .gf_data1(gf_data1),
     .gf_sop(gf_sop),
@@ -464,6 +469,7 @@ module eos_top
     .reset_n(core_reset_n),
     .gf_valid(gf_valid),
     .gf_group(gf_group),
+    .gf_port(gf_port),
     .gf_data0(gf_data0),
     .gf_data1(gf_data1),
     .gf_sop(gf_sop),
@@ -471,7 +477,6 @@ module eos_top
     .gf_bytes0(gf_bytes0),
     .gf_bytes1(gf_bytes1),
     .gf_err(gf_err),
-    .group_port(group_port),
     .fifo_almost_full(fifo_almost_full),
     .fifo_drained(fifo_drained),
     .client_data(client_data),

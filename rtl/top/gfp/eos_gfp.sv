@@ -8,6 +8,7 @@ module eos_gfp
   input  logic [3:0] rd_group,
   input  logic [63:0] rd_data,
   input  logic [3:0] rd_count,
+  input  logic [1:0] rd_port,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [23:0] rd_position,
   // verilator lint_on UNUSEDSIGNAL
@@ -17,6 +18,7 @@ module eos_gfp
 
   output logic [1:0] gf_valid,
   output logic [3:0] gf_group,
+  output logic [1:0] gf_port,
   output logic [63:0] gf_data0,
   output logic [63:0] gf_data1,
   output logic [1:0] gf_sop,
@@ -158,6 +160,22 @@ module eos_gfp
 
   assign slot_group = take_group;
 
+  // client port of each group's last step, for the end word of a flush
+  logic [1:0] port_table [GROUPS];
+  logic [1:0] slot_port;
+
+  assign slot_port = rd_valid ? rd_port : port_table[take_group[INDEX_BITS-1:0]];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        port_table[g] <= 2'd0;
+      end
+    end else if (rd_valid) begin
+      port_table[rd_group[INDEX_BITS-1:0]] <= rd_port;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       flush_pending <= '0;
@@ -171,6 +189,7 @@ module eos_gfp
   logic s1_valid;
   logic s1_flush;
   logic [3:0] s1_group;
+  logic [1:0] s1_port;
   logic [63:0] s1_data;
   logic [3:0] s1_count;
   logic [7:0] s1_exact;
@@ -238,6 +257,7 @@ module eos_gfp
       s1_valid <= 1'b0;
       s1_flush <= 1'b0;
       s1_group <= 4'h0;
+      s1_port <= 2'd0;
       s1_data <= '0;
       s1_count <= 4'h0;
       s1_exact <= '0;
@@ -250,6 +270,7 @@ module eos_gfp
       s1_valid <= rd_valid;
       s1_flush <= take_flush;
       s1_group <= slot_group;
+      s1_port <= slot_port;
       s1_data <= rd_data;
       s1_count <= rd_valid ? rd_count : 4'd0;
       s1_exact <= candidate_exact;
@@ -506,6 +527,7 @@ module eos_gfp
   logic s2_valid;
   logic s2_flush;
   logic [3:0] s2_group;
+  logic [1:0] s2_port;
   logic [63:0] s2_data;
   logic [7:0] s2_payload;
   logic [2:0] s2_eth_low;
@@ -529,6 +551,7 @@ module eos_gfp
       s2_valid <= 1'b0;
       s2_flush <= 1'b0;
       s2_group <= 4'h0;
+      s2_port <= 2'd0;
       s2_data <= '0;
       s2_payload <= '0;
       s2_eth_low <= '0;
@@ -545,6 +568,7 @@ module eos_gfp
       s2_valid <= s1_valid;
       s2_flush <= s1_flush;
       s2_group <= s1_group;
+      s2_port <= s1_port;
       s2_data <= s1_data;
       s2_payload <= payload;
       s2_eth_low <= eth_low;
@@ -634,6 +658,7 @@ module eos_gfp
   logic r_active;
   logic r_flush;
   logic [3:0] r_group;
+  logic [1:0] r_port;
   logic [63:0] r_eth_bytes;
   logic [3:0] r_taken;
   logic r_sop;
@@ -655,6 +680,7 @@ module eos_gfp
       r_active <= 1'b0;
       r_flush <= 1'b0;
       r_group <= 4'h0;
+      r_port <= 2'd0;
       r_eth_bytes <= '0;
       r_taken <= '0;
       r_sop <= 1'b0;
@@ -673,6 +699,7 @@ module eos_gfp
       r_active <= s2_active;
       r_flush <= s2_flush;
       r_group <= s2_group;
+      r_port <= s2_port;
       r_eth_bytes <= eth_bytes;
       r_taken <= s2_eth_count;
       r_sop <= s2_eth_sop;
@@ -800,6 +827,7 @@ module eos_gfp
   // stage 3 registers
   logic s3_active;
   logic [3:0] s3_group;
+  logic [1:0] s3_port;
   logic [1:0] s3_valid;
   logic [63:0] s3_data0;
   logic [63:0] s3_data1;
@@ -817,6 +845,7 @@ module eos_gfp
     if (!reset_n) begin
       s3_active <= 1'b0;
       s3_group <= 4'h0;
+      s3_port <= 2'd0;
       s3_valid <= 2'b00;
       s3_data0 <= '0;
       s3_data1 <= '0;
@@ -832,6 +861,7 @@ module eos_gfp
     end else begin
       s3_active <= r_active;
       s3_group <= r_group;
+      s3_port <= r_port;
       s3_valid <= {w1_valid, w0_valid};
       s3_data0 <= w0_data;
       s3_data1 <= joined[127:64];
@@ -850,6 +880,7 @@ module eos_gfp
   // stage 4 registers
   logic s4_active;
   logic [3:0] s4_group;
+  logic [1:0] s4_port;
   logic [1:0] s4_valid;
   logic [63:0] s4_data0;
   logic [63:0] s4_data1;
@@ -868,6 +899,7 @@ module eos_gfp
     if (!reset_n) begin
       s4_active <= 1'b0;
       s4_group <= 4'h0;
+      s4_port <= 2'd0;
       s4_valid <= 2'b00;
       s4_data0 <= '0;
       s4_data1 <= '0;
@@ -883,6 +915,7 @@ module eos_gfp
     end else begin
       s4_active <= s3_active;
       s4_group <= s3_group;
+      s4_port <= s3_port;
       s4_valid <= s3_valid;
       s4_data0 <= s3_data0;
       s4_data1 <= s3_data1;
@@ -932,6 +965,7 @@ module eos_gfp
     if (!reset_n) begin
       gf_valid <= 2'b00;
       gf_group <= 4'h0;
+      gf_port <= 2'd0;
       gf_data0 <= '0;
       gf_data1 <= '0;
       gf_sop <= 2'b00;
@@ -944,6 +978,7 @@ module eos_gfp
     end else begin
       gf_valid <= s4_valid;
       gf_group <= s4_group;
+      gf_port <= s4_port;
       gf_data0 <= s4_data0;
       gf_data1 <= s4_data1;
       gf_sop <= {1'b0, s4_sop0};

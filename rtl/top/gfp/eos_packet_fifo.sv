@@ -6,6 +6,7 @@ module eos_packet_fifo
 
   input  logic [1:0] gf_valid,
   input  logic [3:0] gf_group,
+  input  logic [1:0] gf_port,
   input  logic [63:0] gf_data0,
   input  logic [63:0] gf_data1,
   input  logic [1:0] gf_sop,
@@ -14,7 +15,6 @@ module eos_packet_fifo
   input  logic [2:0] gf_bytes1,
   input  logic [1:0] gf_err,
 
-  input  logic [GROUPS-1:0][1:0] group_port,
   output logic [3:0] fifo_almost_full,
   output logic fifo_drained,
 
@@ -29,7 +29,6 @@ module eos_packet_fifo
   output logic client_err
 );
 
-  localparam int INDEX_BITS = $clog2(GROUPS);
   localparam int PORTS = 4;
   localparam int MACROS = 4;
   localparam int WORDS = 192;
@@ -95,8 +94,8 @@ module eos_packet_fifo
   end
 
   // write side
-  // every port's write is prepared from its own pointer, and the group's port only picks one
-  // at the end, so that the group lookup does not sit in front of the macro select
+  // every port's write is prepared from its own pointer, and the word's port only picks one
+  // at the end
   logic [1:0] write_port;
   place_t place1;
   logic [11:0] tag0;
@@ -127,7 +126,7 @@ module eos_packet_fifo
   localparam logic [1:0] FROM_TAG = 2'd2;
   localparam logic [1:0] FROM_PENDING = 2'd3;
 
-  assign write_port = group_port[gf_group[INDEX_BITS-1:0]];
+  assign write_port = gf_port;
   assign tag0 = {1'b0, 1'b1, gf_err[0], gf_bytes0, gf_eop[0], gf_sop[0], gf_group};
   assign tag1 = {1'b0, 1'b1, gf_err[1], gf_bytes1, gf_eop[1], gf_sop[1], gf_group};
 
@@ -231,16 +230,10 @@ module eos_packet_fifo
   logic [PORTS-1:0] tag_memory;
   logic [PORTS-1:0] empty;
   logic [PORTS-1:0] memory_ready;
-  logic [GROUPS-1:0] port_groups [PORTS];
   logic [MACROS-1:0] skid_hit [PORTS];
   logic [MACROS-1:0] port_request [PORTS];
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        port_groups[p][g] = group_port[g] == 2'(p);
-      end
-    end
     for (int p = 0; p < PORTS; p++) begin
       place_t place;
       place_t written;
@@ -255,7 +248,7 @@ module eos_packet_fifo
         skid_hit[p][m] = skid_valid[m] && skid_address[m] == {2'(p), place.row};
       end
       empty[p] = stored[p] == 8'(issued[p]);
-      bypass[p] = empty[p] && gf_valid[0] && port_groups[p][gf_group[INDEX_BITS-1:0]];
+      bypass[p] = empty[p] && gf_valid[0] && gf_port == 2'(p);
       data_skid[p] = skid_hit[p][data_index];
       data_memory[p] = !bypass[p] && !data_skid[p];
       tag_row_open[p] = place.row == written.row && place.slot < written.slot;

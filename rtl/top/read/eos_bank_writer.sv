@@ -152,15 +152,28 @@ module eos_bank_writer
     end
 
     // a partial line is written only once due, a full one in any idle cycle
-    assign rc_grant[j] = rc_read[j] && !force_now && !pending_hit;
+    (* keep *) logic read_free;
+
+    assign read_free = !force_now && !pending_hit;
+    assign rc_grant[j] = rc_read[j] && read_free;
     assign write_go = line_valid && (rmw_active || full || line_urgent || line_due)
                       && (force_now || !rc_read[j]);
     assign write_line = write_go && (rmw_active || full);
     assign written = write_line ? mask : '0;
 
-    // bank pins
-    assign chip_enable[j] = rc_grant[j] || write_go;
-    assign write_enable[j] = write_line;
+    // bank pins, read request selected last
+    // a forced write always has a line, so the read side needs no line check
+    (* keep *) logic enable_idle;
+    (* keep *) logic enable_read;
+    (* keep *) logic whole_idle;
+    (* keep *) logic whole_read;
+
+    assign enable_idle = line_valid && (rmw_active || full || line_urgent || line_due);
+    assign enable_read = force_now || !pending_hit;
+    assign whole_idle = enable_idle && (rmw_active || full);
+    assign whole_read = force_now && (rmw_active || full);
+    assign chip_enable[j] = rc_read[j] ? enable_read : enable_idle;
+    assign write_enable[j] = rc_read[j] ? whole_read : whole_idle;
     assign address[8*j +: 8] = (rc_read[j] && !force_now) ? rc_address : plan_address;
 
     always_comb begin

@@ -41,6 +41,7 @@ module eos_read_ctrl
   output logic [GROUP_BITS-1:0] rd_group,
   output logic [63:0] rd_data,
   output logic [3:0] rd_count,
+  output logic [1:0] rd_port,
   output logic [POSITION_BITS-1:0] rd_position,
   output logic group_flush_valid,
   output logic [GROUP_BITS-1:0] group_flush_group,
@@ -71,27 +72,33 @@ module eos_read_ctrl
   localparam logic [1:0] STATE_ALIGN = 2'd1;
   localparam logic [1:0] STATE_RUN = 2'd2;
 
-  function automatic logic signed [POSITION_BITS:0] difference(
+  // sign of later - earlier - bound, one adder per bound to keep the checks shallow
+  function automatic logic below(
+    input logic [POSITION_BITS-1:0] later,
+    input logic [POSITION_BITS-1:0] earlier,
+    input logic signed [POSITION_BITS+1:0] bound
+  );
+    logic signed [POSITION_BITS+1:0] value;
+    value = $signed({2'b00, later}) - $signed({2'b00, earlier}) - bound;
+    return value[POSITION_BITS+1];
+  endfunction
+
+  // modular order and distance of two positions
+  function automatic logic at_or_past(
     input logic [POSITION_BITS-1:0] later,
     input logic [POSITION_BITS-1:0] earlier
   );
-    logic signed [POSITION_BITS:0] wide_later;
-    logic signed [POSITION_BITS:0] wide_earlier;
-    wide_later = {1'b0, later};
-    wide_earlier = {1'b0, earlier};
-    return wide_later - wide_earlier;
-  endfunction
-
-  // modular order and distance from one signed difference
-  function automatic logic at_or_past(input logic signed [POSITION_BITS:0] delta);
-    return (delta >= 0 && delta < HALF) || (delta < -HALF);
+    return (!below(later, earlier, '0) && below(later, earlier, (POSITION_BITS+2)'(HALF)))
+           || below(later, earlier, -(POSITION_BITS+2)'(HALF));
   endfunction
 
   function automatic logic distance_at_most(
-    input logic signed [POSITION_BITS:0] delta,
+    input logic [POSITION_BITS-1:0] later,
+    input logic [POSITION_BITS-1:0] earlier,
     input logic signed [POSITION_BITS:0] limit
   );
-    return (delta >= 0 && delta <= limit) || (delta < 0 && delta <= limit - MODULUS);
+    return (!below(later, earlier, '0) && below(later, earlier, (POSITION_BITS+2)'(limit) + 1))
+           || (below(later, earlier, '0) && below(later, earlier, (POSITION_BITS+2)'(limit - MODULUS) + 1));
   endfunction
 
   // lane reports, lane k group g at index GROUPS x k + g
@@ -105,10 +112,10 @@ module eos_read_ctrl
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic signed [POSITION_BITS:0] delta;
-      delta = difference(gp_max[POSITION_BITS*k +: POSITION_BITS], gp_min[POSITION_BITS*k +: POSITION_BITS]);
-      if (distance_at_most(delta, WINDOW_LIMIT)) begin
-        report_spread[SPREAD_BITS*k +: SPREAD_BITS] = delta[SPREAD_BITS-1:0];
+      logic [SPREAD_BITS-1:0] delta;
+      delta = gp_max[POSITION_BITS*k +: SPREAD_BITS] - gp_min[POSITION_BITS*k +: SPREAD_BITS];
+      if (distance_at_most(gp_max[POSITION_BITS*k +: POSITION_BITS], gp_min[POSITION_BITS*k +: POSITION_BITS], WINDOW_LIMIT)) begin
+        report_spread[SPREAD_BITS*k +: SPREAD_BITS] = delta;
       end else begin
         report_spread[SPREAD_BITS*k +: SPREAD_BITS] = SPREAD_BITS'(WINDOW_LIMIT + 1);
       end
@@ -140,11 +147,8 @@ module eos_read_ctrl
 
   // group state, gathered from the group blocks below
   logic [POSITION_BITS*GROUPS-1:0] position_all;
-  logic [STEP_BITS*GROUPS-1:0] step_all;
-  logic [STEP_BITS*GROUPS-1:0] last_step_all;
-  logic [9*GROUPS-1:0] member_count_all;
-  logic [GROUPS-1:0] table_half_all;
-  logic [6*GROUPS-1:0] table_base_all;
+  logic [POSITION_BITS*GROUPS-1:0] position_plus_all;
+  logic [GROUPS-1:0] advance_all;
   logic [GROUPS-1:0] flush_pending;
   logic [GROUPS-1:0] eligible;
 
@@ -166,28 +170,52 @@ module eos_read_ctrl
     end
   end
 
+  // reports selected a cycle early, as the lane registers will then hold them
+  logic [GROUP_INDEX-1:0] check_next;
+  logic [LANES-1:0] early_present;
+  logic [POSITION_BITS*LANES-1:0] early_min;
+  logic [SPREAD_BITS*LANES-1:0] early_spread;
+
+  assign check_next = (!reset_n || check_group == GROUP_INDEX'(GROUPS - 1)) ? '0 : check_group + 1'b1;
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (gp_valid[k] && gp_group[GROUP_BITS*k +: GROUP_BITS] == GROUP_BITS'(check_next)) begin
+        early_present[k] <= reset_n && gp_present[k];
+        early_min[POSITION_BITS*k +: POSITION_BITS] <= gp_min[POSITION_BITS*k +: POSITION_BITS];
+        early_spread[SPREAD_BITS*k +: SPREAD_BITS] <= report_spread[SPREAD_BITS*k +: SPREAD_BITS];
+      end else begin
+        early_present[k] <= reset_n && lane_present[GROUPS*k + int'(check_next)];
+        early_min[POSITION_BITS*k +: POSITION_BITS] <= lane_min[POSITION_BITS*(GROUPS*k + int'(check_next)) +: POSITION_BITS];
+        early_spread[SPREAD_BITS*k +: SPREAD_BITS] <= lane_spread[SPREAD_BITS*(GROUPS*k + int'(check_next)) +: SPREAD_BITS];
+      end
+    end
+  end
+
   // maximum rebuilt from the minimum, N wraps at 4096 x 2340
   logic [POSITION_BITS*LANES-1:0] select_min;
   logic [POSITION_BITS*LANES-1:0] select_max;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic [POSITION_BITS:0] sum;
-      select_min[POSITION_BITS*k +: POSITION_BITS] = lane_min[POSITION_BITS*(GROUPS*k + int'(check_group)) +: POSITION_BITS];
-      sum = {1'b0, select_min[POSITION_BITS*k +: POSITION_BITS]}
-            + (POSITION_BITS+1)'(lane_spread[SPREAD_BITS*(GROUPS*k + int'(check_group)) +: SPREAD_BITS]);
-      if (sum > {1'b0, POSITION_LAST}) begin
-        sum = sum - (POSITION_BITS+1)'(MODULUS);
+      logic [POSITION_BITS-1:0] sum;
+      logic [POSITION_BITS+1:0] wrapped;
+      select_min[POSITION_BITS*k +: POSITION_BITS] = early_min[POSITION_BITS*k +: POSITION_BITS];
+      sum = select_min[POSITION_BITS*k +: POSITION_BITS] + POSITION_BITS'(early_spread[SPREAD_BITS*k +: SPREAD_BITS]);
+      // wrapped sum, if not negative
+      wrapped = {2'b00, select_min[POSITION_BITS*k +: POSITION_BITS]}
+                + (POSITION_BITS+2)'(early_spread[SPREAD_BITS*k +: SPREAD_BITS]) - (POSITION_BITS+2)'(MODULUS);
+      if (!wrapped[POSITION_BITS+1]) begin
+        select_max[POSITION_BITS*k +: POSITION_BITS] = wrapped[POSITION_BITS-1:0];
+      end else begin
+        select_max[POSITION_BITS*k +: POSITION_BITS] = sum;
       end
-      select_max[POSITION_BITS*k +: POSITION_BITS] = sum[POSITION_BITS-1:0];
     end
   end
 
   always_ff @(posedge clock) begin
     check_group_selected <= check_group;
-    for (int k = 0; k < LANES; k++) begin
-      check_present[k] <= lane_present[GROUPS*k + int'(check_group)];
-    end
+    check_present <= early_present;
     check_min <= select_min;
     check_max <= select_max;
   end
@@ -218,8 +246,8 @@ module eos_read_ctrl
         pair_low[POSITION_BITS*h +: POSITION_BITS] = first_min;
         pair_high[POSITION_BITS*h +: POSITION_BITS] = first_max;
       end else begin
-        pair_low[POSITION_BITS*h +: POSITION_BITS] = at_or_past(difference(second_min, first_min)) ? first_min : second_min;
-        pair_high[POSITION_BITS*h +: POSITION_BITS] = at_or_past(difference(first_max, second_max)) ? first_max : second_max;
+        pair_low[POSITION_BITS*h +: POSITION_BITS] = at_or_past(second_min, first_min) ? first_min : second_min;
+        pair_high[POSITION_BITS*h +: POSITION_BITS] = at_or_past(first_max, second_max) ? first_max : second_max;
       end
     end
     span_present = |pair_present;
@@ -230,9 +258,9 @@ module eos_read_ctrl
       span_low = pair_low[0 +: POSITION_BITS];
       span_high = pair_high[0 +: POSITION_BITS];
     end else begin
-      span_low = at_or_past(difference(pair_low[POSITION_BITS +: POSITION_BITS], pair_low[0 +: POSITION_BITS]))
+      span_low = at_or_past(pair_low[POSITION_BITS +: POSITION_BITS], pair_low[0 +: POSITION_BITS])
                  ? pair_low[0 +: POSITION_BITS] : pair_low[POSITION_BITS +: POSITION_BITS];
-      span_high = at_or_past(difference(pair_high[0 +: POSITION_BITS], pair_high[POSITION_BITS +: POSITION_BITS]))
+      span_high = at_or_past(pair_high[0 +: POSITION_BITS], pair_high[POSITION_BITS +: POSITION_BITS])
                   ? pair_high[0 +: POSITION_BITS] : pair_high[POSITION_BITS +: POSITION_BITS];
     end
   end
@@ -258,26 +286,52 @@ module eos_read_ctrl
     judge_high <= span_high;
   end
 
-  // window checks against the group's read position
+  // the judged group's read position is registered a cycle early, with that
+  // cycle's advance. The group judged in that cycle is always another one, so
+  // no alignment can move this position in between.
   logic [POSITION_BITS-1:0] judge_position;
-  logic signed [POSITION_BITS:0] ahead_delta;
-  logic signed [POSITION_BITS:0] lead_delta;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      judge_position <= '0;
+    end else if (advance_all[check_group_selected]) begin
+      judge_position <= position_plus_all[POSITION_BITS*check_group_selected +: POSITION_BITS];
+    end else begin
+      judge_position <= position_all[POSITION_BITS*check_group_selected +: POSITION_BITS];
+    end
+  end
+
+  // window checks against the group's read position
+  logic [AVAIL_BITS-1:0] lead_delta;
+  logic lead_past;
+  logic lead_near;
+  logic [AVAIL_BITS-1:0] lead_less_low;
   logic spread_over;
   logic ahead_over;
   logic [AVAIL_BITS-1:0] lead;
+  logic [AVAIL_BITS-1:0] lead_less;
 
   always_comb begin
-    judge_position = position_all[POSITION_BITS*judge_group +: POSITION_BITS];
-    ahead_delta = difference(judge_high, judge_position);
-    lead_delta = difference(judge_low, judge_position);
-    spread_over = !distance_at_most(difference(judge_high, judge_low), WINDOW_LIMIT);
-    ahead_over = at_or_past(ahead_delta) && !distance_at_most(ahead_delta, WINDOW_LIMIT);
-    if (!judge_present || !at_or_past(lead_delta)) begin
+    lead_delta = judge_low[AVAIL_BITS-1:0] - judge_position[AVAIL_BITS-1:0];
+    lead_past = at_or_past(judge_low, judge_position);
+    lead_near = distance_at_most(judge_low, judge_position, AVAIL_LIMIT);
+    lead_less_low = judge_low[AVAIL_BITS-1:0] + ~judge_position[AVAIL_BITS-1:0];
+    spread_over = !distance_at_most(judge_high, judge_low, WINDOW_LIMIT);
+    ahead_over = at_or_past(judge_high, judge_position) && !distance_at_most(judge_high, judge_position, WINDOW_LIMIT);
+    if (!judge_present || !lead_past) begin
       lead = '0;
-    end else if (distance_at_most(lead_delta, AVAIL_LIMIT)) begin
-      lead = lead_delta[AVAIL_BITS-1:0];
+    end else if (lead_near) begin
+      lead = lead_delta;
     end else begin
       lead = '1;
+    end
+    // lead less one, floored at zero
+    if (!judge_present || !lead_past || judge_low == judge_position) begin
+      lead_less = '0;
+    end else if (lead_near) begin
+      lead_less = lead_less_low;
+    end else begin
+      lead_less = AVAIL_BITS'(AVAIL_LIMIT - 1);
     end
   end
 
@@ -301,38 +355,47 @@ module eos_read_ctrl
   logic room;
   logic issue_step;
   logic issue_flush;
-  logic [STEP_BITS-1:0] chosen_step;
-  logic [2:0] chosen_remainder;
+  logic [GROUPS-1:0] pick;
+  logic [4*GROUPS-1:0] step_count_all;
+  logic [7*GROUPS-1:0] step_address_all;
   logic [3:0] step_count;
+  logic [POSITION_BITS-1:0] chosen_position;
   logic [6:0] step_address;
 
   logic transfer_valid;
   logic transfer_read;
   logic [GROUP_INDEX-1:0] transfer_group;
+  logic [1:0] transfer_port;
   logic [POSITION_BITS-1:0] transfer_position;
   logic [3:0] transfer_count;
   logic transfer_flush;
 
   logic [1:0] queue_count;
 
-  // round robin from the group after the last one served
+  // round robin from the group after the last one served, one-hot
   logic [GROUPS-1:0] eligible_after;
+  logic [GROUPS-1:0] below_any;
+  logic [GROUPS-1:0] below_after;
+  logic seen_any;
+  logic seen_after;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       eligible_after[g] = eligible[g] && GROUP_INDEX'(g) > last_served;
     end
-    chosen_valid = |eligible;
-    chosen = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (eligible[g]) begin
-        chosen = GROUP_INDEX'(g);
-      end
+    seen_any = 1'b0;
+    seen_after = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      below_any[g] = seen_any;
+      below_after[g] = seen_after;
+      seen_any = seen_any || eligible[g];
+      seen_after = seen_after || eligible_after[g];
     end
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (eligible_after[g]) begin
-        chosen = GROUP_INDEX'(g);
-      end
+    chosen_valid = |eligible;
+    pick = (|eligible_after) ? eligible_after & ~below_after : eligible & ~below_any;
+    chosen = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      chosen = chosen | (pick[g] ? GROUP_INDEX'(g) : '0);
     end
     flush_any = |flush_pending;
     flush_chosen = '0;
@@ -349,14 +412,14 @@ module eos_read_ctrl
   assign issue_step = room && !flush_any && chosen_valid && !table_write;
 
   always_comb begin
-    chosen_step = step_all[STEP_BITS*chosen +: STEP_BITS];
-    chosen_remainder = member_count_all[9*chosen +: 3];
-    if (chosen_step == last_step_all[STEP_BITS*chosen +: STEP_BITS] && chosen_remainder != 3'd0) begin
-      step_count = {1'b0, chosen_remainder};
-    end else begin
-      step_count = 4'd8;
+    step_count = '0;
+    step_address = '0;
+    chosen_position = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      step_count = step_count | (pick[g] ? step_count_all[4*g +: 4] : '0);
+      step_address = step_address | (pick[g] ? step_address_all[7*g +: 7] : '0);
+      chosen_position = chosen_position | (pick[g] ? position_all[POSITION_BITS*g +: POSITION_BITS] : '0);
     end
-    step_address = {table_half_all[chosen], table_base_all[6*chosen +: 6] + 6'(chosen_step)};
   end
 
   // pointer table port, table writes first
@@ -390,10 +453,15 @@ module eos_read_ctrl
     logic [POSITION_BITS-1:0] switch_position;
     logic [STEP_BITS-1:0] last_step;
     logic switch_due;
+    logic at_switch;
+    logic align_now;
+    logic [POSITION_BITS-1:0] switch_position_next;
     logic judged;
     logic issued;
     logic advance;
-    logic [AVAIL_BITS-1:0] avail_base;
+    logic judged_run;
+    logic [AVAIL_BITS-1:0] avail_less;
+    logic spread_reported;
 
     // the increment is kept as its own net so that synthesis leaves the
     // issue decision as the last select rather than the carry input
@@ -402,13 +470,31 @@ module eos_read_ctrl
     assign position_plus = (position == POSITION_LAST) ? '0 : position + 1'b1;
 
     assign last_step = STEP_BITS'((member_count - 9'd1) >> 3);
-    assign switch_due = switch_valid && step == '0 && (switch_now || position == switch_position);
+    assign switch_due = switch_valid && step == '0 && (switch_now || at_switch);
+
+    // position == switch_position, from both next values
+    assign align_now = state == STATE_ALIGN && group_enable[g] && member_count != '0
+                       && judged && judge_present && !spread_over;
+    assign switch_position_next = (sw_valid && sw_group == GROUP_BITS'(g)) ? sw_position : switch_position;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        at_switch <= switch_position_next == '0;
+      end else if (align_now) begin
+        at_switch <= switch_position_next == judge_low;
+      end else if (advance) begin
+        at_switch <= switch_position_next == position_plus;
+      end else begin
+        at_switch <= switch_position_next == position;
+      end
+    end
     assign eligible[g] = state == STATE_RUN && group_enable[g] && avail != '0 && member_count != '0
                          && !switch_due && !flush_pending[g] && !almost_full[group_port[2*g +: 2]];
     assign judged = judge_valid && judge_group == GROUP_INDEX'(g);
-    assign issued = issue_step && chosen == GROUP_INDEX'(g);
+    assign issued = issue_step && pick[g];
     assign advance = issued && step == last_step;
-    assign avail_base = (judged && state == STATE_RUN) ? lead : avail;
+    assign judged_run = judged && state == STATE_RUN;
+    assign avail_less = (avail == '0) ? '0 : avail - 1'b1;
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -424,6 +510,7 @@ module eos_read_ctrl
         member_count <= '0;
         switch_valid <= 1'b0;
         switch_now <= 1'b0;
+        spread_reported <= 1'b0;
       end else begin
         loa_event[g] <= 1'b0;
         overrun_event[g] <= 1'b0;
@@ -435,10 +522,10 @@ module eos_read_ctrl
         if (advance) begin
           position <= position_plus;
         end
-        if (advance && avail_base != '0) begin
-          avail <= avail_base - 1'b1;
+        if (advance) begin
+          avail <= judged_run ? lead_less : avail_less;
         end else begin
-          avail <= avail_base;
+          avail <= judged_run ? lead : avail;
         end
 
         if (issue_flush && flush_chosen == GROUP_INDEX'(g)) begin
@@ -448,10 +535,13 @@ module eos_read_ctrl
         // alignment
         case (state)
           STATE_IDLE: begin
+            spread_reported <= 1'b0;
             if (group_enable[g] && member_count != '0) begin
               state <= STATE_ALIGN;
             end
           end
+          // a group whose members are spread beyond the window before it has
+          // ever run raises the alarm once as well
           STATE_ALIGN: begin
             if (!group_enable[g] || member_count == '0) begin
               state <= STATE_IDLE;
@@ -461,6 +551,10 @@ module eos_read_ctrl
               step <= '0;
               avail <= '0;
               switch_now <= 1'b1;
+              spread_reported <= 1'b0;
+            end else if (judged && judge_present && !spread_reported) begin
+              loa_event[g] <= 1'b1;
+              spread_reported <= 1'b1;
             end
           end
           STATE_RUN: begin
@@ -474,6 +568,7 @@ module eos_read_ctrl
               flush_pending[g] <= 1'b1;
               loa_event[g] <= spread_over;
               overrun_event[g] <= !spread_over;
+              spread_reported <= spread_over;
             end
           end
           default: begin
@@ -505,11 +600,10 @@ module eos_read_ctrl
     end
 
     assign position_all[POSITION_BITS*g +: POSITION_BITS] = position;
-    assign step_all[STEP_BITS*g +: STEP_BITS] = step;
-    assign last_step_all[STEP_BITS*g +: STEP_BITS] = last_step;
-    assign member_count_all[9*g +: 9] = member_count;
-    assign table_half_all[g] = table_half;
-    assign table_base_all[6*g +: 6] = table_base;
+    assign position_plus_all[POSITION_BITS*g +: POSITION_BITS] = position_plus;
+    assign advance_all[g] = advance;
+    assign step_count_all[4*g +: 4] = (step == last_step && member_count[2:0] != 3'd0) ? {1'b0, member_count[2:0]} : 4'd8;
+    assign step_address_all[7*g +: 7] = {table_half, table_base + 6'(step)};
 
     assign read_position[POSITION_BITS*g +: POSITION_BITS] = position;
     assign group_released[g] = state == STATE_RUN;
@@ -529,7 +623,8 @@ module eos_read_ctrl
 
   always_ff @(posedge clock) begin
     transfer_group <= issue_flush ? flush_chosen : chosen;
-    transfer_position <= position_all[POSITION_BITS*chosen +: POSITION_BITS];
+    transfer_port <= group_port[2*chosen +: 2];
+    transfer_position <= chosen_position;
     transfer_count <= issue_flush ? 4'd0 : step_count;
     transfer_flush <= issue_flush;
   end
@@ -539,6 +634,7 @@ module eos_read_ctrl
   typedef struct packed {
     logic [63:0] entry;
     logic [GROUP_INDEX-1:0] group;
+    logic [1:0] port;
     logic [POSITION_BITS-1:0] position;
     logic [3:0] count;
     logic flush;
@@ -548,7 +644,6 @@ module eos_read_ctrl
 
   step_t transfer_step;
   step_t ring [RING];
-  step_t step;
   logic [STEP_BYTES*STEP_BYTES-1:0] transfer_conflict;
   logic [STEP_BYTES*STEP_BYTES-1:0] ring_conflict [RING];
   logic [1:0] ring_read;
@@ -558,6 +653,7 @@ module eos_read_ctrl
 
   assign transfer_step.entry = transfer_read ? pointer_read_data : '0;
   assign transfer_step.group = transfer_group;
+  assign transfer_step.port = transfer_port;
   assign transfer_step.position = transfer_position;
   assign transfer_step.count = transfer_count;
   assign transfer_step.flush = transfer_flush;
@@ -576,20 +672,25 @@ module eos_read_ctrl
 
   logic step_valid;
   logic step_done;
+  logic step_load;
   logic head_stored;
   logic head_valid;
+  logic [63:0] head_entry;
+  logic [STEP_BYTES*STEP_BYTES-1:0] head_conflict;
   logic [3:0] head_count;
   logic [7:0] head_address;
   logic [7:0] step_bank_address;
 
   assign step_valid = ring_count != 2'd0;
-  assign step = ring[ring_read];
   assign ring_next = (ring_read == 2'(RING - 1)) ? 2'd0 : ring_read + 2'd1;
   assign head_stored = ring_count > 2'(step_valid);
+  assign head_entry = head_stored ? ring[ring_next].entry : transfer_step.entry;
+  assign head_conflict = head_stored ? ring_conflict[ring_next] : transfer_conflict;
   assign head_count = head_stored ? ring[ring_next].count : transfer_step.count;
   assign head_address = head_stored ? ring[ring_next].position[7:0] : transfer_step.position[7:0];
   assign head_valid = head_stored || transfer_valid;
   assign queue_count = step_valid ? ring_count - 2'd1 : 2'd0;
+  assign step_load = !step_valid || step_done;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -617,6 +718,7 @@ module eos_read_ctrl
   // step in progress, byte i from lane [8i+7:8i+6], bank [8i+5:8i+4], byte lane [8i+3:8i]
   logic [63:0] step_entry;
   logic [GROUP_INDEX-1:0] step_group;
+  logic [1:0] step_port;
   logic [POSITION_BITS-1:0] step_position;
   logic [3:0] step_total;
   logic step_flush;
@@ -626,17 +728,41 @@ module eos_read_ctrl
   logic [STEP_BYTES-1:0] served;
   logic [4*LANES*STEP_BYTES-1:0] byte_bank;
 
-  assign step_entry = step.entry;
-  assign step_group = step.group;
-  assign step_position = step.position;
-  assign step_total = step.count;
-  assign step_flush = step.flush;
-  assign step_conflict = ring_conflict[ring_read];
+  assign step_entry = ring[ring_read].entry;
+  assign step_group = ring[ring_read].group;
+  assign step_port = ring[ring_read].port;
+  assign step_position = ring[ring_read].position;
+  assign step_total = ring[ring_read].count;
+  assign step_flush = ring[ring_read].flush;
+
+  // The step's decoded banks and conflicts are kept in two copies that take
+  // turns. The idle copy follows the next step every cycle and a new step only
+  // flips the copy in use, so the grant reaches one flop instead of several hundred.
+  logic copy_active;
+  logic [STEP_BYTES*STEP_BYTES-1:0] copy_conflict [2];
+  logic [4*LANES*STEP_BYTES-1:0] copy_bank [2];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      copy_active <= 1'b0;
+    end else if (step_load) begin
+      copy_active <= !copy_active;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    copy_conflict[!copy_active] <= head_conflict;
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      copy_bank[!copy_active][4*LANES*i +: 4*LANES] <= (4*LANES)'(1) << head_entry[8*i+4 +: 4];
+    end
+  end
+
+  assign step_conflict = copy_conflict[copy_active];
+  assign byte_bank = copy_bank[copy_active];
 
   always_comb begin
     for (int i = 0; i < STEP_BYTES; i++) begin
       winner[i] = remaining[i] && !(|(remaining & step_conflict[STEP_BYTES*i +: STEP_BYTES]));
-      byte_bank[4*LANES*i +: 4*LANES] = (4*LANES)'(1) << step_entry[8*i+4 +: 4];
     end
     for (int r = 0; r < 4 * LANES; r++) begin
       rc_read[r] = 1'b0;
@@ -658,7 +784,7 @@ module eos_read_ctrl
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       remaining <= '0;
-    end else if (!step_valid || step_done) begin
+    end else if (step_load) begin
       remaining <= head_valid ? STEP_BYTES'((9'd1 << head_count) - 9'd1) : '0;
     end else begin
       remaining <= remaining & ~served;
@@ -667,7 +793,7 @@ module eos_read_ctrl
 
   // own copy of the step's address, because it fans out to every bank
   always_ff @(posedge clock) begin
-    if (!step_valid || step_done) begin
+    if (step_load) begin
       step_bank_address <= head_address;
     end
   end
@@ -675,9 +801,11 @@ module eos_read_ctrl
   logic data_valid;
   logic data_done;
   logic [STEP_BYTES-1:0] data_served;
-  logic [6*STEP_BYTES-1:0] data_byte_select;
+  logic [LANES*STEP_BYTES-1:0] data_lane_select;
+  logic [LANE_BYTES*STEP_BYTES-1:0] data_slot_select;
   logic [2*STEP_BYTES-1:0] data_byte_bank;
   logic [GROUP_INDEX-1:0] data_group;
+  logic [1:0] data_port;
   logic [POSITION_BITS-1:0] data_position;
   logic [3:0] data_count;
   logic data_flush;
@@ -694,10 +822,12 @@ module eos_read_ctrl
     data_done <= step_done;
     data_served <= served;
     for (int i = 0; i < STEP_BYTES; i++) begin
-      data_byte_select[6*i +: 6] <= {step_entry[8*i+6 +: 2], step_entry[8*i +: 4]};
+      data_lane_select[LANES*i +: LANES] <= LANES'(1) << step_entry[8*i+6 +: 2];
+      data_slot_select[LANE_BYTES*i +: LANE_BYTES] <= LANE_BYTES'(1) << step_entry[8*i +: 4];
       data_byte_bank[2*i +: 2] <= step_entry[8*i+4 +: 2];
     end
     data_group <= step_group;
+    data_port <= step_port;
     data_position <= step_position;
     data_count <= step_total;
     data_flush <= step_flush;
@@ -713,7 +843,7 @@ module eos_read_ctrl
     for (int s = 0; s < LANES * LANE_BYTES; s++) begin
       data_bank_select[2*s +: 2] = '0;
       for (int i = 0; i < STEP_BYTES; i++) begin
-        if (data_served[i] && data_byte_select[6*i +: 6] == 6'(s)) begin
+        if (data_served[i] && data_lane_select[LANES*i + s / LANE_BYTES] && data_slot_select[LANE_BYTES*i + s % LANE_BYTES]) begin
           data_bank_select[2*s +: 2] = data_bank_select[2*s +: 2] | data_byte_bank[2*i +: 2];
         end
       end
@@ -730,7 +860,7 @@ module eos_read_ctrl
     for (int i = 0; i < STEP_BYTES; i++) begin
       crossbar[8*i +: 8] = '0;
       for (int s = 0; s < LANES * LANE_BYTES; s++) begin
-        if (data_byte_select[6*i +: 6] == 6'(s)) begin
+        if (data_lane_select[LANES*i + s / LANE_BYTES] && data_slot_select[LANE_BYTES*i + s % LANE_BYTES]) begin
           crossbar[8*i +: 8] = crossbar[8*i +: 8] | lane_word[8*s +: 8];
         end
       end
@@ -758,6 +888,7 @@ module eos_read_ctrl
 
   always_ff @(posedge clock) begin
     rd_group <= GROUP_BITS'(data_group);
+    rd_port <= data_port;
     rd_count <= data_count;
     rd_position <= data_position;
     group_flush_group <= GROUP_BITS'(data_group);
