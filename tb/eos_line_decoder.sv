@@ -226,7 +226,7 @@ module eos_line_decoder #(
         t = c - 192;
         word = pointer_seen[t] | value;
         justify[t] = 0;
-        if (word[15:12] != 4'b1001 || word[11:10] != 2'b10) decoder_fail($sformatf("slot %0d pointer word %h", t, word));
+        if (word[15:12] != 4'b0110 || word[11:10] != 2'b10) decoder_fail($sformatf("slot %0d pointer word %h", t, word));
         else if (pointer[t] < 0) pointer[t] = word[9:0];
         else if (word[9:0] == pointer[t]) ;
         else if ((word[9:0] ^ pointer[t]) == 10'b1010101010) begin

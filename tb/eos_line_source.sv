@@ -83,7 +83,7 @@ module eos_line_source #(
       h = mix(m, 32'(frame_count), 5);
       value = 10'd800 + 10'(h[7:0] % 200);
     end
-    return {4'b1001, 2'b10, value};
+    return {4'b0110, 2'b10, value};
   endfunction
 
   function automatic logic [7:0] line_byte(int r, int c);

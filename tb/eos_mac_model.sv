@@ -40,21 +40,36 @@ module eos_mac_model (
     return 0;
   endfunction
 
+  // stream index just past the row of N that holds the given index
+  function automatic longint row_end(int group, longint index);
+    int e;
+    e = epoch_count[group] - 1;
+    while (e > 0 && index < epoch_base[group][e]) e--;
+    if (e < 0 || epoch_members[group][e] == 0) return index + 1;
+    return epoch_base[group][e] + ((index - epoch_base[group][e]) / epoch_members[group][e] + 1) * epoch_members[group][e];
+  endfunction
+
+  // The last byte is released only when every member has sent its N, so the whole row counts.
   function automatic int completion_cycle(int group, int slot);
     longint first;
     longint last;
     int latest;
     int stamp;
     first = record_start[group][slot];
-    last = first + 8 + record_length[group][slot];
+    last = row_end(group, first + 8 + record_length[group][slot] - 1);
     latest = -1;
-    if (produced[group] - first > RING) return -1;
+    if (produced[group] - first > RING || last > produced[group]) return -1;
     for (longint i = first; i < last; i++) begin
       stamp = ring_time[group][i & (RING - 1)];
       if (stamp < 0) return -1;
       if (stamp > latest) latest = stamp;
     end
     return latest;
+  endfunction
+
+  function automatic longint frame_began(int group, int slot);
+    if (produced[group] - record_start[group][slot] > RING) return -1;
+    return longint'(ring_time[group][record_start[group][slot] & (RING - 1)]);
   endfunction
 
   function automatic void finish_frame(int group, bit error);
@@ -65,6 +80,7 @@ module eos_mac_model (
     int kind;
     bit match;
     int done;
+    longint began;
     length = count[group];
     seq = -1;
     if (length >= 19 && frame[group][14] == 8'(group))
@@ -94,7 +110,8 @@ module eos_mac_model (
       for (int s = last_seq[group] + 1; s < seq; s++)
         if (record_kind[group][s % RECORDS] != KIND_TYPE && record_kind[group][s % RECORDS] != KIND_THEC && !may_lose(group, s))
           fail($sformatf("group %0d lost frame %0d", group, s));
-    lenient[group] = 0;
+    began = frame_began(group, slot);
+    if (began >= 0 && began >= fault_clear[group]) lenient[group] = 0;
     last_seq[group] = seq;
     if (kind == KIND_FCS) frames_fcs[group]++;
     else frames_good[group]++;

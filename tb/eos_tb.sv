@@ -3,6 +3,7 @@
 module eos_tb;
 
   import eos_tb_pkg::*;
+  import eos_pkg::GROUPS;
 
   // clocks and resets
   logic core_clk = 0;
@@ -134,6 +135,11 @@ module eos_tb;
 
   // recovered clocks: lane offsets of 0, +20, -20 and +10 ppm
   real rx_ppm [4] = '{0.0, 20.0, -20.0, 10.0};
+
+  // core cycles per line frame of 38,880 words
+  function automatic longint frame_cycles();
+    return longint'(38880.0 * rx_period_ns / core_period_ns);
+  endfunction
 
   task automatic run_clock(ref logic clock, input real period, input real phase);
     real edge_time;
@@ -301,10 +307,10 @@ module eos_tb;
     int m;
     int failed;
     logic [31:0] data;
-    limit = core_cycle + longint'(frames) * 132800;
+    limit = core_cycle + longint'(frames) * frame_cycles();
     done = 0;
     while (!done && core_cycle < limit) begin
-      wait_cycles(40000);
+      wait_cycles(2000);
       done = 1;
       failed = 0;
       for (int i = 0; i < provisioned.size(); i++) begin
@@ -331,7 +337,7 @@ module eos_tb;
   // members first, groups once the members are found, so fixed groups need no control packet
   task automatic provision(int lanes = 'hF);
     provision_members();
-    wait_members(lanes, 30);
+    wait_members(lanes, 20);
     enable_groups();
   endtask
 
@@ -373,7 +379,7 @@ module eos_tb;
     longint limit;
     bit done;
     void'($value$plusargs("flow_frames=%d", frames));
-    limit = core_cycle + longint'(frames) * 132800;
+    limit = core_cycle + longint'(frames) * frame_cycles();
     done = 0;
     while (!done && core_cycle < limit) begin
       wait_cycles(1000);
@@ -393,7 +399,7 @@ module eos_tb;
   task automatic wait_frames(int group, int count, int frames);
     longint limit;
     int target;
-    limit = core_cycle + longint'(frames) * 132800;
+    limit = core_cycle + longint'(frames) * frame_cycles();
     target = frames_good[group] + count;
     while (frames_good[group] < target && core_cycle < limit) wait_cycles(500);
     if (frames_good[group] < target) fail($sformatf("group %0d delivered %0d of %0d frames in time", group, frames_good[group] - target + count, count));
@@ -465,9 +471,50 @@ module eos_tb;
 
   task automatic wait_mst(int group, int sq, int value, int frames, string what);
     longint limit;
-    limit = core_cycle + longint'(frames) * 132800;
+    limit = core_cycle + longint'(frames) * frame_cycles();
     while (mst[group][sq] != value && core_cycle < limit) wait_cycles(500);
     if (mst[group][sq] != value) fail($sformatf("%s: MST of group %0d SQ %0d is %0d, expected %0d", what, group, sq, mst[group][sq], value));
+  endtask
+
+  // until the MST is as expected or the member has sent the given position
+  task automatic wait_mst_until(int group, int sq, int value, int member, longint position, string what);
+    while (mst[group][sq] != value && member_position[member] < position) wait_cycles(500);
+    if (mst[group][sq] != value)
+      fail($sformatf("%s: MST of group %0d SQ %0d is %0d at position %0d, expected %0d", what, group, sq, mst[group][sq], position, value));
+  endtask
+
+  // until every member of the group has sent the given position
+  task automatic wait_group_position(int group, longint position);
+    bit behind;
+    behind = 1;
+    while (behind) begin
+      wait_cycles(200);
+      behind = 0;
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_used[m] && member_group[m] == group && member_position[m] < position) behind = 1;
+    end
+  endtask
+
+  // until no word of the listed groups has been sent for 200 cycles
+  task automatic wait_quiet(int groups);
+    int total;
+    int previous;
+    total = 0;
+    previous = -1;
+    while (total != previous) begin
+      previous = total;
+      wait_cycles(200);
+      total = 0;
+      for (int g = 0; g < GROUP_IDS; g++) if (groups[g]) total += words_seen[g];
+    end
+  endtask
+
+  // until the group has delivered a frame that began after its fault cleared
+  task automatic wait_recovered(int group, int frames);
+    longint limit;
+    limit = core_cycle + longint'(frames) * frame_cycles();
+    while (lenient[group] && core_cycle < limit) wait_cycles(500);
+    if (lenient[group]) fail($sformatf("group %0d delivered no frame begun after its fault within %0d frames", group, frames));
   endtask
 
   // the test program
@@ -479,9 +526,11 @@ module eos_tb;
     void'($value$plusargs("start_frame=%d", start_frame));
     $display("run %s: core period %0.4f ns, rx period %0.4f ns, %0.2f core cycles per rx word",
              test_name, core_period_ns, rx_period_ns, rx_period_ns / core_period_ns);
-    // design review findings by run: R1, R3 and R4 workload, R2 groups and workload, R5
-    // groups and lcas, R6 idle, alarms and resets, R7 alarms, R8 and R9 groups, R10 workload
-    // (every member table entry in use; the lane outline itself is checked by synthesis)
+    // design review findings by run: R1 (the four VC-4-64v), R3 and R4 workload, R2 groups
+    // and workload, R5 lcas and groups, R6 idle, alarms and resets, R7 alarms, R8 and R9
+    // groups, R10 workload (every member table entry in use; the lane outline itself is
+    // checked by synthesis), S1 alarms, S5 groups. The ten VC-4-7v and the VC-4-3v of R5
+    // need 11 groups and are not run while GROUPS is below 11.
     case (test_name)
       "workload": test_workload();
       "groups": test_groups();
@@ -495,51 +544,57 @@ module eos_tb;
     finish_run();
   end
 
-  // Four VC-4-64v in the AUG numbering, SQ rotating over the lanes, each group in whole
-  // bank words. The first drain runs on four ports with the MAC ready. The groups are then
-  // moved to port 0 and drain again with its ready low one cycle in a thousand.
+  // Four VC-4-64v in the AUG numbering, SQ rotating over the lanes. Each group fills bank g
+  // of every lane, and the 16 members of one bank word share one delay, so every line is
+  // written whole. The delay differs between lanes and groups by up to 30 bytes, which
+  // builds the backlog. The first drain runs on four ports with the MAC ready. The groups
+  // are then moved to port 0 and drain again with its ready low one cycle in a thousand.
   task automatic test_workload();
     int lane;
     int index;
-    watchdog_cycles = 40 * 132800;
+    watchdog_cycles = 8 * frame_cycles();
     for (int g = 0; g < 4; g++) begin
       for (int s = 0; s < 64; s++) begin
         lane = s % 4;
         index = 16 * g + s / 4;
-        add_member(lane, aug_slot(index), g, index, s, 3 * ((s * 7 + g * 3) % 11), CTRL_FIXED);
+        add_member(lane, aug_slot(index), g, index, s, 3 * ((7 * lane + 3 * g) % 11), CTRL_FIXED);
       end
       add_group(g, g, 0, 64, 1518, 1);
     end
     power_up();
     provision();
-    wait_flowing('hF, 10);
+    wait_flowing('hF, 2);
     clear_alarms();
     wait_cycles(3000);
 
     // VCAT payload bytes: every client byte plus eight GFP header bytes per frame and
     // four bytes per idle frame ahead of it, over the drain window
     measure_drain(9000, 7000, "payload_bytes_per_cycle", 0);
-    wait_cycles(10000);
+
+    // the rest of the backlog drains in about 5,000 cycles
+    wait_cycles(6000);
     for (int g = 0; g < 4; g++) begin
       check_group_alarms(g, 32'hF, 32'h0, "no alarm after the drain");
       check_active(g, 64, "active members");
     end
 
-    // all groups on port 0
+    // all groups on port 0, once the words left in the FIFOs have gone out
     for (int g = 0; g < 4; g++) begin
       reg_write(16'h0010 + 16'(g), 32'h0);
-      lenient[g] = 1;
+      start_fault(g);
     end
-    wait_cycles(100);
+    wait_quiet('hF);
     for (int g = 0; g < 4; g++) begin
       group_port[g] = 0;
       reg_write(16'h0010 + 16'(g), 32'h1);
+      end_fault(g);
     end
     lcas_quiet_from = core_cycle + 20000;
-    for (int g = 0; g < 4; g++) wait_frames(g, 2, 2);
+    for (int g = 0; g < 4; g++) wait_recovered(g, 1);
+    for (int g = 0; g < 4; g++) wait_frames(g, 2, 1);
     clear_alarms();
     measure_drain(9000, 7000, "stall_payload_bytes_per_cycle", 2);
-    wait_cycles(10000);
+    wait_cycles(6000);
     for (int g = 0; g < 4; g++) begin
       check_group_alarms(g, 32'hF, 32'h0, "no alarm after the drain on one port");
       wait_frames(g, 4, 1);
@@ -551,49 +606,59 @@ module eos_tb;
     inject_kind[group].push_back(kind);
   endfunction
 
-  // Seven VC-4-7v and one VC-4-3v, two groups per port, short frames with up to three idle
-  // frames between them, pointer justifications, header, tHEC and FCS errors on group 0,
-  // and one port stalled while the others flow.
+  // Up to eight groups, as many as GROUPS allows, each a VC-4-7v but the last, a VC-4-3v.
+  // Two groups share each client port. Short frames with up to three idle frames between
+  // them, pointer justifications on lanes 0 and 1, header, tHEC and FCS errors on group 0,
+  // and the last port stalled while the others flow.
   task automatic test_groups();
+    int groups;
     int lane;
     int base;
     int count;
+    int stalled;
+    int sharing [4];
     int previous [GROUP_IDS];
+    longint line_frame [2];
     logic [31:0] fcs_before;
     logic [31:0] fcs_after;
     logic [31:0] frames_register;
-    watchdog_cycles = 40 * 132800;
-    for (int g = 0; g < 8; g++) begin
+    groups = (GROUPS < 8) ? GROUPS : 8;
+    watchdog_cycles = 9 * frame_cycles();
+    for (int p = 0; p < 4; p++) sharing[p] = 0;
+    for (int g = 0; g < groups; g++) begin
       lane = g % 4;
       base = (g < 4) ? 0 : 16;
-      count = (g == 7) ? 3 : 7;
+      count = (g == groups - 1) ? 3 : 7;
       for (int s = 0; s < count; s++)
         add_member(lane, aug_slot(base + s), g, base + s, s, 3 * ((s * 5 + g) % 7), CTRL_FIXED);
       add_group(g, g / 2, 0, 64, 300, 3);
+      sharing[g / 2]++;
     end
     power_up();
     provision();
-    wait_flowing('hFF, 10);
+    wait_flowing((1 << groups) - 1, 2);
     clear_alarms();
     latency_check = 1;
     reg_read(16'h0050, fcs_before);
 
-    // one increment and one decrement
+    // one increment and one decrement, at the next line frame
     member_justify[0 * 64 + aug_slot(2)] = 1;
     member_justify[1 * 64 + aug_slot(4)] = -1;
+    line_frame[0] = u_source0.frame_count;
+    line_frame[1] = u_source1.frame_count;
 
-    // errors on group 0
-    base = next_seq[0] + 4;
-    inject(0, base + 4, KIND_HEADER_ONE);
-    inject(0, base + 10, KIND_FCS);
-    inject(0, base + 16, KIND_TYPE);
-    inject(0, base + 30, KIND_HEADER_TWO);
-    inject(0, base + 40, KIND_FCS);
-    inject(0, base + 46, KIND_HEADER_ONE);
-    inject(0, base + 52, KIND_THEC);
-    while (last_seq[0] < base + 22) wait_cycles(1000);
+    // errors on group 0, the next error four frames after the resynchronization
+    base = next_seq[0];
+    inject(0, base + 1, KIND_HEADER_ONE);
+    inject(0, base + 3, KIND_FCS);
+    inject(0, base + 5, KIND_TYPE);
+    inject(0, base + 9, KIND_HEADER_TWO);
+    inject(0, base + 15, KIND_FCS);
+    inject(0, base + 17, KIND_HEADER_ONE);
+    inject(0, base + 19, KIND_THEC);
+    while (last_seq[0] < base + 7) wait_cycles(1000);
     check_group_alarms(0, 32'hC, 32'h8, "FCS error and no header error yet");
-    while (last_seq[0] < base + 58) wait_cycles(1000);
+    while (last_seq[0] < base + 21) wait_cycles(1000);
     check_group_alarms(0, 32'hC, 32'hC, "header and FCS errors");
     reg_read(16'h0050, fcs_after);
     if (fcs_after - fcs_before != 2) fail($sformatf("GROUP_FCS_ERRORS counted %0d, expected 2", fcs_after - fcs_before));
@@ -602,30 +667,38 @@ module eos_tb;
     if (frames_register < frames_good[1] || frames_register > frames_good[1] + 8)
       fail($sformatf("GROUP_FRAMES of group 1 reads %0d, the MAC received %0d", frames_register, frames_good[1]));
 
-    // port 2 stalled
-    for (int g = 0; g < 8; g++) previous[g] = words_seen[g];
-    ready_mode[2] = 1;
+    // last port stalled
+    stalled = (groups - 1) / 2;
+    for (int g = 0; g < groups; g++) previous[g] = words_seen[g];
+    ready_mode[stalled] = 1;
     wait_cycles(5000);
-    for (int g = 0; g < 8; g++) begin
-      if (g / 2 == 2 && words_seen[g] != previous[g]) fail($sformatf("group %0d moved on a stalled port", g));
-      if (g / 2 != 2 && words_seen[g] == previous[g]) fail($sformatf("group %0d stopped while another port was stalled", g));
+    for (int g = 0; g < groups; g++) begin
+      if (g / 2 == stalled && words_seen[g] != previous[g]) fail($sformatf("group %0d moved on a stalled port", g));
+      if (g / 2 != stalled && words_seen[g] == previous[g]) fail($sformatf("group %0d stopped while another port was stalled", g));
     end
-    ready_mode[2] = 0;
-    wait_cycles(30000);
-    for (int g = 0; g < 8; g++) begin
+    ready_mode[stalled] = 0;
+    wait_cycles(2000);
+    for (int g = 0; g < groups; g++) begin
       check_group_alarms(g, (g == 0) ? 32'h3 : 32'hF, 32'h0, "no alarm");
-      check_active(g, (g == 7) ? 3 : 7, "active members");
+      check_active(g, (g == groups - 1) ? 3 : 7, "active members");
       wait_frames(g, 3, 1);
     end
+
+    // frames after both justifications
+    while (u_source0.frame_count <= line_frame[0] || u_source0.row < 4) wait_cycles(1000);
+    while (u_source1.frame_count <= line_frame[1] || u_source1.row < 4) wait_cycles(1000);
+    wait_frames(0, 2, 1);
+    wait_frames(1, 2, 1);
     for (int p = 0; p < 4; p++) begin
       $display("port %0d: %0d words of one group between two words of another group's open frame", p, interleaves[p]);
-      if (interleaves[p] == 0) fail($sformatf("the frames of two groups never interleaved on port %0d", p));
+      if (sharing[p] > 1 && interleaves[p] == 0) fail($sformatf("the frames of two groups never interleaved on port %0d", p));
     end
   endtask
 
-  // A group with one member 1,128 VC-4 bytes late (about 1,124 positions), an overrun by a
-  // stalled port, then loss of frame on lane 0 and AIS, LOP and loss of multiframe on one
-  // member each of lanes 1 to 3, with group 4 on lane 3 healthy throughout.
+  // Group 1 has one member 1,128 VC-4 bytes late (about 1,124 positions). Port 0 is then
+  // held until both of its groups overrun. Then lane 0 loses frame and one member each of
+  // lanes 1 to 3, all in group 2, goes into AIS, LOP and loss of multiframe, while group 3
+  // on lane 3 stays healthy throughout.
   task automatic test_alarms();
     int ais_member;
     int lop_member;
@@ -633,54 +706,70 @@ module eos_tb;
     bit done;
     longint limit;
     logic [31:0] data;
-    watchdog_cycles = 48 * 132800;
-    for (int g = 0; g < 4; g++) begin
-      for (int s = 0; s < 8; s++) add_member(g, aug_slot(s), g, s, s, 3 * s, CTRL_FIXED);
-      add_group(g, g, 0, 64, 512, 2);
-    end
-    for (int s = 0; s < 8; s++) add_member(3, aug_slot(16 + s), 4, 16 + s, s, 0, CTRL_FIXED);
-    add_group(4, 0, 0, 64, 512, 2);
-    for (int s = 0; s < 8; s++) add_member(2, aug_slot(16 + s), 5, 16 + s, s, (s == 5) ? 1128 : 3 * s, CTRL_FIXED);
-    add_group(5, 1, 0, 64, 512, 2);
-    for (int s = 0; s < 8; s++) add_member(1, aug_slot(16 + s), 6, 16 + s, s, 3 * s, CTRL_FIXED);
-    add_group(6, 3, 0, 64, 512, 2);
+    watchdog_cycles = 20 * frame_cycles();
+
+    // group 0 on lane 0, group 1 with its late member, group 2 on lanes 1 to 3, group 3 healthy
+    for (int s = 0; s < 8; s++) add_member(0, aug_slot(s), 0, s, s, 3 * s, CTRL_FIXED);
+    add_group(0, 0, 0, 64, 512, 2);
+    for (int s = 0; s < 8; s++) add_member(2, aug_slot(16 + s), 1, 16 + s, s, (s == 5) ? 1128 : 3 * s, CTRL_FIXED);
+    add_group(1, 1, 0, 64, 512, 2);
+    for (int l = 1; l < 4; l++)
+      for (int s = 0; s < 3; s++) add_member(l, aug_slot(s), 2, s, 3 * (l - 1) + s, 3 * s, CTRL_FIXED);
+    add_group(2, 3, 0, 64, 512, 2);
+    for (int s = 0; s < 8; s++) add_member(3, aug_slot(16 + s), 3, 16 + s, s, 0, CTRL_FIXED);
+    add_group(3, 0, 0, 64, 512, 2);
     ais_member = 1 * 64 + aug_slot(2);
-    lop_member = 2 * 64 + aug_slot(3);
-    lom_member = 3 * 64 + aug_slot(4);
+    lop_member = 2 * 64 + aug_slot(1);
+    lom_member = 3 * 64 + aug_slot(0);
     power_up();
     provision();
-    wait_flowing('h5F, 10);
+    wait_flowing('hD, 2);
 
     // loss of alignment
-    wait_cycles(132800);
-    if (words_seen[5] != 0) fail($sformatf("group 5 released %0d words with one member beyond the window", words_seen[5]));
-    expect_register(16'h0025, 32'h3, 32'h2, "group 5 in loss of alignment");
-    check_group_alarms(5, 32'h1, 32'h1, "group 5 LOA alarm");
+    wait_cycles(1000);
+    if (words_seen[1] != 0) fail($sformatf("group 1 released %0d words with one member beyond the window", words_seen[1]));
+    expect_register(16'h0021, 32'h3, 32'h2, "group 1 in loss of alignment");
+    check_group_alarms(1, 32'h1, 32'h1, "group 1 LOA alarm");
     clear_alarms();
 
-    // port 3 held past the window
-    ready_mode[3] = 1;
-    lenient[3] = 1;
-    lenient[6] = 1;
-    wait_cycles(20000);
-    ready_mode[3] = 0;
+    // Port 0 held past the window. The port's 192 words fill in about 5,500 cycles and
+    // the groups then overrun within 256 x 56.8 cycles, so 26,000 cycles are enough.
+    ready_mode[0] = 1;
+    start_fault(0);
+    start_fault(3);
+    limit = core_cycle + 26000;
+    done = 0;
+    while (!done && core_cycle < limit) begin
+      wait_cycles(500);
+      reg_read(16'h0030, data);
+      done = data[1];
+      reg_read(16'h0033, data);
+      done &= data[1];
+    end
+    ready_mode[0] = 0;
+    end_fault(0);
+    end_fault(3);
+    $display("port 0 released at %0.1f ns, cycle %0d", $realtime, core_cycle);
+    check_group_alarms(0, 32'h2, 32'h2, "overrun of group 0 behind a stalled port");
     check_group_alarms(3, 32'h2, 32'h2, "overrun of group 3 behind a stalled port");
-    check_group_alarms(6, 32'h2, 32'h2, "overrun of group 6 behind a stalled port");
-    wait_frames(3, 3, 3);
-    wait_frames(6, 3, 3);
-    for (int g = 0; g < 5; g++) if (g != 3) check_group_alarms(g, 32'hF, 32'h0, "groups on other ports");
+    check_group_alarms(2, 32'hF, 32'h0, "group on another port");
+    wait_recovered(0, 1);
+    wait_recovered(3, 1);
+    wait_frames(0, 3, 1);
+    wait_frames(3, 3, 1);
 
-    // line alarms
+    // line alarms, LOP the last to be declared after eight frames
     clear_alarms();
-    for (int g = 0; g < 4; g++) lenient[g] = 1;
+    start_fault(0);
+    start_fault(2);
     lane_mode[0] = LANE_RANDOM;
     member_ais[ais_member] = 1;
     member_lop[lop_member] = 1;
     member_lom[lom_member] = 1;
-    limit = core_cycle + 14 * 132800;
+    limit = core_cycle + 10 * frame_cycles();
     done = 0;
     while (!done && core_cycle < limit) begin
-      wait_cycles(20000);
+      wait_cycles(5000);
       done = 1;
       reg_read(16'h0002, data);
       if (data[3:0] != 4'b1110) done = 0;
@@ -691,8 +780,9 @@ module eos_tb;
       reg_read(lane_address(3, 16'h040 + lom_member % 64), data);
       if (!data[2] || !data[27]) done = 0;
       for (int s = 0; s < 8; s++) if (mst[0][s] != 1) done = 0;
-      if (mst[1][2] != 1 || mst[2][3] != 1 || mst[3][4] != 1) done = 0;
+      if (mst[2][2] != 1 || mst[2][4] != 1 || mst[2][6] != 1) done = 0;
     end
+    $display("line alarms raised at %0.1f ns, cycle %0d", $realtime, core_cycle);
     expect_register(16'h0002, 32'hF, 32'hE, "lane 0 out of frame");
     expect_register(lane_address(0, 16'h080), 32'h1, 32'h0, "lane 0 status");
     expect_register(lane_address(0, 16'h081), 32'h1, 32'h1, "lane 0 LOF seen");
@@ -701,23 +791,28 @@ module eos_tb;
     expect_register(lane_address(2, 16'h040 + lop_member % 64), 32'h0800_0003, 32'h0800_0002, "LOP member status");
     expect_register(lane_address(3, 16'h040 + lom_member % 64), 32'h0800_0004, 32'h0800_0004, "LOM member status");
     for (int s = 0; s < 8; s++) if (mst[0][s] != 1) fail($sformatf("lane 0 out of frame, MST of SQ %0d is %0d", s, mst[0][s]));
-    if (mst[1][2] != 1) fail("AIS member not reported FAIL");
-    if (mst[2][3] != 1) fail("LOP member not reported FAIL");
-    if (mst[3][4] != 1) fail("LOM member not reported FAIL");
-    for (int s = 0; s < 8; s++) if (mst[4][s] != 0) fail($sformatf("healthy member SQ %0d of group 4 has MST %0d", s, mst[4][s]));
-    check_group_alarms(4, 32'hF, 32'h0, "healthy group");
-    wait_frames(4, 3, 1);
-    if (words_seen[5] != 0) fail("group 5 released words");
+    if (mst[2][2] != 1) fail("AIS member not reported FAIL");
+    if (mst[2][4] != 1) fail("LOP member not reported FAIL");
+    if (mst[2][6] != 1) fail("LOM member not reported FAIL");
+    for (int s = 0; s < 9; s++)
+      if (s != 2 && s != 4 && s != 6 && mst[2][s] != 0) fail($sformatf("healthy member SQ %0d of group 2 has MST %0d", s, mst[2][s]));
+    check_active(0, 0, "group 0 with its lane out of frame");
+    expect_register(16'h0022, 32'h1FF1, 32'h61, "group 2 released with six members");
+    for (int s = 0; s < 8; s++) if (mst[3][s] != 0) fail($sformatf("healthy member SQ %0d of group 3 has MST %0d", s, mst[3][s]));
+    check_group_alarms(3, 32'hF, 32'h0, "healthy group");
+    wait_frames(3, 3, 1);
+    if (words_seen[1] != 0) fail("group 1 released words");
   endtask
 
-  // LCAS on 64 members of lane 0 and one of lane 1. The first packet carries the new member
-  // in ADD, the next one moves it to EOS (64 to 65 members) and the one after that takes it
-  // out with IDLE and puts SQ 10 in DNU (65 to 63).
+  // LCAS on 64 members of lane 0 and one of lane 1. The first packet after multiframe
+  // carries the new member in ADD. Once MST is OK, the next packet moves it to EOS (64 to
+  // 65 members) and the one after that takes it out with IDLE and puts SQ 10 in DNU (65 to
+  // 63).
   task automatic test_lcas();
     int joining;
     int toggles;
     longint packet;
-    watchdog_cycles = 60 * 132800;
+    watchdog_cycles = 64 * frame_cycles();
     for (int s = 0; s < 64; s++) add_member(0, aug_slot(s), 0, s, s, 0, (s == 63) ? CTRL_EOS : CTRL_NORM);
     add_member(1, aug_slot(0), 0, 0, 64, 0, CTRL_ADD);
     joining = 1 * 64 + aug_slot(0);
@@ -726,34 +821,39 @@ module eos_tb;
     lane_mode[3] = LANE_RANDOM;
     power_up();
     provision('h3);
-    wait_mst(0, 64, 0, 4, "member in ADD");
 
-    // ADD to EOS, announced once the first packet after multiframe is under way
+    // The lane takes the first packet that begins after multiframe was found, and MST
+    // follows its last H4 byte in row 5 of the packet's last frame.
     packet = next_packet(0);
-    wait_source_frame(aug_slot(0), packet + 1);
+    wait_mst_until(0, 64, 0, joining, (packet + 15) * C4_BYTES + 6 * 260, "member in ADD");
+    $display("MST OK for the ADD of the packet of frame %0d at %0.1f ns, cycle %0d", packet, $realtime, core_cycle);
+
+    // ADD to EOS in the next packet, whose control word is sent in its eleventh frame
     packet = next_packet(0);
+    if (member_frame[joining] >= packet + 10) fail($sformatf("EOS decided after the control word of the packet of frame %0d", packet));
     change_member(joining, CTRL_EOS, packet);
     change_member(aug_slot(63), CTRL_NORM, packet);
     add_epoch(0, packet);
     $display("ADD to EOS in the packet of frame %0d", packet);
-    wait_flowing('h1, 45);
+    wait_flowing('h1, 2);
     check_active(0, 64, "first packet");
     for (int s = 0; s < 65; s++) if (mst[0][s] != 0) fail($sformatf("MST of SQ %0d is %0d with the member healthy", s, mst[0][s]));
     toggles = rsack_toggles[0];
-    wait_source_frame(aug_slot(0), packet + 1);
 
-    // IDLE and DNU
-    packet = next_packet(0);
+    // IDLE and DNU in the packet after that
+    packet += 16;
     change_member(joining, CTRL_IDLE, packet);
     change_member(aug_slot(63), CTRL_EOS, packet);
     change_member(aug_slot(10), CTRL_DNU, packet);
     add_epoch(0, packet);
     $display("IDLE and DNU in the packet of frame %0d", packet);
-    wait_source_frame(aug_slot(0), packet + 2);
+
+    // each change is read 16 bytes after its switch position
+    wait_group_position(0, longint'(packet) * C4_BYTES + 16);
     check_active(0, 65, "65 members");
     if (rsack_toggles[0] == toggles) fail("RS-Ack did not toggle after the member was added");
     toggles = rsack_toggles[0];
-    wait_source_frame(aug_slot(0), packet + 18);
+    wait_group_position(0, longint'(packet + 16) * C4_BYTES + 16);
     check_active(0, 63, "63 members");
     if (mst[0][64] != 1) fail("member in IDLE not reported FAIL");
     if (rsack_toggles[0] == toggles) fail("RS-Ack did not toggle after the member was removed");
@@ -762,15 +862,15 @@ module eos_tb;
 
   // the bench's own decoder checks lane 0 of the source, with justifications both ways
   task automatic test_source();
-    watchdog_cycles = 12 * 132800;
+    watchdog_cycles = 12 * frame_cycles();
     for (int s = 0; s < 8; s++) add_member(0, aug_slot(s), 0, s, s, 3 * ((s * 5) % 8), CTRL_FIXED);
     add_group(0, 0, 0, 64, 600, 3);
     decoder_enable = 1;
     power_up();
-    wait_cycles(8 * 132800 + 60000);
+    wait_cycles(8 * frame_cycles() + 60000);
     member_justify[aug_slot(1)] = 1;
     member_justify[aug_slot(6)] = -1;
-    wait_cycles(2 * 132800);
+    wait_cycles(2 * frame_cycles());
     $display("source self-check: %0d frames decoded, last seq %0d", decoded_frames, decoded_last);
     if (decoded_frames < 100) fail($sformatf("source self-check decoded only %0d frames", decoded_frames));
   endtask
@@ -856,23 +956,24 @@ module eos_tb;
 
   // An rx reset of lane 1 alone in mid-traffic, then a core reset alone. After the core
   // reset the members are provisioned again and must find their pointers, which is as far
-  // as the run goes because multiframe acquisition takes more than 20 frames.
+  // as the run goes, because multiframe is found again only at the next MFI1 = 1.
   task automatic test_resets();
     int previous [GROUP_IDS];
     int waited;
     logic [31:0] data;
-    watchdog_cycles = 40 * 132800;
+    longint limit;
+    watchdog_cycles = 14 * frame_cycles();
     for (int g = 0; g < 3; g++) begin
       for (int s = 0; s < 8; s++) add_member(g, aug_slot(s), g, s, s, 3 * s, CTRL_FIXED);
       add_group(g, g, 0, 64, 512, 1);
     end
     power_up();
     provision();
-    wait_flowing('h7, 10);
+    wait_flowing('h7, 2);
     wait_cycles(3000);
 
     // rx reset of lane 1
-    lenient[1] = 1;
+    start_fault(1);
     for (int g = 0; g < 3; g++) previous[g] = frames_good[g];
     @(posedge rx_clk1);
     #0.4;
@@ -881,21 +982,23 @@ module eos_tb;
     expect_register(lane_address(1, 16'h080), 32'hFFFFFFFF, 32'h2, "lane 1 status in rx reset");
     expect_register(lane_address(1, 16'h040 + aug_slot(0)), 32'hFFFFFFFF, 32'h08000006, "lane 1 member status in rx reset");
     first_cycle_access(1);
-    wait_cycles(40000);
+    end_fault(1);
+    limit = core_cycle + frame_cycles();
+    while ((frames_good[0] == previous[0] || frames_good[2] == previous[2]) && core_cycle < limit) wait_cycles(1000);
     for (int s = 0; s < 8; s++) if (mst[1][s] != 1) fail($sformatf("lane 1 reset, MST of SQ %0d is %0d", s, mst[1][s]));
     if (frames_good[0] == previous[0] || frames_good[2] == previous[2]) fail("groups of other lanes stopped during the rx reset of lane 1");
-    waited = 0;
+    limit = core_cycle + 3 * frame_cycles();
     data = 0;
-    while (!data[0] && waited < 6) begin
-      wait_cycles(66400);
+    while (!data[0] && core_cycle < limit) begin
+      wait_cycles(5000);
       reg_read(lane_address(1, 16'h080), data);
-      waited++;
     end
     if (!data[0]) fail("lane 1 not back in frame three frames after its reset");
+    $display("lane 1 back in frame at %0.1f ns, cycle %0d", $realtime, core_cycle);
     for (int g = 0; g < 3; g += 2) wait_frames(g, 3, 1);
 
     // core reset, with a request inside it that must stay unanswered
-    for (int g = 0; g < 3; g++) lenient[g] = 1;
+    for (int g = 0; g < 3; g++) start_fault(g);
     @(posedge core_clk);
     #0.3;
     core_rst_n = 0;
@@ -921,12 +1024,12 @@ module eos_tb;
     expect_register(16'h0002, 32'hF, 32'hF, "lanes still in frame after core reset");
     provision_members();
     enable_groups();
-    waited = 0;
+    // the pointer leaves LOP after three equal values
+    limit = core_cycle + 4 * frame_cycles();
     data = 32'h3;
-    while (data[1:0] != 2'd0 && waited < 12) begin
-      wait_cycles(66400);
+    while (data[1:0] != 2'd0 && core_cycle < limit) begin
+      wait_cycles(5000);
       reg_read(lane_address(0, 16'h040 + aug_slot(0)), data);
-      waited++;
     end
     if (data[1:0] != 2'd0) fail($sformatf("pointer not found again after core reset, member status %h", data));
     wait_cycles(20000);
@@ -935,3 +1038,4 @@ module eos_tb;
   endtask
 
 endmodule
+

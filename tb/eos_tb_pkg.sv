@@ -46,7 +46,11 @@ package eos_tb_pkg;
   int errors = 0;
   string first_error = "";
   longint core_cycle = 0;
-  int start_frame = 10;
+
+  // Multiframe is found at MFI1 = 1 after MFI1 = 0. The lane sees its first H4 about five
+  // frames after the source starts (framing, then the pointer out of LOP), so the source
+  // starts five frames before MFI1 = 0. One frame later it would miss MFI1 = 0.
+  int start_frame = 11;
   int lane_mode [4];
   int lane_base_pointer [4];
 
@@ -98,6 +102,7 @@ package eos_tb_pkg;
   int group_port [GROUP_IDS];
   int ready_mode [4];
   bit lenient [GROUP_IDS];
+  longint fault_clear [GROUP_IDS];
   int last_seq [GROUP_IDS];
   int frames_good [GROUP_IDS];
   int frames_fcs [GROUP_IDS];
@@ -425,6 +430,17 @@ package eos_tb_pkg;
     epoch_count[group] = e + 1;
   endfunction
 
+  // A group is lenient from a fault until it delivers a frame that began after the fault
+  // cleared, because frames queued before it still come out first.
+  function automatic void start_fault(int group);
+    lenient[group] = 1;
+    fault_clear[group] = 64'h7FFFFFFFFFFFFFFF;
+  endfunction
+
+  function automatic void end_fault(int group);
+    fault_clear[group] = core_cycle;
+  endfunction
+
   function automatic void reset_source();
     for (int l = 0; l < 4; l++) begin
       lane_mode[l] = LANE_FRAMED;
@@ -457,6 +473,7 @@ package eos_tb_pkg;
       epoch_count[g] = 0;
       group_port[g] = -1;
       lenient[g] = 1;
+      fault_clear[g] = 0;
       last_seq[g] = 0;
       frames_good[g] = 0;
       frames_fcs[g] = 0;
