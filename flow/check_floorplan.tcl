@@ -23,7 +23,7 @@ set targets {
     sides {rx_ left pw_ right gp_ right me_ right cfg_ right st_ right core_ right scan_ bottom}
   }
   eos_top {
-    utilization 0.52 signal_layer M7 supply_layer M9 chain_limit 400
+    utilization 0.52 signal_layer M7 supply_layer M9 chain_limit 400 channel_limit 12
     sides {rx_ left client_ right lcas_ top reg_ top core_ top scan_ bottom}
   }
 }
@@ -95,6 +95,24 @@ foreach first $macros {
     set b [$second getBBox]
     if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
       fail "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+
+# plain channels between the stacked lanes
+if {[dict exists $target channel_limit]} {
+  set lanes {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "eos_lane"} {
+      lappend lanes [list [[$inst getBBox] yMin] [$inst getBBox]]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  foreach lower [lrange $lanes 0 end-1] upper [lrange $lanes 1 end] {
+    set channel [um [expr {[[lindex $upper 1] yMin] - [[lindex $lower 1] yMax]}]]
+    puts [format "lane channel %.2f um" $channel]
+    if {$channel > [dict get $target channel_limit]} {
+      fail [format "lane channel of %.2f um is wider than %s um" $channel [dict get $target channel_limit]]
     }
   }
 }
@@ -203,12 +221,22 @@ if {$highest != [[[ord::get_db_tech] findLayer $grid_layer] getRoutingLevel]} {
 }
 
 # scan chains, once stitched
+# Each net's roots are kept, because an unbuffered clock net has every flop
+# of its domain on it.
+set clock_roots [dict create]
 proc clock_ports {net {depth 0}} {
+  global clock_roots
+  set key [$net getId]
+  if {[dict exists $clock_roots $key]} {
+    return [dict get $clock_roots $key]
+  }
   set ports {}
   foreach bterm [$net getBTerms] {
     lappend ports [$bterm getName]
   }
   if {[llength $ports] || $depth > 12} {
+    set ports [lsearch -all -inline -not -glob $ports scan_*]
+    dict set clock_roots $key $ports
     return $ports
   }
   foreach iterm [$net getITerms] {
@@ -221,7 +249,9 @@ proc clock_ports {net {depth 0}} {
       }
     }
   }
-  return [lsort -unique [lsearch -all -inline -not -glob $ports scan_*]]
+  set ports [lsort -unique [lsearch -all -inline -not -glob $ports scan_*]]
+  dict set clock_roots $key $ports
+  return $ports
 }
 
 set scan_flops {}

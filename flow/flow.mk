@@ -52,7 +52,7 @@ top-synth:
 	$(call orfs,eos_top,$(no_slvt)) $(abspath $(top_results))/1_2_yosys.v
 
 top-floorplan: top-synth lane-views
-	$(call orfs,eos_top,$(no_slvt)) synth
+	$(call orfs,eos_top,$(no_slvt)) $(top_netlist) synth
 	EOS_ODB=$(top_results)/1_synth.odb openroad -no_init -exit flow/scripts/scan_swap.tcl
 	$(call orfs,eos_top) $(top_netlist) floorplan
 

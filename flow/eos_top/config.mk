@@ -47,9 +47,12 @@ export EOS_UTILIZATION = 0.52
 export EOS_LANE_CHANNEL = 10
 export EOS_PAIR_CHANNEL = 20
 export EOS_HALO = 2
+# Repair at the floorplan stage times 157,000 cells with wire-load models and
+# ran for many minutes to no purpose, because timing-driven placement strips
+# the buffers and repairs again. Only the synthesis buffers are removed here.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(EOS_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(EOS_SCRIPTS)/top_macros.tcl
-export POST_MACRO_PLACE_TCL = $(EOS_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

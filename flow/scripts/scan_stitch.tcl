@@ -7,13 +7,20 @@ set chain_count $::env(EOS_SCAN_CHAINS)
 set chain_limit 400
 
 # Walk back from a clock pin to the clock ports that feed it, through
-# buffers, clock gates and the scan clock mux.
+# buffers, clock gates and the scan clock mux. Each net's roots are kept,
+# because an unbuffered clock net has every flop of its domain on it.
+set ::clock_roots [dict create]
 proc clock_ports {net {depth 0}} {
+  set key [$net getId]
+  if {[dict exists $::clock_roots $key]} {
+    return [dict get $::clock_roots $key]
+  }
   set ports {}
   foreach bterm [$net getBTerms] {
     lappend ports [$bterm getName]
   }
   if {[llength $ports] || $depth > 12} {
+    dict set ::clock_roots $key $ports
     return $ports
   }
   foreach iterm [$net getITerms] {
@@ -26,7 +33,9 @@ proc clock_ports {net {depth 0}} {
       }
     }
   }
-  return [lsort -unique $ports]
+  set ports [lsort -unique $ports]
+  dict set ::clock_roots $key $ports
+  return $ports
 }
 
 # scan flops by domain
@@ -47,7 +56,8 @@ dict for {domain flops} $domains {
   incr total [llength $flops]
 }
 
-# Share out the chains, largest domain last so it takes the remainder.
+# Share out the chains, largest domain last so it takes the remainder. A
+# small domain gets at least enough chains to stay within the limit.
 set sizes {}
 dict for {domain flops} $domains {
   lappend sizes [list [llength $flops] $domain]
@@ -59,7 +69,8 @@ foreach size [lsort -integer -index 0 $sizes] {
 set shares [dict create]
 set left $chain_count
 foreach domain [lrange $order 0 end-1] {
-  set share [expr {max(1, round(double($chain_count) * [llength [dict get $domains $domain]] / $total))}]
+  set size [llength [dict get $domains $domain]]
+  set share [expr {max(int(ceil(double($size) / $chain_limit)), round(double($chain_count) * $size / $total))}]
   dict set shares $domain $share
   incr left -$share
 }

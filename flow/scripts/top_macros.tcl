@@ -7,6 +7,11 @@ set left [expr {double([$core xMin]) / $micron}]
 set bottom [expr {double([$core yMin]) / $micron}]
 set right [expr {double([$core xMax]) / $micron}]
 set top [expr {double([$core yMax]) / $micron}]
+
+# place_macro moves a macro by up to 0.05 um onto its pins' tracks, so a
+# macro against the north or east edge of the core is set 0.1 um inside it.
+set top [expr {$top - 0.1}]
+set right [expr {$right - 0.1}]
 set geometry [top_geometry]
 dict with geometry {}
 
@@ -24,21 +29,18 @@ proc put {name x y orientation} {
   }
   set inst [dict get $::macros $name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus LOCKED
 }
 
-# This script runs before and after the macro placer, so that the placer
-# finds every macro fixed, and blockages are made only once.
+# Every macro is locked, so the macro placer that runs after this script
+# leaves them where they are. Blockages are soft, so that repair can still
+# put buffers in the wire-only channels.
 proc block_out {x1 y1 x2 y2} {
-  if {[llength [[ord::get_db_block] getBlockages]] >= $::blockage_limit} {
-    return
-  }
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
-    [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
+    [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
+  $blockage setSoft
 }
-
-set ::blockage_limit [expr {[llength [$block getBlockages]] ? 0 : 1000}]
 
 # lanes, lane 0 at the north, with wire-only channels between them
 foreach lane {0 1 2 3} {
