@@ -286,6 +286,10 @@ of groups from ``GROUPS`` to 15 are unmapped.
      - ``STATUS``
      - RO
      - [3:0] lane k in frame
+   * - 0x0003
+     - ``ALARM``
+     - W1C
+     - [3:0] the bank write unit of lane k lost a byte (write queue overflow)
    * - 0x0010 + g
      - ``GROUP_CONFIG[g]``
      - RW
@@ -450,6 +454,11 @@ rx-side ports to its ``rx_clk`` port.
      - 12
      -
      - MFI of the packet's last frame (MFI1 = 7)
+   * - ``me_ready``
+     - in
+     - 1
+     -
+     - the top can take an event; while it is low the lane holds its events
    * - ``cfg_req``
      - in
      - 1

@@ -104,6 +104,7 @@ module eos_packet_fifo
   logic defer;
   logic [35:0] row_tags_next;
   logic flush_pending_tag;
+  logic row_complete;
   logic [MACROS-1:0] new_valid;
   logic [7:0] new_address [MACROS];
   logic [63:0] new_data [MACROS];
@@ -114,6 +115,7 @@ module eos_packet_fifo
   logic [35:0] port_with0 [PORTS];
   logic [35:0] port_with1 [PORTS];
   logic [PORTS-1:0] port_defer;
+  logic [PORTS-1:0] port_complete;
   logic [PORTS-1:0] port_flush_tag;
   logic [35:0] port_row_tags [PORTS];
   logic [35:0] port_tag_word [PORTS];
@@ -157,6 +159,7 @@ module eos_packet_fifo
       // a tag word is written when its row is complete
       complete0 = gf_valid[0] && here.slot == 2'd2;
       complete1 = gf_valid[1] && after.slot == 2'd2;
+      port_complete[p] = complete0 || complete1;
       port_defer[p] = complete0 && gf_valid[1] && here.row[1:0] == 2'd0;
       tag_write = (complete0 && !port_defer[p]) || complete1;
       port_tag_word[p] = complete1 ? port_with1[p] : port_with0[p];
@@ -204,6 +207,7 @@ module eos_packet_fifo
     defer = port_defer[write_port];
     row_tags_next = port_row_tags[write_port];
     flush_pending_tag = port_flush_tag[write_port];
+    row_complete = port_complete[write_port];
     tag_word = port_tag_word[write_port];
     new_valid = port_valid[write_port];
     for (int m = 0; m < MACROS; m++) begin
@@ -218,19 +222,107 @@ module eos_packet_fifo
     end
   end
 
-  // read candidates, one per port
+
+  // tag words on the read side
+  // each port holds the tag words of its issue row and the two rows after it, so a tag word is read
+  // from its macro once per row and well ahead of the word that needs it
+  localparam int HELD = 3;
+  localparam int DUE = 2;
+
+  logic [35:0] held_tags [PORTS][HELD];
+  logic [HELD-1:0] held_valid [PORTS];
+  logic [PORTS-1:0] fetch_busy;
+  logic [5:0] fetch_row [PORTS];
+
+  logic [PORTS-1:0] fetch_want;
+  logic [PORTS-1:0] fetch_due;
+  logic [5:0] fetch_target [PORTS];
+  logic [1:0] fetch_macro [PORTS];
+  logic [PORTS-1:0] fetch_pending_hit;
+  logic [PORTS-1:0] fetch_skid_hit;
+  logic [PORTS-1:0] fetch_local;
+  logic [PORTS-1:0] fetch_request;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      place_t place;
+      logic [7:0] available;
+      logic [1:0] index;
+      place = issue_place[p];
+      available = stored[p] - 8'(issued[p]);
+
+      // the nearest missing tag word whose row the write pointer has left, preferring one whose
+      // macro is not taken by a skid drain or by the port's own next word
+      fetch_want[p] = 1'b0;
+      index = 2'd0;
+      for (int k = HELD - 1; k >= 0; k--) begin
+        logic missing;
+        missing = !held_valid[p][k]
+                && !(fetch_busy[p] && fetch_row[p] == place.row + 6'(k))
+                && available >= 8'(3 * (k + 1)) - 8'(place.slot);
+        if (missing) begin
+          fetch_want[p] = 1'b1;
+          index = 2'(k);
+        end
+      end
+      for (int k = HELD - 1; k >= 0; k--) begin
+        logic [1:0] macro;
+        logic missing;
+        macro = 2'(place.row[1:0] + 2'(k));
+        missing = !held_valid[p][k]
+                && !(fetch_busy[p] && fetch_row[p] == place.row + 6'(k))
+                && available >= 8'(3 * (k + 1)) - 8'(place.slot);
+        if (missing && !skid_valid[macro] && macro != issue_macro[p]) begin
+          index = 2'(k);
+        end
+      end
+      fetch_due[p] = index < 2'(DUE);
+      fetch_target[p] = place.row + 6'(index);
+      fetch_macro[p] = fetch_target[p][1:0];
+
+      // a tag word still held in the deferred register or in a skid register is copied from there
+      fetch_pending_hit[p] = tag_pending[p] && fetch_target[p] == write_place[p].row - 6'd1;
+      fetch_skid_hit[p] = skid_valid[fetch_macro[p]]
+                        && skid_address[fetch_macro[p]] == {2'(p), fetch_target[p]};
+      fetch_local[p] = fetch_want[p] && (fetch_pending_hit[p] || fetch_skid_hit[p]);
+      fetch_request[p] = fetch_want[p] && !fetch_pending_hit[p] && !skid_valid[fetch_macro[p]];
+    end
+  end
+
+  // tag reads, lowest port first on each macro
+  // a tag read that is not yet due gives way to a new write, so that it does not fill a skid register
+  logic [MACROS-1:0] fetch_any;
+  logic [MACROS-1:0] fetch_first;
+  logic [7:0] fetch_address [MACROS];
+  logic [PORTS-1:0] fetch_winner;
+
+  always_comb begin
+    fetch_any = '0;
+    fetch_first = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      fetch_address[m] = 8'h00;
+    end
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (fetch_request[p]) begin
+        fetch_any[fetch_macro[p]] = 1'b1;
+        fetch_first[fetch_macro[p]] = fetch_due[p];
+        fetch_address[fetch_macro[p]] = {2'(p), fetch_target[p]};
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      fetch_winner[p] = fetch_request[p] && fetch_address[fetch_macro[p]][7:6] == 2'(p);
+    end
+  end
+
+  // word candidates, one per port
   // no read is issued to a macro whose skid register is full, so every skid drains in the next cycle
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] bypass;
   logic [PORTS-1:0] data_skid;
   logic [PORTS-1:0] data_memory;
-  logic [PORTS-1:0] tag_row_open;
-  logic [PORTS-1:0] tag_deferred;
-  logic [PORTS-1:0] tag_skid;
-  logic [PORTS-1:0] tag_memory;
+  logic [PORTS-1:0] row_open;
   logic [PORTS-1:0] empty;
   logic [PORTS-1:0] memory_ready;
-  logic [MACROS-1:0] skid_hit [PORTS];
   logic [MACROS-1:0] port_request [PORTS];
 
   always_comb begin
@@ -238,37 +330,24 @@ module eos_packet_fifo
       place_t place;
       place_t written;
       logic [1:0] data_index;
-      logic [1:0] tag_index;
-      logic tag_stored;
       place = issue_place[p];
       written = write_place[p];
       data_index = issue_macro[p];
-      tag_index = place.row[1:0];
-      for (int m = 0; m < MACROS; m++) begin
-        skid_hit[p][m] = skid_valid[m] && skid_address[m] == {2'(p), place.row};
-      end
       empty[p] = stored[p] == 8'(issued[p]);
       bypass[p] = empty[p] && gf_valid[0] && gf_port == 2'(p);
-      data_skid[p] = skid_hit[p][data_index];
+      data_skid[p] = skid_valid[data_index] && skid_address[data_index] == {2'(p), place.row};
       data_memory[p] = !bypass[p] && !data_skid[p];
-      tag_row_open[p] = place.row == written.row && place.slot < written.slot;
-      tag_deferred[p] = tag_pending[p] && place.row == written.row - 6'd1;
-      tag_skid[p] = skid_hit[p][tag_index];
-      tag_memory[p] = !bypass[p] && !tag_row_open[p] && !tag_deferred[p] && !tag_skid[p];
+      row_open[p] = place.row == written.row && place.slot < written.slot;
 
       // the memory side of the choice does not wait for the incoming word, since a port that
       // can take the bypass is empty and reads no macro
-      tag_stored = !tag_row_open[p] && !tag_deferred[p] && !tag_skid[p];
       memory_ready[p] = !empty[p]
-                      && !(!data_skid[p] && skid_valid[data_index])
-                      && !(tag_stored && skid_valid[tag_index]);
+                      && (row_open[p] || held_valid[p][0])
+                      && (data_skid[p] || !skid_valid[data_index]);
       eligible[p] = ready_last[p] && (bypass[p] || memory_ready[p]);
       port_request[p] = '0;
       if (!empty[p] && !data_skid[p]) begin
         port_request[p][data_index] = 1'b1;
-      end
-      if (!empty[p] && tag_stored) begin
-        port_request[p][tag_index] = 1'b1;
       end
     end
   end
@@ -298,37 +377,34 @@ module eos_packet_fifo
     end
   end
 
-  // read source of the chosen word
-  place_t chosen_place;
+  // source of the chosen word
+  logic [1:0] chosen_slot;
   logic [1:0] chosen_data_macro;
-  logic [1:0] chosen_tag_macro;
   logic [63:0] forward_data;
   logic [9:0] forward_tag;
 
   always_comb begin
-    chosen_place = issue_place[chosen];
+    chosen_slot = issue_place[chosen].slot;
     chosen_data_macro = issue_macro[chosen];
-    chosen_tag_macro = chosen_place.row[1:0];
     if (bypass[chosen]) begin
       forward_data = gf_data0;
+      forward_tag = tag0[9:0];
     end else begin
       forward_data = skid_data[chosen_data_macro];
-    end
-    if (bypass[chosen]) begin
-      forward_tag = tag0[9:0];
-    end else if (tag_row_open[chosen]) begin
-      forward_tag = row_tags[chosen][12 * chosen_place.slot +: 10];
-    end else if (tag_deferred[chosen]) begin
-      forward_tag = pending_tags[chosen][12 * chosen_place.slot +: 10];
-    end else begin
-      forward_tag = skid_data[chosen_tag_macro][12 * chosen_place.slot +: 10];
+      if (row_open[chosen]) begin
+        forward_tag = row_tags[chosen][12 * chosen_slot +: 10];
+      end else begin
+        forward_tag = held_tags[chosen][0][12 * chosen_slot +: 10];
+      end
     end
   end
 
-  // macro access order is skid drain, read, new write
-  // a new write that meets a read or a drain waits in the skid register for one cycle
+  // macro access order is skid drain, word read, due tag read, new write, other tag read
+  // a new write that meets any of the first three waits in the skid register for one cycle
   logic [MACROS-1:0] read_request;
   logic [7:0] read_address [MACROS];
+  logic [MACROS-1:0] macro_busy;
+  logic [MACROS-1:0] fetch_read;
 
   always_comb begin
     read_request = '0;
@@ -344,14 +420,18 @@ module eos_packet_fifo
       end
     end
     for (int m = 0; m < MACROS; m++) begin
-      macro_enable[m] = skid_valid[m] || read_request[m] || new_valid[m];
-      macro_write[m] = skid_valid[m] || (!read_request[m] && new_valid[m]);
+      // a tag read never meets a full skid register, and the word read wins over it
+      macro_busy[m] = skid_valid[m] || read_request[m] || (fetch_any[m] && fetch_first[m]);
+      fetch_read[m] = fetch_any[m] && !read_request[m] && (fetch_first[m] || !new_valid[m]);
+      macro_enable[m] = macro_busy[m] || fetch_any[m] || new_valid[m];
+      macro_write[m] = skid_valid[m] || (!macro_busy[m] && new_valid[m]);
       macro_write_data[m] = skid_valid[m] ? skid_data[m] : new_data[m];
-      // a read never goes to a macro with a full skid register, so the late read choice is the last select
       if (read_request[m]) begin
         macro_address[m] = read_address[m];
       end else if (skid_valid[m]) begin
         macro_address[m] = skid_address[m];
+      end else if (fetch_any[m] && (fetch_first[m] || !new_valid[m])) begin
+        macro_address[m] = fetch_address[m];
       end else begin
         macro_address[m] = new_address[m];
       end
@@ -367,7 +447,7 @@ module eos_packet_fifo
       end
     end else begin
       for (int m = 0; m < MACROS; m++) begin
-        skid_valid[m] <= new_valid[m] && (skid_valid[m] || read_request[m]);
+        skid_valid[m] <= new_valid[m] && macro_busy[m];
         if (new_valid[m]) begin
           skid_address[m] <= new_address[m];
           skid_data[m] <= new_data[m];
@@ -381,15 +461,11 @@ module eos_packet_fifo
   logic refused;
   logic [1:0] read_stage_port;
   logic read_stage_valid;
-  logic [1:0] read_stage_slot;
   logic read_stage_data_memory;
-  logic read_stage_tag_memory;
   logic [1:0] read_stage_data_macro;
-  logic [1:0] read_stage_tag_macro;
   logic [63:0] read_stage_data;
   logic [9:0] read_stage_tag;
   logic [63:0] word_data;
-  logic [9:0] word_tag;
   logic keep_read_stage;
   logic keep_issue;
 
@@ -397,25 +473,14 @@ module eos_packet_fifo
   assign refused = client_valid && !client_ready[client_port];
   assign keep_read_stage = read_stage_valid && !(refused && read_stage_port == client_port);
   assign keep_issue = issue && !(refused && chosen == client_port);
-
-  always_comb begin
-    word_data = read_stage_data_memory ? macro_read_data[read_stage_data_macro] : read_stage_data;
-    if (read_stage_tag_memory) begin
-      word_tag = macro_read_data[read_stage_tag_macro][12 * read_stage_slot +: 10];
-    end else begin
-      word_tag = read_stage_tag;
-    end
-  end
+  assign word_data = read_stage_data_memory ? macro_read_data[read_stage_data_macro] : read_stage_data;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_stage_valid <= 1'b0;
       read_stage_port <= 2'd0;
-      read_stage_slot <= 2'd0;
       read_stage_data_memory <= 1'b0;
-      read_stage_tag_memory <= 1'b0;
       read_stage_data_macro <= 2'd0;
-      read_stage_tag_macro <= 2'd0;
       read_stage_data <= '0;
       read_stage_tag <= '0;
       last_served <= 2'd0;
@@ -423,11 +488,8 @@ module eos_packet_fifo
       read_stage_valid <= keep_issue;
       if (issue) begin
         read_stage_port <= chosen;
-        read_stage_slot <= chosen_place.slot;
         read_stage_data_memory <= data_memory[chosen];
-        read_stage_tag_memory <= tag_memory[chosen];
         read_stage_data_macro <= chosen_data_macro;
-        read_stage_tag_macro <= chosen_tag_macro;
         read_stage_data <= forward_data;
         read_stage_tag <= forward_tag;
         last_served <= chosen;
@@ -450,17 +512,20 @@ module eos_packet_fifo
       if (read_stage_valid) begin
         client_data <= word_data;
         client_port <= read_stage_port;
-        client_group <= word_tag[3:0];
-        client_sop <= word_tag[4];
-        client_eop <= word_tag[5];
-        client_bytes <= word_tag[8:6];
-        client_err <= word_tag[9];
+        client_group <= read_stage_tag[3:0];
+        client_sop <= read_stage_tag[4];
+        client_eop <= read_stage_tag[5];
+        client_bytes <= read_stage_tag[8:6];
+        client_err <= read_stage_tag[9];
       end
     end
   end
 
   // pointers and counts
   logic [7:0] stored_next [PORTS];
+  logic [PORTS-1:0] rewind;
+  logic [PORTS-1:0] advance_row;
+  logic [5:0] issue_row_next [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -470,6 +535,62 @@ module eos_packet_fifo
       end
       if (taken && client_port == 2'(p)) begin
         stored_next[p] = stored_next[p] - 8'd1;
+      end
+
+      rewind[p] = refused && client_port == 2'(p);
+      advance_row[p] = !rewind[p] && issue && chosen == 2'(p) && issue_place[p].slot == 2'd2;
+      if (rewind[p]) begin
+        issue_row_next[p] = read_place[p].row;
+      end else if (advance_row[p]) begin
+        issue_row_next[p] = issue_place[p].row + 6'd1;
+      end else begin
+        issue_row_next[p] = issue_place[p].row;
+      end
+    end
+  end
+
+  // tag words follow the issue row
+  // a tag word arrives from a tag read of the last cycle, from a register copy, or from the write
+  // side as its row completes, and is kept only if its row is one of the rows held
+  logic [35:0] held_tags_next [PORTS][HELD];
+  logic [HELD-1:0] held_valid_next [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [5:0] offset;
+      for (int k = 0; k < HELD; k++) begin
+        held_tags_next[p][k] = held_tags[p][k];
+      end
+      held_valid_next[p] = held_valid[p];
+
+      if (advance_row[p]) begin
+        for (int k = 0; k < HELD - 1; k++) begin
+          held_tags_next[p][k] = held_tags[p][k + 1];
+        end
+        held_valid_next[p] = {1'b0, held_valid[p][HELD-1:1]};
+      end else if (rewind[p] && read_place[p].row != issue_place[p].row) begin
+        for (int k = 1; k < HELD; k++) begin
+          held_tags_next[p][k] = held_tags[p][k - 1];
+        end
+        held_valid_next[p] = {held_valid[p][HELD-2:0], 1'b0};
+      end
+
+      offset = fetch_row[p] - issue_row_next[p];
+      if (fetch_busy[p] && offset < 6'(HELD)) begin
+        held_tags_next[p][offset[1:0]] = macro_read_data[fetch_row[p][1:0]][35:0];
+        held_valid_next[p][offset[1:0]] = 1'b1;
+      end
+
+      offset = fetch_target[p] - issue_row_next[p];
+      if (fetch_local[p] && offset < 6'(HELD)) begin
+        held_tags_next[p][offset[1:0]] = fetch_pending_hit[p] ? pending_tags[p] : skid_data[fetch_macro[p]][35:0];
+        held_valid_next[p][offset[1:0]] = 1'b1;
+      end
+
+      offset = write_place[p].row - issue_row_next[p];
+      if (row_complete && write_port == 2'(p) && offset < 6'(HELD)) begin
+        held_tags_next[p][offset[1:0]] = tag_word;
+        held_valid_next[p][offset[1:0]] = 1'b1;
       end
     end
   end
@@ -485,8 +606,14 @@ module eos_packet_fifo
         issue_macro[p] <= data_macro('0);
         stored[p] <= '0;
         issued[p] <= '0;
+        for (int k = 0; k < HELD; k++) begin
+          held_tags[p][k] <= '0;
+        end
+        held_valid[p] <= '0;
+        fetch_row[p] <= '0;
       end
       tag_pending <= '0;
+      fetch_busy <= '0;
       ready_last <= '0;
       fifo_almost_full <= '0;
       fifo_drained <= 1'b1;
@@ -511,7 +638,7 @@ module eos_packet_fifo
           end
         end
 
-        if (refused && client_port == 2'(p)) begin
+        if (rewind[p]) begin
           issue_place[p] <= read_place[p];
           issue_macro[p] <= data_macro(read_place[p]);
           issued[p] <= 2'd0;
@@ -525,6 +652,15 @@ module eos_packet_fifo
         end
         if (taken && client_port == 2'(p)) begin
           read_place[p] <= advance(read_place[p]);
+        end
+
+        for (int k = 0; k < HELD; k++) begin
+          held_tags[p][k] <= held_tags_next[p][k];
+        end
+        held_valid[p] <= held_valid_next[p];
+        fetch_busy[p] <= fetch_winner[p] && fetch_read[fetch_macro[p]];
+        if (fetch_want[p]) begin
+          fetch_row[p] <= fetch_target[p];
         end
       end
     end
