@@ -33,7 +33,7 @@ The runs are those of the top-level testbench unless named otherwise.
        SQs at one N, and the crossbar selects from four lane words.
      - workload: AUG numbering, a VC-4-7v and four VC-4-64v, at least 7.95
        payload bytes per cycle, no overrun
-     - not yet run
+     - workload passes (9cd8c7a); the VC-4-7v is in groups
    * - R2
      - Descrambling a word before the previous one was delineated garbles
        the 43 bits after every core header, so every frame fails.
@@ -42,7 +42,7 @@ The runs are those of the top-level testbench unless named otherwise.
        43-bit history in the group's context.
      - gfp_offsets: back-to-back and idle frames at every byte offset, one
        group served on consecutive cycles, no ``client_err``
-     - not yet run
+     - groups and workload pass (9cd8c7a)
    * - R3
      - A queued bank write is read before it lands when an 8-member group in
        one bank drains a 200-byte backlog, and data 256 positions old is
@@ -53,7 +53,7 @@ The runs are those of the top-level testbench unless named otherwise.
        writes.
      - alignment: the drain case with a byte scoreboard, and the bench
        assertion that no bank read meets a pending write
-     - not yet run
+     - workload passes (9cd8c7a); the assertion is in the bank writer
    * - R4
      - With writes first, one cycle of ``client_ready`` low leaves the
        single-port FIFO at half rate, and a VC-4-256v overruns within about
@@ -63,7 +63,7 @@ The runs are those of the top-level testbench unless named otherwise.
        with skid registers.
      - client_stalls: all groups on one port, ``client_ready`` low one cycle
        in a thousand, throughput figure, no overrun
-     - not yet run
+     - workload passes, 8.02 bytes per cycle on one port (9cd8c7a)
    * - R5
      - One table entry per wrapped step needs 70 entries for ten VC-4-7v and
        255 for a 256-member group that loses one member.
@@ -73,7 +73,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - lcas: ADD from 64 to 65 and DNU from 64 to 63. Murphi pipeline
        model. Ten VC-4-7v with a VC-4-3v needs at least 11 groups and is
        run when ``GROUPS`` is 11 or more.
-     - not yet run
+     - groups passes; lcas fails (9cd8c7a); ten VC-4-7v need 11 groups, more than GROUPS 4
    * - R6
      - Root gates closed at power-up leave synchronously reset flops unknown,
        an rx reset out of frame leaves a stale buffer pointer, and on loss
@@ -84,7 +84,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - four-state simulation with all lanes out of frame, rx_reset out of
        frame, alarms: loss of frame on one lane with MST FAIL for each of
        its members
-     - not yet run
+     - idle and resets pass; alarms fails on LOP (9cd8c7a)
    * - R7
      - With positions modulo 1024, a member 1,124 bytes late looks 100
        bytes late, and its group is read from data 1,024 positions old.
@@ -93,7 +93,7 @@ The runs are those of the top-level testbench unless named otherwise.
        loss of alignment.
      - alignment: one member delayed by 1,124 bytes, LOA raised and nothing
        released
-     - not yet run
+     - alarms: the LOA checks pass, the run fails later on LOP (9cd8c7a)
    * - R8
      - Two groups on one client port, both in mid-frame, mix their frames,
        and holding one until the other ends overruns its window.
@@ -102,7 +102,7 @@ The runs are those of the top-level testbench unless named otherwise.
        group, and every FIFO word keeps its tags.
      - client_stalls: two groups on one port in mid-frame, MAC model
        reassembling per group
-     - not yet run
+     - groups passes (9cd8c7a)
    * - R9
      - A frame starting at byte 3 of a step waits about 57 cycles for the
        group's next step to fill its first word.
@@ -111,7 +111,7 @@ The runs are those of the top-level testbench unless named otherwise.
        and a frame's last word leaves at its end.
      - workload with the latency monitor, at most 9 cycles per word, frames
        at all eight offsets
-     - not yet run
+     - groups passes end to end (9cd8c7a); no assertion inside the design yet
    * - R10
      - 64 members of about 82 bits need 5,300 flops, so the planned 72 x 66
        um lane is too small and four lanes do not fit the die.
@@ -120,7 +120,7 @@ The runs are those of the top-level testbench unless named otherwise.
        and distances are derived again from the first synthesis.
      - first synthesis of ``eos_lane`` with scan flops, flop count and area
        against the outline
-     - not yet run
+     - run: first synthesis, the lane far above the plan (sizing record)
    * - S1
      - A failed member keeps its group's release check waiting, so the group
        stalls for good.
@@ -130,7 +130,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - alarms: a member of a running group fails, the group keeps releasing.
        Model-checking cases lost_update and failure_switch_deadlock
        (alarms) and idle_group_deadlock (lcas).
-     - not yet run
+     - alarms: the S1 checks pass, the run fails later on LOP (9cd8c7a)
    * - S2
      - After LCAS removes members from a group with more than 16 members on
        one lane, eight consecutive SQs can share a byte lane, and retries cut
@@ -139,7 +139,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - Open. Positions are fixed by provisioning, and the retry keeps the
        data correct but not at line rate.
      - lcas: a reordered 64-member group, read rate reported
-     - not yet run
+     - open, not built
    * - S3
      - Removing the slowest member lets the reader take that member's bytes
        before they are written.
@@ -149,19 +149,19 @@ The runs are those of the top-level testbench unless named otherwise.
        has been read.
      - lcas: the slowest member removed, byte scoreboard. Murphi pipeline
        model. Model-checking case add_not_counted (lcas).
-     - not yet run
+     - lcas fails (9cd8c7a)
    * - S4
      - Frame ends in interleaved groups give two FIFO words in one cycle.
      - high
      - GFP and the FIFOs take two words per cycle.
      - gfp_offsets: interleaved groups ending frames in the same cycle
-     - not yet run
+     - workload and groups pass (9cd8c7a)
    * - S5
      - One stalled client port blocks the other three.
      - high
      - A refused word may be withdrawn and offered again later.
      - client_stalls: one port held not ready, the others at full rate
-     - not yet run
+     - workload and groups pass (9cd8c7a)
    * - S6
      - Loss of frame freezes the client stream with valid high and a frame
        left open.
@@ -170,4 +170,4 @@ The runs are those of the top-level testbench unless named otherwise.
        only after the logic has drained.
      - alarms: loss of frame on every lane in mid-frame, idle: gates closed
        afterwards
-     - not yet run
+     - alarms: LOF checks pass, the run fails later on LOP (9cd8c7a)

@@ -1,0 +1,35 @@
+Runs
+====
+
+Every run that decided something, in order. WNS, TNS and hold are at the slow
+corner with ideal clocks (no clock tree yet). Overflow and DRC count need a
+routed database and were not measured in any run so far. Areas are standard
+cells without macros. The RTL column names the commit, or the last commit
+before the uncommitted RTL that the run read.
+
+.. csv-table::
+   :header: run, RTL, stage, WNS (ps), TNS (ps), hold (ps), overflow, DRC, area (um2)
+
+   lane synthesis 1, 09c092d, synthesis, n/a, n/a, n/a, n/a, n/a, "8,232"
+   lane placement 2, 09c092d, placement, -134.3, "-2,092", n/a, not run, not run, "8,112"
+   lane placement 3, 232d968, placement, -6.1, -22.8, +36.8, not run, not run, "8,098"
+   GROUPS trials, 232d968, synthesis, n/a, n/a, n/a, n/a, n/a, see the record
+   lane placement 4, d31b246, placement, +37.9, 0, +31.9, not run, not run, "7,904"
+   top placement 1, d31b246, placement, -677.8, "-771,800", -798.9, not run, not run, "19,173"
+
+.. csv-table::
+   :header: bench run, RTL, outcome
+
+   kit RAM models, 09c092d, "1 of 6 runs pass (idle)"
+   bench 2, b238b2c, "2 of 6 pass (idle, resets), drain 5.81 bytes per cycle"
+   bench 3, 034a9f9, "3 of 6 pass (groups, idle, resets), drain 7.49 bytes per cycle"
+   bench 4, 9cd8c7a, "4 of 6 pass (workload, groups, idle, resets), drain 8.06 bytes per cycle"
+
+Lane placement 4 and top placement 1 were one run of both levels, the top on
+the views of that lane. The records:
+
+- lane-place-2026-12-20: the lane's placements and the register read port
+- sizing-2026-12-20: cell counts and the choice of GROUPS
+- top-place-2026-12-20: the top's outline, hook faults and first placement
+- bench-2026-12-20: the first bench runs, the kit memory models and the
+  drain rate
