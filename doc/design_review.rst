@@ -40,7 +40,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - high
      - Delineate first, then descramble payload-area bytes only, with the
        43-bit history in the group's context.
-     - gfp_offsets: back-to-back and idle frames at every byte offset, one
+     - groups: back-to-back and idle frames at every byte offset, one
        group served on consecutive cycles, no ``client_err``
      - groups and workload pass (9cd8c7a)
    * - R3
@@ -51,7 +51,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - Queued writes are forced at a fixed age, and a read of an address with
        a pending write forces it and retries. Release counts committed
        writes.
-     - alignment: the drain case with a byte scoreboard, and the bench
+     - workload: the drain case with a byte scoreboard, and the bench
        assertion that no bank read meets a pending write
      - workload passes (9cd8c7a); the assertion is in the bank writer
    * - R4
@@ -61,7 +61,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - high
      - Reads first, holdback at almost-full, rows spread over four macros
        with skid registers.
-     - client_stalls: all groups on one port, ``client_ready`` low one cycle
+     - workload: all groups on one port, ``client_ready`` low one cycle
        in a thousand, throughput figure, no overrun
      - workload passes, 8.02 bytes per cycle on one port (9cd8c7a)
    * - R5
@@ -91,7 +91,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - critical
      - Positions carry the full MFI, and a spread beyond the window raises
        loss of alignment.
-     - alignment: one member delayed by 1,124 bytes, LOA raised and nothing
+     - alarms: one member delayed by 1,124 bytes, LOA raised and nothing
        released
      - alarms: the LOA checks pass, the run fails later on LOP (9cd8c7a)
    * - R8
@@ -100,7 +100,7 @@ The runs are those of the top-level testbench unless named otherwise.
      - high
      - The client stream is channelized by ``client_group``, in order per
        group, and every FIFO word keeps its tags.
-     - client_stalls: two groups on one port in mid-frame, MAC model
+     - groups: two groups on one port in mid-frame, MAC model
        reassembling per group
      - groups passes (9cd8c7a)
    * - R9
@@ -154,13 +154,13 @@ The runs are those of the top-level testbench unless named otherwise.
      - Frame ends in interleaved groups give two FIFO words in one cycle.
      - high
      - GFP and the FIFOs take two words per cycle.
-     - gfp_offsets: interleaved groups ending frames in the same cycle
+     - groups: interleaved groups ending frames in the same cycle
      - workload and groups pass (9cd8c7a)
    * - S5
      - One stalled client port blocks the other three.
      - high
      - A refused word may be withdrawn and offered again later.
-     - client_stalls: one port held not ready, the others at full rate
+     - groups: one port held not ready, the others at full rate
      - workload and groups pass (9cd8c7a)
    * - S6
      - Loss of frame freezes the client stream with valid high and a frame

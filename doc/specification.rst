@@ -1203,35 +1203,35 @@ most twelve runs, and new cases are added to the run that fits.
    * - Run
      - Content
    * - workload
-     - Sustained drain of several groups through a differential delay,
-       ``FIGURE payload_bytes_per_cycle``, latency monitor, activity for
-       power
+     - Four VC-4-64v in whole bank words with a differential delay between
+       lanes and groups, a drain on four ports and one on a single port with
+       ``client_ready`` low one cycle in a thousand,
+       ``FIGURE payload_bytes_per_cycle``, activity for power
    * - groups
-     - Many small groups, two groups per client port, short frames,
-       pointer justifications, GFP header, tHEC and FCS errors
-   * - gfp_offsets
-     - GFP frames at every byte offset, back-to-back and idle frames,
-       interleaved groups ending frames in one cycle
-   * - alignment
-     - Differential delay within and beyond the window, backlog drain with a
-       byte scoreboard, loss of alignment and realignment
-   * - client_stalls
-     - ``client_ready`` patterns on one and on several ports, two groups on
-       one port in mid-frame
-   * - lcas
-     - LCAS changes: ADD, NORM, EOS, IDLE and DNU across 64 members,
-       reordering, the slowest member removed, and the cases below
+     - Up to eight small groups (as many as ``GROUPS``), two groups per client
+       port interleaving in mid-frame, short frames at every byte offset with
+       idle frames, pointer justifications, single-bit and two-bit header
+       errors, a tHEC error, a foreign type and FCS errors, one port stalled
+       while the others flow
    * - alarms
-     - Loss of frame, AIS, LOP and loss of multiframe, member failure in a
-       running group, alarm registers, and the cases below
-   * - source
-     - The testbench's own decoder checks the line source
+     - Loss of frame, AIS, LOP and loss of multiframe, a member failure in a
+       running group, loss of alignment for a member 1,124 bytes late,
+       overrun of a held port, alarm registers, and the cases below
+   * - lcas
+     - LCAS changes: ADD, NORM to EOS, IDLE and DNU across 64 members, MST
+       and RS-Ack, and the cases below. Not built yet: a 64-member group
+       reordered by LCAS so that one step holds four members in one byte
+       lane, whose read rate falls below line rate while the data stay
+       correct (review case S2)
    * - idle
      - Clocks running with no lane in frame, activity for idle power, an rx
        reset alone while out of frame
    * - resets
      - Each reset alone in mid-traffic, and an access in the first cycle
        after each reset
+   * - source
+     - The testbench's own decoder checks the line source (not one of the
+       design's runs)
 
 The cases from model checking check the client stream with the byte
 scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and ``GROUP_ALARM``. A
