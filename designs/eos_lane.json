@@ -49,7 +49,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane0",
+    "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload"
     ],

@@ -10,7 +10,7 @@ and hands Ethernet frames to the MAC. It is built in ASAP7 with a core clock
 of 1.0625 GHz (941 ps).
 
 The design has two levels. The top level ``eos_top`` holds four copies of the
-hardened partition ``eos_lane`` (instances ``u_lane0`` to ``u_lane3``, one per
+hardened partition ``eos_lane`` (instances ``g_lane[0].u_lane`` to ``g_lane[3].u_lane``, one per
 line) and all 22 SRAMs. Each lane frames, descrambles and interprets its line
 and reports payload bytes with their positions. The top stores the bytes in
 compensation banks, releases each group when all its members have arrived,
