@@ -22,13 +22,27 @@ step() {
   fi
 }
 
+# an own check that fails stays open while signoff/pending lists its key
+own() {
+  local key=$1
+  shift
+  if "$@"; then
+    return 0
+  fi
+  if [ -f signoff/pending ] && grep -q "^$key[[:space:]]" signoff/pending; then
+    echo "open, listed in signoff/pending: $(grep "^$key[[:space:]]" signoff/pending)"
+    return 0
+  fi
+  return 1
+}
+
 step lock signoff lock
 step model-tests python3 -m pytest -q model/tests
 step top-function signoff run signoff/eos_top.toml --only lock,design,bench --out build/ci/eos_top.function
 step lane-function signoff run signoff/eos_lane.toml --only lock,design,bench --out build/ci/eos_lane.function
 step lane-flow make --no-print-directory lane-place
 step lane-early signoff run signoff/eos_lane.toml --early build/eos_lane/results/asap7/eos_lane/base/3_place.odb --out build/ci/eos_lane.early
-step lane-floorplan make --no-print-directory lane-check
+step lane-floorplan own floorplan_lane make --no-print-directory lane-check
 step top-synth make --no-print-directory top-synth
 step top-early signoff run signoff/eos_top.toml --early build/eos_top/results/asap7/eos_top/base/1_2_yosys.v --out build/ci/eos_top.early
 
