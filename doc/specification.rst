@@ -360,9 +360,10 @@ writes it before the slot is refilled, so that a whole line can take a free
 bank cycle until then.
 
 A read request reaches the write unit a cycle before its bank cycle and is
-registered there. Each bank has its own copy of the address register, loaded
-only with a read of that bank, so that a copy drives only the comparisons of
-its bank. The read is refused when the bank is forced in that cycle,
+registered there. Its address is compared on arrival with the slots and with
+the bytes that the last two input registers will then hold, and the results
+are registered with the request. Each bank has its own copy of the address
+register, loaded only with a read of that bank. The read is refused when the bank is forced in that cycle,
 or when its address matches a slot of that bank or a byte of that bank in
 the last two input registers (a pending write). A read refused for a pending
 write still reads the bank, as the first half of the pending line's

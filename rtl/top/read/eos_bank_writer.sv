@@ -84,10 +84,10 @@ module eos_bank_writer
     in_address <= ahead_address;
   end
 
-  // The request is registered here first, so that the comparisons below
-  // start from local flops and not from the end of the wire. Each bank keeps
-  // its own copy of the address, which loads only with a read of that bank,
-  // the only case in which the bank looks at it, to split the fan-out.
+  // The request is registered here first, so that the decision below starts
+  // from local flops and not from the end of the wire. Each bank keeps its
+  // own copy of the address, which loads only with a read of that bank, the
+  // only case in which the bank looks at it, to split the fan-out.
   logic [3:0] request_read;
   logic [BANKS-1:0][7:0] request_copy;
 
@@ -104,6 +104,27 @@ module eos_bank_writer
       if (rq_read[j]) begin
         request_copy[j] <= rq_address;
       end
+    end
+  end
+
+  // The address comparisons of a read are made as the request arrives and
+  // registered with it, against the bytes that will then be in the last two
+  // input registers and in the slots. They are used only in a cycle with a
+  // read of the bank, when the bank's copy of the address is this one.
+  logic [BYTES-1:0] ahead_match;
+  logic [BYTES-1:0] in_match;
+  logic [BYTES-1:0] in_equal;
+
+  always_comb begin
+    for (int b = 0; b < BYTES; b++) begin
+      in_equal[b] = in_address[8*b +: 8] == rq_address;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < BYTES; b++) begin
+      ahead_match[b] <= middle_valid[b] && middle_address[8*b +: 8] == rq_address;
+      in_match[b] <= ahead_valid[b] && ahead_address[8*b +: 8] == rq_address;
     end
   end
 
@@ -171,67 +192,74 @@ module eos_bank_writer
     logic refuse_pending;
 
     logic [7:0] request_address;
-    logic [BYTES-1:0] ahead_match;
-    logic [BYTES-1:0] in_match;
 
     assign request_address = request_copy[j];
 
-    // input bytes at the requested address
+    // slots at the next request's address, with this cycle's arrivals
+    logic [BYTE_LANES-1:0] match_next;
+
     always_comb begin
-      for (int b = 0; b < BYTES; b++) begin
-        ahead_match[b] = ahead_valid[b] && ahead_address[8*b +: 8] == request_address;
-        in_match[b] = in_valid[b] && in_address[8*b +: 8] == request_address;
+      for (int s = 0; s < BYTE_LANES; s++) begin
+        match_next[s] = slot_address[s] == rq_address;
       end
+      for (int b = 0; b < BYTES; b++) begin
+        if (in_valid[b] && in_position[6*b+4 +: 2] == 2'(j)) begin
+          match_next[in_position[6*b +: 4]] = in_equal[b];
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      match <= match_next;
     end
 
     assign used = used_lanes[BYTE_LANES*j +: BYTE_LANES];
     assign written = op_mask;
     assign live = slot_valid & ~written;
 
-    // Slots whose next byte is on its way: anywhere in the registers (kept
-    // in a flop of its own, a cycle ahead, for the line choice), in the last
-    // three (the latest start of a read-modify-write) and in the last two
-    // (the latest write of a whole line).
-    logic [BYTE_LANES-1:0] refill_next;
+    // Slots whose next byte is on its way: anywhere in the registers (for
+    // the line choice), in the last three (the latest start of a
+    // read-modify-write) and in the last two (the latest write of a whole
+    // line). Each set is decoded a register early and kept in flops, and the
+    // lane's own bytes are decoded only once they are in the entry register.
+    logic [BYTE_LANES-1:0] refill_entry;
+    logic [BYTE_LANES-1:0] refill_later;
+    logic [BYTE_LANES-1:0] refill_later_next;
+    logic [BYTE_LANES-1:0] refill_merge_next;
+    logic [BYTE_LANES-1:0] refill_whole_next;
 
     always_comb begin
-      refill_next = '0;
-      refill_merge = '0;
-      refill_whole = '0;
+      refill_entry = '0;
+      refill_later_next = '0;
+      refill_merge_next = '0;
+      refill_whole_next = '0;
       for (int b = 0; b < BYTES; b++) begin
-        if (pw_valid[b] && pw_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_next[pw_position[6*b +: 4]] = 1'b1;
-        end
         if (entry_valid[b] && entry_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_next[entry_position[6*b +: 4]] = 1'b1;
+          refill_entry[entry_position[6*b +: 4]] = 1'b1;
+          refill_later_next[entry_position[6*b +: 4]] = 1'b1;
         end
         if (early_valid[b] && early_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_next[early_position[6*b +: 4]] = 1'b1;
+          refill_later_next[early_position[6*b +: 4]] = 1'b1;
+          refill_merge_next[early_position[6*b +: 4]] = 1'b1;
         end
         if (middle_valid[b] && middle_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_next[middle_position[6*b +: 4]] = 1'b1;
+          refill_later_next[middle_position[6*b +: 4]] = 1'b1;
+          refill_whole_next[middle_position[6*b +: 4]] = 1'b1;
         end
         if (ahead_valid[b] && ahead_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_next[ahead_position[6*b +: 4]] = 1'b1;
-        end
-        if (middle_valid[b] && middle_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_merge[middle_position[6*b +: 4]] = 1'b1;
-        end
-        if (ahead_valid[b] && ahead_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_whole[ahead_position[6*b +: 4]] = 1'b1;
-        end
-        if (in_valid[b] && in_position[6*b+4 +: 2] == 2'(j)) begin
-          refill_whole[in_position[6*b +: 4]] = 1'b1;
+          refill_later_next[ahead_position[6*b +: 4]] = 1'b1;
+          refill_whole_next[ahead_position[6*b +: 4]] = 1'b1;
         end
       end
       for (int s = 0; s < BYTE_LANES; s++) begin
-        match[s] = slot_address[s] == request_address;
         old_force[s] = slot_age[s] >= AGE_BITS'(FORCE_AGE);
         old_urgent[s] = slot_age[s] >= AGE_BITS'(URGENT_AGE);
         near_force[s] = slot_age[s] >= AGE_BITS'(FORCE_AGE - 1);
         near_urgent[s] = slot_age[s] >= AGE_BITS'(URGENT_AGE - 1);
       end
     end
+
+    assign refill_soon = refill_entry | refill_later;
 
     // a byte alone in its bank waits until its slot is about to refill, so
     // that the bytes of a sweep spread over all sixteen words still merge
@@ -400,7 +428,9 @@ module eos_bank_writer
         plan_mask <= '0;
         chosen <= '0;
         chosen_rank <= '0;
-        refill_soon <= '0;
+        refill_later <= '0;
+        refill_merge <= '0;
+        refill_whole <= '0;
         op_read <= 1'b0;
         op_rmw_read <= 1'b0;
         op_write <= 1'b0;
@@ -415,7 +445,9 @@ module eos_bank_writer
 
         chosen <= pick_first;
         chosen_rank <= pick_rank;
-        refill_soon <= refill_next;
+        refill_later <= refill_later_next;
+        refill_merge <= refill_merge_next;
+        refill_whole <= refill_whole_next;
 
         // the pending line is taken as the plan at once
         if (refuse_pending) begin

@@ -524,23 +524,31 @@ module eos_read_ctrl
                        && judged && judge_present && !spread_over;
     assign switch_position_next = (sw_valid && sw_group == GROUP_BITS'(g)) ? sw_position : switch_position;
 
-    // The comparisons run ahead of the late advance select. A realigned
-    // group compares again in the next cycle, before it can be released.
+    // Both comparisons are registered and the advance picks between them
+    // after the flops, because synthesis otherwise folds the late advance
+    // into the comparators. A realigned group compares again in the next
+    // cycle, before it can be released.
     logic at_plus;
     logic at_same;
+    logic moved;
+    logic stayed;
 
-    assign at_plus = switch_position_next == position_plus;
-    assign at_same = switch_position_next == position;
+    always_ff @(posedge clock) begin
+      at_plus <= switch_position_next == position_plus;
+      at_same <= switch_position_next == position;
+    end
 
     always_ff @(posedge clock) begin
       if (!reset_n || align_now) begin
-        at_switch <= 1'b0;
-      end else if (advance) begin
-        at_switch <= at_plus;
+        moved <= 1'b0;
+        stayed <= 1'b0;
       end else begin
-        at_switch <= at_same;
+        moved <= advance;
+        stayed <= !advance;
       end
     end
+
+    assign at_switch = (moved && at_plus) || (stayed && at_same);
     assign eligible[g] = state == STATE_RUN && group_enable[g] && avail != '0 && member_count != '0
                          && !switch_due && !flush_pending[g] && !almost_full[group_port[2*g +: 2]]
                          && !group_hold[g];
