@@ -68,6 +68,7 @@ export EOS_LANE_CHAINS = 32
 export EOS_SCAN_FIRST = 128
 export EOS_SCAN_CHAINS = 48
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EOS_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(EOS_SCRIPTS)/top_lane_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(EOS_SCRIPTS)/supplies.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
