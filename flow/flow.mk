@@ -21,7 +21,7 @@ top_netlist = -o $(abspath $(top_results))/1_1_yosys_canonicalize.rtlil
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-views-cts
 .PHONY: lane-check lane-early
-.PHONY: top-synth top-floorplan top-place top-check top-early flow-ci
+.PHONY: top-synth top-floorplan top-place top-units top-check top-early flow-ci
 
 # lane
 lane-synth:
@@ -98,6 +98,10 @@ top-floorplan: top-synth $(TOP_LANE_VIEWS)
 
 top-place: top-floorplan
 	$(call orfs,eos_top) $(top_netlist) place
+
+# failing paths of the placed top, counted by unit
+top-units: top-place
+	$(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/top_units.tcl) RUN_LOG_NAME_STEM=3_units
 
 top-check: top-place
 	EOS_LEVEL=eos_top EOS_ODB=$(top_results)/3_place.odb openroad -no_init -exit flow/check_floorplan.tcl
