@@ -724,7 +724,12 @@ completes, from a skid register that still holds it, or from one read of its
 macro. Each macro serves, in this order, a skid register's write, a data word
 read, a tag word read for the row being read or the next one, a new write, and
 a tag word read two rows ahead. A write that meets a read on one macro waits
-one cycle in its skid register. When a port's FIFO is empty and the port can take a word,
+one cycle in its skid register. The macro inputs are driven from registers
+beside each macro, so every access reaches its macro one cycle after it is
+chosen and a read word is available two cycles after its read is chosen.
+Writes and reads are delayed alike and keep their order on each macro. A port
+also keeps the tag words of the two rows before its issue row, so that the
+rows its issue pointer returns to after a refusal need no new tag reads. When a port's FIFO is empty and the port can take a word,
 the word bypasses the SRAMs. Each port raises its almost-full flag to the read
 controller as derived in section Sizes and margins, and the read controller
 starts no step for the groups of that port.
@@ -745,8 +750,9 @@ follows a refused word of the same port. The outcome of an offer is applied
 one cycle later from the registered ready. A taken word then advances its
 port's read pointer and leaves its counts, and a refused word sends the port's
 issue pointer back to its read pointer. The port cannot be chosen in that
-cycle, because its registered ready is low, and the one word that it issued in
-the cycle of the refusal is dropped in the read stage.
+cycle, because its registered ready is low, and the words that it issued in
+the cycle of the refusal and the cycle before are dropped in the access and
+read stages.
 
 Registers and lcas\_ bus
 ------------------------
@@ -1262,12 +1268,13 @@ nine cycles.
      - 2
    * - FIFO write
      - 1
+   * - SRAM input register
+     - 1
    * - total
-     - 7
+     - 8
 
-The two spare cycles cover one cycle in a skid register when a write meets a
-read on its macro, and one cycle for a pipeline stage that the RTL may need in
-the GFP loop.
+The spare cycle covers one cycle in a skid register when a write meets a read
+on its macro. No cycle is left for another pipeline stage in the GFP loop.
 
 Packet FIFO size and almost-full threshold
 ------------------------------------------
@@ -1280,8 +1287,10 @@ while the read controller resumes.
 
 From the flag's register to the FIFO write of the last word started before the
 controller saw it takes at most 16 cycles (flag register, controller register,
-step selection, pointer table read and entry register, seven pipeline stages,
-skid register and margin). GFP gives at most two words per cycle, so 32 words
+step selection, pointer table read and entry register, the seven stages of the
+cut-through budget up to the FIFO write, skid register and margin). A word is
+counted when it reaches the FIFO, so the SRAM input register adds nothing to
+this count. GFP gives at most two words per cycle, so 32 words
 can still arrive. The flag is high while the port holds more than
 160 words, counting the skid registers and a word taken in the cycle before.
 When the client stops, the port fills to at most 192 words. When the client

@@ -947,7 +947,7 @@ module eos_gfp
   logic [63:0] crc_placed;
   logic [31:0] crc_rest;
   logic fcs_bad;
-  logic fcs_bad_last;
+  logic [7:0] fcs_miss_last;
   logic [31:0] crc_state_part;
 
   assign crc_start = s4_crc_start;
@@ -960,12 +960,9 @@ module eos_gfp
   // the data part and the residue are folded together a stage early
   assign fcs_bad = crc_state_part != s4_fcs_target;
 
+  // no reset, because a frame's first step loads the all-ones state without reading the table
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        crc_table[g] <= '0;
-      end
-    end else if (s4_active) begin
+    if (s4_active) begin
       crc_table[s4_group[INDEX_BITS-1:0]] <= crc_next;
     end
   end
@@ -983,7 +980,7 @@ module eos_gfp
       gf_bytes1 <= '0;
       gf_err <= 2'b00;
       frame_event <= '0;
-      fcs_bad_last <= 1'b0;
+      fcs_miss_last <= '0;
       fcs_error_event <= '0;
     end else begin
       gf_valid <= s4_valid;
@@ -997,9 +994,12 @@ module eos_gfp
       gf_bytes1 <= s4_valid[1] ? s4_bytes1 : 3'd0;
       gf_err <= {s4_valid[1] && fcs_bad, s4_end_word || (s4_eop0 && fcs_bad)};
       frame_event <= s4_check ? group_bit(s4_group) : '0;
-      // the fcs alarm follows the frame event by one cycle, off the crc path
-      fcs_bad_last <= fcs_bad;
-      fcs_error_event <= fcs_bad_last ? frame_event : '0;
+      // the fcs alarm follows the frame event by one cycle, off the crc path, and takes the
+      // compare as eight partial terms so that the last levels of the compare are in its own cycle
+      for (int part = 0; part < 8; part++) begin
+        fcs_miss_last[part] <= crc_state_part[4 * part +: 4] != s4_fcs_target[4 * part +: 4];
+      end
+      fcs_error_event <= (|fcs_miss_last) ? frame_event : '0;
     end
   end
 

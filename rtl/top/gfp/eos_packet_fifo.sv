@@ -85,6 +85,7 @@ module eos_packet_fifo
   for (genvar m = 0; m < MACROS; m++) begin : g_ram
     eos_fifo_ram u_fifo_ram (
       .clock(clock),
+      .reset_n(reset_n),
       .chip_enable(macro_enable[m]),
       .write_enable(macro_write[m]),
       .address(macro_address[m]),
@@ -231,6 +232,14 @@ module eos_packet_fifo
 
   logic [35:0] held_tags [PORTS][HELD];
   logic [HELD-1:0] held_valid [PORTS];
+
+  // tag words of the two rows before the issue row, for a return of the issue pointer
+  localparam int PASSED = HELD - 1;
+
+  logic [35:0] passed_tags [PORTS][PASSED];
+  logic [PASSED-1:0] passed_valid [PORTS];
+  logic [PORTS-1:0] fetch_sent;
+  logic [5:0] fetch_sent_row [PORTS];
   logic [PORTS-1:0] fetch_busy;
   logic [5:0] fetch_row [PORTS];
 
@@ -258,6 +267,7 @@ module eos_packet_fifo
       for (int k = HELD - 1; k >= 0; k--) begin
         logic missing;
         missing = !held_valid[p][k]
+                && !(fetch_sent[p] && fetch_sent_row[p] == place.row + 6'(k))
                 && !(fetch_busy[p] && fetch_row[p] == place.row + 6'(k))
                 && available >= 8'(3 * (k + 1)) - 8'(place.slot);
         if (missing) begin
@@ -270,6 +280,7 @@ module eos_packet_fifo
         logic missing;
         macro = 2'(place.row[1:0] + 2'(k));
         missing = !held_valid[p][k]
+                && !(fetch_sent[p] && fetch_sent_row[p] == place.row + 6'(k))
                 && !(fetch_busy[p] && fetch_row[p] == place.row + 6'(k))
                 && available >= 8'(3 * (k + 1)) - 8'(place.slot);
         if (missing && !skid_valid[macro] && macro != issue_macro[p]) begin
@@ -473,6 +484,13 @@ module eos_packet_fifo
   logic [1:0] offer_port;
   logic taken;
   logic refused;
+  logic access_valid;
+  logic access_live;
+  logic [1:0] access_port;
+  logic access_data_memory;
+  logic [1:0] access_data_macro;
+  logic [63:0] access_data;
+  logic [9:0] access_tag;
   logic [1:0] read_stage_port;
   logic read_stage_valid;
   logic read_stage_live;
@@ -485,10 +503,37 @@ module eos_packet_fifo
 
   assign taken = offer_valid && ready_last[offer_port];
   assign refused = offer_valid && !ready_last[offer_port];
+  assign access_live = access_valid && !(refused && access_port == offer_port);
   assign read_stage_live = read_stage_valid && !(refused && read_stage_port == offer_port);
   assign read_stage_follows = client_valid && read_stage_port == client_port;
   assign word_data = read_stage_data_memory ? macro_read_data[read_stage_data_macro] : read_stage_data;
 
+  // access stage, while the word is read from its macro
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      access_valid <= 1'b0;
+      access_port <= 2'd0;
+      access_data_memory <= 1'b0;
+      access_data_macro <= 2'd0;
+      access_data <= '0;
+      access_tag <= '0;
+      last_served <= 2'd0;
+    end else begin
+      access_valid <= issue;
+      if (issue) begin
+        access_port <= chosen;
+        access_data_memory <= data_memory[chosen];
+        access_data_macro <= chosen_data_macro;
+        access_data <= forward_data;
+        access_tag <= forward_tag;
+        last_served <= chosen;
+      end
+    end
+  end
+
+  // read stage, with the macro's word
+  // a word of a port refused in this cycle is dropped in both stages, since the port's issue
+  // pointer goes back to the refused word
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_stage_valid <= 1'b0;
@@ -497,16 +542,14 @@ module eos_packet_fifo
       read_stage_data_macro <= 2'd0;
       read_stage_data <= '0;
       read_stage_tag <= '0;
-      last_served <= 2'd0;
     end else begin
-      read_stage_valid <= issue;
-      if (issue) begin
-        read_stage_port <= chosen;
-        read_stage_data_memory <= data_memory[chosen];
-        read_stage_data_macro <= chosen_data_macro;
-        read_stage_data <= forward_data;
-        read_stage_tag <= forward_tag;
-        last_served <= chosen;
+      read_stage_valid <= access_live;
+      if (access_valid) begin
+        read_stage_port <= access_port;
+        read_stage_data_memory <= access_data_memory;
+        read_stage_data_macro <= access_data_macro;
+        read_stage_data <= access_data;
+        read_stage_tag <= access_tag;
       end
     end
   end
@@ -543,39 +586,69 @@ module eos_packet_fifo
 
   // pointers and counts
   logic [7:0] stored_next [PORTS];
-  logic [7:0] unissued_written [PORTS];
   logic [7:0] unissued_next [PORTS];
+  logic [PORTS-1:0] arriving;
+  logic [PORTS-1:0] leaving;
+  logic [PORTS-1:0] issued;
+  logic [PORTS-1:0] almost_full_next;
+  logic [PORTS-1:0] empty_next;
+  logic [5:0] rows_back [PORTS];
   logic [PORTS-1:0] rewind;
   logic [PORTS-1:0] advance_row;
   logic [5:0] issue_row_next [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      stored_next[p] = stored[p];
-      if (gf_valid[0] && write_port == 2'(p)) begin
-        stored_next[p] = stored_next[p] + 8'(gf_valid[0]) + 8'(gf_valid[1]);
-      end
-      if (taken && offer_port == 2'(p)) begin
-        stored_next[p] = stored_next[p] - 8'd1;
-      end
-
+      logic stored_up2;
+      logic stored_up1;
+      logic stored_down1;
+      logic unissued_up2;
+      logic unissued_up1;
+      logic unissued_down1;
+      arriving[p] = gf_valid[0] && write_port == 2'(p);
+      leaving[p] = taken && offer_port == 2'(p);
+      issued[p] = grant[p];
       rewind[p] = refused && offer_port == 2'(p);
 
-      // words stored and not issued, kept as a count of its own so that the arbiter compares
-      // no counts, and the issue only picks between two sums at the end
-      unissued_written[p] = unissued[p];
-      if (gf_valid[0] && write_port == 2'(p)) begin
-        unissued_written[p] = unissued[p] + 8'(gf_valid[0]) + 8'(gf_valid[1]);
+      // the sums and comparisons are formed from the registers, and the late arrival and issue
+      // only pick one of them
+      stored_up2 = arriving[p] && gf_valid[1] && !leaving[p];
+      stored_up1 = arriving[p] && gf_valid[1] == leaving[p];
+      stored_down1 = !arriving[p] && leaving[p];
+      if (stored_up2) begin
+        stored_next[p] = stored[p] + 8'd2;
+        almost_full_next[p] = stored[p] > 8'(ALMOST_FULL - 2);
+      end else if (stored_up1) begin
+        stored_next[p] = stored[p] + 8'd1;
+        almost_full_next[p] = stored[p] > 8'(ALMOST_FULL - 1);
+      end else if (stored_down1) begin
+        stored_next[p] = stored[p] - 8'd1;
+        almost_full_next[p] = stored[p] > 8'(ALMOST_FULL + 1);
+      end else begin
+        stored_next[p] = stored[p];
+        almost_full_next[p] = stored[p] > 8'(ALMOST_FULL);
       end
+      empty_next[p] = stored_down1 ? stored[p] == 8'd1 : !(stored_up1 || stored_up2) && stored[p] == 8'd0;
+
+      // words stored and not issued, kept as a count of its own so that the arbiter compares
+      // no counts
+      unissued_up2 = arriving[p] && gf_valid[1] && !issued[p];
+      unissued_up1 = arriving[p] && gf_valid[1] == issued[p];
+      unissued_down1 = !arriving[p] && issued[p];
       if (rewind[p]) begin
         unissued_next[p] = stored_next[p];
-      end else if (issue && chosen == 2'(p)) begin
-        unissued_next[p] = unissued_written[p] - 8'd1;
+      end else if (unissued_up2) begin
+        unissued_next[p] = unissued[p] + 8'd2;
+      end else if (unissued_up1) begin
+        unissued_next[p] = unissued[p] + 8'd1;
+      end else if (unissued_down1) begin
+        unissued_next[p] = unissued[p] - 8'd1;
       end else begin
-        unissued_next[p] = unissued_written[p];
+        unissued_next[p] = unissued[p];
       end
 
-      advance_row[p] = !rewind[p] && issue && chosen == 2'(p) && issue_place[p].slot == 2'd2;
+      rows_back[p] = issue_place[p].row - read_place[p].row;
+      advance_row[p] = !rewind[p] && issued[p] && issue_place[p].slot == 2'd2;
       if (rewind[p]) begin
         issue_row_next[p] = read_place[p].row;
       end else if (advance_row[p]) begin
@@ -587,10 +660,12 @@ module eos_packet_fifo
   end
 
   // tag words follow the issue row
-  // a tag word arrives from a tag read of the last cycle, from a register copy, or from the write
-  // side as its row completes, and is kept only if its row is one of the rows held
+  // a tag word arrives from a tag read sent two cycles before, from a register copy, or from the
+  // write side as its row completes, and is kept only if its row is one of the rows held
   logic [35:0] held_tags_next [PORTS][HELD];
   logic [HELD-1:0] held_valid_next [PORTS];
+  logic [35:0] passed_tags_next [PORTS][PASSED];
+  logic [PASSED-1:0] passed_valid_next [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -599,17 +674,39 @@ module eos_packet_fifo
         held_tags_next[p][k] = held_tags[p][k];
       end
       held_valid_next[p] = held_valid[p];
+      for (int k = 0; k < PASSED; k++) begin
+        passed_tags_next[p][k] = passed_tags[p][k];
+      end
+      passed_valid_next[p] = passed_valid[p];
 
       if (advance_row[p]) begin
         for (int k = 0; k < HELD - 1; k++) begin
           held_tags_next[p][k] = held_tags[p][k + 1];
         end
         held_valid_next[p] = {1'b0, held_valid[p][HELD-1:1]};
-      end else if (rewind[p] && read_place[p].row != issue_place[p].row) begin
-        for (int k = 1; k < HELD; k++) begin
-          held_tags_next[p][k] = held_tags[p][k - 1];
+        passed_tags_next[p][0] = held_tags[p][0];
+        for (int k = 1; k < PASSED; k++) begin
+          passed_tags_next[p][k] = passed_tags[p][k - 1];
         end
-        held_valid_next[p] = {held_valid[p][HELD-2:0], 1'b0};
+        passed_valid_next[p] = {passed_valid[p][PASSED-2:0], held_valid[p][0]};
+      end else if (rewind[p] && rows_back[p] != 6'd0) begin
+        // up to four words can be issued past a refused word, so the issue row can be two rows
+        // ahead of the read row, and the rows in between come back from the passed tag words
+        held_valid_next[p] = '0;
+        for (int shift = 1; shift < HELD; shift++) begin
+          if (rows_back[p] == 6'(shift)) begin
+            for (int k = 0; k < HELD; k++) begin
+              if (k >= shift) begin
+                held_tags_next[p][k] = held_tags[p][k - shift];
+                held_valid_next[p][k] = held_valid[p][k - shift];
+              end else begin
+                held_tags_next[p][k] = passed_tags[p][shift - 1 - k];
+                held_valid_next[p][k] = passed_valid[p][shift - 1 - k];
+              end
+            end
+          end
+        end
+        passed_valid_next[p] = '0;
       end
 
       offset = fetch_row[p] - issue_row_next[p];
@@ -632,12 +729,23 @@ module eos_packet_fifo
     end
   end
 
+  // tag words used only under their own valid flags take no reset
+  always_ff @(posedge clock) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (gf_valid[0] && write_port == 2'(p) && defer) begin
+        pending_tags[p] <= tags_with0;
+      end
+      for (int k = 0; k < PASSED; k++) begin
+        passed_tags[p][k] <= passed_tags_next[p][k];
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       for (int p = 0; p < PORTS; p++) begin
         write_place[p] <= '0;
         row_tags[p] <= '0;
-        pending_tags[p] <= '0;
         read_place[p] <= '0;
         issue_place[p] <= '0;
         issue_macro[p] <= data_macro('0);
@@ -647,30 +755,29 @@ module eos_packet_fifo
           held_tags[p][k] <= '0;
         end
         held_valid[p] <= '0;
+        passed_valid[p] <= '0;
+        fetch_sent_row[p] <= '0;
         fetch_row[p] <= '0;
       end
       tag_pending <= '0;
+      fetch_sent <= '0;
       fetch_busy <= '0;
       ready_last <= '0;
       fifo_almost_full <= '0;
       fifo_drained <= 1'b1;
     end else begin
       ready_last <= client_ready;
-      fifo_drained <= 1'b1;
+      fifo_drained <= &empty_next;
+      fifo_almost_full <= almost_full_next;
       for (int p = 0; p < PORTS; p++) begin
         stored[p] <= stored_next[p];
         unissued[p] <= unissued_next[p];
-        fifo_almost_full[p] <= stored_next[p] > 8'(ALMOST_FULL);
-        if (stored_next[p] != 8'd0) begin
-          fifo_drained <= 1'b0;
-        end
 
         if (gf_valid[0] && write_port == 2'(p)) begin
           write_place[p] <= gf_valid[1] ? advance(place1) : place1;
           row_tags[p] <= row_tags_next;
           if (defer) begin
             tag_pending[p] <= 1'b1;
-            pending_tags[p] <= tags_with0;
           end else if (flush_pending_tag) begin
             tag_pending[p] <= 1'b0;
           end
@@ -680,7 +787,7 @@ module eos_packet_fifo
           issue_place[p] <= read_place[p];
           issue_macro[p] <= data_macro(read_place[p]);
         end else begin
-          if (issue && chosen == 2'(p)) begin
+          if (issued[p]) begin
             issue_place[p] <= advance(issue_place[p]);
             // data macro of the next word kept with the pointer, off the arbitration path
             issue_macro[p] <= data_macro(advance(issue_place[p]));
@@ -694,10 +801,15 @@ module eos_packet_fifo
           held_tags[p][k] <= held_tags_next[p][k];
         end
         held_valid[p] <= held_valid_next[p];
-        fetch_busy[p] <= fetch_winner[p] && fetch_read[fetch_macro[p]];
+        passed_valid[p] <= passed_valid_next[p];
+
+        // a tag read reaches its macro a cycle after it is sent, and its word returns a cycle later
+        fetch_sent[p] <= fetch_winner[p] && fetch_read[fetch_macro[p]];
         if (fetch_want[p]) begin
-          fetch_row[p] <= fetch_target[p];
+          fetch_sent_row[p] <= fetch_target[p];
         end
+        fetch_busy[p] <= fetch_sent[p];
+        fetch_row[p] <= fetch_sent_row[p];
       end
     end
   end
