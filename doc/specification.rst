@@ -717,22 +717,23 @@ three macros in increasing macro order. A port holds 192 words
 tag word holds the three 12-bit tags of its row (group, start, end, byte count,
 error and a valid flag).
 
-Each port holds the tag words of the row it is reading and of the two rows
+Each port holds the tag words of the row it is reading and of the three rows
 after it in registers, filled ahead of the reads, so that reading a data word
 takes only its own macro. A row's tag word comes from the row's write when it
 completes, from a skid register that still holds it, or from one read of its
 macro. Each macro serves, in this order, a skid register's write, a data word
 read, a tag word read for the row being read or the next one, a new write, and
-a tag word read two rows ahead. A write that meets a read on one macro waits
-one cycle in its skid register. The macro inputs are driven from registers
-beside each macro, so every access reaches its macro one cycle after it is
-chosen and a read word is available two cycles after its read is chosen.
+a tag word read two or three rows ahead. A write that meets a read on one
+macro waits one cycle in its skid register. The macro inputs are driven from
+registers beside each macro, so every access reaches its macro one cycle after
+it is chosen and a read word is available two cycles after its read is chosen.
 Writes and reads are delayed alike and keep their order on each macro. A port
 also keeps the tag words of the two rows before its issue row, so that the
-rows its issue pointer returns to after a refusal need no new tag reads. When a port's FIFO is empty and the port can take a word,
-the word bypasses the SRAMs. Each port raises its almost-full flag to the read
-controller as derived in section Sizes and margins, and the read controller
-starts no step for the groups of that port.
+rows its issue pointer returns to after a refusal need no new tag reads. When
+a port's FIFO is empty and the port can take a word, the word bypasses the
+SRAMs. Each port raises its almost-full flag to the read controller as derived
+in section Sizes and margins, and the read controller starts no step for the
+groups of that port.
 
 Client port
 -----------

@@ -947,7 +947,7 @@ module eos_gfp
   logic [63:0] crc_placed;
   logic [31:0] crc_rest;
   logic fcs_bad;
-  logic [7:0] fcs_miss_last;
+  logic [31:0] fcs_miss_last;
   logic [31:0] crc_state_part;
 
   assign crc_start = s4_crc_start;
@@ -994,11 +994,9 @@ module eos_gfp
       gf_bytes1 <= s4_valid[1] ? s4_bytes1 : 3'd0;
       gf_err <= {s4_valid[1] && fcs_bad, s4_end_word || (s4_eop0 && fcs_bad)};
       frame_event <= s4_check ? group_bit(s4_group) : '0;
-      // the fcs alarm follows the frame event by one cycle, off the crc path, and takes the
-      // compare as eight partial terms so that the last levels of the compare are in its own cycle
-      for (int part = 0; part < 8; part++) begin
-        fcs_miss_last[part] <= crc_state_part[4 * part +: 4] != s4_fcs_target[4 * part +: 4];
-      end
+      // the fcs alarm follows the frame event by one cycle, off the crc path, and registers the
+      // differing bits so that the compare ends in the alarm's own cycle
+      fcs_miss_last <= crc_state_part ^ s4_fcs_target;
       fcs_error_event <= (|fcs_miss_last) ? frame_event : '0;
     end
   end

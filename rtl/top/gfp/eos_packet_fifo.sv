@@ -105,7 +105,6 @@ module eos_packet_fifo
   logic defer;
   logic [35:0] row_tags_next;
   logic flush_pending_tag;
-  logic row_complete;
   logic [MACROS-1:0] new_valid;
   logic [7:0] new_address [MACROS];
   logic [63:0] new_data [MACROS];
@@ -208,7 +207,6 @@ module eos_packet_fifo
     defer = port_defer[write_port];
     row_tags_next = port_row_tags[write_port];
     flush_pending_tag = port_flush_tag[write_port];
-    row_complete = port_complete[write_port];
     tag_word = port_tag_word[write_port];
     new_valid = port_valid[write_port];
     for (int m = 0; m < MACROS; m++) begin
@@ -225,16 +223,16 @@ module eos_packet_fifo
 
 
   // tag words on the read side
-  // each port holds the tag words of its issue row and the two rows after it, so a tag word is read
+  // each port holds the tag words of its issue row and the three rows after it, so a tag word is read
   // from its macro once per row and well ahead of the word that needs it
-  localparam int HELD = 3;
+  localparam int HELD = 4;
   localparam int DUE = 2;
 
   logic [35:0] held_tags [PORTS][HELD];
   logic [HELD-1:0] held_valid [PORTS];
 
   // tag words of the two rows before the issue row, for a return of the issue pointer
-  localparam int PASSED = HELD - 1;
+  localparam int PASSED = 2;
 
   logic [35:0] passed_tags [PORTS][PASSED];
   logic [PASSED-1:0] passed_valid [PORTS];
@@ -693,7 +691,7 @@ module eos_packet_fifo
         // up to four words can be issued past a refused word, so the issue row can be two rows
         // ahead of the read row, and the rows in between come back from the passed tag words
         held_valid_next[p] = '0;
-        for (int shift = 1; shift < HELD; shift++) begin
+        for (int shift = 1; shift <= PASSED; shift++) begin
           if (rows_back[p] == 6'(shift)) begin
             for (int k = 0; k < HELD; k++) begin
               if (k >= shift) begin
@@ -722,8 +720,8 @@ module eos_packet_fifo
       end
 
       offset = write_place[p].row - issue_row_next[p];
-      if (row_complete && write_port == 2'(p) && offset < 6'(HELD)) begin
-        held_tags_next[p][offset[1:0]] = tag_word;
+      if (port_complete[p] && write_port == 2'(p) && offset < 6'(HELD)) begin
+        held_tags_next[p][offset[1:0]] = port_tag_word[p];
         held_valid_next[p][offset[1:0]] = 1'b1;
       end
     end
