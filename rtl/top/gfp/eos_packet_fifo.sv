@@ -230,6 +230,7 @@ module eos_packet_fifo
 
   logic [35:0] held_tags [PORTS][HELD];
   logic [HELD-1:0] held_valid [PORTS];
+  logic [5:0] held_rows [PORTS][HELD];
 
   // tag words of the two rows before the issue row, for a return of the issue pointer
   localparam int PASSED = 2;
@@ -265,8 +266,8 @@ module eos_packet_fifo
       for (int k = HELD - 1; k >= 0; k--) begin
         logic missing;
         missing = !held_valid[p][k]
-                && !(fetch_sent[p] && fetch_sent_row[p] == place.row + 6'(k))
-                && !(fetch_busy[p] && fetch_row[p] == place.row + 6'(k))
+                && !(fetch_sent[p] && fetch_sent_row[p] == held_rows[p][k])
+                && !(fetch_busy[p] && fetch_row[p] == held_rows[p][k])
                 && available >= 8'(3 * (k + 1)) - 8'(place.slot);
         if (missing) begin
           fetch_want[p] = 1'b1;
@@ -276,17 +277,17 @@ module eos_packet_fifo
       for (int k = HELD - 1; k >= 0; k--) begin
         logic [1:0] macro;
         logic missing;
-        macro = 2'(place.row[1:0] + 2'(k));
+        macro = held_rows[p][k][1:0];
         missing = !held_valid[p][k]
-                && !(fetch_sent[p] && fetch_sent_row[p] == place.row + 6'(k))
-                && !(fetch_busy[p] && fetch_row[p] == place.row + 6'(k))
+                && !(fetch_sent[p] && fetch_sent_row[p] == held_rows[p][k])
+                && !(fetch_busy[p] && fetch_row[p] == held_rows[p][k])
                 && available >= 8'(3 * (k + 1)) - 8'(place.slot);
         if (missing && !skid_valid[macro] && macro != issue_macro[p]) begin
           index = 2'(k);
         end
       end
       fetch_due[p] = index < 2'(DUE);
-      fetch_target[p] = place.row + 6'(index);
+      fetch_target[p] = held_rows[p][index];
       fetch_macro[p] = fetch_target[p][1:0];
 
       // a tag word still held in the deferred register or in a skid register is copied from there
@@ -753,6 +754,9 @@ module eos_packet_fifo
           held_tags[p][k] <= '0;
         end
         held_valid[p] <= '0;
+        for (int k = 0; k < HELD; k++) begin
+          held_rows[p][k] <= 6'(k);
+        end
         passed_valid[p] <= '0;
         fetch_sent_row[p] <= '0;
         fetch_row[p] <= '0;
@@ -799,6 +803,15 @@ module eos_packet_fifo
           held_tags[p][k] <= held_tags_next[p][k];
         end
         held_valid[p] <= held_valid_next[p];
+
+        // rows of the held tag words kept as registers, off the tag read selection
+        for (int k = 0; k < HELD; k++) begin
+          if (rewind[p]) begin
+            held_rows[p][k] <= read_place[p].row + 6'(k);
+          end else if (advance_row[p]) begin
+            held_rows[p][k] <= held_rows[p][k] + 6'd1;
+          end
+        end
         passed_valid[p] <= passed_valid_next[p];
 
         // a tag read reaches its macro a cycle after it is sent, and its word returns a cycle later
