@@ -151,10 +151,20 @@ module eos_packet_fifo
       pending_macro = 2'(here.row[1:0] - 2'd1);
       port_place1[p] = after;
 
+      // the tag goes in at a constant offset for each slot, because Yosys writes a part-select
+      // at a variable offset as a select with a negative base, which Verilator reads as zero
       port_with0[p] = row_tags[p];
-      port_with0[p][12 * here.slot +: 12] = tag0;
+      for (int s = 0; s < 3; s++) begin
+        if (here.slot == 2'(s)) begin
+          port_with0[p][12 * s +: 12] = tag0;
+        end
+      end
       port_with1[p] = port_with0[p];
-      port_with1[p][12 * after.slot +: 12] = tag1;
+      for (int s = 0; s < 3; s++) begin
+        if (after.slot == 2'(s)) begin
+          port_with1[p][12 * s +: 12] = tag1;
+        end
+      end
 
       // a tag word is written when its row is complete
       complete0 = gf_valid[0] && here.slot == 2'd2;
