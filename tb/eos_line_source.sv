@@ -129,6 +129,8 @@ module eos_line_source #(
 
   always @(posedge rx_clk) begin
     logic [31:0] word;
+    logic [31:0] data;
+    logic frame_start;
     int index;
     if (!started) begin
       start_members();
@@ -149,20 +151,24 @@ module eos_line_source #(
       random_state = random_state ^ (random_state << 13);
       random_state = random_state ^ (random_state >> 17);
       random_state = random_state ^ (random_state << 5);
-      rx_data <= random_state;
-      rx_fs <= 1'b0;
+      data = random_state;
+      frame_start = 1'b0;
     end else begin
-      rx_data <= word;
-      rx_fs <= (row == 0 && column == 0);
+      data = word;
+      frame_start = row == 0 && column == 0;
     end
 
     // a line shifted by whole bytes, the frame strobe left at the word
     if (lane_mode[LANE] == LANE_FRAMED && lane_shift[LANE] != 0) begin
       logic [63:0] pair;
       pair = {previous_word, word} >> (8 * lane_shift[LANE]);
-      rx_data <= pair[31:0];
+      data = pair[31:0];
     end
     previous_word = word;
+
+    // driven just after the edge, because the design's rx clock passes the scan clock mux
+    rx_data <= #0.05 data;
+    rx_fs <= #0.05 frame_start;
 
     column += 4;
     if (column == ROW_BYTES) begin

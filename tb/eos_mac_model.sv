@@ -133,6 +133,7 @@ module eos_mac_model (
   always @(posedge core_clk) begin
     int group;
     int bytes;
+    logic [3:0] ready;
     if (measure) measure_cycles++;
     if (client_valid && client_ready[client_port]) begin
       group = int'(client_group);
@@ -180,12 +181,15 @@ module eos_mac_model (
       random_state = random_state ^ (random_state >> 17);
       random_state = random_state ^ (random_state << 5);
       case (ready_mode[p])
-        0: client_ready[p] <= 1'b1;
-        1: client_ready[p] <= 1'b0;
-        default: client_ready[p] <= (random_state % 1000) != 0;
+        0: ready[p] = 1'b1;
+        1: ready[p] = 1'b0;
+        default: ready[p] = (random_state % 1000) != 0;
       endcase
       if (ready_mode[p] == 1) port_quiet_since[p] = core_cycle;
     end
+
+    // driven just after the edge, because the design's clock passes the scan clock mux
+    client_ready <= #0.05 ready;
   end
 
 endmodule

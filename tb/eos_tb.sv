@@ -216,13 +216,18 @@ module eos_tb;
   // register port
   task automatic reg_access(input bit we, input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data);
     int waited;
+
+    // The inputs change just after the edge, because the design's clock passes the scan
+    // clock mux and an input changed at the edge itself may reach some flops in that cycle.
     @(posedge core_clk);
-    reg_req <= 1'b1;
-    reg_we <= we;
-    reg_addr <= address;
-    reg_wdata <= data;
+    #0.05;
+    reg_req = 1'b1;
+    reg_we = we;
+    reg_addr = address;
+    reg_wdata = data;
     @(posedge core_clk);
-    reg_req <= 1'b0;
+    #0.05;
+    reg_req = 1'b0;
     waited = 0;
     while (!reg_ack && waited < 64) begin
       @(posedge core_clk);
