@@ -478,6 +478,35 @@ module eos_tb;
     member_change_frame[member] = packet;
   endfunction
 
+  // Every provisioned member of the given lanes in NORM, in multiframe and not failed, with
+  // the MFI of the last H4 byte that the source sent or of the one before, which may still
+  // be on its way through the elastic buffer.
+  task automatic check_member_status(int lanes, string what);
+    logic [31:0] data;
+    logic [11:0] mfi;
+    int m;
+    for (int i = 0; i < provisioned.size(); i++) begin
+      m = provisioned[i];
+      if (lanes[m / 64]) begin
+        reg_read(lane_address(m / 64, 16'h040 + m % 64), data);
+        mfi = 12'(h4_frame[m]);
+        if (data[2:0] != 3'd0 || data[28:27] != 2'd0)
+          fail($sformatf("%s: MEMBER_STATUS of lane %0d member %0d reads %h", what, m / 64, m % 64, data));
+        else if (data[14:3] != mfi && data[14:3] != mfi - 12'd1)
+          fail($sformatf("%s: lane %0d member %0d reads MFI %0d, the source sent %0d", what, m / 64, m % 64, data[14:3], mfi));
+      end
+    end
+  endtask
+
+  // no loss of frame, elastic buffer overflow or bad control packet since the alarms were cleared
+  task automatic check_lane_alarms(int lanes, string what);
+    for (int l = 0; l < 4; l++)
+      if (lanes[l]) begin
+        expect_register(lane_address(l, 16'h081), 32'h3, 32'h0, what);
+        expect_register(lane_address(l, 16'h082), 32'hFFFF, 32'h0, what);
+      end
+  endtask
+
   task automatic check_active(int group, int count, string what);
     expect_register(16'h0020 + 16'(group), 32'h1FF0, 32'(count) << 4, what);
   endtask
@@ -581,6 +610,7 @@ module eos_tb;
     provision();
     wait_flowing('hF, 2);
     clear_alarms();
+    check_member_status('hF, "members in multiframe");
     wait_cycles(3000);
 
     // VCAT payload bytes: every client byte plus eight GFP header bytes per frame and
@@ -615,6 +645,7 @@ module eos_tb;
       check_group_alarms(g, 32'hF, 32'h0, "no alarm after the drain on one port");
       wait_frames(g, 4, 1);
     end
+    check_lane_alarms('hF, "no lane alarm in the workload");
   endtask
 
   function automatic void inject(int group, int seq, int kind);
