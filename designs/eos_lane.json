@@ -54,7 +54,9 @@
       "+test=workload",
       "+test=alarms +rx_ps=2070",
       "+test=resets +rx_ps=2070",
-      "+test=idle"
+      "+test=idle",
+      "+test=groups +rx_ps=2070",
+      "+test=packets +rx_ps=2070"
     ],
     "timescale": "1ns/1ps"
   },

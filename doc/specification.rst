@@ -1508,6 +1508,12 @@ most twelve runs, and new cases are added to the run that fits.
    * - rebuilds
      - Two LCAS groups changing in one frame with a failure between their
        events, the case below
+   * - packets
+     - An LCAS group of 63 members of lane 0 over all four slot engines
+       through its first control packet (MST, received SQ and CTRL in
+       ``MEMBER_STATUS``), and a fixed member of the lane whose packets fail
+       their CRC-8 (``LANE_CRC_ERRORS``). It is one of the runs of the lane's
+       own sign-off, with workload, groups, alarms, resets and idle
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
@@ -1589,6 +1595,10 @@ the window at either period. The lengths below are measured on the RTL.
      - 46.2
      - multiframe, seven frames to the first packet, then two packets (the
        changes are in the second)
+   * - packets
+     - 2070 ps
+     - 31
+     - multiframe, seven frames to the first packet, then that packet
 
 The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and

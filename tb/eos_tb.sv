@@ -498,6 +498,25 @@ module eos_tb;
     end
   endtask
 
+  // Once the given lanes are in frame, every provisioned member is still in LOP, LOM and
+  // failed, because a pointer is accepted only at its third equal value.
+  task automatic check_members_hunting(int lanes);
+    logic [31:0] data;
+    longint limit;
+    int m;
+    limit = core_cycle + 3 * frame_cycles();
+    data = 0;
+    while ((data[3:0] & 4'(lanes)) != 4'(lanes) && core_cycle < limit) begin
+      wait_cycles(1000);
+      reg_read(16'h0002, data);
+    end
+    for (int i = 0; i < provisioned.size(); i++) begin
+      m = provisioned[i];
+      if (lanes[m / 64])
+        expect_register(lane_address(m / 64, 16'h040 + m % 64), 32'h0800_0007, 32'h0800_0006, "member status before its pointer is found");
+    end
+  endtask
+
   // no loss of frame, elastic buffer overflow or bad control packet since the alarms were cleared
   task automatic check_lane_alarms(int lanes, string what);
     for (int l = 0; l < 4; l++)
@@ -583,6 +602,7 @@ module eos_tb;
       "failures": test_failures();
       "idle": test_idle();
       "resets": test_resets();
+      "packets": test_packets();
       "source": test_source();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -607,7 +627,10 @@ module eos_tb;
       add_group(g, g, 0, 64, 1518, 1);
     end
     power_up();
-    provision();
+    provision_members();
+    check_members_hunting('hF);
+    wait_members('hF, 20);
+    enable_groups();
     wait_flowing('hF, 2);
     clear_alarms();
     check_member_status('hF, "members in multiframe");
@@ -657,6 +680,11 @@ module eos_tb;
   // Two groups share each client port. Short frames with up to three idle frames between
   // them, pointer justifications on lanes 0 and 1, header, tHEC and FCS errors on group 0,
   // and the last port stalled while the others flow.
+  // group 0 spread over the four slot engines of lane 0, the others in the first
+  function automatic int group_slot(int group, int index);
+    return (group == 0) ? aug_slot(16 * (index % 4) + index / 4) : aug_slot(index);
+  endfunction
+
   task automatic test_groups();
     int groups;
     int lane;
@@ -677,7 +705,7 @@ module eos_tb;
       base = (g < 4) ? 0 : 16;
       count = (g == groups - 1) ? 3 : 7;
       for (int s = 0; s < count; s++)
-        add_member(lane, aug_slot(base + s), g, base + s, s, 3 * ((s * 5 + g) % 7), CTRL_FIXED);
+        add_member(lane, group_slot(g, base + s), g, base + s, s, 3 * ((s * 5 + g) % 7), CTRL_FIXED);
       add_group(g, g / 2, 0, 64, 300, 3);
       sharing[g / 2]++;
     end
@@ -689,7 +717,7 @@ module eos_tb;
     reg_read(16'h0050, fcs_before);
 
     // one increment and one decrement, at the next line frame
-    member_justify[0 * 64 + aug_slot(2)] = 1;
+    member_justify[0 * 64 + group_slot(0, 1)] = 1;
     member_justify[1 * 64 + aug_slot(4)] = -1;
     line_frame[0] = u_source0.frame_count;
     line_frame[1] = u_source1.frame_count;
@@ -746,6 +774,20 @@ module eos_tb;
   // held until both of its groups overrun. Then lane 0 loses frame and one member each of
   // lanes 1 to 3, all in group 2, goes into AIS, LOP and loss of multiframe, while group 3
   // on lane 3 stays healthy throughout.
+  // members of group 0 in the alarms run, over the four slot engines (engine = slot mod 4)
+  function automatic int alarm_slot(int member);
+    case (member)
+      1: return aug_slot(48);
+      2: return aug_slot(4);
+      3: return aug_slot(52);
+      4: return aug_slot(8);
+      5: return aug_slot(56);
+      6: return aug_slot(16);
+      7: return aug_slot(32);
+      default: return aug_slot(0);
+    endcase
+  endfunction
+
   task automatic test_alarms();
     int ais_member;
     int lop_member;
@@ -755,8 +797,10 @@ module eos_tb;
     logic [31:0] data;
     watchdog_cycles = 18 * frame_cycles();
 
-    // group 0 on lane 0, group 1 with its late member, group 2 on lanes 1 to 3, group 3 healthy
-    for (int s = 0; s < 8; s++) add_member(0, aug_slot(s), 0, s, s, 3 * s, CTRL_FIXED);
+    // Group 0 on lane 0, spread over the four slot engines, with its AIS member in the
+    // second engine and its LOM members in the third and fourth. Group 1 with its late
+    // member, group 2 on lanes 1 to 3, group 3 healthy.
+    for (int s = 0; s < 8; s++) add_member(0, alarm_slot(s), 0, s, s, 3 * s, CTRL_FIXED);
     add_group(0, 0, 0, 64, 512, 2);
     for (int s = 0; s < 8; s++) add_member(2, aug_slot(16 + s), 1, 16 + s, s, (s == 5) ? 1128 : 3 * s, CTRL_FIXED);
     add_group(1, 1, 0, 64, 512, 2);
@@ -805,13 +849,14 @@ module eos_tb;
     wait_frames(0, 3, 1);
     wait_frames(3, 3, 1);
 
-    // Line alarms, LOP the last to be declared after eight frames. Two members of lane 0
+    // Line alarms, LOP the last to be declared after eight frames. Three members of lane 0
     // go into AIS and LOM before the lane loses frame.
     clear_alarms();
     start_fault(0);
     start_fault(2);
-    member_ais[aug_slot(6)] = 1;
-    member_lom[aug_slot(7)] = 1;
+    member_ais[alarm_slot(6)] = 1;
+    member_lom[alarm_slot(7)] = 1;
+    member_lom[alarm_slot(3)] = 1;
     member_ais[ais_member] = 1;
     member_lop[lop_member] = 1;
     member_lom[lom_member] = 1;
@@ -819,16 +864,20 @@ module eos_tb;
     done = 0;
     while (!done && core_cycle < limit) begin
       wait_cycles(5000);
-      reg_read(lane_address(0, 16'h040 + aug_slot(6)), data);
+      reg_read(lane_address(0, 16'h040 + alarm_slot(6)), data);
       done = data[1:0] == 2'd1;
-      reg_read(lane_address(0, 16'h040 + aug_slot(7)), data);
+      reg_read(lane_address(0, 16'h040 + alarm_slot(7)), data);
+      done &= data[2];
+      reg_read(lane_address(0, 16'h040 + alarm_slot(3)), data);
       done &= data[2];
     end
-    expect_register(lane_address(0, 16'h040 + aug_slot(6)), 32'h0800_0003, 32'h0800_0001, "lane 0 AIS member status");
-    expect_register(lane_address(0, 16'h040 + aug_slot(7)), 32'h0800_0007, 32'h0800_0004, "lane 0 LOM member status");
-    expect_register(lane_address(0, 16'h040 + aug_slot(5)), 32'h0800_0007, 32'h0000_0000, "lane 0 healthy member status");
+    expect_register(lane_address(0, 16'h040 + alarm_slot(6)), 32'h0800_0003, 32'h0800_0001, "lane 0 AIS member status");
+    expect_register(lane_address(0, 16'h040 + alarm_slot(7)), 32'h0800_0007, 32'h0800_0004, "lane 0 LOM member status");
+    expect_register(lane_address(0, 16'h040 + alarm_slot(3)), 32'h0800_0007, 32'h0800_0004, "lane 0 second LOM member status");
+    expect_register(lane_address(0, 16'h040 + alarm_slot(5)), 32'h0800_0007, 32'h0000_0000, "lane 0 healthy member status");
     wait_mst(0, 6, 1, 1, "lane 0 AIS member");
     wait_mst(0, 7, 1, 1, "lane 0 LOM member");
+    wait_mst(0, 3, 1, 1, "lane 0 second LOM member");
     if (mst[0][5] != 0) fail("healthy member of lane 0 reported FAIL");
     lane_mode[0] = LANE_RANDOM;
     done = 0;
@@ -850,7 +899,7 @@ module eos_tb;
     expect_register(16'h0002, 32'hF, 32'hE, "lane 0 out of frame");
     expect_register(lane_address(0, 16'h080), 32'h1, 32'h0, "lane 0 status");
     expect_register(lane_address(0, 16'h081), 32'h1, 32'h1, "lane 0 LOF seen");
-    expect_register(lane_address(0, 16'h040 + aug_slot(0)), 32'hFFFFFFFF, 32'h08000006, "lane 0 member status out of frame");
+    expect_register(lane_address(0, 16'h040 + alarm_slot(0)), 32'hFFFFFFFF, 32'h08000006, "lane 0 member status out of frame");
     expect_register(lane_address(1, 16'h040 + ais_member % 64), 32'h0800_0003, 32'h0800_0001, "AIS member status");
     expect_register(lane_address(2, 16'h040 + lop_member % 64), 32'h0800_0003, 32'h0800_0002, "LOP member status");
     expect_register(lane_address(3, 16'h040 + lom_member % 64), 32'h0800_0004, 32'h0800_0004, "LOM member status");
@@ -1287,6 +1336,41 @@ module eos_tb;
     if (words_seen[0] != 0) fail("client words with no lane in frame");
   endtask
 
+  // An LCAS group of 63 members of lane 0, over all four slot engines, through its first
+  // control packet, and a fixed member of the same lane whose packets fail their CRC-8.
+  // Every member of the group must be reported OK on the lcas_ bus and show the SQ and CTRL
+  // of its packet, and the bad packet is counted once.
+  task automatic test_packets();
+    int bad_member;
+    int m;
+    longint packet;
+    logic [31:0] data;
+    watchdog_cycles = 34 * frame_cycles();
+    for (int s = 0; s < 63; s++) add_member(0, aug_slot(s), 0, s, s, 3 * (s % 4), (s == 62) ? CTRL_EOS : CTRL_NORM);
+    add_group(0, 0, 1, 64, 1518, 1);
+    bad_member = aug_slot(63);
+    add_member(0, bad_member, 1, 63, 0, 0, CTRL_FIXED);
+    add_group(1, 1, 0, 64, 600, 1);
+    member_crc_bad[bad_member] = 1;
+    for (int l = 1; l < 4; l++) lane_mode[l] = LANE_RANDOM;
+    power_up();
+    provision('h1);
+
+    packet = next_packet(0);
+    for (int s = 0; s < 63; s++) wait_mst_until(0, s, 0, aug_slot(s), (packet + 15) * C4_BYTES + 6 * 260, "member after the first packet");
+    wait_flowing('h3, 2);
+    check_active(0, 63, "group after its first packet");
+
+    for (int s = 0; s < 63; s++) begin
+      m = aug_slot(s);
+      reg_read(lane_address(0, 16'h040 + m), data);
+      if (data[28:27] != 2'd0 || data[2:0] != 3'd0 || data[22:15] != 8'(s) || data[26:23] != ((s == 62) ? CTRL_EOS : CTRL_NORM))
+        fail($sformatf("member %0d with SQ %0d: MEMBER_STATUS reads %h", m, s, data));
+    end
+    expect_register(lane_address(0, 16'h040 + bad_member), 32'h1800_0007, 32'h0, "fixed member with bad packets");
+    expect_register(lane_address(0, 16'h082), 32'hFFFF, 32'h1, "one bad packet");
+  endtask
+
   // Releases a reset just after an edge of its clock and presents a register read in the
   // first cycle after it, which begins at the second edge of that clock.
   task automatic first_cycle_access(int lane);
@@ -1377,6 +1461,9 @@ module eos_tb;
     if (frames_good[1] == previous[1] || frames_good[2] == previous[2]) fail("groups of other lanes stopped during the rx reset of lane 0");
     for (int g = 1; g < 3; g++) wait_frames(g, 3, 1);
 
+    // a disabled member of lane 0 with every field set, which the core reset must clear
+    reg_write(lane_address(0, 16'h000 + aug_slot(40)), {13'h0, 8'hA5, 6'h2A, 4'h3, 1'b0});
+
     // core reset, with a request inside it that must stay unanswered
     for (int g = 0; g < 3; g++) start_fault(g);
     @(posedge core_clk);
@@ -1401,6 +1488,7 @@ module eos_tb;
     for (int g = 0; g < 3; g++) previous[g] = words_seen[g];
     expect_register(16'h0010, 32'hF, 32'h0, "group configuration after core reset");
     expect_register(lane_address(1, 16'h000 + aug_slot(0)), 32'hFFFFFFFF, 32'h0, "member configuration after core reset");
+    expect_register(lane_address(0, 16'h000 + aug_slot(40)), 32'hFFFFFFFF, 32'h0, "disabled member configuration after core reset");
     expect_register(16'h0002, 32'hF, 32'hE, "lanes 1 to 3 still in frame and lane 0 hunting after core reset");
     provision_members();
     enable_groups();
