@@ -1374,7 +1374,10 @@ before the RTL, and the LCAS sink is model-checked before its RTL is written.
 The self-checking top-level testbench builds STM-64 lines from Ethernet frames
 (GFP-F, VCAT distribution, AU-4 pointers, H4 and scrambling) and checks the
 client stream, the ``lcas_`` bus and the registers. A frame is 38,880 words
-per lane and 132,800 core cycles, so runs are sized in frames.
+per lane and 132,800 core cycles, so runs are sized in frames. The testbench
+changes the design's inputs 50 ps after the clock edge. The design's clocks
+pass the scan clock mux, and in a simulation of a netlist copy an input that
+changed at the edge itself could reach some flops in that same cycle.
 
 Model checking
 --------------
@@ -1597,7 +1600,7 @@ the window at either period. The lengths below are measured on the RTL.
        changes are in the second)
    * - packets
      - 2070 ps
-     - 31
+     - 29.1
      - multiframe, seven frames to the first packet, then that packet
 
 The cases from model checking are built as below. Each checks the client
