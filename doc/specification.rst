@@ -1385,7 +1385,10 @@ before the RTL, and the LCAS sink is model-checked before its RTL is written.
 The self-checking top-level testbench builds STM-64 lines from Ethernet frames
 (GFP-F, VCAT distribution, AU-4 pointers, H4 and scrambling) and checks the
 client stream, the ``lcas_`` bus and the registers. A frame is 38,880 words
-per lane and 132,800 core cycles, so runs are sized in frames.
+per lane and 132,800 core cycles, so runs are sized in frames. The testbench
+changes the design's inputs 50 ps after the clock edge. The design's clocks
+pass the scan clock mux, and in a simulation of a netlist copy an input that
+changed at the edge itself could reach some flops in that same cycle.
 
 Model checking
 --------------
@@ -1519,6 +1522,12 @@ most twelve runs, and new cases are added to the run that fits.
    * - rebuilds
      - Two LCAS groups changing in one frame with a failure between their
        events, the case below
+   * - packets
+     - An LCAS group of 63 members of lane 0 over all four slot engines
+       through its first control packet (MST, received SQ and CTRL in
+       ``MEMBER_STATUS``), and a fixed member of the lane whose packets fail
+       their CRC-8 (``LANE_CRC_ERRORS``). It is one of the runs of the lane's
+       own sign-off, with workload, groups, alarms, resets and idle
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
@@ -1600,6 +1609,10 @@ the window at either period. The lengths below are measured on the RTL.
      - 46.2
      - multiframe, seven frames to the first packet, then two packets (the
        changes are in the second)
+   * - packets
+     - 2070 ps
+     - 29.1
+     - multiframe, seven frames to the first packet, then that packet
 
 The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and
