@@ -36,6 +36,20 @@ own() {
   return 1
 }
 
+# The lane's mutants take longest, so they run beside the other steps and
+# are collected at the end.
+mkdir -p build/ci
+signoff run signoff/eos_lane.toml --only mutants -j 8 --out build/ci/eos_lane.mutants > build/ci/eos_lane.mutants.log 2>&1 &
+lane_mutants=$!
+
+collect() {
+  local pid=$1 log=$2
+  wait "$pid"
+  local status=$?
+  tail -n 30 "$log"
+  return $status
+}
+
 step lock signoff lock
 step model-tests python3 -m pytest -q model/tests
 step top-function signoff run signoff/eos_top.toml --only lock,design,bench --out build/ci/eos_top.function
@@ -48,6 +62,7 @@ step lane-measures own measures_lane make --no-print-directory check-slvt-lane c
 step fourstate own fourstate make --no-print-directory check-fourstate
 step top-synth make --no-print-directory top-synth
 step top-early signoff run signoff/eos_top.toml --early build/eos_top/results/asap7/eos_top/base/1_2_yosys.v --out build/ci/eos_top.early
+step lane-mutants collect $lane_mutants build/ci/eos_lane.mutants.log
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
