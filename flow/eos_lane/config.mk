@@ -47,6 +47,7 @@ export PRE_IO_PLACEMENT_TCL = $(EOS_SCRIPTS)/lane_pins.tcl
 export EOS_SCAN_FIRST = 0
 export EOS_SCAN_CHAINS = 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EOS_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(EOS_SCRIPTS)/lane_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(EOS_SCRIPTS)/supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -65,6 +66,7 @@ export POST_CTS_TCL = $(EOS_SCRIPTS)/lane_post_cts.tcl
 export EOS_SHIFT_SDC := $(PROJECT_DIR)/flow/eos_lane.shift.sdc
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_GLOBAL_ROUTE_TCL = $(EOS_SCRIPTS)/lane_grt_layers.tcl
 
 # final report
 export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/lane_final_report.tcl
