@@ -92,6 +92,17 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# register port bits beyond the lane's widest fields
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable field of the lane's registers is MEMBER_CONFIG[18:0], so write data bits 31 to 19 are not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]", "me_mfi[3]"]
+reason = "the lane's registers have no field above bit 28 (MEMBER_STATUS), so read data bits 31 to 29 read 0, and me_mfi carries MFI1 = 7 in its low four bits, whose bit 3 is always 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
