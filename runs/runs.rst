@@ -23,6 +23,9 @@ before the uncommitted RTL that the run read.
    lane placement 5, f614a71, placement, +42.1, 0, n/a, not run, not run, n/a
    lane placement 6, a60b4fd, placement, +3.2, 0, +11.4, not run, not run, n/a
    top placement 2, 2f4662b, placement, -390.4, "-145,258", not read, not run, not run, n/a
+   lane clock tree 3, c618681, clock tree (SLVT), +3.0, 0, +9.9, n/a, not run, "8,487"
+   lane global route 2, c618681, global route, +1.3, 0, +10.0, 0, not run, "8,514"
+   lane detailed route 2, c618681, detailed route, not read, not read, not read, 0, "19,342 after pass 0, 2,314 after pass 1", "8,514"
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -48,6 +51,8 @@ the views of that lane. The records:
   why the top takes the lane's views after its clock tree
 - bench-2-2026-12-20: the pointer interpreter, the lcas run's fault, run
   lengths, the model-checking cases and a trial of the lane's mutants
+- lane-route-2-2026-12-20: why the lane's first detailed route did not
+  converge, and the grid, scan enable and layer changes of the second
 
 Lane placements 5 and 6 were read with ``report_worst_slack`` on the placed
 database at 4 threads; between them, 9d61f7d and 1fefad6 gave +10.7 and

@@ -1,0 +1,149 @@
+eos_lane detailed route, second attempt
+=======================================
+
+The lane of the RTL at c618681 was taken from synthesis through global
+routing and into detailed routing with 4 threads. Three flow changes (commit
+0a554d3) came from a study of the first attempt (RTL of f9231f7), whose
+detailed router left 28,917 violations after a first pass of 58 minutes at
+6 threads.
+
+Cause
+-----
+
+The first attempt's violations were almost all on M2 and M3, and of the
+kinds that crowded tracks give (end-of-line keep-out, spacing, shorts).
+Three things crowded them.
+
+The lane's power grid joined every M2 rail to M5 straps on a 2.16 um pitch.
+Each joint is a V2 to V4 stack with a 0.10 um M3 pad and a 0.09 um M4 pad,
+22,838 of them, so every strap column closed three M3 tracks over the full
+height of the lane and cut the M4 tracks along the rails every 2.16 um. The
+global router does not count these pads (its M3 and M4 resources were
+reduced by 26.5%, which is the stock adjustment of 0.25 and little else),
+and the detailed router found 2,306 M3 spacing violations.
+
+``scan_en`` was a single net of 9,801 pins, driven straight from its port.
+``buffer_ports`` passed it over, and ``repair_design`` does not repair a net
+that a port drives, so it reached every scan flop with 63 ns of slew and lay
+in every routing tile (DRT-0120).
+
+The stock adjustment of 0.25 on every layer left M5 and M6 nearly empty
+(3.8% and 6.1%) while M2, which also carries pin access, held 186,212 units
+of demand.
+
+The cells themselves were not the problem. In 5 um bins the placed lane is
+62% dense at the median, 70% at the 95th percentile and 84% at worst, with
+about 16.5 pins per um2 and no cluster to pad. Placement density and cell
+padding were left alone, since the lane is already at 60% after placement
+and padding would raise it further.
+
+Fix
+---
+
+* The M5 straps stand 10.8 um apart, which leaves 4,752 stacks. At 30 mW
+  the lane's own drop is estimated at about 0.3% (rails 0.35 mV, stacks
+  0.2 mV, straps 0.3 mV, M5 to M6 vias 0.9 mV), against its 1.0% share.
+* A root buffer is put on ``scan_en`` before the resize step, which then
+  builds a tree of 230 buffers with at most 87 loads each.
+* Global routing alone takes adjustments of 0.55 on M2, 0.4 on M3, 0.2 on
+  M4 and 0.15 on M5 and M6, set in its pre-route hook so that the placer
+  does not see them.
+
+Global routing ended without overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              181831        131175           72.14%             0 /  0 /  0
+  M3              378450        182479           48.22%             0 /  0 /  0
+  M4              380739        192376           50.53%             0 /  0 /  0
+  M5              411415         26082            6.34%             0 /  0 /  0
+  M6              251684         48858           19.41%             0 /  0 /  0
+
+Before and after
+----------------
+
++--------------------------------+-----------------------+-----------------------+
+|                                | f9231f7, 6 threads    | c618681, 4 threads    |
++================================+=======================+=======================+
+| cells at global route          | 59,027                | 63,804                |
++--------------------------------+-----------------------+-----------------------+
+| core                           | 189.05 x 70.20 um     | 190.51 x 71.01 um     |
++--------------------------------+-----------------------+-----------------------+
+| V2 to V4 grid stacks           | 22,838                | 4,752                 |
++--------------------------------+-----------------------+-----------------------+
+| M3 tracks before adjustment    | 596,934               | 665,704               |
++--------------------------------+-----------------------+-----------------------+
+| ``scan_en``                    | one net, 9,801 pins   | 230 buffers, 87 loads |
++--------------------------------+-----------------------+-----------------------+
+| M2 / M3 / M4 demand            | 186k / 178k / 108k    | 131k / 182k / 192k    |
++--------------------------------+-----------------------+-----------------------+
+| M5 / M6 demand                 | 12k / 13k             | 26k / 49k             |
++--------------------------------+-----------------------+-----------------------+
+| global route wire length       | 395,216 um            | 451,624 um            |
++--------------------------------+-----------------------+-----------------------+
+| pin access                     | 8 min                 | 10.6 min              |
++--------------------------------+-----------------------+-----------------------+
+| detailed route, pass 0         | 28,917 (58 min)       | 19,342 (39 min)       |
++--------------------------------+-----------------------+-----------------------+
+| pass 1                         | not finished          | 2,314 (45 min)        |
++--------------------------------+-----------------------+-----------------------+
+
+After pass 0 the remaining violations were mostly M2 end-of-line keep-out
+(7,140), and M3 spacing fell from 2,306 to 474::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+  EOL                  0    985      0     73      0     59      0      2      0
+  Metal Spacing      225    352      0    474      0     89      0      2      0
+  Short                0   1211     41    110      8    110      3     22      0
+  eolKeepOut           0   7140      0    300      0    247      0      6      0
+
+Timing and clock tree
+---------------------
+
++---------------------------------+----------+-----------+------------+----------------+
+| stage                           | WNS (ps) | TNS (ps)  | hold (ps)  | buffers added  |
++=================================+==========+===========+============+================+
+| tree, before repair             | -36.4    | -930      | -26.4      | 531 clock      |
++---------------------------------+----------+-----------+------------+----------------+
+| tree, after repair              | +3.0     | 0         | +9.9       | 1,595 hold     |
++---------------------------------+----------+-----------+------------+----------------+
+| global route, before repair     | -27.8    | -823      |            |                |
++---------------------------------+----------+-----------+------------+----------------+
+| global route, after repair      | +1.3     | 0         | +10.0      | 3 setup,       |
+|                                 |          |           |            | 359 hold       |
++---------------------------------+----------+-----------+------------+----------------+
+| shift mode hold                 |          |           | -43.6      |                |
++---------------------------------+----------+-----------+------------+----------------+
+| shift mode hold, after          |          |           | +10.0      | 12 hold        |
++---------------------------------+----------+-----------+------------+----------------+
+
+WNS and TNS are at the slow corner and hold at the fast corner, from the
+flow's repair reports. The project's clock check on the tree's database,
+with the placement's wire estimate, gives core_clk 362.4 ps of insertion and
+92.8 ps of skew at the slow corner, over its 80 ps limit. The estimate uses
+the platform's clock wire resistance of 51 ohm/um; with M5's resistance, as
+the tree builder used, the same tree reads 316.0 ps and 56.7 ps (47.6 ps
+fast), and rx_clk 184.3 ps and 17.1 ps. The routed figures are still to come.
+
+Stage times at 4 threads: synthesis 4 min, floorplan 2 min, placement
+11 min, tree with repair 4 min, global route with repair and shift-mode hold
+17 min, pin access for detailed routing 11 min.
+
+Sign-off items found early
+--------------------------
+
+A partial sign-off run on the globally routed database found the register
+port's unused write bits (``cfg_wdata[31:19]``), its zero read bits
+(``cfg_rdata[31:29]``) and ``me_mfi[3]``, which is MFI1's fixed bit, as
+unread inputs and constant outputs. They are listed as allowed, with the
+register map as reason. ``rx_fs`` is also unread, because the framer finds
+the pattern without the hint that the specification has it use, and stays
+open.
+
+Not run or not checked
+----------------------
+
+Utilization is 63.25% after global routing, over the band of 54 to 62% for
+the final database, because the outline is sized from the scan netlist
+without the clock tree (232 um2) and the hold buffers (143 um2), while the
+specification counts the clock tree in the lane's area. The outline was not
+changed.
