@@ -86,6 +86,8 @@ Before and after
 +--------------------------------+-----------------------+-----------------------+
 | pass 1                         | not finished          | 2,314 (45 min)        |
 +--------------------------------+-----------------------+-----------------------+
+| pass 2                         |                       | 1,395 (36 min)        |
++--------------------------------+-----------------------+-----------------------+
 
 After pass 0 the remaining violations were mostly M2 end-of-line keep-out
 (7,140), and M3 spacing fell from 2,306 to 474::
@@ -141,6 +143,14 @@ open.
 
 Not run or not checked
 ----------------------
+
+The detailed router was in its fourth pass, with 1,395 violations left
+(618 of them M2 end-of-line keep-out), when this record was written. Fill,
+the final report with extracted parasitics, the GDS, the timing views, the
+picture of the routed lane, the project's own utilization and clock checks on
+the final database and the whole sign-off run follow it in one script, so no
+routed timing, clock, DRC, LVS, IR or power figure is given here. Gate-level
+simulation on the globally routed netlist was started and had not ended.
 
 Utilization is 63.25% after global routing, over the band of 54 to 62% for
 the final database, because the outline is sized from the scan netlist
