@@ -88,6 +88,13 @@ Before and after
 +--------------------------------+-----------------------+-----------------------+
 | pass 2                         |                       | 1,395 (36 min)        |
 +--------------------------------+-----------------------+-----------------------+
+| passes 3 to 6                  |                       | 23, 3, 3, 0 (17 min)  |
++--------------------------------+-----------------------+-----------------------+
+| detailed route in all          | stopped               | 150 min, 0 violations |
++--------------------------------+-----------------------+-----------------------+
+| routed wire length             |                       | 340,474 um,           |
+|                                |                       | 657,260 vias          |
++--------------------------------+-----------------------+-----------------------+
 
 After pass 0 the remaining violations were mostly M2 end-of-line keep-out
 (7,140), and M3 spacing fell from 2,306 to 474::
@@ -144,12 +151,12 @@ open.
 Not run or not checked
 ----------------------
 
-The detailed router was in its fourth pass, with 1,395 violations left
-(618 of them M2 end-of-line keep-out), when this record was written. Fill,
-the final report with extracted parasitics, the GDS, the timing views, the
-picture of the routed lane, the project's own utilization and clock checks on
-the final database and the whole sign-off run follow it in one script, so no
-routed timing, clock, DRC, LVS, IR or power figure is given here. Gate-level
+The detailed route ended clean after seven passes, in 150 minutes with pin
+access. Fill, the final report with extracted parasitics, the GDS, the timing
+views, the picture of the routed lane, the project's own utilization and
+clock checks on the final database and the whole sign-off run follow it in
+one script and had not ended when this record was written, so no routed
+timing, clock, DRC, LVS, IR or power figure is given here. Gate-level
 simulation on the globally routed netlist was started and had not ended.
 
 Utilization is 63.25% after global routing, over the band of 54 to 62% for
