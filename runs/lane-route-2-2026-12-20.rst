@@ -1,8 +1,8 @@
 eos_lane detailed route, second attempt
 =======================================
 
-The lane of the RTL at c618681 was taken from synthesis through global
-routing and into detailed routing with 4 threads. Three flow changes (commit
+The lane of the RTL at c618681 was taken from synthesis through detailed
+routing with 4 threads. Three flow changes (commit
 0a554d3) came from a study of the first attempt (RTL of f9231f7), whose
 detailed router left 28,917 violations after a first pass of 58 minutes at
 6 threads.
@@ -152,11 +152,20 @@ Not run or not checked
 ----------------------
 
 The detailed route ended clean after seven passes, in 150 minutes with pin
-access. Fill, the final report with extracted parasitics, the GDS, the timing
-views, the picture of the routed lane, the project's own utilization and
-clock checks on the final database and the whole sign-off run follow it in
-one script and had not ended when this record was written, so no routed
-timing, clock, DRC, LVS, IR or power figure is given here. Gate-level
+access. The flow's final report, with parasitics extracted for each corner,
+misses setup by 8.1 ps at the slow corner on one endpoint, the enable of the
+root clock gate, which is clocked about 210 ps before the registers that
+drive it. Hold is +3.4 ps::
+
+  u_in_frame_core/data_out -> place7353..7351 -> _727_ (OR4x1) -> _729_ (OR4x1)
+    -> u_core_gate_control/_17_ -> u_core_gate/u_cell/ENA   -8.11 ps (slow)
+  tns max -8.11   worst slack min 3.44
+
+No repair was run after routing. The timing views, the picture of the routed
+lane, the project's own utilization and clock checks on the final database
+and the whole sign-off run follow in one script and had not ended when this
+record was written, so no sign-off timing, clock, DRC, LVS, IR or power
+figure is given here. Gate-level
 simulation on the globally routed netlist was started and had not ended.
 
 Utilization is 63.25% after global routing, over the band of 54 to 62% for

@@ -25,7 +25,7 @@ before the uncommitted RTL that the run read.
    top placement 2, 2f4662b, placement, -390.4, "-145,258", not read, not run, not run, n/a
    lane clock tree 3, c618681, clock tree (SLVT), +3.0, 0, +9.9, n/a, not run, "8,487"
    lane global route 2, c618681, global route, +1.3, 0, +10.0, 0, not run, "8,514"
-   lane detailed route 2, c618681, detailed route, not read, not read, not read, 0, "0 after 7 passes (19,342 after the first)", "8,514"
+   lane detailed route 2, c618681, final report, -8.1, -8.1, +3.4, 0, "0 after 7 passes (19,342 after the first)", "8,514"
 
 .. csv-table::
    :header: bench run, RTL, outcome
