@@ -165,8 +165,11 @@ No repair was run after routing. The timing views, the picture of the routed
 lane, the project's own utilization and clock checks on the final database
 and the whole sign-off run follow in one script and had not ended when this
 record was written, so no sign-off timing, clock, DRC, LVS, IR or power
-figure is given here. Gate-level
-simulation on the globally routed netlist was started and had not ended.
+figure is given here. A gate-level
+trial on the globally routed netlist was stopped after 75 minutes at one
+core: its random starts seed2 and seed3 end at 0 ns on the bank writer's
+overflow assertion, which checks while its reset register starts at a
+random 1, and seed1 and the all-ones start passed where they ran.
 
 Utilization is 63.25% after global routing, over the band of 54 to 62% for
 the final database, because the outline is sized from the scan netlist
