@@ -346,6 +346,35 @@ module eos_lcas_sink
   assign forward_update = update_job.valid && update_job.member == read_job.member;
   assign forward_write = write_back && write_member == read_job.member;
 
+  // The member of the read job is also kept as two one-hot nibbles, loaded
+  // with the job, so that the fail and valid flags are picked without a wide
+  // fan-out of the member bits.
+  logic [15:0] read_low_select;
+  logic [15:0] read_high_select;
+  logic        read_fail;
+  logic        read_word_valid;
+
+  always_comb begin
+    read_fail = 1'b0;
+    read_word_valid = 1'b0;
+    for (int high = 0; high < 16; high++) begin
+      read_fail = read_fail
+                  || (read_high_select[high] && |(fail_now[16*high +: 16] & read_low_select));
+      read_word_valid = read_word_valid
+                        || (read_high_select[high] && |(word_valid[16*high +: 16] & read_low_select));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_low_select <= 16'd1;
+      read_high_select <= 16'd1;
+    end else begin
+      read_low_select <= 16'd1 << job_issue.member[3:0];
+      read_high_select <= 16'd1 << job_issue.member[7:4];
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_job <= '0;
@@ -364,8 +393,8 @@ module eos_lcas_sink
       end else begin
         update_word <= member_word_t'(ram_read_data);
       end
-      update_valid <= forward_update || forward_write || word_valid[read_job.member];
-      update_fail <= fail_now[read_job.member];
+      update_valid <= forward_update || forward_write || read_word_valid;
+      update_fail <= read_fail;
       update_frame <= read_job.argument[11:0] + 12'd1;
     end
   end

@@ -811,18 +811,26 @@ module eos_read_ctrl
   logic [STEP_BYTES-1:0] normal_winner;
   logic [4*LANES-1:0] normal_read;
 
+  // Byte mask, conflicts and bank of every byte of the step at issue_index
+  // are held in their own registers, loaded whenever issue_index moves or its
+  // slot is written, to keep the ring read out of the request loop. The
+  // slot at issue_index is written only while issue_count is zero.
+  logic [STEP_BYTES-1:0] issue_mask;
+  logic [STEP_BYTES*STEP_BYTES-1:0] issue_conflict;
+  logic [4*STEP_BYTES-1:0] issue_bank;
+
   assign normal_valid = issue_count != '0;
-  assign normal_open = issue_fresh ? count_mask(ring[issue_index].count) : issue_remaining;
+  assign normal_open = issue_fresh ? issue_mask : issue_remaining;
 
   always_comb begin
     for (int i = 0; i < STEP_BYTES; i++) begin
       normal_winner[i] = normal_open[i]
-                         && !(|(normal_open & ring[issue_index].conflict[STEP_BYTES*i +: STEP_BYTES]));
+                         && !(|(normal_open & issue_conflict[STEP_BYTES*i +: STEP_BYTES]));
     end
     normal_read = '0;
     for (int i = 0; i < STEP_BYTES; i++) begin
       if (normal_valid && normal_winner[i]) begin
-        normal_read[ring[issue_index].entry[8*i+4 +: 4]] = 1'b1;
+        normal_read[issue_bank[4*i +: 4]] = 1'b1;
       end
     end
   end
@@ -890,6 +898,41 @@ module eos_read_ctrl
         issue_fresh <= 1'b0;
         issue_remaining <= source_left;
         issue_count <= source_count + RING_BITS'(transfer_valid);
+      end
+    end
+  end
+
+  // step fields for the next issue_index
+  logic [RING_BITS-1:0] issue_after;
+  step_t head_step;
+  step_t after_step;
+  step_t load_step;
+  logic load_issue;
+
+  assign issue_after = ring_after(issue_index);
+  assign head_step = ring[ring_read];
+  assign after_step = (transfer_valid && ring_write == issue_after) ? transfer_step : ring[issue_after];
+
+  always_comb begin
+    load_issue = 1'b1;
+    load_step = transfer_step;
+    if (refused) begin
+      load_step = head_step;
+    end else if (!source_valid) begin
+      load_issue = transfer_valid && ring_write == issue_index;
+    end else if (source_left == '0) begin
+      load_step = after_step;
+    end else begin
+      load_issue = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (load_issue) begin
+      issue_mask <= count_mask(load_step.count);
+      issue_conflict <= load_step.conflict;
+      for (int i = 0; i < STEP_BYTES; i++) begin
+        issue_bank[4*i +: 4] <= load_step.entry[8*i+4 +: 4];
       end
     end
   end
