@@ -449,6 +449,12 @@ next cycle makes no request, and the requests start again at the oldest step
 with the bytes it still needs, so a refusal costs five cycles. The step is
 complete when all its bytes have been read.
 
+The byte mask, the conflict pairs and the bank of every byte of the step being
+requested are copied from the ring into registers of their own. They are
+loaded when the requests move to another step, or when the entry of that step
+is written while no step is waiting, so the read multiplexer of the ring stays
+out of the request loop.
+
 Loss of alignment and realignment
 ---------------------------------
 
@@ -507,7 +513,9 @@ lane x 64 + member): received CTRL and SQ, group, MST and sink state. It takes
 the ``me_`` events of the four lanes through a small queue and the member fail
 lines of the four lanes, and it updates the member's entry by read-modify-write.
 The SRAM has one port, so an event takes a read cycle and then a write cycle,
-and no read is made in a write cycle.
+and no read is made in a write cycle. The fail line and the word valid flag of
+the member being read are selected by two one-hot registers, one for each
+4-bit half of the member index, which are loaded when the read is issued.
 
 The sink state of a member is IDLE after provisioning and after a good IDLE
 packet, and OK after any other good control packet received while the member
