@@ -801,9 +801,14 @@ module eos_read_ctrl
 
   // step being requested, and the steps after it
   logic [RING_BITS-1:0] issue_index;
+  logic [RING_BITS-1:0] issue_index_next;
   logic [STEP_BYTES-1:0] issue_remaining;
   logic issue_fresh;
   logic [RING_BITS-1:0] issue_count;
+
+  // the slot after issue_index is registered beside it, so that no increment
+  // stands in front of the ring read for the next step's fields
+  logic [RING_BITS-1:0] issue_after;
 
   // next pass of the step being requested
   logic normal_valid;
@@ -854,6 +859,16 @@ module eos_read_ctrl
   assign source_read = normal_read;
   assign source_left = source_open & ~winner;
 
+  always_comb begin
+    if (refused) begin
+      issue_index_next = ring_read;
+    end else if (source_valid && source_left == '0) begin
+      issue_index_next = issue_after;
+    end else begin
+      issue_index_next = issue_index;
+    end
+  end
+
   // ring pointers
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -863,6 +878,7 @@ module eos_read_ctrl
       head_remaining <= '0;
       head_fresh <= 1'b1;
       issue_index <= '0;
+      issue_after <= RING_BITS'(1);
       issue_remaining <= '0;
       issue_fresh <= 1'b1;
       issue_count <= '0;
@@ -882,19 +898,18 @@ module eos_read_ctrl
         head_remaining <= head_left;
       end
 
+      issue_index <= issue_index_next;
+      issue_after <= ring_after(issue_index_next);
       if (refused) begin
-        issue_index <= ring_read;
         issue_fresh <= 1'b0;
         issue_remaining <= head_left;
         issue_count <= ring_count + RING_BITS'(transfer_valid);
       end else if (!source_valid) begin
         issue_count <= issue_count + RING_BITS'(transfer_valid);
       end else if (source_left == '0) begin
-        issue_index <= ring_after(source_index);
         issue_fresh <= 1'b1;
         issue_count <= source_count - 1'b1 + RING_BITS'(transfer_valid);
       end else begin
-        issue_index <= source_index;
         issue_fresh <= 1'b0;
         issue_remaining <= source_left;
         issue_count <= source_count + RING_BITS'(transfer_valid);
@@ -903,13 +918,11 @@ module eos_read_ctrl
   end
 
   // step fields for the next issue_index
-  logic [RING_BITS-1:0] issue_after;
   step_t head_step;
   step_t after_step;
   step_t load_step;
   logic load_issue;
 
-  assign issue_after = ring_after(issue_index);
   assign head_step = ring[ring_read];
   assign after_step = (transfer_valid && ring_write == issue_after) ? transfer_step : ring[issue_after];
 
