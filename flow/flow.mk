@@ -22,6 +22,7 @@ top_netlist = -o $(abspath $(top_results))/1_1_yosys_canonicalize.rtlil
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-views-cts
 .PHONY: lane-check lane-early
 .PHONY: top-synth top-floorplan top-place top-units top-check top-early flow-ci
+.PHONY: top-cts top-grt top-route top-final
 
 # lane
 lane-synth:
@@ -102,6 +103,25 @@ top-place: top-floorplan
 # failing paths of the placed top, counted by unit
 top-units: top-place
 	$(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/top_units.tcl) RUN_LOG_NAME_STEM=3_units
+
+top-cts: top-place
+	$(call orfs,eos_top) $(top_netlist) cts
+
+# As in the lane, shift-mode hold is repaired once after each new global
+# route.
+top-grt: top-cts
+	$(call orfs,eos_top) $(top_netlist) grt
+	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_1_shift_hold.done
+
+$(top_results)/5_1_shift_hold.done: $(top_results)/5_1_grt.odb
+	$(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) RUN_LOG_NAME_STEM=5_1_shift_hold
+	touch $@
+
+top-route: top-grt
+	$(call orfs,eos_top) $(top_netlist) route
+
+top-final: top-route
+	$(call orfs,eos_top) $(top_netlist) finish
 
 top-check: top-place
 	EOS_LEVEL=eos_top EOS_ODB=$(top_results)/3_place.odb openroad -no_init -exit flow/check_floorplan.tcl

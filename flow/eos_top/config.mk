@@ -72,3 +72,17 @@ export PRE_GLOBAL_PLACE_TCL = $(EOS_SCRIPTS)/top_lane_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(EOS_SCRIPTS)/supplies.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export EOS_SDC := $(SDC_FILE)
+export PRE_CTS_TCL = $(EOS_SCRIPTS)/top_cts.tcl
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EOS_SCRIPTS)/top_post_cts.tcl
+
+# routing
+# The kit has no antenna rules, so the repair passes only cost time.
+export PRE_GLOBAL_ROUTE_TCL = $(EOS_SCRIPTS)/top_grt.tcl
+export EOS_SHIFT_SDC := $(PROJECT_DIR)/flow/eos_top.shift.sdc
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,0 +1,102 @@
+# SRAM clock pins onto the register tree
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry sram sram_pin register register_pin
+  set net [[[$block findInst $register] findITerm $register_pin] getNet]
+  [[$block findInst $sram] findITerm $sram_pin] connect $net
+  puts "$sram on [$net getName]"
+}
+
+# port budgets from the built tree
+# The SDC sets each port's delay against the mean arrival of its clock,
+# which is only known now. SDC_FILE is no longer set at this stage.
+set ::clock_tree_built 1
+read_sdc $::env(EOS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# lanes level with the top's registers
+# The builder balances a lane's pin against the latest register in the
+# lane's view, which leaves the lane's registers on average ahead of the
+# top's. Buffers in front of each pin bring the lane's mean, taken midway
+# between its view's earliest and latest register, to the top's mean at
+# the slow corner.
+foreach file $::env(SLOW_LIB_FILES) {
+  if {[string match *eos_lane_slow.lib $file]} {
+    set channel [open $file]
+    set view [read $channel]
+    close $channel
+  }
+}
+regexp {pin\("core_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $view -> earliest latest
+set lane_mean [expr {($earliest + $latest) / 2}]
+set target [expr {[mean_clock_arrival core_clk slow] - $lane_mean}]
+puts [format "lane pins: lane mean %.1f ps, pin target %.1f ps" $lane_mean $target]
+
+proc lane_pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk]
+  return [expr {[dict get $corners slow] * 1e12}]
+}
+
+# insert_buffer crashed on these pins (makeNewInstName), so the buffers
+# are made in the database.
+proc delay_buffer {iterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  set upstream [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x + 1000}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# One buffer a lane a round, until the pin is within half a buffer of the
+# target.
+set lane_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "eos_lane"} {
+    regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> lane
+    dict set lane_pins $lane [list [$inst findITerm core_clk] [get_pins "[$inst getName]/core_clk"] 0]
+  }
+}
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  dict for {lane pin} $lane_pins {
+    lassign $pin iterm sta_pin count
+    set arrival [lane_pin_arrival $sta_pin]
+    if {$round == 0} {
+      puts [format "lane %d: pin at %.1f ps" $lane $arrival]
+    }
+    if {$target - $arrival > 6} {
+      delay_buffer $iterm "lane${lane}_clock_delay$count"
+      dict set lane_pins $lane [list $iterm $sta_pin [incr count]]
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {lane pin} $lane_pins {
+  puts [format "lane %d: %d delay buffers, pin at %.1f ps" $lane [lindex $pin 2] [lane_pin_arrival [lindex $pin 1]]]
+}
+detailed_placement
+estimate_parasitics -placement
+source $::env(EOS_SCRIPTS)/top_clock_report.tcl
+
+# setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
