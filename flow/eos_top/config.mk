@@ -68,7 +68,9 @@ export EOS_LANE_CHAINS = 32
 export EOS_SCAN_FIRST = 128
 export EOS_SCAN_CHAINS = 48
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EOS_SCRIPTS)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(EOS_SCRIPTS)/top_lane_nets.tcl
+# The global placement hook also keeps cells out of the ends of the north
+# bank row, whose banks otherwise carry the writers' own wires on M6.
+export PRE_GLOBAL_PLACE_TCL = $(EOS_SCRIPTS)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(EOS_SCRIPTS)/supplies.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
