@@ -730,7 +730,10 @@ registers beside each macro, so every access reaches its macro one cycle after
 it is chosen and a read word is available two cycles after its read is chosen.
 Writes and reads are delayed alike and keep their order on each macro. A port
 also keeps the tag words of the two rows before its issue row, so that the
-rows its issue pointer returns to after a refusal need no new tag reads. When
+rows its issue pointer returns to after a refusal need no new tag reads. The
+six tag words are kept in eight registers per port, selected by the row number
+modulo 8, so a tag word stays in place while the issue row advances or
+returns, and only the valid flags of the held rows follow the issue row. When
 a port's FIFO is empty and the port can take a word, the word bypasses the
 SRAMs. Each port raises its almost-full flag to the read controller as derived
 in section Sizes and margins, and the read controller starts no step for the

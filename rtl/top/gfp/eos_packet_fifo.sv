@@ -238,14 +238,17 @@ module eos_packet_fifo
   localparam int HELD = 4;
   localparam int DUE = 2;
 
-  logic [35:0] held_tags [PORTS][HELD];
-  logic [HELD-1:0] held_valid [PORTS];
-  logic [5:0] held_rows [PORTS][HELD];
-
   // tag words of the two rows before the issue row, for a return of the issue pointer
   localparam int PASSED = 2;
 
-  logic [35:0] passed_tags [PORTS][PASSED];
+  // the tag words stay in place, at their row modulo eight, and only the valid flags follow the
+  // issue row, so that the late issue decision reaches no tag word register
+  localparam int SPAN = 8;
+
+  logic [35:0] held_tags [PORTS][SPAN];
+  logic [HELD-1:0] held_valid [PORTS];
+  // rows of the held tag words and of the row after them
+  logic [5:0] held_rows [PORTS][HELD+1];
   logic [PASSED-1:0] passed_valid [PORTS];
   logic [PORTS-1:0] fetch_sent;
   logic [5:0] fetch_sent_row [PORTS];
@@ -256,56 +259,87 @@ module eos_packet_fifo
   logic [PORTS-1:0] fetch_due;
   logic [5:0] fetch_target [PORTS];
   logic [1:0] fetch_macro [PORTS];
-  logic [PORTS-1:0] fetch_pending_hit;
-  logic [PORTS-1:0] fetch_skid_hit;
-  logic [PORTS-1:0] fetch_local;
   logic [PORTS-1:0] fetch_request;
+  logic [HELD-1:0] missing [PORTS];
+  logic [HELD-1:0] preferred [PORTS];
+  logic [HELD-1:0] pending_hit [PORTS];
+  logic [HELD-1:0] local_hit [PORTS];
+  logic [HELD-1:0] remote [PORTS];
+  logic [HELD-1:0] fetch_pick [PORTS];
+  logic [HELD-1:0] local_write [PORTS];
+  logic [35:0] local_tags [PORTS][HELD];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       place_t place;
       logic [7:0] available;
       logic [1:0] index;
+      logic [HELD-1:0] rows_stored;
       place = issue_place[p];
       available = unissued[p];
 
       // the nearest missing tag word whose row the write pointer has left, preferring one whose
       // macro is not taken by a skid drain or by the port's own next word
-      fetch_want[p] = 1'b0;
-      index = 2'd0;
-      for (int k = HELD - 1; k >= 0; k--) begin
-        logic missing;
-        missing = !held_valid[p][k]
-                && !(fetch_sent[p] && fetch_sent_row[p] == held_rows[p][k])
-                && !(fetch_busy[p] && fetch_row[p] == held_rows[p][k])
-                && available >= 8'(3 * (k + 1)) - 8'(place.slot);
-        if (missing) begin
-          fetch_want[p] = 1'b1;
-          index = 2'(k);
+      // the skid registers are picked with constant indices, which keeps Yosys from sharing one
+      // read of them between the held rows under the late fetch choice
+      // rows fully written from the issue row on, with the slot only picking a constant compare
+      for (int k = 0; k < HELD; k++) begin
+        case (place.slot)
+          2'd0: rows_stored[k] = available >= 8'(3 * (k + 1));
+          2'd1: rows_stored[k] = available >= 8'(3 * (k + 1) - 1);
+          default: rows_stored[k] = available >= 8'(3 * (k + 1) - 2);
+        endcase
+      end
+
+      for (int k = 0; k < HELD; k++) begin
+        logic [1:0] macro;
+        logic skid_busy;
+        logic skid_hit;
+        macro = held_rows[p][k][1:0];
+        pending_hit[p][k] = tag_pending[p] && held_rows[p][k] == write_place[p].row - 6'd1;
+        skid_busy = 1'b0;
+        skid_hit = 1'b0;
+        local_tags[p][k] = pending_tags[p];
+        for (int m = 0; m < MACROS; m++) begin
+          if (macro == 2'(m)) begin
+            skid_busy = skid_valid[m];
+            skid_hit = skid_valid[m] && skid_address[m] == {2'(p), held_rows[p][k]};
+            if (!pending_hit[p][k]) begin
+              local_tags[p][k] = skid_data[m][35:0];
+            end
+          end
+        end
+        missing[p][k] = !held_valid[p][k]
+                      && !(fetch_sent[p] && fetch_sent_row[p] == held_rows[p][k])
+                      && !(fetch_busy[p] && fetch_row[p] == held_rows[p][k])
+                      && rows_stored[k];
+        preferred[p][k] = missing[p][k] && !skid_busy && macro != issue_macro[p];
+        local_hit[p][k] = pending_hit[p][k] || skid_hit;
+        remote[p][k] = !pending_hit[p][k] && !skid_busy;
+      end
+
+      // one-hot choice, the lowest preferred row or else the lowest missing row
+      fetch_want[p] = |missing[p];
+      for (int k = 0; k < HELD; k++) begin
+        if (|preferred[p]) begin
+          fetch_pick[p][k] = preferred[p][k] && (preferred[p] & HELD'((1 << k) - 1)) == '0;
+        end else begin
+          fetch_pick[p][k] = missing[p][k] && (missing[p] & HELD'((1 << k) - 1)) == '0;
         end
       end
-      for (int k = HELD - 1; k >= 0; k--) begin
-        logic [1:0] macro;
-        logic missing;
-        macro = held_rows[p][k][1:0];
-        missing = !held_valid[p][k]
-                && !(fetch_sent[p] && fetch_sent_row[p] == held_rows[p][k])
-                && !(fetch_busy[p] && fetch_row[p] == held_rows[p][k])
-                && available >= 8'(3 * (k + 1)) - 8'(place.slot);
-        if (missing && !skid_valid[macro] && macro != issue_macro[p]) begin
+      index = 2'd0;
+      for (int k = 0; k < HELD; k++) begin
+        if (fetch_pick[p][k]) begin
           index = 2'(k);
         end
       end
       fetch_due[p] = index < 2'(DUE);
-      fetch_target[p] = held_rows[p][index];
+      fetch_target[p] = held_rows[p][3'(index)];
       fetch_macro[p] = fetch_target[p][1:0];
 
       // a tag word still held in the deferred register or in a skid register is copied from there
-      fetch_pending_hit[p] = tag_pending[p] && fetch_target[p] == write_place[p].row - 6'd1;
-      fetch_skid_hit[p] = skid_valid[fetch_macro[p]]
-                        && skid_address[fetch_macro[p]] == {2'(p), fetch_target[p]};
-      fetch_local[p] = fetch_want[p] && (fetch_pending_hit[p] || fetch_skid_hit[p]);
-      fetch_request[p] = fetch_want[p] && !fetch_pending_hit[p] && !skid_valid[fetch_macro[p]];
+      local_write[p] = fetch_pick[p] & local_hit[p];
+      fetch_request[p] = |(fetch_pick[p] & remote[p]);
     end
   end
 
@@ -413,8 +447,12 @@ module eos_packet_fifo
   logic [1:0] chosen_data_macro;
   logic [63:0] forward_data;
   logic [9:0] forward_tag;
+  logic [35:0] issue_tags [PORTS];
 
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      issue_tags[p] = held_tags[p][issue_place[p].row[2:0]];
+    end
     chosen_slot = issue_place[chosen].slot;
     chosen_data_macro = issue_macro[chosen];
     if (bypass[chosen]) begin
@@ -425,7 +463,7 @@ module eos_packet_fifo
       if (row_open[chosen]) begin
         forward_tag = row_tags[chosen][12 * chosen_slot +: 10];
       end else begin
-        forward_tag = held_tags[chosen][0][12 * chosen_slot +: 10];
+        forward_tag = issue_tags[chosen][12 * chosen_slot +: 10];
       end
     end
   end
@@ -671,69 +709,112 @@ module eos_packet_fifo
   // tag words follow the issue row
   // a tag word arrives from a tag read sent two cycles before, from a register copy, or from the
   // write side as its row completes, and is kept only if its row is one of the rows held
-  logic [35:0] held_tags_next [PORTS][HELD];
+  logic [35:0] held_tags_next [PORTS][SPAN];
   logic [HELD-1:0] held_valid_next [PORTS];
-  logic [35:0] passed_tags_next [PORTS][PASSED];
   logic [PASSED-1:0] passed_valid_next [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [5:0] offset;
-      for (int k = 0; k < HELD; k++) begin
-        held_tags_next[p][k] = held_tags[p][k];
-      end
-      held_valid_next[p] = held_valid[p];
-      for (int k = 0; k < PASSED; k++) begin
-        passed_tags_next[p][k] = passed_tags[p][k];
-      end
-      passed_valid_next[p] = passed_valid[p];
+      logic [5:0] fetch_behind;
+      logic [5:0] write_behind;
+      logic write_here;
+      logic [HELD:0] fetch_at;
+      logic [HELD:0] write_at;
+      logic fetch_store;
+      logic write_store;
+      logic [HELD-1:0] set_stay;
+      logic [HELD-1:0] set_advance;
+      logic [HELD-1:0] set_rewind;
+      logic [HELD-1:0] rewind_valid;
 
-      if (advance_row[p]) begin
-        for (int k = 0; k < HELD - 1; k++) begin
-          held_tags_next[p][k] = held_tags[p][k + 1];
+      // rows of the arriving tag words, matched against the held rows and counted from the read row
+      write_here = port_complete[p] && write_port == 2'(p);
+      for (int k = 0; k <= HELD; k++) begin
+        fetch_at[k] = fetch_busy[p] && fetch_row[p] == held_rows[p][k];
+        write_at[k] = write_here && write_place[p].row == held_rows[p][k];
+      end
+      fetch_behind = fetch_row[p] - read_place[p].row;
+      write_behind = write_place[p].row - read_place[p].row;
+
+      // valid flags for each outcome of the issue, chosen by it at the end
+      for (int k = 0; k < HELD; k++) begin
+        set_stay[k] = fetch_at[k] || local_write[p][k] || write_at[k];
+        set_advance[k] = fetch_at[k + 1] || write_at[k + 1];
+        if (k + 1 < HELD) begin
+          set_advance[k] = set_advance[k] || local_write[p][k + 1];
         end
-        held_valid_next[p] = {1'b0, held_valid[p][HELD-1:1]};
-        passed_tags_next[p][0] = held_tags[p][0];
-        for (int k = 1; k < PASSED; k++) begin
-          passed_tags_next[p][k] = passed_tags[p][k - 1];
+        set_rewind[k] = (fetch_busy[p] && fetch_behind == 6'(k))
+                      || (write_here && write_behind == 6'(k));
+        for (int j = 0; j <= k; j++) begin
+          set_rewind[k] = set_rewind[k] || (local_write[p][j] && rows_back[p] == 6'(k - j));
         end
-        passed_valid_next[p] = {passed_valid[p][PASSED-2:0], held_valid[p][0]};
-      end else if (rewind[p] && rows_back[p] != 6'd0) begin
-        // up to four words can be issued past a refused word, so the issue row can be two rows
-        // ahead of the read row, and the rows in between come back from the passed tag words
-        held_valid_next[p] = '0;
-        for (int shift = 1; shift <= PASSED; shift++) begin
-          if (rows_back[p] == 6'(shift)) begin
-            for (int k = 0; k < HELD; k++) begin
-              if (k >= shift) begin
-                held_tags_next[p][k] = held_tags[p][k - shift];
-                held_valid_next[p][k] = held_valid[p][k - shift];
-              end else begin
-                held_tags_next[p][k] = passed_tags[p][shift - 1 - k];
-                held_valid_next[p][k] = passed_valid[p][shift - 1 - k];
-              end
+      end
+
+      // up to four words can be issued past a refused word, so the issue row can be two rows
+      // ahead of the read row, and the rows in between come back from the passed tag words
+      rewind_valid = '0;
+      if (rows_back[p] == 6'd0) begin
+        rewind_valid = held_valid[p];
+      end
+      for (int shift = 1; shift <= PASSED; shift++) begin
+        if (rows_back[p] == 6'(shift)) begin
+          for (int k = 0; k < HELD; k++) begin
+            if (k >= shift) begin
+              rewind_valid[k] = held_valid[p][k - shift];
+            end else begin
+              rewind_valid[k] = passed_valid[p][shift - 1 - k];
             end
           end
         end
-        passed_valid_next[p] = '0;
       end
 
-      offset = fetch_row[p] - issue_row_next[p];
-      if (fetch_busy[p] && offset < 6'(HELD)) begin
-        held_tags_next[p][offset[1:0]] = macro_read_data[fetch_row[p][1:0]][35:0];
-        held_valid_next[p][offset[1:0]] = 1'b1;
+      if (advance_row[p]) begin
+        held_valid_next[p] = {1'b0, held_valid[p][HELD-1:1]} | set_advance;
+        passed_valid_next[p] = {passed_valid[p][PASSED-2:0], held_valid[p][0]};
+      end else if (rewind[p]) begin
+        held_valid_next[p] = rewind_valid | set_rewind;
+        passed_valid_next[p] = rows_back[p] == 6'd0 ? passed_valid[p] : '0;
+      end else begin
+        held_valid_next[p] = held_valid[p] | set_stay;
+        passed_valid_next[p] = passed_valid[p];
       end
 
-      offset = fetch_target[p] - issue_row_next[p];
-      if (fetch_local[p] && offset < 6'(HELD)) begin
-        held_tags_next[p][offset[1:0]] = fetch_pending_hit[p] ? pending_tags[p] : skid_data[fetch_macro[p]][35:0];
-        held_valid_next[p][offset[1:0]] = 1'b1;
+      // a tag word is stored whenever its row can be held in the next cycle, whatever the issue
+      // does, because the spare places of the rows four and five after the held rows hold nothing
+      // that is used
+      // a word for the issue row itself is not stored over a valid one, which may have become a
+      // passed tag word in this cycle
+      if (rewind[p]) begin
+        fetch_store = fetch_busy[p] && fetch_behind < 6'(HELD);
+        write_store = write_here && write_behind < 6'(HELD);
+      end else begin
+        fetch_store = |fetch_at[HELD:1] || (fetch_at[0] && !held_valid[p][0]);
+        write_store = |write_at[HELD:1] || (write_at[0] && !held_valid[p][0]);
       end
 
-      offset = write_place[p].row - issue_row_next[p];
-      if (port_complete[p] && write_port == 2'(p) && offset < 6'(HELD)) begin
-        held_tags_next[p][offset[1:0]] = port_tag_word[p];
-        held_valid_next[p][offset[1:0]] = 1'b1;
+      // a copy is stored for every missing held row that has one, whether or not the fetch
+      // choice takes it, because it is that row's tag word and only the valid flag needs the
+      // choice
+      for (int q = 0; q < SPAN; q++) begin
+        logic [35:0] local_word;
+        logic local_enable;
+        local_word = '0;
+        local_enable = 1'b0;
+        for (int k = 0; k < HELD; k++) begin
+          if (held_rows[p][k][2:0] == 3'(q)) begin
+            local_word = local_word | local_tags[p][k];
+            local_enable = local_enable | (local_hit[p][k] && !held_valid[p][k]);
+          end
+        end
+        if (write_store && write_place[p].row[2:0] == 3'(q)) begin
+          held_tags_next[p][q] = port_tag_word[p];
+        end else if (local_enable) begin
+          held_tags_next[p][q] = local_word;
+        end else if (fetch_store && fetch_row[p][2:0] == 3'(q)) begin
+          held_tags_next[p][q] = macro_read_data[fetch_row[p][1:0]][35:0];
+        end else begin
+          held_tags_next[p][q] = held_tags[p][q];
+        end
       end
     end
   end
@@ -744,8 +825,8 @@ module eos_packet_fifo
       if (gf_valid[0] && write_port == 2'(p) && defer) begin
         pending_tags[p] <= tags_with0;
       end
-      for (int k = 0; k < PASSED; k++) begin
-        passed_tags[p][k] <= passed_tags_next[p][k];
+      for (int q = 0; q < SPAN; q++) begin
+        held_tags[p][q] <= held_tags_next[p][q];
       end
     end
   end
@@ -760,11 +841,8 @@ module eos_packet_fifo
         issue_macro[p] <= data_macro('0);
         stored[p] <= '0;
         unissued[p] <= '0;
-        for (int k = 0; k < HELD; k++) begin
-          held_tags[p][k] <= '0;
-        end
         held_valid[p] <= '0;
-        for (int k = 0; k < HELD; k++) begin
+        for (int k = 0; k <= HELD; k++) begin
           held_rows[p][k] <= 6'(k);
         end
         passed_valid[p] <= '0;
@@ -809,13 +887,10 @@ module eos_packet_fifo
           read_place[p] <= advance(read_place[p]);
         end
 
-        for (int k = 0; k < HELD; k++) begin
-          held_tags[p][k] <= held_tags_next[p][k];
-        end
         held_valid[p] <= held_valid_next[p];
 
         // rows of the held tag words kept as registers, off the tag read selection
-        for (int k = 0; k < HELD; k++) begin
+        for (int k = 0; k <= HELD; k++) begin
           if (rewind[p]) begin
             held_rows[p][k] <= read_place[p].row + 6'(k);
           end else if (advance_row[p]) begin
