@@ -296,7 +296,7 @@ module eos_packet_fifo
         logic skid_busy;
         logic skid_hit;
         macro = held_rows[p][k][1:0];
-        pending_hit[p][k] = tag_pending[p] && held_rows[p][k] == write_place[p].row - 6'd1;
+        pending_hit[p][k] = tag_pending[p] && held_rows[p][k + 1] == write_place[p].row;
         skid_busy = 1'b0;
         skid_hit = 1'b0;
         local_tags[p][k] = pending_tags[p];
@@ -715,8 +715,6 @@ module eos_packet_fifo
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [5:0] fetch_behind;
-      logic [5:0] write_behind;
       logic write_here;
       logic [HELD:0] fetch_at;
       logic [HELD:0] write_at;
@@ -727,14 +725,14 @@ module eos_packet_fifo
       logic [HELD-1:0] set_rewind;
       logic [HELD-1:0] rewind_valid;
 
-      // rows of the arriving tag words, matched against the held rows and counted from the read row
+      // rows of the arriving tag words, matched against the held rows
+      // a word arriving from a tag read or from the write side is never for a row before the issue
+      // row, so after a return of the issue pointer its offset is its match plus the rows returned
       write_here = port_complete[p] && write_port == 2'(p);
       for (int k = 0; k <= HELD; k++) begin
         fetch_at[k] = fetch_busy[p] && fetch_row[p] == held_rows[p][k];
         write_at[k] = write_here && write_place[p].row == held_rows[p][k];
       end
-      fetch_behind = fetch_row[p] - read_place[p].row;
-      write_behind = write_place[p].row - read_place[p].row;
 
       // valid flags for each outcome of the issue, chosen by it at the end
       for (int k = 0; k < HELD; k++) begin
@@ -743,10 +741,10 @@ module eos_packet_fifo
         if (k + 1 < HELD) begin
           set_advance[k] = set_advance[k] || local_write[p][k + 1];
         end
-        set_rewind[k] = (fetch_busy[p] && fetch_behind == 6'(k))
-                      || (write_here && write_behind == 6'(k));
+        set_rewind[k] = 1'b0;
         for (int j = 0; j <= k; j++) begin
-          set_rewind[k] = set_rewind[k] || (local_write[p][j] && rows_back[p] == 6'(k - j));
+          set_rewind[k] = set_rewind[k]
+                        || ((fetch_at[j] || local_write[p][j] || write_at[j]) && rows_back[p] == 6'(k - j));
         end
       end
 
@@ -780,17 +778,11 @@ module eos_packet_fifo
       end
 
       // a tag word is stored whenever its row can be held in the next cycle, whatever the issue
-      // does, because the spare places of the rows four and five after the held rows hold nothing
-      // that is used
+      // does, because the places it can reach beyond the rows held next hold nothing that is used
       // a word for the issue row itself is not stored over a valid one, which may have become a
       // passed tag word in this cycle
-      if (rewind[p]) begin
-        fetch_store = fetch_busy[p] && fetch_behind < 6'(HELD);
-        write_store = write_here && write_behind < 6'(HELD);
-      end else begin
-        fetch_store = |fetch_at[HELD:1] || (fetch_at[0] && !held_valid[p][0]);
-        write_store = |write_at[HELD:1] || (write_at[0] && !held_valid[p][0]);
-      end
+      fetch_store = |fetch_at[HELD:1] || (fetch_at[0] && !held_valid[p][0]);
+      write_store = |write_at[HELD:1] || (write_at[0] && !held_valid[p][0]);
 
       // a copy is stored for every missing held row that has one, whether or not the fetch
       // choice takes it, because it is that row's tag word and only the valid flag needs the
