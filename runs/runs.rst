@@ -23,6 +23,9 @@ before the uncommitted RTL that the run read.
    lane placement 5, f614a71, placement, +42.1, 0, n/a, not run, not run, n/a
    lane placement 6, a60b4fd, placement, +3.2, 0, +11.4, not run, not run, n/a
    top placement 2, 2f4662b, placement, -390.4, "-145,258", not read, not run, not run, n/a
+   top placement 3, 3c77f3c, placement, -567.3, "-50,861", not read, not run, not run, n/a
+   top placement A, 3c77f3c, placement, -122.5, "-22,677", not read, not run, not run, n/a
+   top placement 4, edd0f27, placement, -186.5, "-83,529", not read, not run, not run, n/a
    lane clock tree 3, c618681, clock tree (SLVT), +3.0, 0, +9.9, n/a, not run, "8,487"
    lane global route 2, c618681, global route, +1.3, 0, +10.0, 0, not run, "8,514"
    lane detailed route 2, c618681, final report, -8.1, -8.1, +3.4, 0, "0 after 7 passes (19,342 after the first)", "8,514"
@@ -36,6 +39,7 @@ before the uncommitted RTL that the run read.
    bench 4, 9cd8c7a, "4 of 6 pass (workload, groups, idle, resets), drain 8.06 bytes per cycle"
    bench 5, 3eb2212, "6 of 8 pass (lcas and rebuilds fail), drain 8.06 bytes per cycle, 843 s"
    bench 6, 7cedf89, "7 of 8 pass (lcas fails on other_group_early), 818 s"
+   bench 7, bb2ffdb, "8 of 8 pass, drain 8.06 bytes per cycle, 865 s"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:
@@ -51,6 +55,8 @@ the views of that lane. The records:
   why the top takes the lane's views after its clock tree
 - bench-2-2026-12-20: the pointer interpreter, the lcas run's fault, run
   lengths, the model-checking cases and a trial of the lane's mutants
+- top-place-4-2026-12-20: top placements 3, A and 4, the port nets to the
+  lanes, and the FIFO, LCAS sink and read controller paths that remained
 - lane-route-2-2026-12-20: why the lane's first detailed route did not
   converge, and the grid, scan enable and layer changes of the second
 
