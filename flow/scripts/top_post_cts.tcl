@@ -7,20 +7,11 @@ foreach entry $::sram_clock_pins {
   puts "$sram on [$net getName]"
 }
 
-# port budgets from the built tree
-# The SDC sets each port's delay against the mean arrival of its clock,
-# which is only known now. SDC_FILE is no longer set at this stage.
-set ::clock_tree_built 1
-read_sdc $::env(EOS_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
 
-# lanes level with the top's registers
-# The builder balances a lane's pin against the latest register in the
-# lane's view, which leaves the lane's registers on average ahead of the
-# top's. Buffers in front of each pin bring the lane's mean, taken midway
-# between its view's earliest and latest register, to the top's mean at
-# the slow corner.
+# lanes' view
+# Each lane's registers are taken to sit midway between the earliest and
+# the latest register of its view.
 foreach file $::env(SLOW_LIB_FILES) {
   if {[string match *eos_lane_slow.lib $file]} {
     set channel [open $file]
@@ -30,14 +21,90 @@ foreach file $::env(SLOW_LIB_FILES) {
 }
 regexp {pin\("core_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $view -> earliest latest
 set lane_mean [expr {($earliest + $latest) / 2}]
-set target [expr {[mean_clock_arrival core_clk slow] - $lane_mean}]
-puts [format "lane pins: lane mean %.1f ps, pin target %.1f ps" $lane_mean $target]
-
 proc lane_pin_arrival {pin} {
   sta::worst_slack_cmd max
   set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk]
   return [expr {[dict get $corners slow] * 1e12}]
 }
+
+# delay chains cut back
+# The builder balances each lane's pin by the latest register in the
+# lane's view and then delays every top branch to match, so that the
+# chains in front of the root gates and the ungated registers share a
+# common part that only adds insertion. That part is removed, as far as
+# the latest lane's registers stay within 50 ps of the top's mean, half
+# the skew allowed across the hierarchy.
+proc delay_chain {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $chain
+    }
+    if {[string match *delaybuf* [[$driver getInst] getName]]} {
+      lappend chain [$driver getInst]
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm Y] getNet]
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+}
+
+set block [ord::get_db_block]
+set chains {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend chains [delay_chain [$inst findITerm CLK]]
+  } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+    lappend chains [delay_chain [$inst findITerm A]]
+  }
+}
+set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set top_mean [mean_clock_arrival core_clk slow]
+set lane_latest 0.0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == eos_lane"] -filter "name == core_clk"] {
+  set lane_latest [expr {max($lane_latest, [lane_pin_arrival $pin] + $lane_mean)}]
+}
+set longest [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $chains] 0]
+set step [expr {([lane_pin_arrival [get_pins [[lindex $longest 0] getName]/Y]] - [lane_pin_arrival [get_pins [[lindex $longest end] getName]/A]]) / [llength $longest]}]
+set cut [expr {min($shortest, max(0, int(($top_mean - $lane_latest + 50) / $step)))}]
+puts [format "delay chains of %s buffers, %.1f ps each, top mean %.1f ps, latest lane %.1f ps: %d cut" \
+  [lmap chain $chains {llength $chain}] $step $top_mean $lane_latest $cut]
+foreach chain $chains {
+  foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
+    remove_clock_buffer $inst
+  }
+}
+estimate_parasitics -placement
+
+# port budgets from the built tree
+# The SDC sets each port's delay against the mean arrival of its clock,
+# which is only known now. SDC_FILE is no longer set at this stage.
+set ::clock_tree_built 1
+read_sdc $::env(EOS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# lanes level with the top's registers
+# A lane whose registers are still ahead of the top's mean at the slow
+# corner gets buffers in front of its pin.
+set target [expr {[mean_clock_arrival core_clk slow] - $lane_mean}]
+puts [format "lane pins: lane mean %.1f ps, pin target %.1f ps" $lane_mean $target]
 
 # insert_buffer crashed on these pins (makeNewInstName), so the buffers
 # are made in the database.
