@@ -54,6 +54,8 @@ step lock signoff lock
 step model-tests python3 -m pytest -q model/tests
 step top-function signoff run signoff/eos_top.toml --only lock,design,bench --out build/ci/eos_top.function
 step lane-function signoff run signoff/eos_lane.toml --only lock,design,bench --out build/ci/eos_lane.function
+step top-coverage signoff run signoff/eos_top.toml --only coverage -j 4 --out build/ci/eos_top.coverage
+step lane-coverage signoff run signoff/eos_lane.toml --only coverage -j 4 --out build/ci/eos_lane.coverage
 step lane-flow make --no-print-directory lane-place
 step lane-early signoff run signoff/eos_lane.toml --early build/eos_lane/results/asap7/eos_lane/base/3_place.odb --out build/ci/eos_lane.early
 step lane-floorplan own floorplan_lane make --no-print-directory lane-check
