@@ -176,3 +176,8 @@ the final database, because the outline is sized from the scan netlist
 without the clock tree (232 um2) and the hold buffers (143 um2), while the
 specification counts the clock tree in the lane's area. The outline was not
 changed.
+
+.. image:: eos_lane_routed.png
+
+The routed lane, layers M1 to M6, drawn from its GDS by
+``scripts/layout_picture.py``.

@@ -26,6 +26,10 @@ before the uncommitted RTL that the run read.
    top placement 3, 3c77f3c, placement, -567.3, "-50,861", not read, not run, not run, n/a
    top placement A, 3c77f3c, placement, -122.5, "-22,677", not read, not run, not run, n/a
    top placement 4, edd0f27, placement, -186.5, "-83,529", not read, not run, not run, n/a
+   top clock tree A, 3c77f3c, "clock tree, repair stopped", -67.2, "-40,900", not read, "259 (trial route, 3 passes)", not run, n/a
+   top clock tree 4, edd0f27, "clock tree, repair stopped", -161.3, "-95,200", not read, not run, not run, n/a
+   top placement 5, 528d876, placement, -23.9, -560, not read, not run, not run, n/a
+   lane placement 7, 3748651, placement, -22.2, -169, +11.9, not run, not run, n/a
    lane clock tree 3, c618681, clock tree (SLVT), +3.0, 0, +9.9, n/a, not run, "8,487"
    lane global route 2, c618681, global route, +1.3, 0, +10.0, 0, not run, "8,514"
    lane detailed route 2, c618681, final report, -8.1, -8.1, +3.4, 0, "0 after 7 passes (19,342 after the first)", "8,514"
@@ -40,6 +44,7 @@ before the uncommitted RTL that the run read.
    bench 5, 3eb2212, "6 of 8 pass (lcas and rebuilds fail), drain 8.06 bytes per cycle, 843 s"
    bench 6, 7cedf89, "7 of 8 pass (lcas fails on other_group_early), 818 s"
    bench 7, bb2ffdb, "8 of 8 pass, drain 8.06 bytes per cycle, 865 s"
+   bench 8, 528d876, "8 of 8 pass, drain 8.07 bytes per cycle, 8.02 stalled, 1,134 s; coverage 98.5% of lines, 96.8% of branches"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:
@@ -55,11 +60,16 @@ the views of that lane. The records:
   why the top takes the lane's views after its clock tree
 - bench-2-2026-12-20: the pointer interpreter, the lcas run's fault, run
   lengths, the model-checking cases and a trial of the lane's mutants
-- top-place-4-2026-12-20: top placements 3, A and 4, the port nets to the
+- top-cts-2026-12-20: the top's clock tree and the congestion over the
+  north bank row, on placements A and 4
+- top-place-4-2026-12-20: top placements 3, A, 4 and 5, the port nets to the
   lanes, and the FIFO, LCAS sink and read controller paths that remained
 - lane-route-2-2026-12-20: why the lane's first detailed route did not
   converge, and the grid, scan enable and layer changes of the second
 
+Lane placement 7 is the placed lane of a clean clone, made by the CI's
+flow steps with the grid and scan enable changes of the lane's second
+detailed route, and read with ``report_worst_slack`` at 4 threads.
 Lane placements 5 and 6 were read with ``report_worst_slack`` on the placed
 database at 4 threads; between them, 9d61f7d and 1fefad6 gave +10.7 and
 +17.9 ps. Top placement 2 is read with views of the lane after its clock tree

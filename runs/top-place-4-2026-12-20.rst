@@ -1,7 +1,7 @@
-eos_top placements 3, A and 4
-=============================
+eos_top placements 3, A, 4 and 5
+================================
 
-The top was placed three more times at the slow corner with ideal clocks and
+The top was placed four more times at the slow corner with ideal clocks and
 placement parasitics, on views of the lane of 3c77f3c after its clock tree
 (the lane's RTL changed since only in its register tables). The failing paths
 are counted by unit with ``make top-units``.
@@ -82,23 +82,45 @@ against 889.4 ps required. The unit-level estimate for this path had read
 ``update_fail``, and in the read controller one control flop drives 180
 loads before 10 levels into ``rq_read``.
 
-+------------------------------+-------------+-------------+-------------+
-|                              | placement 3 | placement A | placement 4 |
-+==============================+=============+=============+=============+
-| RTL                          | 3c77f3c     | 3c77f3c     | edd0f27     |
-+------------------------------+-------------+-------------+-------------+
-| worst slack (ps)             | -567.3      | -122.5      | -186.5      |
-+------------------------------+-------------+-------------+-------------+
-| TNS (ns)                     | -50.9       | -22.7       | -83.5       |
-+------------------------------+-------------+-------------+-------------+
-| FIFO SRAM pins (ps)          | -209.3      | -122.5      | passes      |
-+------------------------------+-------------+-------------+-------------+
-| bank writers (ps)            | -82.7       | -34.0       | passes      |
-+------------------------------+-------------+-------------+-------------+
-| tiles over capacity (GPL)    | 23.55%      | 23.42%      | 23.01%      |
-+------------------------------+-------------+-------------+-------------+
-| global placement time        | 35.8 min    | 34.2 min    | 44.7 min    |
-+------------------------------+-------------+-------------+-------------+
+Placement 5 (528d876)
+---------------------
+
+The FIFO's held tag words now stay in place by row modulo eight, so that the
+issue decision sets only valid flags (fe6f71f, f49a240). The LCAS sink takes
+its member selects from one-hot registers loaded with the read job, and the
+read controller keeps the fields of the step being requested in registers of
+their own instead of reading the ring at ``issue_index`` (fcb3531,
+d54c6ae). Global placement keeps cells out of the north bank row's ends
+(the top clock tree record). The synthesized top holds 190,991 cells::
+
+  worst slack max -23.86
+  tns max -559.78
+  UNIT u_read -> u_read                     n     22 worst    -23.9
+  UNIT u_fifo -> u_fifo                     n     53 worst     -9.9
+  UNIT u_gfp -> u_fifo                      n      4 worst     -8.2
+
+The worst path runs from ``judge_high[3]`` in the read controller through
+19 cells to a group's ``avail`` flags, 907.8 ps against 883.9 ps required.
+The top is within 47 ps of the period at placement, the bound that the
+trial netlist sets.
+
++--------------------------+-------------+-------------+-------------+-------------+
+|                          | placement 3 | placement A | placement 4 | placement 5 |
++==========================+=============+=============+=============+=============+
+| RTL                      | 3c77f3c     | 3c77f3c     | edd0f27     | 528d876     |
++--------------------------+-------------+-------------+-------------+-------------+
+| worst slack (ps)         | -567.3      | -122.5      | -186.5      | -23.9       |
++--------------------------+-------------+-------------+-------------+-------------+
+| TNS (ns)                 | -50.9       | -22.7       | -83.5       | -0.56       |
++--------------------------+-------------+-------------+-------------+-------------+
+| FIFO SRAM pins (ps)      | -209.3      | -122.5      | passes      | passes      |
++--------------------------+-------------+-------------+-------------+-------------+
+| bank writers (ps)        | -82.7       | -34.0       | passes      | passes      |
++--------------------------+-------------+-------------+-------------+-------------+
+| tiles over capacity      | 23.55%      | 23.42%      | 23.01%      | 22.44%      |
++--------------------------+-------------+-------------+-------------+-------------+
+| global placement time    | 35.8 min    | 34.2 min    | 44.7 min    | 26.1 min    |
++--------------------------+-------------+-------------+-------------+-------------+
 
 Global placement used about 1.5 cores whatever the thread count (8 and 4).
 
@@ -106,4 +128,6 @@ Not checked
 -----------
 
 Hold, the fast corner and the shift mode were not read on these placements.
-No global route of these placements finished in the time of this record.
+Placement 5 was not taken through a clock tree or a global route; the top
+clock tree record gives those stages on placements A and 4. The lane's views
+are those of 3c77f3c after its clock tree for every placement here.

@@ -9,23 +9,23 @@ is built in ASAP7 at a 1.0625 GHz core clock (941 ps) as a top level,
 `eos_top`, holding four copies of one hardened partition, `eos_lane`, and 22
 SRAMs.
 
-![eos_top after placement: the four lanes in the west column, the banks in two rows, the FIFOs by the east edge](runs/eos_top_placed.png)
+![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 2, c618681)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names.
+`runs/` records, on the commits that each row names, the latest 3748651.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | not met. Lane: +3.2 ps setup at placement; +0.13 ps setup and +10.0 ps hold after its clock tree and global route (older RTL). Top: -390.4 ps setup at placement, read on views of the lane after its clock tree; the read path itself at -70.3 ps. Placement 3 of the fixes that followed was still running at this commit, its global placement estimating -268.8 ps | lane placement 6, a60b4fd; lane global route 1, f9231f7; top placement 2, 2f4662b; top placement 3, 3c77f3c |
-| VCAT payload released per core cycle at least 7.95 bytes | 8.06 bytes per cycle in the workload drain on four ports, 8.00 with all groups on one port and the MAC ready 999 cycles in 1,000 | bench run workload under `signoff`, bb2ffdb |
-| about 24,000 cells per lane and 18,000 of the top's own | lane 60,456 logic cells after placement (10,022 scan flops), top 172,027 synthesized cells, at GROUPS 4; the planned size is corrected to these | CI run of 3c77f3c; top synthesis of 3c77f3c; sizing record |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | not met. Lane, routed with no DRC violation: setup -8.1 ps on one endpoint (the root clock gate's enable), hold +3.4 ps, in the flow's final report. Top at placement, slow corner, ideal clocks: -23.9 ps setup (TNS -0.56 ns), in the read controller. Lane at placement on a clean clone: -22.2 ps. Both within 47 ps of the period | lane detailed route 2, c618681; top placement 5, 528d876; lane placement 7, 3748651 |
+| VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports, 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 | bench under `signoff`, 528d876 |
+| about 24,000 cells per lane and 18,000 of the top's own | lane 60,456 logic cells after placement (10,022 scan flops), top 190,991 synthesized cells, at GROUPS 4; the planned size is corrected to these | CI run of 3c77f3c; top synthesis of 528d876; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
-| partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; 59.8% and 53.7% after placement, 64.5% in a lane after a trial clock tree | lane placement 4 and top placement 1, d31b246; own check, f9231f7 |
+| partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; the lane at 60.1% after placement and 63.25% after global route, above the check's band of 4 points, because the outline leaves out the clock tree and hold buffers | lane detailed route 2, c618681; top placement 1, d31b246 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
-| SLVT at most 32% of cells | lane: 0% after placement, 515 SLVT clock buffers after its tree | own check, f9231f7; lane clock tree 2 |
-| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane only, with placement parasitics: core_clk 290.6 ps mean insertion, 34.9 ps skew at the slow corner; rx_clk 173 ps, 8 ps. Not measured across the hierarchy | lane clock tree 2, f9231f7 |
+| SLVT at most 32% of cells | lane: 0% after placement, SLVT clock buffers after its tree | own check, f9231f7; lane clock tree 2 |
+| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, on its tree with placement parasitics: core_clk 316.0 ps mean insertion and 56.7 ps skew with clock wires at M5's resistance (362.4 ps and 92.8 ps at the platform's), rx_clk 184 ps and 17 ps. Top, a trial tree on placement 4: mean insertion 624.2 ps, 82.7 ps within the GFP branch, the lanes' registers 9 to 28 ps after the top's mean; not measured on routed databases | lane detailed route 2, c618681; top clock tree record, edd0f27 |
 | Gray pointer buses under 700 ps, spread under 250 ps | 185.9 ps longest, 48.1 ps spread, placed lane with placement parasitics | own check, f9231f7 |
 | idle power at most 15% of full load | not measured | |
 | static IR drop at most 3% per rail | not measured | |
@@ -36,43 +36,46 @@ Closed: the lock of the limits, the design description checks and the
 early sign-off runs (constraints, exceptions, taps) of both levels, the
 floorplan and scan check of both placed levels, the reference model's tests,
 the Murphi models of the LCAS sink (`make model`), the scan shift simulation
-of the placed lane (32 chains, 10,022 flops, CI run of 3c77f3c) and the
-four-state simulation of the RTL.
+of the placed lane (32 chains, 10,022 flops, CI run of 3c77f3c), the
+four-state simulation of the RTL, and the testbench (all eight runs of the
+top and six of the lane pass under `signoff`; 16 of 16 items on 528d876),
+and coverage: the top's runs reach 98.5% of the RTL's lines and 96.8% of
+its branches (528d876), the lane's 95.5% and 94.5% (c618681), both in CI.
+The lane routes with no DRC violation and streams its GDS (c618681).
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- Testbench: all eight runs pass under `signoff` on bb2ffdb. The
-  model-checking case late_packet is not built, because the line source
-  cannot change a member's path delay during a failure, and neither is the
-  review case S2.
-- Timing: the top misses 941 ps. Its read path was rebuilt so that the
-  bank writers decide a cycle ahead and no grant returns in the cycle of its
-  request (the read-path record), which took it from -677.8 ps to -70.3 ps at
-  placement 2. That placement then showed the client port
-  (`client_ready` to the FIFO's tag words, -390.4 ps), the FIFO's SRAM
-  address (-128.2 ps) and GFP's FCS event (-127.4 ps). The read path and
-  client port were reworked again, with estimates of +41 ps or better for
-  the read path, and the FIFO's SRAM address is still about -67 ps in the
-  estimate. Placement 3 of that RTL had not finished at this commit. The
-  lane meets placement with +3.2 ps.
+- Timing at the top: placed, it misses 941 ps by 23.9 ps (placement 5,
+  528d876), after the FIFO, LCAS sink and read controller paths that
+  placement 4 showed were rebuilt (the record of top placements). The clock tree and global route
+  stages of the top are written (the top clock tree record) and were tried
+  on placements A and 4. A global route of a placement with the north bank
+  row kept clear and M6 and M7 given their tracks left 11 gcells over
+  capacity, along the lanes' east edge. After a trial tree, the root clock
+  gates' enables fail by up to 528 ps on the reset term, which needs an
+  exception with an assertion or a synchronizer flop clocked ahead of the
+  tree; no timing repair after the tree has finished at the top.
+- The lane misses setup by 8.1 ps after routing, at its root clock gate's
+  enable. Its utilization is above the check's band after routing, and
+  `rx_fs` is read by nothing in the lane, although the specification's
+  Framer section uses it as a hint. A gate-level run from a random start
+  stops on the bank writer's overflow assertion before its reset has taken
+  hold.
 - Size: both levels are far above the planned size (the sizing record), and
   the top's synthesized netlist is above the `size` bar.
-- Layout: the lane has been through its clock tree and global route without
-  overflow (older RTL), but its first detailed-route pass left 28,917
-  violations on M2 and M3 and was not finished. No level has been routed,
-  streamed or signed off whole, and the views that the top uses come from
-  the lane after its clock tree. `scan_en` of the lane had no buffer tree in
-  that run. The flow now leaves it free of case analysis, and in the lane
-  of 3c77f3c after its clock tree the port drives one buffer.
-- Not yet run: flat timing, clock skew and insertion across the hierarchy,
-  idle power and IR drop, and `make signoff`. The own checks for these are
-  written (`checks/`) where a database exists to read.
-- Mutants, coverage and gate-level simulation are not in CI. The eight bench
-  runs take 865 s together under `signoff` (bb2ffdb), against the 40 s that
-  it advises for gate-level simulation and mutants. A trial of the lane's
-  mutants on bb2ffdb caught 13 of 30 and 12 of 20 (bars 26 and 14). The
-  top's trial judged no mutant, because every run fails on the mutant flow's
-  Yosys copy of the top with no mutant on; the cause is not found yet.
+- Mutants: the lane's six runs catch 21 of 30 and 14 of 20 (bars 26 and 14,
+  953a107); they run in CI. The top's draw is not run whole: its Yosys copy
+  now passes every run, but a surviving mutant costs about 2,200
+  thread-seconds of runs, so the draw would take about 2.5 h at 12 threads.
+  The runs take 1,134 s together under `signoff` (528d876) against the 40 s
+  that it advises.
+- Not yet run: the top's detailed route and GDS, flat timing, clock skew and
+  insertion across the hierarchy on routed databases, idle power and IR
+  drop, `signoff` whole on the top, and `make signoff`. RTL freeze is not
+  declared, because the top's timing still calls for RTL changes.
+- The testbench has no case for the model-checking counterexample
+  late_packet (the line source cannot change a member's path delay during
+  a failure) nor for review case S2.
 - Sink rule 8 is built, but how long a group can be held is not bounded by
   its window, an open question of the specification.
 - The locked planned size of the partition (48,000 cells) and of the top
@@ -108,14 +111,15 @@ from the package registries.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench` on both levels, the lane through placement with `signoff run --early`, the floorplan check, the scan shift simulation and the SLVT, utilization and Gray bus checks, the four-state simulation of the RTL, and the top's synthesis with `signoff run --early` |
+| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench` on both levels, the lane's mutants, coverage of both levels, the lane through placement with `signoff run --early`, the floorplan check, the scan shift simulation and the SLVT, utilization and Gray bus checks, the four-state simulation of the RTL, and the top's synthesis with `signoff run --early` |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `scripts/bench.sh RUN...` | one or more bench runs outside `signoff`, for example `scripts/bench.sh "+test=lcas +rx_ps=2070"` |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane`; `lane-views` writes the abstract and one timing view per corner from the routed lane |
 | `make lane-views-cts` | the lane's views after its clock tree, for placing the top before the lane is routed |
-| `make top-synth`, `top-floorplan`, `top-place` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
+| `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation), each ending in `CHECK name PASS` or `FAIL` |
 
