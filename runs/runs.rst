@@ -44,7 +44,7 @@ before the uncommitted RTL that the run read.
    bench 5, 3eb2212, "6 of 8 pass (lcas and rebuilds fail), drain 8.06 bytes per cycle, 843 s"
    bench 6, 7cedf89, "7 of 8 pass (lcas fails on other_group_early), 818 s"
    bench 7, bb2ffdb, "8 of 8 pass, drain 8.06 bytes per cycle, 865 s"
-   bench 8, 528d876, "8 of 8 pass, drain 8.07 bytes per cycle, 8.02 stalled, 1,134 s; coverage 98.5% of lines, 96.8% of branches"
+   bench 8, 528d876, "8 of 8 pass, drain 8.07 bytes per cycle, 8.02 stalled, 1,134 s; coverage 98.5% of lines, 96.8% of branches; the lane's six runs 98.9% and 97.7% of the lane (3155485)"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:

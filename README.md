@@ -40,7 +40,8 @@ of the placed lane (32 chains, 10,022 flops, CI run of 3c77f3c), the
 four-state simulation of the RTL, and the testbench (all eight runs of the
 top and six of the lane pass under `signoff`; 16 of 16 items on 528d876),
 and coverage: the top's runs reach 98.5% of the RTL's lines and 96.8% of
-its branches (528d876), the lane's 95.5% and 94.5% (c618681), both in CI.
+its branches (528d876), the lane's six runs 98.9% and 97.7% of the lane's
+RTL (3155485), both in CI.
 The lane routes with no DRC violation and streams its GDS (c618681).
 
 Open, each with its figure in `signoff/pending` where a check measures it:
