@@ -19,7 +19,7 @@ top_results = $(FLOW_BUILD)/eos_top/results/asap7/eos_top/base
 lane_netlist = -o $(abspath $(lane_results))/1_1_yosys_canonicalize.rtlil
 top_netlist = -o $(abspath $(top_results))/1_1_yosys_canonicalize.rtlil
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-views-cts
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-views-cts
 .PHONY: lane-check lane-early
 .PHONY: top-synth top-floorplan top-place top-units top-check top-early flow-ci
 .PHONY: top-cts top-grt top-route top-final
@@ -53,7 +53,17 @@ $(lane_results)/5_1_shift_hold.done: $(lane_results)/5_1_grt.odb
 lane-route: lane-grt
 	$(call orfs,eos_lane) $(lane_netlist) route
 
-lane-final: lane-route
+# The routed lane is repaired for setup by sizing, legalized and rerouted
+# where it changed. Its database replaces 5_route.odb, which the finish
+# stage reads.
+lane-eco: lane-route
+	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/5_4_eco.odb
+
+$(lane_results)/5_4_eco.odb: $(lane_results)/5_3_fillcell.odb
+	$(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/lane_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(lane_results)/5_route.odb
+
+lane-final: lane-eco
 	$(call orfs,eos_lane) $(lane_netlist) finish
 
 # The views come from the routed database and an SDC without
