@@ -30,10 +30,27 @@ proc report_corners {} {
 }
 report_corners
 
+proc cell_sites {} {
+  set sites [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] == "CORE_SPACER" } {
+      continue
+    }
+    dict set sites [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
+      [[$inst getMaster] getWidth]]
+  }
+  return $sites
+}
+
 # setup by sizing only
 # Fillers are taken out so that a larger cell finds room, and put back
 # after legalization.
+set sites_before [cell_sites]
 remove_fillers
+
+# The resizer reports changed nets to the global router, so the router's
+# incremental mode must be open. It is never closed: closing it reroutes
+# those nets and drops their detailed wires.
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -verbose
@@ -45,16 +62,95 @@ report_corners
 detailed_placement
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# changed nets only
-# The detailed router keeps the routing it finds and reroutes only nets
-# whose guides or pins changed.
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-check_placement
-if { ![design_is_routed] } {
+# changed cells
+# A cell that keeps its place and width has the same pins and blockages in
+# every Vt of the kit, so its routing stands. detailed_route on a routed
+# database reroutes every region and, in this OpenROAD, left 694,085
+# violations at 40% of its first pass, so a moved or resized cell stops
+# the stage instead.
+set sites_after [cell_sites]
+set swapped {}
+set moved {}
+dict for {name site} $sites_after {
+  if { ![dict exists $sites_before $name] } {
+    lappend moved $name
+    continue
+  }
+  lassign [dict get $sites_before $name] location master width
+  lassign $site new_location new_master new_width
+  if { $location != $new_location || $width != $new_width } {
+    lappend moved $name
+  } elseif { $master != $new_master } {
+    lappend swapped $name
+    puts "swapped $name $master -> $new_master"
+  }
+}
+puts "eco: [llength $swapped] cells swapped in place, [llength $moved] moved, resized or added"
+if { [llength $moved] > 0 } {
+  error "ECO moved or resized cells: [lrange $moved 0 9]"
+}
+
+# routing check about the swapped cells
+# The router's checker finds thousands of violations on this database that
+# the router did not report, and two runs over one window differ by a few.
+# So each swapped cell is checked against its old master in the same
+# window, counting only violations on the cell or its nets.
+proc count_violations {file sources} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach line [split $text "\n"] {
+    if { ![string match "*srcs:*" $line] } {
+      continue
+    }
+    if { $sources == {} } {
+      incr count
+      continue
+    }
+    foreach source $sources {
+      if { [lsearch -exact [lrange $line 1 end] $source] >= 0 } {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+set margin [ord::microns_to_dbu 5]
+set index 0
+foreach name $swapped {
+  set inst [[ord::get_db_block] findInst $name]
+  set sources [list "inst:$name"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      lappend sources "net:[$net getName]"
+    }
+  }
+  set box [$inst getBBox]
+  set window [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+  set new_master [$inst getMaster]
+  set old_master [[ord::get_db] findMaster [lindex [dict get $sites_before $name] 1]]
+  set report $::env(REPORTS_DIR)/5_4_eco_drc_$index
+  $inst swapMaster $old_master
+  drt::check_drc -box $window -output_file $report.before.rpt
+  $inst swapMaster $new_master
+  drt::check_drc -box $window -output_file $report.rpt
+  set before [count_violations $report.before.rpt $sources]
+  set after [count_violations $report.rpt $sources]
+  puts "eco: $name window $window, sources $sources"
+  puts "eco: checker violations on them $before with [$old_master getName], $after with [$new_master getName]"
+  puts "eco: all checker violations [count_violations $report.before.rpt {}] and [count_violations $report.rpt {}]"
+  if { $after > $before } {
+    error "ECO swap of $name adds routing violations"
+  }
+  incr index
+}
+if { ![design_is_routed -verbose] } {
   error "ECO left unrouted nets"
 }
 
