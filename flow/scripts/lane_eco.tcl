@@ -119,6 +119,31 @@ proc count_violations {file sources} {
   return $count
 }
 
+# routed wires
+# The resizer drops the wires of every net on a cell it swaps, although a
+# swap in place leaves their geometry valid. They are copied back from the
+# routed database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+set routed_block [[$routed getChip] getBlock]
+
+proc restore_wires {} {
+  set restored 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] != "NULL" } {
+      continue
+    }
+    set source [$::routed_block findNet [$net getName]]
+    if { $source == "NULL" || [$source getWire] == "NULL" } {
+      continue
+    }
+    [odb::dbWire_create $net] append [$source getWire]
+    incr restored
+  }
+  return $restored
+}
+puts "eco: wires restored on [restore_wires] nets"
+
 set margin [ord::microns_to_dbu 5]
 set index 0
 foreach name $swapped {
@@ -136,10 +161,12 @@ foreach name $swapped {
   set new_master [$inst getMaster]
   set old_master [[ord::get_db] findMaster [lindex [dict get $sites_before $name] 1]]
   set report $::env(REPORTS_DIR)/5_4_eco_drc_$index
+  drt::check_drc -box $window -output_file $report.rpt
   $inst swapMaster $old_master
+  restore_wires
   drt::check_drc -box $window -output_file $report.before.rpt
   $inst swapMaster $new_master
-  drt::check_drc -box $window -output_file $report.rpt
+  restore_wires
   set before [count_violations $report.before.rpt $sources]
   set after [count_violations $report.rpt $sources]
   puts "eco: $name window $window, sources $sources"
