@@ -48,9 +48,9 @@ proc cell_sites {} {
 set sites_before [cell_sites]
 remove_fillers
 
-# The resizer reports changed nets to the global router, so the router's
-# incremental mode must be open. It is never closed: closing it reroutes
-# those nets and drops their detailed wires.
+# The resizer reports changed nets to the global router, and crashes in
+# that call unless the router's incremental mode is open. The mode is left
+# open, since no net is globally rerouted.
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -verbose
@@ -120,7 +120,7 @@ proc count_violations {file sources} {
 }
 
 # routed wires
-# The resizer drops the wires of every net on a cell it swaps, although a
+# The repair drops the wires of every net on a cell it swaps, although a
 # swap in place leaves their geometry valid. They are copied back from the
 # routed database.
 set routed [odb::dbDatabase_create]
