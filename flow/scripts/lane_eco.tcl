@@ -120,9 +120,10 @@ proc count_violations {file sources} {
 }
 
 # routed wires
-# The repair drops the wires of every net on a cell it swaps, although a
-# swap in place leaves their geometry valid. They are copied back from the
-# routed database.
+# The repair drops the wires of every net on a cell it swaps, and the
+# extractor rewrites every wire without the router's patches, although a
+# swap in place leaves the routing valid. All wires are copied back from
+# the routed database.
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
 set routed_block [[$routed getChip] getBlock]
@@ -130,12 +131,15 @@ set routed_block [[$routed getChip] getBlock]
 proc restore_wires {} {
   set restored 0
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] || [$net getWire] != "NULL" } {
+    if { [$net isSpecial] } {
       continue
     }
     set source [$::routed_block findNet [$net getName]]
     if { $source == "NULL" || [$source getWire] == "NULL" } {
       continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
     [odb::dbWire_create $net] append [$source getWire]
     incr restored
