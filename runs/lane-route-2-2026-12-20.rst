@@ -176,3 +176,77 @@ the final database, because the outline is sized from the scan netlist
 without the clock tree (232 um2) and the hold buffers (143 um2), while the
 specification counts the clock tree in the lane's area. The outline was not
 changed.
+
+Setup repair on the routed lane
+-------------------------------
+
+The miss at the root clock gate was repaired on the routed database by a
+scripted stage between detailed routing and the finish stage. It reads the
+filled, routed lane, reads the constraints again with the tree built, so
+that the port budgets count from the routed mean arrival, and extracts the
+parasitics with the kit's rules, as the final report does. Extraction gave
+the final report's figures exactly (-8.11 ps and +3.44 ps).
+
+``repair_timing -setup`` was held to sizing (no buffering, cloning, buffer
+removal or pin swap) with a 2 ps margin. It made one change, the second
+OR4 on the path (``_729_``) from LVT to SLVT, and hold did not move::
+
+  [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+  swapped _729_ OR4x1_ASAP7_75t_L -> OR4x1_ASAP7_75t_SL
+  eco: 1 cells swapped in place, 0 moved, resized or added
+
+A Vt swap keeps the cell's place and width, and the kit's LVT, RVT and
+SLVT views of a cell differ only in their implant layers, so the routing
+stands as it is. Legalization moved nothing. The stage stops with an error
+if any cell moves, grows or is added, since no working partial reroute was
+found in this OpenROAD (see below).
+
+Two tools change the wires on the way. The repair drops the wires of the
+five nets on the swapped cell, and extraction rewrites every wire without
+the small patches that the detailed router added. The stage therefore
+copies every signal wire back from the routed database. The repaired
+database then writes a DEF whose nets are byte for byte those of the
+routed lane, and whose components differ only in ``_729_``. The router's
+checker (``drt::check_drc``), run in a 10 um window about the cell, finds
+one violation there with either master and none on the cell's nets::
+
+  eco: checker violations on them 0 with OR4x1_ASAP7_75t_L, 0 with OR4x1_ASAP7_75t_SL
+  eco: all checker violations 1 and 1
+
++---------------------------------+-------------------+-------------------+
+|                                 | before            | after             |
++=================================+===================+===================+
+| setup, slow corner              | -8.11 ps          | SETUP_SLOW        |
++---------------------------------+-------------------+-------------------+
+| setup TNS, slow corner          | -8.11 ps          | TNS_SLOW          |
++---------------------------------+-------------------+-------------------+
+| setup, fast corner              | +231.54 ps        | SETUP_FAST        |
++---------------------------------+-------------------+-------------------+
+| hold, fast corner               | +3.44 ps          | HOLD_FAST         |
++---------------------------------+-------------------+-------------------+
+| hold, slow corner               | +26.60 ps         | HOLD_SLOW         |
++---------------------------------+-------------------+-------------------+
+| cells changed                   |                   | 1 (Vt swap)       |
++---------------------------------+-------------------+-------------------+
+| routed nets                     | 0 violations      | unchanged         |
++---------------------------------+-------------------+-------------------+
+
+Both columns are from the flow's final report, with parasitics extracted
+for each corner. The worst setup path after the repair runs from the
+``me_ready`` port to ``u_event_queue/pending[14]``. Its slack is 10.73 ps
+in the final report and 8.95 ps in the repair stage, which reads the
+constraints again and so counts the port budget from the routed tree. The
+repair stage took about 5 minutes at 4 threads and the finish stage
+FINISH_TIME.
+
+Two ways of rerouting were tried first and failed. ``detailed_route`` on the
+routed database did not keep the routing. It took 9.8 minutes for pin
+access and then reworked every region, with 0 violations at 20% of its
+first pass and 694,085 at 30%, at 22 GB, and was stopped at 40% after
+11 minutes. Without the global router's incremental mode open, the
+resizer crashed in the router's callback on its first swap (signal 11 in
+``grt::GlobalRouter::addDirtyNet``), so the stage opens that mode and
+leaves it open.
+
+A partial reroute for cells that do move or grow is still to be found. No
+sign-off run has been made on the repaired database.

@@ -92,10 +92,8 @@ if { [llength $moved] > 0 } {
 }
 
 # routing check about the swapped cells
-# The router's checker finds thousands of violations on this database that
-# the router did not report, and two runs over one window differ by a few.
-# So each swapped cell is checked against its old master in the same
-# window, counting only violations on the cell or its nets.
+# Each swapped cell is checked in a window about it, with its old master
+# and its new one, counting only violations on the cell or its nets.
 proc count_violations {file sources} {
   set stream [open $file]
   set text [read $stream]
