@@ -53,8 +53,8 @@ $(lane_results)/5_1_shift_hold.done: $(lane_results)/5_1_grt.odb
 lane-route: lane-grt
 	$(call orfs,eos_lane) $(lane_netlist) route
 
-# The routed lane is repaired for setup by sizing, legalized and rerouted
-# where it changed. Its database replaces 5_route.odb, which the finish
+# The routed lane is repaired for setup by cells swapped in place, which
+# keep their routing. Its database replaces 5_route.odb, which the finish
 # stage reads.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/5_4_eco.odb
