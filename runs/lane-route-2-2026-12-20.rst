@@ -216,15 +216,15 @@ one violation there with either master and none on the cell's nets::
 +---------------------------------+-------------------+-------------------+
 |                                 | before            | after             |
 +=================================+===================+===================+
-| setup, slow corner              | -8.11 ps          | SETUP_SLOW        |
+| setup, slow corner              | -8.11 ps          | +10.73 ps         |
 +---------------------------------+-------------------+-------------------+
-| setup TNS, slow corner          | -8.11 ps          | TNS_SLOW          |
+| setup TNS, slow corner          | -8.11 ps          | 0                 |
 +---------------------------------+-------------------+-------------------+
-| setup, fast corner              | +231.54 ps        | SETUP_FAST        |
+| setup, fast corner              | +233.07 ps        | +233.07 ps        |
 +---------------------------------+-------------------+-------------------+
-| hold, fast corner               | +3.44 ps          | HOLD_FAST         |
+| hold, fast corner               | +3.44 ps          | +3.44 ps          |
 +---------------------------------+-------------------+-------------------+
-| hold, slow corner               | +26.60 ps         | HOLD_SLOW         |
+| hold, slow corner               | +26.60 ps         | +26.60 ps         |
 +---------------------------------+-------------------+-------------------+
 | cells changed                   |                   | 1 (Vt swap)       |
 +---------------------------------+-------------------+-------------------+
@@ -232,12 +232,19 @@ one violation there with either master and none on the cell's nets::
 +---------------------------------+-------------------+-------------------+
 
 Both columns are from the flow's final report, with parasitics extracted
-for each corner. The worst setup path after the repair runs from the
+for each corner::
+
+  tns max 0.00
+  tns min 0.00
+  worst slack max 10.73
+  worst slack min 3.44
+
+The worst setup path after the repair runs from the
 ``me_ready`` port to ``u_event_queue/pending[14]``. Its slack is 10.73 ps
 in the final report and 8.95 ps in the repair stage, which reads the
 constraints again and so counts the port budget from the routed tree. The
 repair stage took about 5 minutes at 4 threads and the finish stage
-FINISH_TIME.
+about 7 minutes, 6 of them in the final report.
 
 Two ways of rerouting were tried first and failed. ``detailed_route`` on the
 routed database did not keep the routing. It took 9.8 minutes for pin
