@@ -33,6 +33,7 @@ before the uncommitted RTL that the run read.
    lane clock tree 3, c618681, clock tree (SLVT), +3.0, 0, +9.9, n/a, not run, "8,487"
    lane global route 2, c618681, global route, +1.3, 0, +10.0, 0, not run, "8,514"
    lane detailed route 2, c618681, final report, -8.1, -8.1, +3.4, 0, "0 after 7 passes (19,342 after the first)", "8,514"
+   lane routed repair, c618681, final report after one Vt swap, +10.73, 0, +3.44, 0, "0 (routing unchanged)", "8,514"
 
 .. csv-table::
    :header: bench run, RTL, outcome

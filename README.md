@@ -12,13 +12,13 @@ SRAMs.
 ![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 2, c618681)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names, the latest 3748651.
+`runs/` records, on the commits that each row names, the latest 933c68b.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | not met. Lane, routed with no DRC violation: setup -8.1 ps on one endpoint (the root clock gate's enable), hold +3.4 ps, in the flow's final report. Top at placement, slow corner, ideal clocks: -23.9 ps setup (TNS -0.56 ns), in the read controller. Lane at placement on a clean clone: -22.2 ps. Both within 47 ps of the period | lane detailed route 2, c618681; top placement 5, 528d876; lane placement 7, 3748651 |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | not met. Lane, routed with no DRC violation: setup +10.7 ps at the slow corner and hold +3.4 ps at the fast corner in the flow's final report, after a routed repair stage swapped one cell's Vt in place (-8.1 ps before); `signoff` has not judged it. Top at placement, slow corner, ideal clocks: -23.9 ps setup (TNS -0.56 ns), in the read controller. Lane at placement on a clean clone: -22.2 ps. Both within 47 ps of the period | lane detailed route 2 and its repair, c618681 (flow 933c68b); top placement 5, 528d876; lane placement 7, 3748651 |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports, 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 | bench under `signoff`, 528d876 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 60,456 logic cells after placement (10,022 scan flops), top 190,991 synthesized cells, at GROUPS 4; the planned size is corrected to these | CI run of 3c77f3c; top synthesis of 528d876; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
@@ -56,8 +56,10 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   gates' enables fail by up to 528 ps on the reset term, which needs an
   exception with an assertion or a synchronizer flop clocked ahead of the
   tree; no timing repair after the tree has finished at the top.
-- The lane misses setup by 8.1 ps after routing, at its root clock gate's
-  enable. Its utilization is above the check's band after routing, and
+- The routed lane meets the flow's final timing report after one Vt swap in
+  place, but the repair stage cannot reroute a cell that moves or grows,
+  its views were not written again, and `signoff` has not run whole on it.
+  Its utilization is above the check's band after routing, and
   `rx_fs` is read by nothing in the lane, although the specification's
   Framer section uses it as a hint. A gate-level run from a random start
   stops on the bank writer's overflow assertion before its reset has taken
