@@ -119,7 +119,7 @@ from the package registries.
 | `scripts/bench.sh RUN...` | one or more bench runs outside `signoff`, for example `scripts/bench.sh "+test=lcas +rx_ps=2070"` |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI) |
-| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane`; `lane-views` writes the abstract and one timing view per corner from the routed lane |
+| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane` (`lane-eco` repairs setup on the routed database by Vt swaps in place); `lane-views` writes the abstract and one timing view per corner from the routed lane |
 | `make lane-views-cts` | the lane's views after its clock tree, for placing the top before the lane is routed |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
 | `make top-units` | the placed top's failing paths, counted by pair of units |
