@@ -82,3 +82,16 @@ set_max_delay 700 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 set_max_delay 700 -ignore_clock_latency -to $lane_resets
 set_false_path -hold -to $lane_resets
+
+# root clock gates' reset term
+# Each root gate's enable is its registered enable or !core_reset_n. The
+# reset term rises with core_rst_n's assertion at once, an asynchronous edge
+# that the gate's latch holds until the clock is low. It falls on a
+# core_clock edge, the synchronizer's release, while both registered enables
+# are 1 (set during reset and held for four cycles after it by reset_hold),
+# so that the gates' ENA pins do not change on that edge. An assertion in
+# eos_top checks both enables on every release. The path from the
+# synchronizer through the reset's buffer tree to the gates' ENA pins
+# therefore carries no timed edge. Its port path from core_rst_n stays
+# bounded by the 700 ps above.
+set_false_path -from [get_pins {u_core_reset_sync/second*/CLK}] -to [get_pins {u_read_gate/u_cell/ENA u_gfp_gate/u_cell/ENA}]

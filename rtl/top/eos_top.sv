@@ -190,6 +190,26 @@ module eos_top
     end
   end
 
+  // Both registered enables are 1 whenever the core reset is released, so
+  // the release does not change either gate's enable. The constraints take
+  // the path from the reset synchronizer to the gates as false on this
+  // ground. Simulation only: synthesis removes the check and its register,
+  // and the check starts once a reset has been seen, since a random start
+  // may leave core_reset_n at 1 without one.
+  logic core_reset_n_q;
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clock) begin
+    core_reset_n_q <= core_reset_n;
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_reset_seen && core_reset_n && !core_reset_n_q) begin
+      assert (read_gate_enable && gfp_gate_enable)
+        else $error("a root clock gate's enable is 0 as the core reset is released");
+    end
+  end
+
   eos_clock_gate u_read_gate (
     .clock(core_clock),
     .enable(read_gate_enable || !core_reset_n),

@@ -577,8 +577,16 @@ module eos_bank_writer
     end
   end
 
+  // Simulation only: no slot is overwritten once a reset has acted. The
+  // check starts after a reset has been seen, since a random start may
+  // leave reset_n at 1 before the first reset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(|bank_overflow));
     end
   end
