@@ -170,6 +170,7 @@ module eos_lane
     .clock(rx_clk),
     .reset_n(rx_reset_n),
     .rx_data(rx_data),
+    .rx_fs(rx_fs),
     .current_word(framer_current),
     .previous_word(framer_previous),
     .offset(framer_offset),
