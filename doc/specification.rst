@@ -82,16 +82,51 @@ Lane
 Framer
 ------
 
-The framer searches for the last three A1 bytes (0xF6) followed by the first
-three A2 bytes (0x28) at each of the four byte offsets of the word. ``rx_fs``
-marks the word that the deserializer takes to hold the first A1. The framer
-checks the pattern itself whatever the hint says, so a wrong hint delays
-framing but cannot frame the lane on a wrong position. The lane goes in frame
-when the pattern is found at the expected place in two consecutive frames and
-goes out of frame after four consecutive frames without it. A frame is
-155,520 bytes (38,880 words). Once in frame, the framer shifts the byte stream
-so that the first A1 of a frame is byte 0 of a word, and byte lane b then
-always carries the bytes at positions congruent to b modulo 4.
+The framer looks for the last four A1 bytes (0xF6) followed by the first four
+A2 bytes (0x28) at each of the four byte offsets of the word. The place of a
+pattern is the word that holds its first A2 byte, together with that byte's
+offset in the word. A frame is 155,520 bytes (38,880 words), and the first A2
+of a frame lies 192 bytes (48 words) after its first A1, at the same offset.
+
+While the lane is out of frame, the framer searches. Taking a pattern fixes
+the frame on the pattern's place, and the framer checks for the pattern at the
+same place one frame later. The lane goes in frame if the pattern is there,
+and otherwise the framer searches again. In frame, the place is checked once
+per frame, and the lane goes out of frame after four consecutive frames
+without the pattern. A search that follows a failed check starts with the word
+after the checked one. Once in frame, the framer shifts the byte stream so
+that the first A1 of a frame is byte 0 of a word, and byte lane b then always
+carries the bytes at positions congruent to b modulo 4.
+
+``rx_fs`` marks the word that the deserializer takes to hold the first A1 of a
+frame, so a marked word predicts the place 48 words later, at any offset. A
+later mark replaces it, and a marked word therefore predicts its place only if
+none of the 49 words that follow it is marked. The framer follows the marks in
+every state and uses them only while it searches. It takes a pattern in the
+search as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Pattern
+     - Taken
+   * - at the predicted place
+     - at once
+   * - with its first A2 byte in one of the first 48 words taken after an rx
+       reset
+     - at once
+   * - at any other place
+     - if its first A2 byte is in word 38,880 of the search or a later one
+
+The words of a search are counted from 1, starting with the word after the
+failed check or with the 49th word taken after an rx reset. The framer has
+thus searched a whole frame before it takes a pattern that was not predicted,
+and after a failed check the checked place itself qualifies again one frame
+later. A mark given during an rx reset is lost, which is why a pattern in the
+first 48 words after the reset is taken at once. The pattern is always
+checked, so ``rx_fs`` never frames the lane by itself, and a wrong, missing or
+stuck hint delays framing by one frame at most.
 
 The framer is the only rx-domain logic that runs while the lane is out of
 frame.
