@@ -157,6 +157,11 @@ module eos_line_source #(
       data = word;
       frame_start = row == 0 && column == 0;
     end
+    case (lane_hint[LANE])
+      HINT_LOW: frame_start = 1'b0;
+      HINT_WORD: frame_start = index == 4 * lane_hint_word[LANE];
+      default: ;
+    endcase
 
     // a line shifted by whole bytes, the frame strobe left at the word
     if (lane_mode[LANE] == LANE_FRAMED && lane_shift[LANE] != 0) begin
@@ -169,6 +174,7 @@ module eos_line_source #(
     // driven just after the edge, because the design's rx clock passes the scan clock mux
     rx_data <= #0.05 data;
     rx_fs <= #0.05 frame_start;
+    lane_words[LANE]++;
 
     column += 4;
     if (column == ROW_BYTES) begin

@@ -55,6 +55,15 @@ package eos_tb_pkg;
   int lane_base_pointer [4];
   int lane_shift [4];
 
+  // frame-start hint: with the first A1 of a framed line, held low, or on one word of
+  // every frame whatever the line carries
+  localparam int HINT_FRAME = 0;
+  localparam int HINT_LOW = 1;
+  localparam int HINT_WORD = 2;
+  int lane_hint [4];
+  int lane_hint_word [4];
+  longint lane_words [4];
+
   // source members, index lane * 64 + slot
   bit member_used [MEMBERS];
   int member_group [MEMBERS];
@@ -469,6 +478,8 @@ package eos_tb_pkg;
       lane_mode[l] = LANE_FRAMED;
       lane_base_pointer[l] = 0;
       lane_shift[l] = 0;
+      lane_hint[l] = HINT_FRAME;
+      lane_hint_word[l] = 0;
     end
     for (int m = 0; m < MEMBERS; m++) begin
       member_used[m] = 0;
