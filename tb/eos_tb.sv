@@ -604,6 +604,7 @@ module eos_tb;
       "resets": test_resets();
       "packets": test_packets();
       "source": test_source();
+      "hint": test_hint();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1509,6 +1510,98 @@ module eos_tb;
     wait_cycles(20000);
     for (int g = 0; g < 3; g++)
       if (words_seen[g] != previous[g]) fail($sformatf("group %0d delivered %0d words after core reset with no member in multiframe", g, words_seen[g] - previous[g]));
+  endtask
+
+  // Frame-start hint. Lane 0 gets a correct hint on a line shifted by three bytes, lane 1
+  // none, lane 2 a hint one word late in every frame, and lane 3 a random line with a
+  // hint once a frame. The rx resets are released 200 words into the first frame, past
+  // its A1 and A2 bytes, so every lane counts from the next frame start. From there a
+  // lane with a correct hint is in frame within one frame and 100 words: 48 words to the
+  // pattern and the rest for the framer, the synchronizer and the polling of STATUS. A
+  // wrong or missing hint may cost one frame more.
+  task automatic test_hint();
+    longint frame_words;
+    longint release_word;
+    longint first_start;
+    longint bound [4];
+    longint framed [4];
+    bit seen [4];
+    bit waiting;
+    logic [31:0] data;
+    string hint_name [4];
+    watchdog_cycles = 12 * frame_cycles();
+    frame_words = 38880;
+    release_word = 200;
+    first_start = frame_words;
+    bound[0] = frame_words + 100;
+    bound[1] = bound[0] + frame_words;
+    bound[2] = bound[0] + frame_words;
+    bound[3] = 0;
+    hint_name = '{"correct hint", "hint held low", "hint one word late", "random line"};
+
+    // MFI1 = 0 six frames after the start, once lanes 1 and 2 have their pointers
+    start_frame = 10;
+    lane_shift[0] = 3;
+    lane_hint[1] = HINT_LOW;
+    lane_hint[2] = HINT_WORD;
+    lane_hint_word[2] = 1;
+    lane_mode[3] = LANE_RANDOM;
+    lane_hint[3] = HINT_WORD;
+    for (int l = 0; l < 3; l++) add_member(l, aug_slot(0), l, 0, 0, 0, CTRL_FIXED);
+
+    // core first, then the four rx resets together
+    #43.43;
+    core_rst_n = 1;
+    wait_cycles(8);
+    provision_members();
+    while (lane_words[0] < release_word || lane_words[1] < release_word || lane_words[2] < release_word || lane_words[3] < release_word)
+      wait_cycles(1);
+    #0.3;
+    rx_rst_n0 = 1;
+    rx_rst_n1 = 1;
+    rx_rst_n2 = 1;
+    rx_rst_n3 = 1;
+    for (int l = 0; l < 4; l++)
+      if (lane_words[l] > release_word + 8) fail($sformatf("rx reset of lane %0d released late, at word %0d", l, lane_words[l]));
+    wait_cycles(20);
+    clear_alarms();
+
+    // first in-frame status of each lane, in words after the frame start
+    for (int l = 0; l < 4; l++) seen[l] = 0;
+    waiting = 1;
+    while (waiting) begin
+      reg_read(16'h0002, data);
+      waiting = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (data[l] && !seen[l]) begin
+          seen[l] = 1;
+          framed[l] = lane_words[l] - first_start;
+        end
+        if (l < 3 && !seen[l] && lane_words[l] - first_start <= bound[l]) waiting = 1;
+      end
+    end
+    for (int l = 0; l < 3; l++) begin
+      if (!seen[l]) fail($sformatf("lane %0d with %s not in frame %0d words after the frame start", l, hint_name[l], bound[l]));
+      else if (framed[l] > bound[l]) fail($sformatf("lane %0d with %s in frame %0d words after the frame start, bound %0d", l, hint_name[l], framed[l], bound[l]));
+      else $display("lane %0d with %s: in frame %0d words after the frame start, bound %0d", l, hint_name[l], framed[l], bound[l]);
+    end
+    if (seen[3]) fail($sformatf("lane 3 with a random line and a hint in frame %0d words after the frame start", framed[3]));
+
+    // framed at the right place: pointers, H4 bytes and MFI as the source sent them
+    wait_members('h7, 8);
+    check_member_status('h7, "member after framing");
+
+    // lane 3 watched for three frames at least, and no lane lost frame
+    while (lane_words[3] < release_word + 3 * frame_words) wait_cycles(1000);
+    reg_read(16'h0002, data);
+    if (data[2:0] != 3'h7) fail($sformatf("lanes 0 to 2 not all in frame at the end, STATUS %h", data));
+    if (data[3]) fail("lane 3 with a random line and a hint in frame at the end");
+    for (int l = 0; l < 4; l++) begin
+      reg_read(lane_address(l, 16'h081), data);
+      if (data[0] && l < 3) fail($sformatf("lane %0d with %s lost frame after it was found", l, hint_name[l]));
+      if (data[0] && l == 3) fail("lane 3 with a random line and a hint went in and out of frame");
+    end
+    $display("lane 3 out of frame for %0d words after its rx reset", lane_words[3] - release_word);
   endtask
 
 endmodule
