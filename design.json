@@ -93,7 +93,8 @@
       "+test=idle",
       "+test=resets +rx_ps=2070",
       "+test=failures +rx_ps=2070",
-      "+test=rebuilds +rx_ps=2070"
+      "+test=rebuilds +rx_ps=2070",
+      "+test=hint +rx_ps=2070"
     ]
   },
   "spec": "doc/specification.rst",

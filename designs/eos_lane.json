@@ -56,7 +56,8 @@
       "+test=resets +rx_ps=2070",
       "+test=idle",
       "+test=groups +rx_ps=2070",
-      "+test=packets +rx_ps=2070"
+      "+test=packets +rx_ps=2070",
+      "+test=hint +rx_ps=2070"
     ],
     "timescale": "1ns/1ps"
   },
