@@ -1539,8 +1539,9 @@ module eos_tb;
     bound[3] = 0;
     hint_name = '{"correct hint", "hint held low", "hint one word late", "random line"};
 
-    // MFI1 = 0 six frames after the start, once lanes 1 and 2 have their pointers
-    start_frame = 10;
+    // Lanes 1 and 2 may frame one frame later than in the other runs, so the source starts
+    // two frames earlier in the multiframe, which puts MFI1 = 0 in frame 7.
+    start_frame = 9;
     lane_shift[0] = 3;
     lane_hint[1] = HINT_LOW;
     lane_hint[2] = HINT_WORD;
