@@ -1527,6 +1527,9 @@ module eos_tb;
     longint framed [4];
     bit seen [4];
     bit waiting;
+    longint limit;
+    logic [2:0] failed;
+    logic [31:0] member_status [3];
     logic [31:0] data;
     string hint_name [4];
     watchdog_cycles = 12 * frame_cycles();
@@ -1589,8 +1592,20 @@ module eos_tb;
     if (seen[3]) fail($sformatf("lane 3 with a random line and a hint in frame %0d words after the frame start", framed[3]));
 
     // framed at the right place: pointers, H4 bytes and MFI as the source sent them
-    wait_members('h7, 8);
-    check_member_status('h7, "member after framing");
+    limit = core_cycle + 8 * frame_cycles();
+    failed = 3'h7;
+    while (failed != 0 && core_cycle < limit) begin
+      wait_cycles(2000);
+      for (int l = 0; l < 3; l++)
+        if (failed[l]) begin
+          reg_read(lane_address(l, 16'h040 + aug_slot(0)), member_status[l]);
+          failed[l] = member_status[l][27];
+        end
+    end
+    for (int l = 0; l < 3; l++)
+      if (failed[l]) fail($sformatf("member of lane %0d with %s still failed 8 frames after framing, MEMBER_STATUS %h", l, hint_name[l], member_status[l]));
+    if (failed == 0) $display("members in multiframe at %0.1f ns, cycle %0d", $realtime, core_cycle);
+    check_member_status(~failed & 3'h7, "member after framing");
 
     // lane 3 watched for three frames at least, and no lane lost frame
     while (lane_words[3] < release_word + 3 * frame_words) wait_cycles(1000);
@@ -1602,7 +1617,7 @@ module eos_tb;
       if (data[0] && l < 3) fail($sformatf("lane %0d with %s lost frame after it was found", l, hint_name[l]));
       if (data[0] && l == 3) fail("lane 3 with a random line and a hint went in and out of frame");
     end
-    $display("lane 3 out of frame for %0d words after its rx reset", lane_words[3] - release_word);
+    $display("lane 3 watched for %0d words after its rx reset", lane_words[3] - release_word);
   endtask
 
 endmodule
