@@ -1574,6 +1574,13 @@ most twelve runs, and new cases are added to the run that fits.
        ``MEMBER_STATUS``), and a fixed member of the lane whose packets fail
        their CRC-8 (``LANE_CRC_ERRORS``). It is one of the runs of the lane's
        own sign-off, with workload, groups, alarms, resets and idle
+   * - hint
+     - The frame-start hint: lane 0 with a correct hint on a line shifted by
+       three bytes, lane 1 with the hint held low, lane 2 with the hint one
+       word late in every frame, lane 3 with a random line and a hint once a
+       frame. Lanes 0 to 2 must be in frame within the bounds of the Framer
+       section and carry a member to multiframe, and lane 3 must never go in
+       frame. It is one of the runs of the lane's own sign-off
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
@@ -1659,6 +1666,11 @@ the window at either period. The lengths below are measured on the RTL.
      - 2070 ps
      - 29.1
      - multiframe, seven frames to the first packet, then that packet
+   * - hint
+     - 2070 ps
+     - 8.9
+     - multiframe of the lanes that frame one frame late (the source starts
+       at MFI 9 in this run)
 
 The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and
