@@ -41,13 +41,16 @@ lane-cts: lane-place
 	$(call orfs,eos_lane) $(lane_netlist) cts
 
 # Shift-mode hold is repaired on the globally routed database once, after
-# each new global route.
+# each new global route, at the fast corner and then the slow one.
 lane-grt: lane-cts
 	$(call orfs,eos_lane) $(lane_netlist) grt
 	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/5_1_shift_hold.done
 
 $(lane_results)/5_1_shift_hold.done: $(lane_results)/5_1_grt.odb
-	$(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/lane_shift_hold.tcl) RUN_LOG_NAME_STEM=5_1_shift_hold
+	for corner in fast slow; do \
+	  $(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/lane_shift_hold.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_shift_hold_$$corner CORNERS=$$corner || exit 1; \
+	done
 	touch $@
 
 lane-route: lane-grt
