@@ -56,14 +56,28 @@ $(lane_results)/5_1_shift_hold.done: $(lane_results)/5_1_grt.odb
 lane-route: lane-grt
 	$(call orfs,eos_lane) $(lane_netlist) route
 
-# The routed lane is repaired for setup by cells swapped in place, which
-# keep their routing. Its database replaces 5_route.odb, which the finish
-# stage reads.
+# The routed lane is repaired on its extracted parasitics in one session
+# for each corner and mode, since a session with several corners mixes
+# their delays. The slow functional step comes last and also repairs
+# setup. The changed nets are then routed again, and the database replaces
+# 5_route.odb, which the finish stage reads.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/5_4_eco.odb
 
+lane_eco = $(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/lane_eco.tcl)
+lane_eco_steps = fast.shift fast.func typical.shift typical.func slow.shift slow.func
+
 $(lane_results)/5_4_eco.odb: $(lane_results)/5_3_fillcell.odb
-	$(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/lane_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(lane_eco) RUN_LOG_NAME_STEM=5_4_eco_extract EOS_ECO_STEP=extract
+	cp $< $(lane_results)/5_4_eco_repair.odb
+	for step in $(lane_eco_steps); do \
+	  $(lane_eco) RUN_LOG_NAME_STEM=5_4_eco_$${step%.*}_$${step#*.} EOS_ECO_STEP=repair \
+	    CORNERS=$${step%.*} EOS_ECO_MODE=$${step#*.} \
+	    EOS_ECO_INPUT=$(abspath $(lane_results))/5_4_eco_repair.odb \
+	    EOS_ECO_OUTPUT=$(abspath $(lane_results))/5_4_eco_repair.odb || exit 1; \
+	done
+	$(lane_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
+	  EOS_ECO_INPUT=$(abspath $(lane_results))/5_4_eco_repair.odb
 	cp $@ $(lane_results)/5_route.odb
 
 lane-final: lane-eco
