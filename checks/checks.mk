@@ -16,16 +16,26 @@ check_lane_spef = $(if $(CHECK_LANE_SPEF),EOS_SPEF=$(CHECK_LANE_SPEF))
 CHECK_LANES ?= g_lane[0].u_lane g_lane[1].u_lane g_lane[2].u_lane g_lane[3].u_lane
 check_flat_spef = $(check_top_results)/6_final.spef $(foreach lane,$(CHECK_LANES),$(lane)=$(check_lane_results)/6_final.spef)
 
+# Flat timing takes both levels' routed databases, the lane's final one
+# unless CHECK_LANE_STAGE is given.
+CHECK_THREADS ?= 4
+check_flat_lane_stage = $(if $(filter command line environment,$(origin CHECK_LANE_STAGE)),$(CHECK_LANE_STAGE),6_final)
+check_flat_lane_odb = $(check_lane_results)/$(check_flat_lane_stage).odb
+check_flat_dir = $(CHECKS_BUILD)/flat.eos_top
+check_flat_netlists = $(check_flat_dir)/eos_top.v $(check_flat_dir)/eos_lane.v
+check_flat_parasitics = $(check_top_results)/$(CHECK_TOP_STAGE).spef \
+	$(foreach lane,$(CHECK_LANES),$(lane)=$(check_lane_results)/$(check_flat_lane_stage).spef)
+
 kit_models = $(FLOW_HOME)/platforms/asap7/verilog
 top_models = $(kit_models)/fakeram_256x128.v $(kit_models)/fakeram_256x64.v $(kit_models)/fakeram7_256x32.v rtl/models/fakeram7_128x64.sv
 
 .PHONY: checks-lane checks-top check-fourstate
 .PHONY: check-scan-lane check-slvt-lane check-utilization-lane check-gray-lane check-clock-lane
-.PHONY: check-scan-top check-slvt-top check-utilization-top check-clock-top
+.PHONY: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing
 
 checks-lane: check-scan-lane check-slvt-lane check-utilization-lane check-gray-lane check-clock-lane
 
-checks-top: check-scan-top check-slvt-top check-utilization-top check-clock-top check-fourstate
+checks-top: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing check-fourstate
 
 # lane
 check-scan-lane:
@@ -71,6 +81,24 @@ check-clock-top:
 	  EOS_TOP=eos_top EOS_VERILOG="$(CHECKS_BUILD)/clock.eos_top/eos_top.v $(CHECKS_BUILD)/clock.eos_top/eos_lane.v" \
 	    EOS_SPEF="$(check_flat_spef)" EOS_CORNER=$$corner \
 	    checks/run.sh clock_tree 3600 $(check_openroad) checks/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Every mode at both corners runs before the verdict, each in its own
+# session.
+check-flat-timing:
+	mkdir -p $(check_flat_dir)
+	EOS_ODB=$(check_top_odb) EOS_NETLIST=$(check_flat_dir)/eos_top.v $(check_openroad) checks/write_netlist.tcl \
+	  || { echo "CHECK flat_timing FAIL no netlist from $(check_top_odb)"; exit 1; }
+	EOS_ODB=$(check_flat_lane_odb) EOS_NETLIST=$(check_flat_dir)/eos_lane.v $(check_openroad) checks/write_netlist.tcl \
+	  || { echo "CHECK flat_timing FAIL no netlist from $(check_flat_lane_odb)"; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    EOS_TOP=eos_top EOS_VERILOG="$(check_flat_netlists)" EOS_SPEF="$(check_flat_parasitics)" \
+	      EOS_SDC=flow/eos_top.$$mode.sdc EOS_CORNER=$$corner EOS_THREADS=$(CHECK_THREADS) EOS_REPORT_DIR=$(check_flat_dir) \
+	      checks/run.sh flat_timing 3600 $(check_openroad) checks/flat_timing.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

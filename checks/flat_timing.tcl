@@ -1,0 +1,134 @@
+# usage: EOS_TOP=eos_top EOS_VERILOG="top.v lane.v" EOS_SPEF="top.spef g_lane[0].u_lane=lane.spef ..." \
+#        EOS_SDC=flow/eos_top.func.sdc EOS_CORNER=slow openroad -no_init -exit checks/flat_timing.tcl
+# The annotation report and the worst paths go to EOS_REPORT_DIR, by
+# default beside the first netlist.
+set vt_list {LVT RVT SLVT}
+set srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+
+proc verdict {result figure} {
+  puts "CHECK flat_timing $result $figure"
+  exit [expr {$result ne "PASS"}]
+}
+
+proc ps {time} {
+  return [format %.1f [sta::time_sta_ui $time]]
+}
+
+set misses {}
+set mode unknown
+set corner unknown
+if {[catch {
+  set corner [expr {[info exists ::env(EOS_CORNER)] ? $::env(EOS_CORNER) : "slow"}]
+  set corner_tag [dict get {slow SS fast FF} $corner]
+  set mode [lindex [split [file tail $::env(EOS_SDC)] .] end-1]
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set threads [expr {[info exists ::env(EOS_THREADS)] ? $::env(EOS_THREADS) : 4}]
+  set_thread_count $threads
+
+  # libraries as the flow's corner lists them
+  suppress_message STA 1111
+  suppress_message STA 1212
+  foreach vt $vt_list {
+    foreach {family date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SEQ 220123 {} SIMPLE 211120 .gz} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_${date}.lib$suffix
+    }
+  }
+  foreach sram $srams {
+    read_liberty $platform/lib/NLDM/$sram.lib
+  }
+
+  # OpenROAD links only with a technology. The SRAMs' abstracts make them
+  # macros, which the SDC's clock arrival leaves out. The lane has none,
+  # and the hierarchy is kept so that its parasitics can be read by
+  # instance.
+  suppress_message ODB 227
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+  }
+  foreach sram $srams {
+    read_lef $platform/lef/$sram.lef
+  }
+
+  foreach file $::env(EOS_VERILOG) {
+    read_verilog $file
+  }
+  link_design -hier $::env(EOS_TOP)
+
+  # parasitics, one file per level and per lane instance
+  set started [clock seconds]
+  foreach item $::env(EOS_SPEF) {
+    set path ""
+    set file $item
+    regexp {^(.*)=(.*)$} $item -> path file
+    if {![file readable $file]} {
+      puts "flat_timing: no parasitics [expr {$path eq {} ? {of the top} : "of $path"}] in $file"
+      lappend misses "[expr {$path eq {} ? {top} : $path}] SPEF missing"
+      continue
+    }
+    if {$path eq ""} {
+      read_spef $file
+    } else {
+      read_spef -path $path $file
+    }
+  }
+  puts "flat_timing: parasitics read in [expr {[clock seconds] - $started}] s"
+
+  # The port budgets count from the mean arrival of the built tree.
+  set ::clock_tree_built 1
+  read_sdc $::env(EOS_SDC)
+  if {![llength [all_clocks]]} {
+    error "no clock defined by $::env(EOS_SDC)"
+  }
+  set_propagated_clock [all_clocks]
+} message]} {
+  puts "flat_timing: $message"
+  verdict FAIL "$mode $corner not measured"
+}
+
+# annotation
+set report_dir [expr {[info exists ::env(EOS_REPORT_DIR)] ? $::env(EOS_REPORT_DIR) : [file dirname [lindex $::env(EOS_VERILOG) 0]]}]
+set report [file join $report_dir flat_timing.$mode.$corner]
+report_parasitic_annotation -report_unannotated > $report.annotation
+set annotation [read [open $report.annotation]]
+set unannotated 0
+foreach {-> count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
+  incr unannotated $count
+}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  lappend misses "annotation report not read"
+}
+puts [regsub -all -line {^} [join [lrange [split $annotation \n] 0 3] \n] "flat_timing: "]
+if {$unannotated} {
+  lappend misses "$unannotated drivers unannotated"
+}
+
+# slack, with the worst path of each kind in the log and every group's in the reports
+set summary {}
+foreach {side name} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst > 1e20} {
+    lappend misses "no $name check"
+    continue
+  }
+  set total [sta::total_negative_slack_cmd $side]
+  set failing [sta::endpoint_violation_count $side]
+  puts [format "flat_timing: %s %s %s: worst %s ps, TNS %s ps, %d failing endpoints" \
+    $mode $corner $name [ps $worst] [ps $total] $failing]
+  report_checks -path_delay $side -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.$name.rpt
+  set paths [read [open $report.$name.rpt]]
+  set second [string first "Startpoint:" $paths [expr {[string first "Startpoint:" $paths] + 1}]]
+  puts [string trimright [string range $paths 0 [expr {$second < 0 ? "end" : $second - 1}]]]
+  lappend summary "$name [ps $worst] ps ($failing failing, TNS [ps $total] ps)"
+  if {$worst < 0} {
+    lappend misses "$name fails"
+  }
+}
+
+foreach miss $misses {
+  puts "flat_timing: miss: $miss"
+}
+if {[llength $misses]} {
+  verdict FAIL "$mode $corner, [join $summary {, }], [join $misses {, }]"
+}
+verdict PASS "$mode $corner, [join $summary {, }], every driver annotated"
