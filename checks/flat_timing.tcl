@@ -87,42 +87,76 @@ if {[catch {
 }
 
 # annotation
-set report_dir [expr {[info exists ::env(EOS_REPORT_DIR)] ? $::env(EOS_REPORT_DIR) : [file dirname [lindex $::env(EOS_VERILOG) 0]]}]
-set report [file join $report_dir flat_timing.$mode.$corner]
-report_parasitic_annotation -report_unannotated > $report.annotation
-set annotation [read [open $report.annotation]]
-set unannotated 0
-foreach {-> count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-  incr unannotated $count
-}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  lappend misses "annotation report not read"
-}
-puts [regsub -all -line {^} [join [lrange [split $annotation \n] 0 3] \n] "flat_timing: "]
-if {$unannotated} {
-  lappend misses "$unannotated drivers unannotated"
+# Drivers with no load, such as unread inputs and the tree's dummy loads,
+# carry no parasitics and are not counted.
+proc loaded {name} {
+  set driver [sta::find_pin $name]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  set vertex [lindex [$driver vertices] 0]
+  if {$vertex eq "NULL" || $vertex eq ""} {
+    return 0
+  }
+  set edges [$vertex out_edge_iterator]
+  set loads 0
+  while {[$edges has_next]} {
+    if {[[$edges next] role] eq "wire"} {
+      incr loads
+    }
+  }
+  $edges finish
+  return $loads
 }
 
-# slack, with the worst path of each kind in the log and every group's in the reports
 set summary {}
-foreach {side name} {max setup min hold} {
-  set worst [sta::worst_slack_cmd $side]
-  if {$worst > 1e20} {
-    lappend misses "no $name check"
-    continue
+if {[catch {
+  set report_dir [expr {[info exists ::env(EOS_REPORT_DIR)] ? $::env(EOS_REPORT_DIR) : [file dirname [lindex $::env(EOS_VERILOG) 0]]}]
+  set report [file join $report_dir flat_timing.$mode.$corner]
+  report_parasitic_annotation -report_unannotated > $report.annotation
+  set annotation [split [read [open $report.annotation]] \n]
+  if {![regexp {^Found \d+ unannotated drivers} [lindex $annotation 0]]} {
+    lappend misses "annotation report not read"
   }
-  set total [sta::total_negative_slack_cmd $side]
-  set failing [sta::endpoint_violation_count $side]
-  puts [format "flat_timing: %s %s %s: worst %s ps, TNS %s ps, %d failing endpoints" \
-    $mode $corner $name [ps $worst] [ps $total] $failing]
-  report_checks -path_delay $side -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.$name.rpt
-  set paths [read [open $report.$name.rpt]]
-  set second [string first "Startpoint:" $paths [expr {[string first "Startpoint:" $paths] + 1}]]
-  puts [string trimright [string range $paths 0 [expr {$second < 0 ? "end" : $second - 1}]]]
-  lappend summary "$name [ps $worst] ps ($failing failing, TNS [ps $total] ps)"
-  if {$worst < 0} {
-    lappend misses "$name fails"
+  set unannotated 0
+  set unloaded 0
+  foreach line $annotation {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      if {[loaded $name]} {
+        incr unannotated
+      } else {
+        incr unloaded
+      }
+    }
   }
+  puts "flat_timing: $unannotated loaded drivers without parasitics, $unloaded without load (listed in $report.annotation)"
+  if {$unannotated} {
+    lappend misses "$unannotated drivers unannotated"
+  }
+
+  # slack, with the worst path of each kind in the log and every group's in the reports
+  foreach {side name} {max setup min hold} {
+    set worst [sta::worst_slack_cmd $side]
+    if {$worst > 1e20} {
+      lappend misses "no $name check"
+      continue
+    }
+    set total [sta::total_negative_slack_cmd $side]
+    set failing [sta::endpoint_violation_count $side]
+    puts [format "flat_timing: %s %s %s: worst %s ps, TNS %s ps, %d failing endpoints" \
+      $mode $corner $name [ps $worst] [ps $total] $failing]
+    report_checks -path_delay $side -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report.$name.rpt
+    set paths [read [open $report.$name.rpt]]
+    set second [string first "Startpoint:" $paths [expr {[string first "Startpoint:" $paths] + 1}]]
+    puts [string trimright [string range $paths 0 [expr {$second < 0 ? "end" : $second - 1}]]]
+    lappend summary "$name [ps $worst] ps ($failing failing, TNS [ps $total] ps)"
+    if {$worst < 0} {
+      lappend misses "$name fails"
+    }
+  }
+} message]} {
+  puts "flat_timing: $message"
+  verdict FAIL "$mode $corner not measured"
 }
 
 foreach miss $misses {
