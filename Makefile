@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all ci lock bench bench-lane model-test model signoff clean
+.PHONY: all ci lock bench bench-lane model-test model signoff signoff-run-lane signoff-run-top clean
 
 all: bench
 
@@ -26,5 +26,16 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-clean:
-	rm -rf build/*
+# Every level from the sources to GDS, then both sign-off runs and the own
+# checks. The steps run in order with -k, so each runs whatever the one
+# before gave, and the target fails if any of them failed. The top's
+# final stage rebuilds the lane's views first if they are out of date.
+SIGNOFF_OUT ?= build/signoff
+signoff:
+	$(MAKE) --no-print-directory -k -j1 lane-views top-final signoff-run-lane signoff-run-top checks-lane checks-top
+
+signoff-run-lane:
+	$(SIGNOFF) run signoff/eos_lane.toml --out $(SIGNOFF_OUT)/eos_lane
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/eos_top.toml --out $(SIGNOFF_OUT)/eos_top
