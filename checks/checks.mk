@@ -26,16 +26,24 @@ check_flat_netlists = $(check_flat_dir)/eos_top.v $(check_flat_dir)/eos_lane.v
 check_flat_parasitics = $(check_top_results)/$(CHECK_TOP_STAGE).spef \
 	$(foreach lane,$(CHECK_LANES),$(lane)=$(check_lane_results)/$(check_flat_lane_stage).spef)
 
+# Idle power takes the same databases. CHECK_POWER_LEVEL=lane measures the
+# lane's netlist under the top's RTL, before the top is routed.
+CHECK_POWER_LEVEL ?= top
+check_power_top = --level top --top-odb $(check_top_odb) --lane-odb $(check_flat_lane_odb) \
+	--spef $(check_top_results)/$(CHECK_TOP_STAGE).spef \
+	$(foreach lane,$(CHECK_LANES),--spef '$(lane)=$(check_lane_results)/$(check_flat_lane_stage).spef')
+check_power_lane = --level lane --lane-odb $(check_flat_lane_odb) --spef $(check_lane_results)/$(check_flat_lane_stage).spef
+
 kit_models = $(FLOW_HOME)/platforms/asap7/verilog
 top_models = $(kit_models)/fakeram_256x128.v $(kit_models)/fakeram_256x64.v $(kit_models)/fakeram7_256x32.v rtl/models/fakeram7_128x64.sv
 
 .PHONY: checks-lane checks-top check-fourstate
 .PHONY: check-scan-lane check-slvt-lane check-utilization-lane check-gray-lane check-clock-lane
-.PHONY: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing
+.PHONY: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing check-idle-power
 
 checks-lane: check-scan-lane check-slvt-lane check-utilization-lane check-gray-lane check-clock-lane
 
-checks-top: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing check-fourstate
+checks-top: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing check-idle-power check-fourstate
 
 # lane
 check-scan-lane:
@@ -101,6 +109,10 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+check-idle-power:
+	checks/run.sh idle_power 14400 python3 checks/idle_power.py $(check_power_$(CHECK_POWER_LEVEL)) \
+		--jobs $(CHECK_THREADS) --out $(CHECKS_BUILD)/power.$(CHECK_POWER_LEVEL)
 
 # RTL
 check-fourstate:

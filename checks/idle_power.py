@@ -79,11 +79,30 @@ def sources(level):
     return names
 
 
+# The kit's timing section (specify block and the gates that feed its
+# conditions) is dropped, which makes the model several times faster to
+# build. The function then reads each pin directly instead of its
+# specify-delayed copy.
+def slim_cells(path):
+    def slim(match):
+        body = match.group(0)
+        function, _, rest = body.partition("\t// Timing")
+        if not rest:
+            return body
+        inputs = re.findall(r"\w+", " ".join(re.findall(r"^\s*input\s+([^;]*);", function, re.M)))
+        assigns = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in inputs if f"delayed_{pin}" in function)
+        return function + assigns + "endmodule"
+    text = re.sub(r"^module\s+\w+.*?^endmodule", slim, open(path).read(), flags=re.S | re.M)
+    with open(path, "w") as out:
+        out.write(text)
+
+
 def build(args, netlists, out):
     models = os.path.join(out, "models")
     os.makedirs(models, exist_ok=True)
     cells = os.path.join(models, "cells.v")
     scan_shift.write_cells(cells)
+    slim_cells(cells)
     files = [cells] + sram_models(models) + sources(args.level) + netlists + [os.path.join(CHECKS, "idle_power_tb.sv")]
 
     # activity of the measured netlists only
