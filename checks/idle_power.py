@@ -116,6 +116,7 @@ def build(args, netlists, out):
     digest = hashlib.sha1()
     for name in files + [control]:
         digest.update(open(name, "rb").read())
+    digest.update(args.verilator.encode())
     stamp = digest.hexdigest()[:16]
     binary = os.path.join(out, "obj", "Vidle_power_tb")
     stamp_file = os.path.join(out, "stamp")
@@ -123,7 +124,7 @@ def build(args, netlists, out):
         print("idle_power: simulation model up to date")
         return binary
     print(f"idle_power: building the gate-level testbench with Verilator ({args.jobs} jobs)")
-    status = run(["verilator", "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    status = run(["verilator", "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style"] + args.verilator.split() + [
                   "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", "idle_power_tb",
                   "-Mdir", os.path.join(out, "obj"), control] + files,
                  os.path.join(out, "build.log"), args.timeout)
@@ -224,6 +225,7 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="idle power in percent of full load")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--verilator", default="", help="more Verilator options")
     args = parser.parse_args()
 
     odbs = [args.lane_odb] + ([args.top_odb] if args.level == "top" else [])

@@ -124,7 +124,9 @@ from the package registries.
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
-| `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation), each ending in `CHECK name PASS` or `FAIL` |
+| `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
+| `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power on the lane's netlist under the top's RTL, before the top is routed |
+| `make signoff` | every level from the sources to GDS, `signoff run` on both levels (in `build/signoff/eos_lane` and `eos_top`) and the own checks of both levels; every step runs, and the target fails if any failed. It takes many hours |
 
 `build/` may be a link to a folder elsewhere. Every stage is rebuilt by make
 from the committed files.
