@@ -204,10 +204,20 @@ def power(args, name, netlists, vcd, scopes, out):
     lines = [line for line in open(log) if line.startswith("idle_power:")]
     for line in lines:
         print(line.rstrip())
-    match = re.search(r"^idle_power: standard cells ([\d.eE+-]+) W", "".join(lines), re.M)
-    if status or not match:
+    reports = re.findall(r"^idle_power: power of (\S+) in (\S+)$", "".join(lines), re.M)
+    if status or len(reports) != len(scopes):
         fail(f"no power for the {name} run (exit {status}, see {log})")
-    return float(match[1])
+
+    # Standard cells are every group but macros and pads. The lanes are
+    # linked flat, so their cells count in the groups.
+    total = 0.0
+    for scope, path in reports:
+        groups = json.load(open(path))
+        cells = sum(groups[group]["total"] for group in ("Sequential", "Combinational", "Clock"))
+        print(f"idle_power: {name}: {scope}: standard cells {cells * 1e3:.3f} mW,"
+              f" macros {groups['Macro']['total'] * 1e3:.3f} mW left out")
+        total += cells
+    return total
 
 
 def main():

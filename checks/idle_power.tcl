@@ -1,6 +1,7 @@
 # usage: EOS_TOP=eos_lane EOS_VERILOG="lane.v" EOS_SPEF="lane.spef" EOS_SDC=flow/eos_lane.func.sdc \
 #        EOS_VCD=run.vcd EOS_SCOPES="tb/dut/lane0 ..." EOS_REPORT=prefix openroad -no_init -exit checks/idle_power.tcl
-# Each scope is read onto the design in turn and their power is summed.
+# Each scope is read onto the design in turn, with its power in a report of
+# its own.
 set vt_list {LVT RVT SLVT}
 set srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
 
@@ -44,33 +45,27 @@ if {[catch {
   read_sdc $::env(EOS_SDC)
   set_propagated_clock [all_clocks]
 
-  # Standard cells are every group but macros and pads. The lanes are
-  # linked flat, so their cells count in the groups.
-  set total 0.0
+  # power by scope
   set index 0
   foreach scope $::env(EOS_SCOPES) {
     read_vcd -scope $scope $::env(EOS_VCD)
     report_activity_annotation > $::env(EOS_REPORT).$index.activity
     set activity [read [open $::env(EOS_REPORT).$index.activity]]
     puts $activity
-    if {![regexp {vcd\s+(\d+)} $activity -> annotated] || $annotated == 0} {
-      error "no activity from $scope in $::env(EOS_VCD)"
+    if {![regexp {vcd\s+(\d+)} $activity -> annotated] || ![regexp {unannotated\s+(\d+)} $activity -> unannotated]} {
+      error "no activity annotation report for $scope"
     }
-    report_power -format json > $::env(EOS_REPORT).$index.json
+    # Pins that the dump leaves out would take default activity.
+    set share [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+    puts [format "idle_power: %s: %.1f%% of pins annotated from the dump" $scope $share]
+    if {$share < 90.0} {
+      error "only $annotated of [expr {$annotated + $unannotated}] pins annotated from $scope in $::env(EOS_VCD)"
+    }
+    report_power -format json -digits 6 > $::env(EOS_REPORT).$index.json
     report_power
-    set groups [read [open $::env(EOS_REPORT).$index.json]]
-    set cells 0.0
-    foreach group {Sequential Combinational Clock} {
-      if {![regexp "\"$group\"\\s*:\\s*\\{\[^\}\]*\"total\"\\s*:\\s*(\[-0-9.eE+\]+)" $groups -> watts]} {
-        error "no $group power in the report"
-      }
-      set cells [expr {$cells + $watts}]
-    }
-    puts [format "idle_power: %s: standard cells %.4f mW" $scope [expr {$cells * 1e3}]]
-    set total [expr {$total + $cells}]
+    puts "idle_power: power of $scope in $::env(EOS_REPORT).$index.json"
     incr index
   }
-  puts [format "idle_power: standard cells %.6e W" $total]
 } message]} {
   puts "idle_power: $message"
   exit 1
