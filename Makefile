@@ -39,3 +39,6 @@ signoff-run-lane:
 
 signoff-run-top:
 	$(SIGNOFF) run signoff/eos_top.toml --out $(SIGNOFF_OUT)/eos_top
+
+clean:
+	rm -rf build/*
