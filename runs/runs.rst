@@ -34,6 +34,8 @@ before the uncommitted RTL that the run read.
    lane global route 2, c618681, global route, +1.3, 0, +10.0, 0, not run, "8,514"
    lane detailed route 2, c618681, final report, -8.1, -8.1, +3.4, 0, "0 after 7 passes (19,342 after the first)", "8,514"
    lane routed repair, c618681, final report after one Vt swap, +10.73, 0, +3.44, 0, "0 (routing unchanged)", "8,514"
+   lane sign-off 1, c618681, "sign-off, cut off before gatesim and mutants", "met (func)", 0, "-71.3 (shift, FF)", 0, "36 of 160 windows clean", "8,514"
+   top clock tree 5, 528d876, "clock tree, cut off in hold repair", +0.199, 0, "-50 (repair running)", not run, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -67,6 +69,10 @@ the views of that lane. The records:
   lanes, and the FIFO, LCAS sink and read controller paths that remained
 - lane-route-2-2026-12-20: why the lane's first detailed route did not
   converge, and the grid, scan enable and layer changes of the second
+- lane-signoff-2026-12-21: the whole sign-off on the repaired routed lane,
+  its shift-mode hold and slew misses, and the repair steps they led to
+- top-cts-5-2026-12-21: the top's clock tree on placement 5, cut off in
+  hold repair
 
 Lane placement 7 is the placed lane of a clean clone, made by the CI's
 flow steps with the grid and scan enable changes of the lane's second
