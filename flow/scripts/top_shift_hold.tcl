@@ -3,10 +3,33 @@
 # muxes feed scan_clk to the core tree and to every lane's rx_clk pin, so
 # the lanes' rx trees and the top's core tree launch into each other, and
 # scan_in meets the first flop of each top chain with no input delay. The
-# routed database is repaired here for hold against the shift constraints,
-# at both corners.
+# globally routed database is repaired here for hold against the shift
+# constraints, in one session for each corner, since a session with several
+# corners mixes their delays.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The kit's clock gates time CLK to GCLK only under a condition on ENA and
+# SE. With SE held at 1 in shift mode, OpenSTA then passes no edge through
+# the gate and every register behind it goes untimed. The gates are read
+# from run-time copies without the condition, as sign-off reads them.
+set folder $::env(OBJECTS_DIR)/lib
+file mkdir $folder
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if { [string match *_SEQ_* [file tail $library]] } {
+      set stream [open $library]
+      set text [read $stream]
+      close $stream
+      set library $folder/[file tail $library]
+      set stream [open $library w]
+      puts -nonewline $stream [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $stream
+    }
+    read_liberty -corner $corner $library
+  }
+}
+
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(EOS_SHIFT_SDC)
