@@ -1512,18 +1512,54 @@ module eos_tb;
       if (words_seen[g] != previous[g]) fail($sformatf("group %0d delivered %0d words after core reset with no member in multiframe", g, words_seen[g] - previous[g]));
   endtask
 
+  // Word of the line, counted from the source's first word, that holds the last byte of the
+  // pattern whose check puts the lane in frame, under the Framer section's rules, or -1 if
+  // the lane never goes in frame. first_taken is the first word the framer takes after its
+  // rx reset. A pattern is taken when its first A2 byte lies at the place a mark predicts,
+  // in the first 48 words taken, or in search word 38,880 or later, and the check one frame
+  // later always finds it on this line.
+  function automatic longint hint_check_word(int lane, longint first_taken);
+    longint frame_words;
+    longint first_a1;
+    longint place;
+    longint mark;
+    longint search_word;
+    bit predicted;
+    frame_words = 38880;
+    if (lane_mode[lane] == LANE_RANDOM) return -1;
+    for (int k = 0; k < 8; k++) begin
+      first_a1 = k * frame_words + (188 + lane_shift[lane]) / 4;
+      place = k * frame_words + (192 + lane_shift[lane]) / 4;
+      if (first_a1 < first_taken) continue;
+      case (lane_hint[lane])
+        HINT_FRAME: mark = k * frame_words;
+        HINT_WORD: mark = k * frame_words + lane_hint_word[lane];
+        default: mark = -1;
+      endcase
+      predicted = mark >= first_taken && mark + 48 == place;
+      search_word = place - (first_taken + 48) + 1;
+      if (predicted || place < first_taken + 48 || search_word >= frame_words)
+        return (k + 1) * frame_words + (195 + lane_shift[lane]) / 4;
+    end
+    return -1;
+  endfunction
+
   // Frame-start hint. Lane 0 gets a correct hint on a line shifted by three bytes, lane 1
   // none, lane 2 a hint one word late in every frame, and lane 3 a random line with a
   // hint once a frame. The rx resets are released 200 words into the first frame, past
-  // its A1 and A2 bytes, so every lane counts from the next frame start. From there a
-  // lane with a correct hint is in frame within one frame and 100 words: 48 words to the
-  // pattern and the rest for the framer, the synchronizer and the polling of STATUS. A
-  // wrong or missing hint may cost one frame more.
+  // its A1 and A2 bytes, so the mark of the first frame is lost. Lane 0 takes the pattern
+  // its next mark predicts, and lanes 1 and 2 search a whole frame first and take the
+  // pattern after it. Each lane must go in frame within a window after the word that
+  // completes its check: not before the framer has taken that word, which the source
+  // sends one word later, and not after the framer's pipeline, the in-frame synchronizer
+  // and two STATUS reads of up to 18 core cycles each, 24 words in all.
   task automatic test_hint();
     longint frame_words;
     longint release_word;
-    longint first_start;
-    longint bound [4];
+    longint released [4];
+    longint check_word;
+    longint earliest [4];
+    longint latest [4];
     longint framed [4];
     bit seen [4];
     bit waiting;
@@ -1535,15 +1571,10 @@ module eos_tb;
     watchdog_cycles = 12 * frame_cycles();
     frame_words = 38880;
     release_word = 200;
-    first_start = frame_words;
-    bound[0] = frame_words + 100;
-    bound[1] = bound[0] + frame_words;
-    bound[2] = bound[0] + frame_words;
-    bound[3] = 0;
     hint_name = '{"correct hint", "hint held low", "hint one word late", "random line"};
 
-    // Lanes 1 and 2 may frame one frame later than in the other runs, so the source starts
-    // two frames earlier in the multiframe, which puts MFI1 = 0 in frame 7.
+    // Lanes 1 and 2 frame one frame later than in the other runs, so the source starts two
+    // frames earlier in the multiframe, which puts MFI1 = 0 in frame 7.
     start_frame = 9;
     lane_shift[0] = 3;
     lane_hint[1] = HINT_LOW;
@@ -1565,12 +1596,28 @@ module eos_tb;
     rx_rst_n1 = 1;
     rx_rst_n2 = 1;
     rx_rst_n3 = 1;
-    for (int l = 0; l < 4; l++)
-      if (lane_words[l] > release_word + 8) fail($sformatf("rx reset of lane %0d released late, at word %0d", l, lane_words[l]));
+    for (int l = 0; l < 4; l++) begin
+      released[l] = lane_words[l];
+      if (released[l] > release_word + 8) fail($sformatf("rx reset of lane %0d released late, at word %0d", l, released[l]));
+    end
+
+    // The source has sent words up to released - 1, and the reset ends two rx edges
+    // later, so the first word taken is the next but one, or one later if the pin missed
+    // the first edge. The window holds for both.
+    for (int l = 0; l < 4; l++) begin
+      earliest[l] = -1;
+      latest[l] = -1;
+      for (longint first_taken = released[l] + 1; first_taken <= released[l] + 2; first_taken++) begin
+        check_word = hint_check_word(l, first_taken);
+        if (check_word >= 0 && (earliest[l] < 0 || check_word + 2 < earliest[l])) earliest[l] = check_word + 2;
+        if (check_word >= 0 && check_word + 26 > latest[l]) latest[l] = check_word + 26;
+      end
+      if (l < 3 && earliest[l] < 0) fail($sformatf("lane %0d with %s has no framing word", l, hint_name[l]));
+    end
     wait_cycles(20);
     clear_alarms();
 
-    // first in-frame status of each lane, in words after the frame start
+    // first in-frame status of each lane, in words sent by its source
     for (int l = 0; l < 4; l++) seen[l] = 0;
     waiting = 1;
     while (waiting) begin
@@ -1579,17 +1626,18 @@ module eos_tb;
       for (int l = 0; l < 4; l++) begin
         if (data[l] && !seen[l]) begin
           seen[l] = 1;
-          framed[l] = lane_words[l] - first_start;
+          framed[l] = lane_words[l];
         end
-        if (l < 3 && !seen[l] && lane_words[l] - first_start <= bound[l]) waiting = 1;
+        if (l < 3 && !seen[l] && lane_words[l] <= latest[l]) waiting = 1;
       end
     end
     for (int l = 0; l < 3; l++) begin
-      if (!seen[l]) fail($sformatf("lane %0d with %s not in frame %0d words after the frame start", l, hint_name[l], bound[l]));
-      else if (framed[l] > bound[l]) fail($sformatf("lane %0d with %s in frame %0d words after the frame start, bound %0d", l, hint_name[l], framed[l], bound[l]));
-      else $display("lane %0d with %s: in frame %0d words after the frame start, bound %0d", l, hint_name[l], framed[l], bound[l]);
+      if (!seen[l]) fail($sformatf("lane %0d with %s not in frame at word %0d, window %0d to %0d", l, hint_name[l], lane_words[l], earliest[l], latest[l]));
+      else if (framed[l] < earliest[l]) fail($sformatf("lane %0d with %s in frame at word %0d, before its window %0d to %0d", l, hint_name[l], framed[l], earliest[l], latest[l]));
+      else if (framed[l] > latest[l]) fail($sformatf("lane %0d with %s in frame at word %0d, after its window %0d to %0d", l, hint_name[l], framed[l], earliest[l], latest[l]));
+      else $display("lane %0d with %s: in frame at word %0d, window %0d to %0d", l, hint_name[l], framed[l], earliest[l], latest[l]);
     end
-    if (seen[3]) fail($sformatf("lane 3 with a random line and a hint in frame %0d words after the frame start", framed[3]));
+    if (seen[3]) fail($sformatf("lane 3 with a random line and a hint in frame at word %0d", framed[3]));
 
     // framed at the right place: pointers, H4 bytes and MFI as the source sent them
     limit = core_cycle + 8 * frame_cycles();
@@ -1617,7 +1665,7 @@ module eos_tb;
       if (data[0] && l < 3) fail($sformatf("lane %0d with %s lost frame after it was found", l, hint_name[l]));
       if (data[0] && l == 3) fail("lane 3 with a random line and a hint went in and out of frame");
     end
-    $display("lane 3 watched for %0d words after its rx reset", lane_words[3] - release_word);
+    $display("lane 3 watched for %0d words after its rx reset", lane_words[3] - released[3]);
   endtask
 
 endmodule
