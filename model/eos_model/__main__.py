@@ -5,13 +5,16 @@ from .receiver import EosModel
 
 
 def read_words(path):
+    """a word a line in hex, then 1 where rx_fs marks the word"""
     words = []
+    marks = []
     with open(path) as handle:
         for line in handle:
-            text = line.split("#", 1)[0].strip()
-            if text:
-                words.append(int(text, 16))
-    return words
+            fields = line.split("#", 1)[0].split()
+            if fields:
+                words.append(int(fields[0], 16))
+                marks.append(len(fields) > 1 and fields[1] == "1")
+    return words, marks
 
 
 def read_registers(path):
@@ -37,13 +40,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="eos_model", description="Imbed-EOS reference model")
     parser.add_argument("--aus", type=int, default=64, help="AU-4s per lane (64 for STM-64)")
     parser.add_argument("--registers", required=True, help="register writes, one 'address value' pair (hex) a line")
-    parser.add_argument("lanes", nargs="+", help="one file of 32-bit hex words per lane")
+    parser.add_argument("lanes", nargs="+", help="one file per lane, a 32-bit hex word a line, then 1 where rx_fs is high")
     options = parser.parse_args(argv)
 
     model = EosModel(aus=options.aus, lanes=len(options.lanes))
     for address, value in read_registers(options.registers):
         model.write_register(address, value)
-    model.push([read_words(path) for path in options.lanes])
+    lanes = [read_words(path) for path in options.lanes]
+    model.push([words for words, _ in lanes], [marks for _, marks in lanes])
     report(model, sys.stdout)
 
 

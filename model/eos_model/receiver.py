@@ -1,4 +1,4 @@
-from .sdh import AU_COLUMNS, Framer, MemberReceiver, POINTER_AIS, POINTER_LOP, words_to_bytes
+from .sdh import AU_COLUMNS, Framer, MemberReceiver, POINTER_AIS, POINTER_LOP
 from .vcat import Group, LcasSink, Member
 
 LANES = 4
@@ -79,13 +79,15 @@ class EosModel:
         self.sink.refresh()
         self.started = True
 
-    def push(self, lane_words):
-        """lane_words: one list of 32-bit words per lane, first byte in the MSBs"""
+    def push(self, lane_words, lane_marks=None):
+        """lane_words: one list of 32-bit words per lane, first byte in the MSBs; lane_marks:
+        for each lane, rx_fs of each word"""
         if not self.started:
             self._start()
+        lane_marks = lane_marks or [None] * len(lane_words)
         framed = []
-        for lane, words in zip(self.lanes, lane_words):
-            framed.append(lane.framer.push(words_to_bytes(words)))
+        for lane, words, marks in zip(self.lanes, lane_words, lane_marks):
+            framed.append(lane.framer.push(words, marks))
         for index in range(max((len(frames) for frames in framed), default=0)):
             frames = [frames[index] if index < len(frames) else None for frames in framed]
             self._frame(frames)

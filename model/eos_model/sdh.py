@@ -1,3 +1,7 @@
+import struct
+from bisect import bisect_left
+from functools import lru_cache
+
 from .checks import crc8_nibbles, frame_scrambler_sequence
 
 A1 = 0xF6
@@ -32,68 +36,167 @@ def bytes_to_words(data):
     return [int.from_bytes(data[index:index + 4], "big") for index in range(0, len(data) - 3, 4)]
 
 
+@lru_cache(maxsize=4)
+def _scrambler_word(length):
+    return int.from_bytes(frame_scrambler_sequence(length), "big")
+
+
 class Framer:
+    """rx side of one lane from its rx reset: search, frame checks and descrambling
+
+    push takes words and, for each, whether rx_fs marks it. Words count from 0, the
+    first word taken after the rx reset."""
+
+    SEARCH = 0
+    PRESYNC = 1
+    IN_FRAME = 2
+
     def __init__(self, aus=64):
+        if aus % 4:
+            raise ValueError("the framer takes whole words of the first A1 bytes")
         self.aus = aus
         self.frame_bytes = frame_size(aus)
-        self.pattern = bytes([A1] * 3 + [A2] * 3)
-        self.pattern_offset = 3 * aus - 3
+        self.frame_words = self.frame_bytes // 4
+        self.hint_words = 3 * aus // 4
+        self.pattern = bytes([A1] * 4 + [A2] * 4)
         self.clear_bytes = SOH_COLUMNS * aus
-        sequence = frame_scrambler_sequence(self.frame_bytes - self.clear_bytes)
-        self.sequence = int.from_bytes(sequence, "big")
-        self.buffer = bytearray()
-        self.in_frame = False
-        self.bad_patterns = 0
+        self.sequence = _scrambler_word(self.frame_bytes - self.clear_bytes)
         self.lof_seen = False
+        self.reset()
 
-    def _pattern_at(self, start):
-        begin = start + self.pattern_offset
-        return self.buffer[begin:begin + len(self.pattern)] == self.pattern
+    def reset(self):
+        self.buffer = bytearray()
+        self.base = 0
+        self.words = 0
+        self.marks = []
+        self.state = self.SEARCH
+        self.in_frame = False
+        self.search_start = self.hint_words
+        self.scan = 0
+        self.place = None
+        self.offset = 0
+        self.misses = 0
+        self.pending = None
+        self.changes = []
 
     def descramble(self, frame):
         body = int.from_bytes(frame[self.clear_bytes:], "big") ^ self.sequence
         return bytes(frame[:self.clear_bytes]) + body.to_bytes(len(frame) - self.clear_bytes, "big")
 
-    def push(self, data):
-        """returns a list of (descrambled frame or None when out of frame)"""
-        self.buffer += data
-        frames = []
-        size = self.frame_bytes
-        while True:
-            if self.in_frame:
-                if len(self.buffer) < size:
-                    break
-                if self._pattern_at(0):
-                    self.bad_patterns = 0
-                else:
-                    self.bad_patterns += 1
-                    if self.bad_patterns >= 4:
-                        self.in_frame = False
-                        self.lof_seen = True
-                        frames.append(None)
-                        del self.buffer[:1]
-                        continue
-                frames.append(self.descramble(self.buffer[:size]))
-                del self.buffer[:size]
-                continue
+    def _end(self):
+        return self.base + len(self.buffer)
 
-            # hunt, then confirm one frame later
-            found = self.buffer.find(self.pattern, self.pattern_offset)
-            if found < 0:
-                keep = self.pattern_offset + len(self.pattern) - 1
-                if len(self.buffer) > keep:
-                    del self.buffer[:len(self.buffer) - keep]
-                break
-            del self.buffer[:found - self.pattern_offset]
-            if len(self.buffer) < size + self.pattern_offset + len(self.pattern):
-                break
-            if self._pattern_at(size):
-                del self.buffer[:size]
-                self.in_frame = True
-                self.bad_patterns = 0
-            else:
-                del self.buffer[:1]
+    def _bytes(self, start, length):
+        return self.buffer[start - self.base:start - self.base + length]
+
+    def _pattern_at(self, word, offset):
+        start = 4 * word + offset - 4
+        return start >= self.base and self._bytes(start, 8) == self.pattern
+
+    def predicted(self, place):
+        """a mark 48 words before the place, with none in the 49 words after the mark"""
+        mark = place - self.hint_words
+        index = bisect_left(self.marks, mark)
+        if index == len(self.marks) or self.marks[index] != mark:
+            return False
+        return index + 1 == len(self.marks) or self.marks[index + 1] > place + 1
+
+    def taken(self, place):
+        if self.predicted(place):
+            return True
+        if place < self.hint_words:
+            return True
+        return place - self.search_start + 1 >= self.frame_words
+
+    def push(self, words, marks=None):
+        """returns a list of descrambled frames, and None where the lane went out of frame"""
+        marks = marks or [False] * len(words)
+        for word, mark in zip(words, marks):
+            if mark:
+                self.marks.append(self.words)
+            self.words += 1
+        self.buffer += struct.pack(f">{len(words)}I", *(word & 0xFFFFFFFF for word in words))
+        frames = []
+        while self._step(frames):
+            pass
+        self._trim()
         return frames
+
+    def _step(self, frames):
+        if self.pending is not None:
+            if self._end() < self.pending + self.frame_bytes:
+                return False
+            frames.append(self.descramble(self._bytes(self.pending, self.frame_bytes)))
+            self.pending = None
+            return True
+        if self.state == self.SEARCH:
+            return self._search()
+        check = self.place + self.frame_words
+        if self._end() < 4 * check + self.offset + 4:
+            return False
+        found = self._pattern_at(check, self.offset)
+        self.place = check
+        if self.state == self.PRESYNC:
+            if found:
+                self.state = self.IN_FRAME
+                self.in_frame = True
+                self.misses = 0
+                self.changes.append((self._last_word(check), True))
+            else:
+                self._search_after(check)
+                return True
+        elif found:
+            self.misses = 0
+        else:
+            self.misses += 1
+            if self.misses == 4:
+                self.in_frame = False
+                self.lof_seen = True
+                self.changes.append((self._last_word(check), False))
+                frames.append(None)
+                self._search_after(check)
+                return True
+        self.pending = 4 * check + self.offset - 3 * self.aus
+        return True
+
+    def _last_word(self, place):
+        return place + (self.offset + 3) // 4
+
+    def _search_after(self, check):
+        self.state = self.SEARCH
+        self.search_start = check + 1
+        self.scan = 4 * self.search_start - 4
+
+    def _search(self):
+        while True:
+            found = self.buffer.find(self.pattern, max(self.scan - self.base, 0))
+            if found < 0:
+                self.scan = max(self.scan, self._end() - len(self.pattern) + 1)
+                return False
+            start = self.base + found
+            place, offset = divmod(start + 4, 4)
+            if place + 1 >= self.words:
+                self.scan = start
+                return False
+            self.scan = start + 1
+            if self.taken(place):
+                self.state = self.PRESYNC
+                self.place = place
+                self.offset = offset
+                return True
+
+    def _trim(self):
+        if self.pending is not None:
+            keep = self.pending
+        elif self.state == self.SEARCH:
+            keep = self.scan
+        else:
+            keep = 4 * (self.place + self.frame_words) + self.offset - 3 * self.aus
+        keep = min(keep, self._end())
+        if keep > self.base:
+            del self.buffer[:keep - self.base]
+            self.base = keep
+        self.marks = [mark for mark in self.marks if mark > self.words - 2 * self.hint_words - 4]
 
 
 def _ones(value):

@@ -210,7 +210,8 @@ class Stm64Source:
         return frames
 
     def build(self, frame_count, lane_offsets=None):
-        """returns one list of 32-bit words per lane"""
+        """returns one list of 32-bit words per lane; marks then holds, for each lane and word,
+        rx_fs, high on the word that holds a frame's first A1 byte"""
         last_mfi = self.mfi_start + frame_count + 2 + max((m.delay // VC4_BYTES for m in self.members), default=0)
         first_mfi = self.mfi_start - 2 - max((m.delay // VC4_BYTES + 1 for m in self.members), default=0)
         for group in self.groups.values():
@@ -224,9 +225,11 @@ class Stm64Source:
         spare_rows = [bytes(AU_COLUMNS)] * 3 + [spare_pointer + bytes(VC4_COLUMNS)] + [bytes(AU_COLUMNS)] * 5
 
         lanes = []
+        self.marks = []
         for lane in range(self.lane_count):
             members = {m.slot: self._member_rows(m, frame_count) for m in self.members if m.lane == lane}
-            data = bytearray(bytes((lane_offsets or {}).get(lane, 0)))
+            offset = (lane_offsets or {}).get(lane, 0)
+            data = bytearray(bytes(offset))
             for frame in range(frame_count):
                 body = bytearray(size)
                 for slot in range(self.aus):
@@ -239,4 +242,6 @@ class Stm64Source:
                 data += body[:clear] + scrambled.to_bytes(size - clear, "big")
             data += bytes(-len(data) % 4)
             lanes.append(bytes_to_words(data))
+            starts = {(offset + frame * size) // 4 for frame in range(frame_count)}
+            self.marks.append([index in starts for index in range(len(lanes[-1]))])
         return lanes

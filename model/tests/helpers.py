@@ -20,5 +20,5 @@ def run(source, frame_count, groups, lane_offsets=None):
         model.provision_group(group, port=port, lcas=lcas)
     for position, member in enumerate(source.members):
         model.provision_member(member.lane, member.slot, member.group, position, member.sq)
-    model.push(words)
+    model.push(words, source.marks)
     return model

@@ -14,7 +14,8 @@ def test_command_line(tmp_path):
     source.add_group(0, frames, data_start_mfi=20)
     source.add_member(lane=0, slot=1, group=0, sq=0)
     words = source.build(14)[0]
-    (tmp_path / "lane0.hex").write_text("".join(f"{word:08x}\n" for word in words))
+    marks = source.marks[0]
+    (tmp_path / "lane0.hex").write_text("".join(f"{word:08x} {int(mark)}\n" for word, mark in zip(words, marks)))
     (tmp_path / "registers.txt").write_text("0010 1  # group 0 enabled, port 0, fixed\n1001 1\n")
     result = subprocess.run([sys.executable, "-m", "eos_model", "--aus", "4", "--registers",
                              str(tmp_path / "registers.txt"), str(tmp_path / "lane0.hex")],
