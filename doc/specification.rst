@@ -1561,7 +1561,9 @@ most twelve runs, and new cases are added to the run that fits.
    * - resets
      - Each reset alone in mid-traffic, the core reset while lane 0, after
        its rx reset, is still hunting for a frame that now starts one byte
-       later in the word, and an access in the first cycle after each reset
+       later in the word, and an access in the first cycle after each reset.
+       Every member of lane 0 is configured before the core reset and must
+       read back cleared after it
    * - failures
      - Failures of LCAS members around their control packets, the cases
        below
@@ -1580,7 +1582,10 @@ most twelve runs, and new cases are added to the run that fits.
        word late in every frame, lane 3 with a random line and a hint once a
        frame. Lanes 0 to 2 must be in frame within the bounds of the Framer
        section and carry a member to multiframe, and lane 3 must never go in
-       frame. It is one of the runs of the lane's own sign-off
+       frame. Then an rx reset of lane 0, released so that its next pattern
+       falls in the first 48 words taken, must frame it again within those
+       bounds with all 64 members hunting afresh. It is one of the runs of
+       the lane's own sign-off
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
@@ -1668,9 +1673,9 @@ the window at either period. The lengths below are measured on the RTL.
      - multiframe, seven frames to the first packet, then that packet
    * - hint
      - 2070 ps
-     - 8.9
+     - 10.0
      - multiframe of the lanes that frame one frame late (the source starts
-       at MFI 9 in this run)
+       at MFI 9 in this run), then lane 0 framed again after its rx reset
 
 The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and

@@ -498,23 +498,22 @@ module eos_tb;
     end
   endtask
 
-  // Once the given lanes are in frame, every provisioned member is still in LOP, LOM and
-  // failed, because a pointer is accepted only at its third equal value.
+  // Once the given lanes are in frame, every member, provisioned or not, is still in LOP,
+  // LOM and failed, because a pointer is accepted only at its third equal value. Members
+  // keep no state from before the lane last went out of frame.
   task automatic check_members_hunting(int lanes);
     logic [31:0] data;
     longint limit;
-    int m;
     limit = core_cycle + 3 * frame_cycles();
     data = 0;
     while ((data[3:0] & 4'(lanes)) != 4'(lanes) && core_cycle < limit) begin
       wait_cycles(1000);
       reg_read(16'h0002, data);
     end
-    for (int i = 0; i < provisioned.size(); i++) begin
-      m = provisioned[i];
-      if (lanes[m / 64])
-        expect_register(lane_address(m / 64, 16'h040 + m % 64), 32'h0800_0007, 32'h0800_0006, "member status before its pointer is found");
-    end
+    for (int l = 0; l < 4; l++)
+      if (lanes[l])
+        for (int m = 0; m < 64; m++)
+          expect_register(lane_address(l, 16'h040 + m), 32'h0800_0007, 32'h0800_0006, "member status before its pointer is found");
   endtask
 
   // no loss of frame, elastic buffer overflow or bad control packet since the alarms were cleared
@@ -1462,11 +1461,10 @@ module eos_tb;
     if (frames_good[1] == previous[1] || frames_good[2] == previous[2]) fail("groups of other lanes stopped during the rx reset of lane 0");
     for (int g = 1; g < 3; g++) wait_frames(g, 3, 1);
 
-    // a disabled member of lane 0 with every field set, which the core reset must clear
-    reg_write(lane_address(0, 16'h000 + aug_slot(40)), {13'h0, 8'hA5, 6'h2A, 4'h3, 1'b0});
-
-    // core reset, with a request inside it that must stay unanswered
+    // core reset, with a request inside it that must stay unanswered, and every member of
+    // lane 0 disabled with all other fields set, which it must clear
     for (int g = 0; g < 3; g++) start_fault(g);
+    for (int m = 0; m < 64; m++) reg_write(lane_address(0, 16'h000 + m), {13'h0, 8'hA5, 6'h2A, 4'h3, 1'b0});
     @(posedge core_clk);
     #0.3;
     core_rst_n = 0;
@@ -1489,8 +1487,8 @@ module eos_tb;
     for (int g = 0; g < 3; g++) previous[g] = words_seen[g];
     expect_register(16'h0010, 32'hF, 32'h0, "group configuration after core reset");
     expect_register(lane_address(1, 16'h000 + aug_slot(0)), 32'hFFFFFFFF, 32'h0, "member configuration after core reset");
-    expect_register(lane_address(0, 16'h000 + aug_slot(40)), 32'hFFFFFFFF, 32'h0, "disabled member configuration after core reset");
     expect_register(16'h0002, 32'hF, 32'hE, "lanes 1 to 3 still in frame and lane 0 hunting after core reset");
+    for (int m = 0; m < 64; m++) expect_register(lane_address(0, 16'h000 + m), 32'hFFFFFFFF, 32'h0, "lane 0 member configuration after core reset");
     provision_members();
     enable_groups();
 
@@ -1527,7 +1525,7 @@ module eos_tb;
     bit predicted;
     frame_words = 38880;
     if (lane_mode[lane] == LANE_RANDOM) return -1;
-    for (int k = 0; k < 8; k++) begin
+    for (longint k = first_taken / frame_words; k < first_taken / frame_words + 4; k++) begin
       first_a1 = k * frame_words + (188 + lane_shift[lane]) / 4;
       place = k * frame_words + (192 + lane_shift[lane]) / 4;
       if (first_a1 < first_taken) continue;
@@ -1544,20 +1542,33 @@ module eos_tb;
     return -1;
   endfunction
 
+  // The source had sent words up to released - 1 when the rx reset pin rose, and the reset
+  // ends two rx edges later, so the first word taken is the next but one, or one later if
+  // the pin missed the first edge. The window holds for both: from the word after the
+  // checked pattern's last word to 24 words later for the framer's pipeline, the in-frame
+  // synchronizer and two STATUS reads of up to 18 core cycles each.
+  function automatic void hint_window(int lane, longint released, output longint earliest, output longint latest);
+    longint check_word;
+    earliest = -1;
+    latest = -1;
+    for (longint first_taken = released + 1; first_taken <= released + 2; first_taken++) begin
+      check_word = hint_check_word(lane, first_taken);
+      if (check_word >= 0 && (earliest < 0 || check_word + 2 < earliest)) earliest = check_word + 2;
+      if (check_word >= 0 && check_word + 26 > latest) latest = check_word + 26;
+    end
+  endfunction
+
   // Frame-start hint. Lane 0 gets a correct hint on a line shifted by three bytes, lane 1
   // none, lane 2 a hint one word late in every frame, and lane 3 a random line with a
   // hint once a frame. The rx resets are released 200 words into the first frame, past
   // its A1 and A2 bytes, so the mark of the first frame is lost. Lane 0 takes the pattern
   // its next mark predicts, and lanes 1 and 2 search a whole frame first and take the
-  // pattern after it. Each lane must go in frame within a window after the word that
-  // completes its check: not before the framer has taken that word, which the source
-  // sends one word later, and not after the framer's pipeline, the in-frame synchronizer
-  // and two STATUS reads of up to 18 core cycles each, 24 words in all.
+  // pattern after it. Each lane must go in frame within its window.
   task automatic test_hint();
     longint frame_words;
     longint release_word;
     longint released [4];
-    longint check_word;
+    longint restart;
     longint earliest [4];
     longint latest [4];
     longint framed [4];
@@ -1601,17 +1612,8 @@ module eos_tb;
       if (released[l] > release_word + 8) fail($sformatf("rx reset of lane %0d released late, at word %0d", l, released[l]));
     end
 
-    // The source has sent words up to released - 1, and the reset ends two rx edges
-    // later, so the first word taken is the next but one, or one later if the pin missed
-    // the first edge. The window holds for both.
     for (int l = 0; l < 4; l++) begin
-      earliest[l] = -1;
-      latest[l] = -1;
-      for (longint first_taken = released[l] + 1; first_taken <= released[l] + 2; first_taken++) begin
-        check_word = hint_check_word(l, first_taken);
-        if (check_word >= 0 && (earliest[l] < 0 || check_word + 2 < earliest[l])) earliest[l] = check_word + 2;
-        if (check_word >= 0 && check_word + 26 > latest[l]) latest[l] = check_word + 26;
-      end
+      hint_window(l, released[l], earliest[l], latest[l]);
       if (l < 3 && earliest[l] < 0) fail($sformatf("lane %0d with %s has no framing word", l, hint_name[l]));
     end
     wait_cycles(20);
@@ -1666,6 +1668,28 @@ module eos_tb;
       if (data[0] && l == 3) fail("lane 3 with a random line and a hint went in and out of frame");
     end
     $display("lane 3 watched for %0d words after its rx reset", lane_words[3] - released[3]);
+
+    // An rx reset of lane 0 with its member in multiframe, released one word after a frame
+    // start. The mark is lost in the reset, and the pattern falls in the first 48 words
+    // taken, so the lane takes it at once, and every member hunts afresh once in frame.
+    restart = ((lane_words[0] + 40) / frame_words + 1) * frame_words;
+    while (lane_words[0] < restart - 20) wait_cycles(1);
+    @(posedge rx_clk0);
+    #0.4;
+    rx_rst_n0 = 0;
+    do begin
+      @(posedge rx_clk0);
+      #0.4;
+    end while (lane_words[0] < restart + 1);
+    rx_rst_n0 = 1;
+    released[0] = lane_words[0];
+    hint_window(0, released[0], earliest[0], latest[0]);
+    data = 0;
+    while (!data[0] && lane_words[0] <= latest[0]) reg_read(16'h0002, data);
+    if (!data[0]) fail($sformatf("lane 0 after its second rx reset not in frame at word %0d, window %0d to %0d", lane_words[0], earliest[0], latest[0]));
+    else if (lane_words[0] < earliest[0]) fail($sformatf("lane 0 after its second rx reset in frame at word %0d, before its window %0d to %0d", lane_words[0], earliest[0], latest[0]));
+    else $display("lane 0 after its second rx reset: in frame at word %0d, window %0d to %0d", lane_words[0], earliest[0], latest[0]);
+    check_members_hunting('h1);
   endtask
 
 endmodule
