@@ -36,6 +36,12 @@ before the uncommitted RTL that the run read.
    lane routed repair, c618681, final report after one Vt swap, +10.73, 0, +3.44, 0, "0 (routing unchanged)", "8,514"
    lane sign-off 1, c618681, "sign-off, cut off before gatesim and mutants", "met (func)", 0, "-71.3 (shift, FF)", 0, "36 of 160 windows clean", "8,514"
    top clock tree 5, 528d876, "clock tree, cut off in hold repair", +0.199, 0, "-50 (repair running)", not run, not run, n/a
+   lane clock tree 4, 8b7a357, clock tree (SLVT), 0.0, 0, +10.0, n/a, not run, n/a
+   lane detailed route 3, 8b7a357, final report after the routed repair, +29.47, 0, +9.16, 0, "0 (0 after the repair's reroute)", n/a
+   lane sign-off 2, 8b7a357, sign-off, +29.5, 0, "+7.3 (shift, FF)", 0, SIGNOFF_DRC, n/a
+   top placement 6, 8b7a357, placement, -21.8, -206, not read, not run, not run, n/a
+   top clock tree 6, 8b7a357, clock tree, 0.0, 0, +7.2, not run, not run, n/a
+   top global route 6, 8b7a357, "global route, stopped in hold repair", -8.1, -8, -16.4, 0, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -73,6 +79,10 @@ the views of that lane. The records:
   its shift-mode hold and slew misses, and the repair steps they led to
 - top-cts-5-2026-12-21: the top's clock tree on placement 5, cut off in
   hold repair
+- lane-route-3-2026-12-21: the lane rebuilt for the frame-start hint, its
+  routed repair and its sign-off
+- top-grt-6-2026-12-21: the top's placement, clock tree and global route on
+  that lane's views, and the hold repair that stopped converging
 
 Lane placement 7 is the placed lane of a clean clone, made by the CI's
 flow steps with the grid and scan enable changes of the lane's second

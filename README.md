@@ -9,24 +9,26 @@ is built in ASAP7 at a 1.0625 GHz core clock (941 ps) as a top level,
 `eos_top`, holding four copies of one hardened partition, `eos_lane`, and 22
 SRAMs.
 
-![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 2, c618681)](runs/eos_lane_routed.png)
+![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 3, 8b7a357)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names, the latest 933c68b.
+`runs/` records, on the commits that each row names, the latest fcf54f2. The RTL is
+frozen at 8b7a357: from that commit on, an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | not met. Lane, routed with no DRC violation: setup +10.7 ps at the slow corner and hold +3.4 ps at the fast corner in the flow's final report, after a routed repair stage swapped one cell's Vt in place (-8.1 ps before); `signoff` has not judged it. Top at placement, slow corner, ideal clocks: -23.9 ps setup (TNS -0.56 ns), in the read controller. Lane at placement on a clean clone: -22.2 ps. Both within 47 ps of the period | lane detailed route 2 and its repair, c618681 (flow 933c68b); top placement 5, 528d876; lane placement 7, 3748651 |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +29.5 ps (func, SS), hold +9.2 ps (func, FF) and +7.3 ps (shift, FF). Top not met: no detailed route yet; at global route setup -8.1 ps on one output, and hold repair stalled at -16.4 ps (TNS -50.8 ps) on SRAM inputs | lane sign-off 2, RTL 8b7a357, bench fcf54f2; top global route 6, 8b7a357 |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports, 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 | bench under `signoff`, 528d876 |
-| about 24,000 cells per lane and 18,000 of the top's own | lane 60,456 logic cells after placement (10,022 scan flops), top 190,991 synthesized cells, at GROUPS 4; the planned size is corrected to these | CI run of 3c77f3c; top synthesis of 528d876; sizing record |
+| about 24,000 cells per lane and 18,000 of the top's own | lane 62,800 logic cells after routing (10,028 scan flops), top 189,152 synthesized cells, at GROUPS 4; the planned size is corrected to these | own checks on the routed lane and top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
-| partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; the lane at 60.1% after placement and 63.25% after global route, above the check's band of 4 points, because the outline leaves out the clock tree and hold buffers | lane detailed route 2, c618681; top placement 1, d31b246 |
+| partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; the lane at 60.1% after placement and 63.5% after routing, above the check's band of 4 points, because the outline leaves out the clock tree, hold buffers and repair cells | own check on the routed lane, 8b7a357; top placement 1, d31b246 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
-| SLVT at most 32% of cells | lane: 0% after placement, SLVT clock buffers after its tree | own check, f9231f7; lane clock tree 2 |
-| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, on its tree with placement parasitics: core_clk 316.0 ps mean insertion and 56.7 ps skew with clock wires at M5's resistance (362.4 ps and 92.8 ps at the platform's), rx_clk 184 ps and 17 ps. Top, a trial tree on placement 4: mean insertion 624.2 ps, 82.7 ps within the GFP branch, the lanes' registers 9 to 28 ps after the top's mean; not measured on routed databases | lane detailed route 2, c618681; top clock tree record, edd0f27 |
-| Gray pointer buses under 700 ps, spread under 250 ps | 185.9 ps longest, 48.1 ps spread, placed lane with placement parasitics | own check, f9231f7 |
+| SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, 8b7a357 |
+| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 306.0 ps mean insertion and 57.6 ps skew (slow), 215.8 ps and 51.6 ps (fast); rx_clk 177.0 ps and 22.0 ps (slow). Top, tree on placement 6 (the stage's own report, not on routed databases): core_clk mean insertion 739.7 to 774.4 ps by branch at the slow corner, over 595 ps, spread within a branch 39.9 to 71.6 ps; across the hierarchy not measured | own check on the routed lane, 8b7a357; top clock tree 6, 8b7a357 |
+| Gray pointer buses under 700 ps, spread under 250 ps | 427.1 ps longest, 12.0 ps spread, routed lane with its extracted parasitics | own check on the routed lane, 8b7a357 |
 | idle power at most 15% of full load | not measured | |
 | static IR drop at most 3% per rail | not measured | |
 
@@ -119,9 +121,9 @@ from the package registries.
 | `scripts/bench.sh RUN...` | one or more bench runs outside `signoff`, for example `scripts/bench.sh "+test=lcas +rx_ps=2070"` |
 | `make model-test` | the reference model's tests |
 | `make model` | the Murphi models (outside CI) |
-| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane` (`lane-eco` repairs setup on the routed database by Vt swaps in place); `lane-views` writes the abstract and one timing view per corner from the routed lane |
+| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane` (`lane-eco` repairs hold in both modes, slew and setup on the extracted routed database, one session a corner and mode, and routes the changed nets again); `lane-views` writes the abstract and one timing view per corner from the routed lane |
 | `make lane-views-cts` | the lane's views after its clock tree, for placing the top before the lane is routed |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
