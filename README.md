@@ -21,7 +21,7 @@ report, a review or a failing test.
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
 | setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +29.5 ps (func, SS), hold +9.2 ps (func, FF) and +7.3 ps (shift, FF). Top not met: no detailed route yet; at global route setup -8.1 ps on one output, and hold repair stalled at -16.4 ps (TNS -50.8 ps) on SRAM inputs | lane sign-off 2, RTL 8b7a357, bench fcf54f2; top global route 6, 8b7a357 |
-| VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports, 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 | bench under `signoff`, 528d876 |
+| VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,800 logic cells after routing (10,028 scan flops), top 189,152 synthesized cells, at GROUPS 4; the planned size is corrected to these | own checks on the routed lane and top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
 | partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; the lane at 60.1% after placement and 63.5% after routing, above the check's band of 4 points, because the outline leaves out the clock tree, hold buffers and repair cells | own check on the routed lane, 8b7a357; top placement 1, d31b246 |
@@ -36,51 +36,49 @@ report, a review or a failing test.
 
 Closed: the lock of the limits, the design description checks and the
 early sign-off runs (constraints, exceptions, taps) of both levels, the
-floorplan and scan check of both placed levels, the reference model's tests,
-the Murphi models of the LCAS sink (`make model`), the scan shift simulation
-of the placed lane (32 chains, 10,022 flops, CI run of 3c77f3c), the
-four-state simulation of the RTL, and the testbench (all eight runs of the
-top and six of the lane pass under `signoff`; 16 of 16 items on 528d876),
-and coverage: the top's runs reach 98.5% of the RTL's lines and 96.8% of
-its branches (528d876), the lane's six runs 98.9% and 97.7% of the lane's
-RTL (3155485), both in CI.
-The lane routes with no DRC violation and streams its GDS (c618681).
+floorplan and scan check of both placed levels, the reference model's tests
+(33, with the framer's hint rules), the Murphi models of the LCAS sink
+(`make model`), the four-state simulation of the RTL, the testbench (nine
+runs of the top and seven of the lane pass under `signoff`, fcf54f2), and
+coverage of both levels in CI (the top's runs 98.5% of lines and 96.8% of
+branches on 528d876, the lane's 98.9% and 97.7% on 3155485).
 
-Open, each with its figure in `signoff/pending` where a check measures it:
+The lane, rebuilt at 8b7a357 with the framer reading `rx_fs`, routes with
+no DRC violation in the flow, and its routed repair stage leaves no hold or
+slew miss at any corner in either mode. Under `signoff` it passes slack in
+both modes at every corner, electrical, equivalence, LVS (traced, the kit
+has no deck), crossings, clocks, constraints, placement, grid and bench
+(lane sign-off 2). Its own checks on the routed database pass the scan
+shift simulation (32 chains, 10,028 flops), SLVT share (1.2%), Gray buses
+and its clock tree.
 
-- Timing at the top: placed, it misses 941 ps by 23.9 ps (placement 5,
-  528d876), after the FIFO, LCAS sink and read controller paths that
-  placement 4 showed were rebuilt (the record of top placements). The clock tree and global route
-  stages of the top are written (the top clock tree record) and were tried
-  on placements A and 4. A global route of a placement with the north bank
-  row kept clear and M6 and M7 given their tracks left 11 gcells over
-  capacity, along the lanes' east edge. After a trial tree, the root clock
-  gates' enables fail by up to 528 ps on the reset term, which needs an
-  exception with an assertion or a synchronizer flop clocked ahead of the
-  tree; no timing repair after the tree has finished at the top.
-- The routed lane meets the flow's final timing report after one Vt swap in
-  place, but the repair stage cannot reroute a cell that moves or grows,
-  its views were not written again, and `signoff` has not run whole on it.
-  Its utilization is above the check's band after routing, and
-  `rx_fs` is read by nothing in the lane, although the specification's
-  Framer section uses it as a hint. A gate-level run from a random start
-  stops on the bank writer's overflow assertion before its reset has taken
-  hold.
-- Size: both levels are far above the planned size (the sizing record), and
-  the top's synthesized netlist is above the `size` bar.
-- Mutants: the lane's six runs catch 21 of 30 and 14 of 20 (bars 26 and 14,
-  953a107); they run in CI. The top's draw is not run whole: its Yosys copy
-  now passes every run, but a surviving mutant costs about 2,200
-  thread-seconds of runs, so the draw would take about 2.5 h at 12 threads.
-  The runs take 1,134 s together under `signoff` (528d876) against the 40 s
-  that it advises.
-- Not yet run: the top's detailed route and GDS, flat timing, clock skew and
-  insertion across the hierarchy on routed databases, idle power and IR
-  drop, `signoff` whole on the top, and `make signoff`. RTL freeze is not
-  declared, because the top's timing still calls for RTL changes.
+The RTL is frozen at 8b7a357.
+
+Open, each with its figure in `signoff/pending`:
+
+- The top has no detailed route. Placement 6 misses 941 ps by 21.8 ps
+  (TNS -0.21 ns), its tree meets setup and hold in the flow, and its global
+  route has no overflow, but hold repair there stalled at -16.4 ps on the
+  bank SRAMs' inputs, whose clock pins arrive up to 110 ps after the
+  registers that drive them (the record of top global route 6). Whether
+  the top's detailed route fits in this machine's 48 GB is not known: the
+  lane's took 19.5 GB, and the top holds 5.5 times its wire.
+- Not yet run, for want of a routed top: `signoff` on the top, the top's
+  scan shift simulation, flat timing, clock skew and insertion across the
+  hierarchy, idle power and IR drop at the top, and `make signoff` from a
+  clean checkout.
+- The top's tree gives `core_clk` 740 to 774 ps of insertion at the slow
+  corner, against 595 ps.
+- The routed lane fills 63.5% of its core, above the band of 58% within 4
+  points. A larger outline changes the top's floorplan.
+- Size: both levels are far above the planned size (the sizing record),
+  and the top's synthesized netlist is above the `size` bar.
+- Mutants: see `signoff/pending`. The top's draw is not run whole, since a
+  surviving mutant costs about 2,200 thread-seconds of runs.
 - The testbench has no case for the model-checking counterexample
-  late_packet (the line source cannot change a member's path delay during
-  a failure) nor for review case S2.
+  late_packet nor for review case S2. One lane mutant (engine 2's
+  first_lom inverted with its hold) cannot change an output, since words
+  are at least two cycles apart.
 - Sink rule 8 is built, but how long a group can be held is not bounded by
   its window, an open question of the specification.
 - The locked planned size of the partition (48,000 cells) and of the top
