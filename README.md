@@ -73,8 +73,10 @@ Open, each with its figure in `signoff/pending`:
   points. A larger outline changes the top's floorplan.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
-- Mutants: see `signoff/pending`. The top's draw is not run whole, since a
-  surviving mutant costs about 2,200 thread-seconds of runs.
+- Mutants: the lane's runs catch 21 of 30 in the whole draw (70%, against
+  85%) and 16 of 20 in the control draw, which passes (bench of fcf54f2);
+  they run in CI. The top's draw is not run whole, since a surviving mutant
+  costs about 2,200 thread-seconds of runs.
 - The testbench has no case for the model-checking counterexample
   late_packet nor for review case S2. One lane mutant (engine 2's
   first_lom inverted with its hold) cannot change an output, since words
