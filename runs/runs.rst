@@ -54,6 +54,7 @@ before the uncommitted RTL that the run read.
    bench 6, 7cedf89, "7 of 8 pass (lcas fails on other_group_early), 818 s"
    bench 7, bb2ffdb, "8 of 8 pass, drain 8.06 bytes per cycle, 865 s"
    bench 8, 528d876, "8 of 8 pass, drain 8.07 bytes per cycle, 8.02 stalled, 1,134 s; coverage 98.5% of lines, 96.8% of branches; the lane's six runs 98.9% and 97.7% of the lane (3155485)"
+   bench 9, 51cb740, "9 of 9 pass (17 items), drain 8.07 bytes per cycle, 8.02 stalled, 559 s at 3 threads; the lane's seven runs pass (11 items, 333 s at 2 threads); the lane's mutants catch 21 of 30 and 16 of 20 on the bench of fcf54f2 (7,953 s at 4 threads)"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:
