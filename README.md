@@ -40,8 +40,9 @@ floorplan and scan check of both placed levels, the reference model's tests
 (33, with the framer's hint rules), the Murphi models of the LCAS sink
 (`make model`), the four-state simulation of the RTL, the testbench (nine
 runs of the top and seven of the lane pass under `signoff`, fcf54f2), and
-coverage of both levels in CI (the top's runs 98.5% of lines and 96.8% of
-branches on 528d876, the lane's 98.9% and 97.7% on 3155485).
+coverage of both levels in CI (the top's runs 98.5% of lines and 97.0% of
+branches under `signoff` on a clean clone of f19c2bd; the lane's pass in the
+lane's sign-off 2).
 
 The lane, rebuilt at 8b7a357 with the framer reading `rx_fs`, routes with
 no DRC violation in the flow, and its routed repair stage leaves no hold or
