@@ -38,7 +38,7 @@ before the uncommitted RTL that the run read.
    top clock tree 5, 528d876, "clock tree, cut off in hold repair", +0.199, 0, "-50 (repair running)", not run, not run, n/a
    lane clock tree 4, 8b7a357, clock tree (SLVT), 0.0, 0, +10.0, n/a, not run, n/a
    lane detailed route 3, 8b7a357, final report after the routed repair, +29.47, 0, +9.16, 0, "0 (0 after the repair's reroute)", n/a
-   lane sign-off 2, 8b7a357, sign-off, +29.5, 0, "+7.3 (shift, FF)", 0, SIGNOFF_DRC, n/a
+   lane sign-off 2, 8b7a357, sign-off, +29.5, 0, "+7.3 (shift, FF)", 0, "drc passes (36 of 160 windows)", "8,554"
    top placement 6, 8b7a357, placement, -21.8, -206, not read, not run, not run, n/a
    top clock tree 6, 8b7a357, clock tree, 0.0, 0, +7.2, not run, not run, n/a
    top global route 6, 8b7a357, "global route, stopped in hold repair", -8.1, -8, -16.4, 0, not run, n/a
@@ -84,6 +84,11 @@ the views of that lane. The records:
   routed repair and its sign-off
 - top-grt-6-2026-12-21: the top's placement, clock tree and global route on
   that lane's views, and the hold repair that stopped converging
+
+``signoff.csv`` holds the lane's main figures as ``signoff run
+signoff/eos_lane.toml --only size,placement,slack,clocks,electrical
+--record`` wrote them from the database of lane sign-off 2; the record
+check compares later runs with it.
 
 Lane placement 7 is the placed lane of a clean clone, made by the CI's
 flow steps with the grid and scan enable changes of the lane's second
