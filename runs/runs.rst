@@ -38,7 +38,7 @@ before the uncommitted RTL that the run read.
    top clock tree 5, 528d876, "clock tree, cut off in hold repair", +0.199, 0, "-50 (repair running)", not run, not run, n/a
    lane clock tree 4, 8b7a357, clock tree (SLVT), 0.0, 0, +10.0, n/a, not run, n/a
    lane detailed route 3, 8b7a357, final report after the routed repair, +29.47, 0, +9.16, 0, "0 (0 after the repair's reroute)", n/a
-   lane sign-off 2, 8b7a357, sign-off, +29.5, 0, "+7.3 (shift, FF)", 0, "drc passes (36 of 160 windows)", "8,554"
+   lane sign-off 2, 8b7a357, sign-off, +29.5, 0, "+7.3 (shift, FF)", 0, "drc passes (36 of 160 windows)", n/a
    top placement 6, 8b7a357, placement, -21.8, -206, not read, not run, not run, n/a
    top clock tree 6, 8b7a357, clock tree, 0.0, 0, +7.2, not run, not run, n/a
    top global route 6, 8b7a357, "global route, stopped in hold repair", -8.1, -8, -16.4, 0, not run, n/a
