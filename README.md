@@ -12,7 +12,7 @@ SRAMs.
 ![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 3, 8b7a357)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names, the latest fcf54f2. The RTL is
+`runs/` records, on the commits that each row names, the latest f19c2bd. The RTL is
 frozen at 8b7a357: from that commit on, an RTL change needs a reason from a
 report, a review or a failing test.
 
@@ -48,7 +48,8 @@ The lane, rebuilt at 8b7a357 with the framer reading `rx_fs`, routes with
 no DRC violation in the flow, and its routed repair stage leaves no hold or
 slew miss at any corner in either mode. Under `signoff` it passes slack in
 both modes at every corner, electrical, equivalence, LVS (traced, the kit
-has no deck), crossings, clocks, constraints, placement, grid and bench
+has no deck), crossings, clocks, constraints, placement, grid, routing,
+DRC (36 of its 160 windows, as `signoff` draws them), coverage and bench
 (lane sign-off 2). Its own checks on the routed database pass the scan
 shift simulation (32 chains, 10,028 flops), SLVT share (1.2%), Gray buses
 and its clock tree.
