@@ -52,11 +52,34 @@ Sign-off's slack item passes in both modes at every corner:
    shift, TT, +689.4, +16.2
 
 The electrical item, which failed on slew at the lane's first sign-off,
-passes. The structure item finds ``rx_fs`` read, and both items failed only
-on their stale pending rows, which are removed. Lock, placement, size,
-design, equivalence (scan_en at 0), LVS (traced, no deck for the kit),
-crossings, parasitics, corners, grid, exceptions, clocks, constrained and
-sdc pass.
+passes. The structure item finds ``rx_fs`` read. Both items failed only on
+their stale pending rows, which are removed. The whole run (all checks but
+mutants, which ran on their own at the same bench) ended::
+
+  SIGNOFF FAIL eos_lane (not signed off): 20 passed; failed: structure, power, ir, slack, record; open: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults; not run: mutants
+
+.. csv-table::
+   :header: item, verdict, note
+
+   "lock, placement, size, design, equiv, lvs, crossings, parasitics, electrical, corners, grid", PASS, "equivalence with scan_en at 0; LVS traced, the kit has no deck"
+   "exceptions, clocks, constrained, sdc, bench, routing, coverage, rtl", PASS,
+   drc, PASS, "36 of 160 windows; 10,454 markers in 15 rules that stock blocks break too, not judged"
+   "structure, slack", FAIL, "only on their stale pending rows"
+   gatesim, OPEN, "every seed1 run passes; every all-ones, seed2 and seed3 start fails in the first two core cycles of the initial reset"
+   "power, ir", ERROR, "the gate-level workload run for the activity had no verdict after 40 minutes"
+   record, FAIL, "12 figures not yet in runs/signoff.csv"
+   mutants, OPEN, "21 of 30 (whole draw, 70% against 85%), 16 of 20 (control, passes), run on its own in 7,953 s at 4 threads"
+
+The random starts fail because the bench checks the ports from the first
+core cycle of the initial reset, while the registers behind them are
+cleared by synchronous resets only at the edges that follow. The interface
+specification does not say from which edge the ports are quiet. From the
+error times the netlist looks correct and the specification and the bench
+at fault, but this has not been checked against the netlist's reset paths,
+and neither has been changed yet.
+The power and IR time-out fell on a machine that was also compiling a
+gate-level simulation for the idle power check; the lane's configuration
+now has ``patience = 3``, not yet run.
 
 Own checks on the routed lane
 -----------------------------

@@ -1,6 +1,10 @@
 include = "signoff/eos_lane.limits.toml"
 design = "designs/eos_lane.json"
 
+# The gate-level workload run that gives the activity for power and IR drop
+# had no verdict after the default 40 minutes on the routed lane.
+patience = 3
+
 [vars]
 build = "build"
 stage = "6_final"
