@@ -29,8 +29,8 @@ report, a review or a failing test.
 | SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, 8b7a357 |
 | core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 306.0 ps mean insertion and 57.6 ps skew (slow), 215.8 ps and 51.6 ps (fast); rx_clk 177.0 ps and 22.0 ps (slow). Top, tree on placement 6 (the stage's own report, not on routed databases): core_clk mean insertion 739.7 to 774.4 ps by branch at the slow corner, over 595 ps, spread within a branch 39.9 to 71.6 ps; across the hierarchy not measured | own check on the routed lane, 8b7a357; top clock tree 6, 8b7a357 |
 | Gray pointer buses under 700 ps, spread under 250 ps | 427.1 ps longest, 12.0 ps spread, routed lane with its extracted parasitics | own check on the routed lane, 8b7a357 |
-| idle power at most 15% of full load | not measured | |
-| static IR drop at most 3% per rail | not measured | |
+| idle power at most 15% of full load | not measured: the lane's gate-level build for it had not finished, and the top is not routed | |
+| static IR drop at most 3% per rail | not measured: the lane's check timed out in the gate-level workload run that gives its activity | lane sign-off 2, 8b7a357 |
 
 ## What is closed and what is open
 
@@ -69,6 +69,13 @@ Open, each with its figure in `signoff/pending`:
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
   clean checkout.
+- The lane's whole `signoff` run ended in FAIL (lane sign-off 2): the
+  gate-level runs from the all-ones and two random starts fail in the first
+  two cycles of the initial reset, which the interface specification leaves
+  undefined, and the power and IR checks timed out in the gate-level
+  workload run that gives their activity. The record check then lacked 12
+  figures that are now recorded. The structure and slack items failed only
+  on stale pending rows, which are removed.
 - The top's tree gives `core_clk` 740 to 774 ps of insertion at the slow
   corner, against 595 ps.
 - The routed lane fills 63.5% of its core, above the band of 58% within 4
