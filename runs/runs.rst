@@ -86,9 +86,10 @@ the views of that lane. The records:
   that lane's views, and the hold repair that stopped converging
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
-signoff/eos_lane.toml --only size,placement,slack,clocks,electrical
---record`` wrote them from the database of lane sign-off 2; the record
-check compares later runs with it.
+signoff/eos_lane.toml --record`` wrote them from the database of lane
+sign-off 2, in two runs (``--only size,placement,slack,clocks,electrical``
+and ``--only bench,routing,constrained,exceptions,sdc``); the record check
+compares later runs with it.
 
 Lane placement 7 is the placed lane of a clean clone, made by the CI's
 flow steps with the grid and scan enable changes of the lane's second
