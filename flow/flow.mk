@@ -22,7 +22,7 @@ top_netlist = -o $(abspath $(top_results))/1_1_yosys_canonicalize.rtlil
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-views-cts
 .PHONY: lane-check lane-early
 .PHONY: top-synth top-floorplan top-place top-units top-check top-early flow-ci
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 # lane
 lane-synth:
@@ -64,7 +64,7 @@ lane-route: lane-grt
 lane-eco: lane-route
 	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/5_4_eco.odb
 
-lane_eco = $(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/lane_eco.tcl)
+lane_eco = $(call orfs,eos_lane) $(lane_netlist) run RUN_SCRIPT=$(abspath flow/scripts/routed_eco.tcl)
 lane_eco_steps = fast.shift fast.func typical.shift typical.func slow.shift slow.func
 
 $(lane_results)/5_4_eco.odb: $(lane_results)/5_3_fillcell.odb
@@ -150,7 +150,27 @@ $(top_results)/5_1_shift_hold.done: $(top_results)/5_1_grt.odb
 top-route: top-grt
 	$(call orfs,eos_top) $(top_netlist) route
 
-top-final: top-route
+# The routed top is repaired as the lane is, at its two corners.
+top-eco: top-route
+	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_4_eco.odb
+
+top_eco = $(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/routed_eco.tcl)
+top_eco_steps = fast.shift fast.func slow.shift slow.func
+
+$(top_results)/5_4_eco.odb: $(top_results)/5_3_fillcell.odb
+	$(top_eco) RUN_LOG_NAME_STEM=5_4_eco_extract EOS_ECO_STEP=extract
+	cp $< $(top_results)/5_4_eco_repair.odb
+	for step in $(top_eco_steps); do \
+	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_$${step%.*}_$${step#*.} EOS_ECO_STEP=repair \
+	    CORNERS=$${step%.*} EOS_ECO_MODE=$${step#*.} \
+	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb \
+	    EOS_ECO_OUTPUT=$(abspath $(top_results))/5_4_eco_repair.odb || exit 1; \
+	done
+	$(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
+	  EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb
+	cp $@ $(top_results)/5_route.odb
+
+top-final: top-eco
 	$(call orfs,eos_top) $(top_netlist) finish
 
 top-check: top-place

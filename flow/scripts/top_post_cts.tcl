@@ -167,6 +167,102 @@ for {set round 0} {$round < 12} {incr round} {
 dict for {lane pin} $lane_pins {
   puts [format "lane %d: %d delay buffers, pin at %.1f ps" $lane [lindex $pin 2] [lane_pin_arrival [lindex $pin 1]]]
 }
+
+# SRAM clock pins level with their registers
+# On the leaf net of the nearest register, an SRAM's clock pin (25 fF,
+# some way from the leaf's registers) arrived up to 110 ps after them, so
+# that every SRAM input missed hold and repair at global route stalled on
+# them. Each SRAM clock pin now gets a buffer of its own beside the pin,
+# fed from the net one level above its leaf, or two levels above where
+# that comes nearer. The target is 15 ps ahead of the mean of the leaf's
+# registers, which helps the SRAM outputs' setup and its inputs' hold.
+proc clock_pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk]
+  return [expr {[dict get $corners $corner] * 1e12}]
+}
+
+proc leaf_mean {net_name corner} {
+  set times {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lappend times [clock_pin_arrival $pin $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# the net that feeds the buffer driving this net, or "" at the top of the tree
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_buffers {}
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry sram sram_pin
+  set iterm [[$block findInst $sram] findITerm $sram_pin]
+  set leaf [$iterm getNet]
+  set parent [parent_net $leaf]
+  set grandparent [expr {$parent eq "" ? "" : [parent_net $parent]}]
+  set name "sram_clock_buffer$index"
+  set buffer [odb::dbInst_create $block $sram_master $name]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers $sram [dict create buffer $buffer leaf [$leaf getName] \
+    options [lmap option [list $leaf $parent $grandparent] {expr {$option eq "" ? "" : [$option getName]}}] \
+    pin [get_pins "$sram/$sram_pin"] arrivals {}]
+  incr index
+}
+# Each option is tried for every SRAM at once, and each SRAM keeps the one
+# nearest its target at the slow corner.
+foreach option {0 1 2} {
+  dict for {sram entry} $sram_buffers {
+    set net_name [lindex [dict get $entry options] $option]
+    set input [[dict get $entry buffer] findITerm A]
+    if {$net_name ne ""} {
+      $input disconnect
+      $input connect [$block findNet $net_name]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {sram entry} $sram_buffers {
+    set net_name [lindex [dict get $entry options] $option]
+    set arrival [expr {$net_name eq "" ? 1e9 : [clock_pin_arrival [dict get $entry pin] slow]}]
+    dict set sram_buffers $sram arrivals [concat [dict get $entry arrivals] $arrival]
+  }
+}
+dict for {sram entry} $sram_buffers {
+  set target [expr {[leaf_mean [dict get $entry leaf] slow] - 15}]
+  set arrivals [dict get $entry arrivals]
+  set best 0
+  for {set option 1} {$option < 3} {incr option} {
+    if {abs([lindex $arrivals $option] - $target) < abs([lindex $arrivals $best] - $target)} {
+      set best $option
+    }
+  }
+  set input [[dict get $entry buffer] findITerm A]
+  $input disconnect
+  $input connect [$block findNet [lindex [dict get $entry options] $best]]
+  dict set sram_buffers $sram target $target
+  puts [format "%s: target %.1f ps, leaf %s, options %s ps, level %d" $sram $target [dict get $entry leaf] \
+    [lmap time $arrivals {format %.1f $time}] $best]
+}
+estimate_parasitics -placement
+dict for {sram entry} $sram_buffers {
+  puts [format "%s: clock at %.1f ps slow, %.1f ps fast, target %.1f ps slow" $sram \
+    [clock_pin_arrival [dict get $entry pin] slow] [clock_pin_arrival [dict get $entry pin] fast] [dict get $entry target]]
+}
 detailed_placement
 estimate_parasitics -placement
 source $::env(EOS_SCRIPTS)/top_clock_report.tcl
