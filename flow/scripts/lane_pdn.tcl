@@ -8,8 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each M5 strap meets every rail of its net through a V2 to V4 stack whose
 # M3 and M4 pads block the tracks that pin access needs. At a 2.16 um pitch
 # they took about a sixth of M3 and detailed routing did not converge, so
-# the straps stand 10.8 um apart, which keeps the lane's own drop near
-# 0.3% at 30 mW.
+# the straps stand 10.8 um apart.
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
