@@ -69,4 +69,4 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(EOS_SCRIPTS)/lane_grt_layers.tcl
 
 # final report
-export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/lane_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/final_report.tcl

@@ -85,6 +85,11 @@ export POST_CTS_TCL = $(EOS_SCRIPTS)/top_post_cts.tcl
 # routing
 # The kit has no antenna rules, so the repair passes only cost time.
 export PRE_GLOBAL_ROUTE_TCL = $(EOS_SCRIPTS)/top_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(EOS_SCRIPTS)/top_grt_repair.tcl
 export EOS_SHIFT_SDC := $(PROJECT_DIR)/flow/eos_top.shift.sdc
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report
+export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/final_report.tcl

@@ -17,6 +17,5 @@ report_worst_slack -min
 
 report_clock_skew -setup
 report_clock_skew -hold
-report_clock_latency -clocks core_clk
-report_clock_latency -clocks rx_clk
+report_clock_latency -clocks [get_clocks {core_clk rx_clk*}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
