@@ -1,9 +1,11 @@
 # repair on the global route
-# The stock step repairs hold with no limit on its passes. On the top it
-# stalled twice at a few endpoints whose new buffers changed nothing
-# (SRAM inputs at global route 6, scan inputs at global route 7) and went
-# on adding buffers for an hour. Here hold repair stops after a fixed
-# number of passes, and what it leaves goes to the routed repair.
+# The stock step repairs hold on the global route's parasitics with no
+# limit. On the top it stalled twice at a few endpoints whose new buffers
+# changed nothing (SRAM inputs at global route 6, scan inputs at global
+# route 7) and went on trying for an hour, where the same repair on
+# placement parasitics after the tree converged. Setup is repaired on the
+# global route, and a copy is written before hold is repaired on placement
+# parasitics. What hold repair leaves goes to the routed repair.
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -11,7 +13,13 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 250 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
