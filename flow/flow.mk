@@ -134,18 +134,10 @@ top-units: top-place
 top-cts: top-place
 	$(call orfs,eos_top) $(top_netlist) cts
 
-# As in the lane, shift-mode hold is repaired once after each new global
-# route, at the fast corner and then the slow one.
+# The top's global route repairs setup only. Hold in both modes is left to
+# the routed repair (top-eco).
 top-grt: top-cts
 	$(call orfs,eos_top) $(top_netlist) grt
-	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_1_shift_hold.done
-
-$(top_results)/5_1_shift_hold.done: $(top_results)/5_1_grt.odb
-	for corner in fast slow; do \
-	  $(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) \
-	    RUN_LOG_NAME_STEM=5_1_shift_hold_$$corner CORNERS=$$corner || exit 1; \
-	done
-	touch $@
 
 top-route: top-grt
 	$(call orfs,eos_top) $(top_netlist) route
