@@ -622,12 +622,24 @@ A member whose group is ``GROUPS`` or above is treated as not enabled.
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. A domain's
-reset ends at the second rising edge of its clock after its reset pin rises,
-because the release passes through a two-flop synchronizer. The pin counts as
-risen before the first of these edges when it meets the flops' setup time to
-that edge. The first cycle after a reset is the cycle that begins at the
-second edge, and a transfer presented in it is accepted.
+No port accepts a transfer while the logic behind it is in reset. The outputs
+of a domain show the reset state given below from the first rising edge of its
+clock after its reset pin falls, because the reset synchronizer asserts its
+output at once. A pin that is low from power-up has no falling edge, so the
+synchronizer is cleared by the first rising edge and the outputs show the
+reset state from the second. Before that edge the outputs are undefined, and a
+receiver must take no transfer from them. A fall counts before an edge when it
+reaches the flops behind the outputs, through the synchronizer, within their
+setup time to that edge. Every output of the top and of the lane but
+``scan_out`` is on ``core_clk``, so these edges are ``core_clk`` edges after
+``core_rst_n``. An rx reset reaches the outputs only through synchronizers, as
+the table and the notes after it give.
+
+A domain's reset ends at the second rising edge of its clock after its reset
+pin rises, because the release passes through a two-flop synchronizer. The pin
+counts as risen before the first of these edges when it meets the flops' setup
+time to that edge. The first cycle after a reset is the cycle that begins at
+the second edge, and a transfer presented in it is accepted.
 
 .. list-table::
    :header-rows: 1

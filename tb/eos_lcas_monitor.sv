@@ -13,7 +13,7 @@ module eos_lcas_monitor (
 
   always @(posedge core_clk) begin
     int group;
-    if (lcas_valid) begin
+    if (ports_judged && lcas_valid) begin
       group = int'(lcas_group);
 
       // an update that changes nothing is due only to provisioning or a refresh

@@ -135,7 +135,7 @@ module eos_mac_model (
     int bytes;
     logic [3:0] ready;
     if (measure) measure_cycles++;
-    if (client_valid && client_ready[client_port]) begin
+    if (ports_judged && client_valid && client_ready[client_port]) begin
       group = int'(client_group);
       bytes = client_eop ? ((client_bytes == 0) ? 8 : int'(client_bytes)) : 8;
       words_seen[group]++;

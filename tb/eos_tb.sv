@@ -172,16 +172,29 @@ module eos_tb;
 
   always @(posedge core_clk) core_cycle++;
 
+  // The outputs show the reset state from the first core_clk edge after core_rst_n falls,
+  // and from the second after power-up, when the pin has no falling edge. A monitor
+  // samples at an edge the value from before it, so judging starts one edge later. The
+  // flag changes after the edge, so every monitor sees the same value at that edge.
+  int undefined_edges = 2;
+  always @(negedge core_rst_n) begin
+    ports_judged = 0;
+    if (undefined_edges < 1) undefined_edges = 1;
+  end
+  always @(posedge core_clk) begin
+    if (undefined_edges > 0) undefined_edges--;
+    ports_judged <= undefined_edges == 0;
+  end
+
   // no port is active while the core is in reset
-  int reset_cycles = 0;
   bit outstanding = 0;
   always @(posedge core_clk) begin
-    if (!core_rst_n) reset_cycles++;
-    else reset_cycles = 0;
-    if (reset_cycles >= 3 && (client_valid || lcas_valid || reg_ack))
-      fail($sformatf("output active in core reset (client_valid %0d lcas_valid %0d reg_ack %0d)", client_valid, lcas_valid, reg_ack));
-    if (reg_ack && !outstanding) fail("reg_ack without a request");
-    if (reg_ack) outstanding = 0;
+    if (ports_judged) begin
+      if (!core_rst_n && (client_valid || lcas_valid || reg_ack))
+        fail($sformatf("output active in core reset (client_valid %0d lcas_valid %0d reg_ack %0d)", client_valid, lcas_valid, reg_ack));
+      if (reg_ack && !outstanding) fail("reg_ack without a request");
+      if (reg_ack) outstanding = 0;
+    end
     if (reg_req) outstanding = 1;
   end
 

@@ -47,6 +47,9 @@ package eos_tb_pkg;
   string first_error = "";
   longint core_cycle = 0;
 
+  // set once the ports show the reset state, cleared by a falling core_rst_n
+  bit ports_judged = 0;
+
   // Multiframe is found at MFI1 = 1 after MFI1 = 0. The lane sees its first H4 about five
   // frames after the source starts (framing, then the pointer out of LOP), so the source
   // starts five frames before MFI1 = 0. One frame later it would miss MFI1 = 0.
