@@ -1547,8 +1547,9 @@ most twelve runs, and new cases are added to the run that fits.
    * - alarms
      - Loss of frame, AIS, LOP and loss of multiframe (AIS and loss of
        multiframe also on lane 0 before it loses frame), a member failure in
-       a running group, loss of alignment for a member 1,124 bytes late,
-       overrun of a held port, alarm registers
+       a running group, loss of alignment for a member 1,124 bytes late
+       beside a member that is not enabled but names the same group, overrun
+       of a held port, alarm registers
    * - lcas
      - LCAS changes: ADD, NORM to EOS, IDLE and DNU across 64 members, MST
        and RS-Ack, and the cases below. Not built yet: a 64-member group
@@ -1563,7 +1564,8 @@ most twelve runs, and new cases are added to the run that fits.
        its rx reset, is still hunting for a frame that now starts one byte
        later in the word, and an access in the first cycle after each reset.
        Every member of lane 0 is configured before the core reset and must
-       read back cleared after it
+       read back cleared after it, and every member of lanes 1 to 3 must read
+       its reset status
    * - failures
      - Failures of LCAS members around their control packets, the cases
        below
@@ -1589,6 +1591,15 @@ most twelve runs, and new cases are added to the run that fits.
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
+
+The lane has a testbench of its own, ``eos_lane_tb``, with one run, resets,
+that drives the lane's ports directly while the lane is out of frame. It gives
+the lane core resets with a ``cfg_`` request inside the reset, one in its last
+cycle and one in the first cycle after it, and an rx reset with the lane's
+status read during and after it. The top-level testbench cannot see these
+cases, because the top ignores requests until its own reset ends. Sign-off
+counts this testbench for the lane's coverage and mutants, though not at a
+release.
 
 Sign-off repeats every run many times, on the netlists and for the mutants, so
 a run lasts only as long as its checks need. Runs are counted in line frames.

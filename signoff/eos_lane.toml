@@ -82,6 +82,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The lane's own ports, for cases that the top hides: the top ignores
+# register requests until its own reset ends.
+[[extra_bench]]
+top = "eos_lane_tb"
+files = ["tb/eos_lane_tb.sv"]
+plusargs = ["+test=resets"]
+timescale = "1ns/1ps"
+
 # SRAMs of the rest of the design, which the bench simulates around the lane
 [[macro]]
 name = "fakeram_256x128"

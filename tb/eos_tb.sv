@@ -186,16 +186,22 @@ module eos_tb;
     ports_judged <= undefined_edges == 0;
   end
 
-  // no port is active while the core is in reset
+  // No port is active while the core is in reset. A request is taken from the first cycle
+  // after the reset, which begins at the second edge after the pin rises, and one taken
+  // before a reset is never acknowledged.
+  int released_edges = 0;
   bit outstanding = 0;
+  always @(negedge core_rst_n) outstanding = 0;
   always @(posedge core_clk) begin
+    if (!core_rst_n) released_edges = 0;
+    else if (released_edges < 3) released_edges++;
     if (ports_judged) begin
       if (!core_rst_n && (client_valid || lcas_valid || reg_ack))
         fail($sformatf("output active in core reset (client_valid %0d lcas_valid %0d reg_ack %0d)", client_valid, lcas_valid, reg_ack));
       if (reg_ack && !outstanding) fail("reg_ack without a request");
       if (reg_ack) outstanding = 0;
     end
-    if (reg_req) outstanding = 1;
+    if (reg_req && released_edges >= 3) outstanding = 1;
   end
 
   // watchdog
@@ -783,10 +789,11 @@ module eos_tb;
     end
   endtask
 
-  // Group 1 has one member 1,128 VC-4 bytes late (about 1,124 positions). Port 0 is then
-  // held until both of its groups overrun. Then lane 0 loses frame and one member each of
-  // lanes 1 to 3, all in group 2, goes into AIS, LOP and loss of multiframe, while group 3
-  // on lane 3 stays healthy throughout.
+  // Group 1 has one member 1,128 VC-4 bytes late (about 1,124 positions), beside a member
+  // that is not enabled but names group 1. Port 0 is then held until both of its groups
+  // overrun. Then lane 0 loses frame and one member each of lanes 1 to 3, all in group 2,
+  // goes into AIS, LOP and loss of multiframe, while group 3 on lane 3 stays healthy
+  // throughout.
   // members of group 0 in the alarms run, over the four slot engines (engine = slot mod 4)
   function automatic int alarm_slot(int member);
     case (member)
@@ -826,6 +833,10 @@ module eos_tb;
     lop_member = 2 * 64 + aug_slot(1);
     lom_member = 3 * 64 + aug_slot(0);
     power_up();
+
+    // A member that is not enabled counts in no group, though its configuration names
+    // group 1. It takes the byte lane before group 1's late member in their word.
+    reg_write(lane_address(2, aug_slot(5)), {13'h0, 8'h00, 6'd40, 4'd1, 1'b0});
     provision();
     wait_flowing('hD, 2);
 
@@ -1502,6 +1513,12 @@ module eos_tb;
     expect_register(lane_address(1, 16'h000 + aug_slot(0)), 32'hFFFFFFFF, 32'h0, "member configuration after core reset");
     expect_register(16'h0002, 32'hF, 32'hE, "lanes 1 to 3 still in frame and lane 0 hunting after core reset");
     for (int m = 0; m < 64; m++) expect_register(lane_address(0, 16'h000 + m), 32'hFFFFFFFF, 32'h0, "lane 0 member configuration after core reset");
+
+    // Member state is reset too. The pointers of lanes 1 to 3 are found again only at their
+    // third equal value, so every member still reads its reset value.
+    for (int l = 1; l < 4; l++)
+      for (int m = 0; m < 64; m++)
+        expect_register(lane_address(l, 16'h040 + m), 32'hFFFFFFFF, 32'h08000006, "member status after core reset");
     provision_members();
     enable_groups();
 
