@@ -42,6 +42,9 @@ before the uncommitted RTL that the run read.
    top placement 6, 8b7a357, placement, -21.8, -206, not read, not run, not run, n/a
    top clock tree 6, 8b7a357, clock tree, 0.0, 0, +7.2, not run, not run, n/a
    top global route 6, 8b7a357, "global route, stopped in hold repair", -8.1, -8, -16.4, 0, not run, n/a
+   lane sign-off 3, 8b7a357, "sign-off, power and ir only", n/a, n/a, n/a, n/a, n/a, n/a
+   top clock tree 7, 8b7a357, clock tree, -0.41, -0.41, +9.92, not run, not run, n/a
+   top global route 7, 8b7a357, "global route, setup repair only", -0.001, 0, "-20.7 (1,119 endpoints, left to the routed repair)", 0, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -84,6 +87,10 @@ the views of that lane. The records:
   routed repair and its sign-off
 - top-grt-6-2026-12-21: the top's placement, clock tree and global route on
   that lane's views, and the hold repair that stopped converging
+- top-route-7-2026-12-21: the SRAM clock buffers of the top's seventh tree,
+  three ways of repairing hold at global route, and the detailed route
+- lane-power-2026-12-21: the lane's power and IR drop from its routed
+  netlist's workload
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them from the database of lane
