@@ -4,7 +4,10 @@ eos_top clock tree 7, global route 7 and detailed route 7
 The top of RTL 8b7a357, placed in placement 6 on views of the lane after
 its tree, was taken again through its clock tree at 8 threads (c277257),
 now with a buffer of its own for each SRAM clock pin, and then through
-global route on the views of the routed lane (lane detailed route 3).
+global route on the views of the routed lane (lane detailed route 3),
+with the global route's repair step of 37bbd98 and then of 8e5c991. The
+detailed route attempts ran on 8e5c991 and 88891ea, whose flow is the
+same.
 
 Clock tree 7
 ------------
@@ -72,3 +75,26 @@ own on each side of one GFP branch. The global route's step now repairs
 setup only. Hold in both modes, at both corners, goes to the routed
 repair on extracted parasitics, as in the lane. The detailed route
 starts from the setup-repaired route of the third run.
+
+Detailed route 7
+----------------
+
+The detailed route started from the setup-repaired route of the third
+run. Pin access took about 15 minutes at 10 threads. Each attempt was
+stopped in the first pass, before the machine ran out of memory:
+
+.. csv-table::
+   :header: attempt, threads, memory at the pass's start, at 10% of the pass, when stopped
+   :widths: 30 10 20 20 20
+
+   stock allocator, 10, 6.6 GB, "15.3 GB reported, 27 GB resident", "35 GB resident, 7 GB of the machine left"
+   "MALLOC_ARENA_MAX=2", 8, not reached, not reached, "pin access 3.5 times slower, stopped after 35 minutes"
+   jemalloc preloaded, 8, 5.1 GB, 14.2 GB reported, "27.8 GB resident 6 minutes later, growing 1.8 GB a minute"
+
+The first pass had 109 violations at 10%. The growth is the router's own
+and not the allocator's, and it does not follow the thread count, so it
+scales with the routed area. The lane's first pass, on 347,000 um of wire,
+rose from 2.5 GB to 17.8 GB; the top holds 2.49 million um. A detailed
+route of the top on this machine needs the first pass's memory cut by
+more than half, for example by routing fewer nets at once or with a
+lighter supply grid in the router's view; neither has been tried.

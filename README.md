@@ -12,7 +12,7 @@ SRAMs.
 ![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 3, 8b7a357)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names, the latest f19c2bd. The RTL is
+`runs/` records, on the commits that each row names, the latest 88891ea. The RTL is
 frozen at 8b7a357: from that commit on, an RTL change needs a reason from a
 report, a review or a failing test.
 
@@ -20,17 +20,17 @@ report, a review or a failing test.
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +29.5 ps (func, SS), hold +9.2 ps (func, FF) and +7.3 ps (shift, FF). Top not met: no detailed route yet; at global route setup -8.1 ps on one output, and hold repair stalled at -16.4 ps (TNS -50.8 ps) on SRAM inputs | lane sign-off 2, RTL 8b7a357, bench fcf54f2; top global route 6, 8b7a357 |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +29.5 ps (func, SS), hold +9.2 ps (func, FF) and +7.3 ps (shift, FF). Top not met: no detailed route; at global route 7 setup -0.001 ps, and hold -20.7 ps on 1,119 endpoints, left to the routed repair | lane sign-off 2, RTL 8b7a357, bench fcf54f2; top global route 7, 8b7a357 |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,800 logic cells after routing (10,028 scan flops), top 189,152 synthesized cells, at GROUPS 4; the planned size is corrected to these | own checks on the routed lane and top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
 | partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; the lane at 60.1% after placement and 63.5% after routing, above the check's band of 4 points, because the outline leaves out the clock tree, hold buffers and repair cells | own check on the routed lane, 8b7a357; top placement 1, d31b246 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
 | SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, 8b7a357 |
-| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 306.0 ps mean insertion and 57.6 ps skew (slow), 215.8 ps and 51.6 ps (fast); rx_clk 177.0 ps and 22.0 ps (slow). Top, tree on placement 6 (the stage's own report, not on routed databases): core_clk mean insertion 739.7 to 774.4 ps by branch at the slow corner, over 595 ps, spread within a branch 39.9 to 71.6 ps; across the hierarchy not measured | own check on the routed lane, 8b7a357; top clock tree 6, 8b7a357 |
+| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 306.0 ps mean insertion and 57.6 ps skew (slow), 215.8 ps and 51.6 ps (fast); rx_clk 177.0 ps and 22.0 ps (slow). Top, tree 7 on placement 6 (the stage's own report, not on routed databases): core_clk mean insertion 643.5 to 672.1 ps by branch at the slow corner, over 595 ps, spread within a branch 39.9 to 71.6 ps; across the hierarchy not measured | own check on the routed lane, 8b7a357; top clock tree 7, 8b7a357 |
 | Gray pointer buses under 700 ps, spread under 250 ps | 427.1 ps longest, 12.0 ps spread, routed lane with its extracted parasitics | own check on the routed lane, 8b7a357 |
-| idle power at most 15% of full load | not measured: the lane's gate-level build for it had not finished, and the top is not routed | |
-| static IR drop at most 3% per rail | not measured: the lane's check timed out in the gate-level workload run that gives its activity | lane sign-off 2, 8b7a357 |
+| idle power at most 15% of full load | not measured: the top is not routed, and the stand-in on the lane's netlist did not finish its gate-level build in 2 hours | own check, 8b7a357 |
+| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 1.0004% on VDD (7.0 mV, at a core_clk tree buffer) and 0.915% on VSS, from 27.12 mW of workload power at TT; the top not measured | lane sign-off 3 (power and ir), 8b7a357 |
 
 ## What is closed and what is open
 
@@ -39,7 +39,8 @@ early sign-off runs (constraints, exceptions, taps) of both levels, the
 floorplan and scan check of both placed levels, the reference model's tests
 (33, with the framer's hint rules), the Murphi models of the LCAS sink
 (`make model`), the four-state simulation of the RTL, the testbench (nine
-runs of the top and seven of the lane pass under `signoff`, fcf54f2), and
+runs of the top, and seven of the lane with the lane's own bench beside
+them, pass under `signoff` on the bench of 4ef80ff), and
 coverage of both levels in CI (the top's runs 98.5% of lines and 97.0% of
 branches under `signoff` on a clean clone of f19c2bd; the lane's pass in the
 lane's sign-off 2).
@@ -50,46 +51,57 @@ slew miss at any corner in either mode. Under `signoff` it passes slack in
 both modes at every corner, electrical, equivalence, LVS (traced, the kit
 has no deck), crossings, clocks, constraints, placement, grid, routing,
 DRC (36 of its 160 windows, as `signoff` draws them), coverage and bench
-(lane sign-off 2). Its own checks on the routed database pass the scan
+(lane sign-off 2), and power (27.12 mW from its routed netlist's workload,
+lane sign-off 3). Its own checks on the routed database pass the scan
 shift simulation (32 chains, 10,028 flops), SLVT share (1.2%), Gray buses
-and its clock tree.
+and its clock tree. The bench judges no output before the edge from which
+the interface specification defines the ports after a reset (Resets at
+the ports), and on the lane's synthesized and routed netlists all 56
+gate-level runs, from all ones and three random starts, pass on the bench
+of 51763fc.
 
 The RTL is frozen at 8b7a357.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top has no detailed route. Placement 6 misses 941 ps by 21.8 ps
-  (TNS -0.21 ns), its tree meets setup and hold in the flow, and its global
-  route has no overflow, but hold repair there stalled at -16.4 ps on the
-  bank SRAMs' inputs, whose clock pins arrive up to 110 ps after the
-  registers that drive them (the record of top global route 6). Whether
-  the top's detailed route fits in this machine's 48 GB is not known: the
-  lane's took 19.5 GB, and the top holds 5.5 times its wire.
+- The top has no detailed route, and its detailed route does not fit in
+  this machine's 48 GB as the flow runs it. Tree 7 gives each SRAM clock
+  pin a buffer of its own, which cut the tree's hold buffers from 7,729 to
+  4,191, and global route 7 has no overflow and meets setup (-0.001 ps).
+  Hold is left with 1,119 endpoints at worst -20.7 ps for the routed
+  repair, since the global route's hold repair stalls on a few endpoints
+  and the same repair on placement parasitics buffers three times as
+  many. The detailed route's first pass grew to 35 GB at 10 threads, and
+  to 28 GB at 8 threads with jemalloc, before 20% of its first pass,
+  at about 1.8 GB a minute, and was stopped both times (the record of top
+  detailed route 7). The lane's first pass peaked at 17.8 GB.
 - Not yet run, for want of a routed top: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
   clean checkout.
-- The lane's whole `signoff` run ended in FAIL (lane sign-off 2): the
-  gate-level runs from the all-ones and two random starts fail in the first
-  two cycles of the initial reset, which the interface specification leaves
-  undefined, and the power and IR checks timed out in the gate-level
-  workload run that gives their activity. The record check then lacked 12
-  figures that are now recorded. The structure and slack items failed only
-  on stale pending rows, which are removed.
-- The top's tree gives `core_clk` 740 to 774 ps of insertion at the slow
-  corner, against 595 ps.
+- The lane's whole `signoff` has not passed. Of lane sign-off 2's misses,
+  the gate-level starts now pass run by run, but no whole gatesim run has
+  finished on the current bench, and power now passes. IR drop misses on
+  VDD by 0.0004 points (lane sign-off 3): the M5 straps stand 10.8 um
+  apart, and a denser grid needs the lane to be built again.
+- The top's tree gives `core_clk` 644 to 672 ps of insertion at the slow
+  corner, against 595 ps (tree 7, with the SRAM clock pins on buffers of
+  their own).
 - The routed lane fills 63.5% of its core, above the band of 58% within 4
   points. A larger outline changes the top's floorplan.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
-- Mutants: the lane's runs catch 21 of 30 in the whole draw (70%, against
+- Mutants: the lane's runs caught 21 of 30 in the whole draw (70%, against
   85%) and 16 of 20 in the control draw, which passes (bench of fcf54f2);
-  they run in CI. The top's draw is not run whole, since a surviving mutant
-  costs about 2,200 thread-seconds of runs.
+  they run in CI. The bench of 4ef80ff catches three more survivors, each
+  tried by hand, and the other six change no output that the
+  specification defines, so the whole draw can reach at most 24 of 30,
+  under the bar of 26. The top's draw is not run whole, since a surviving
+  mutant costs about 2,200 thread-seconds of runs.
 - The testbench has no case for the model-checking counterexample
-  late_packet nor for review case S2. One lane mutant (engine 2's
-  first_lom inverted with its hold) cannot change an output, since words
-  are at least two cycles apart.
+  late_packet, which needs a line source that changes a member's path
+  delay during a failure, nor for review case S2, which needs an LCAS
+  group through its first control packet (about 30 frames).
 - Sink rule 8 is built, but how long a group can be held is not bounded by
   its window, an open question of the specification.
 - The locked planned size of the partition (48,000 cells) and of the top
@@ -136,7 +148,7 @@ from the package registries.
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
-| `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power on the lane's netlist under the top's RTL, before the top is routed |
+| `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power on the lane's netlist under the top's RTL, before the top is routed (its gate-level build does not finish in its 2-hour limit) |
 | `make signoff` | every level from the sources to GDS, `signoff run` on both levels (in `build/signoff/eos_lane` and `eos_top`) and the own checks of both levels; every step runs, and the target fails if any failed. It takes many hours |
 
 `build/` may be a link to a folder elsewhere. Every stage is rebuilt by make
