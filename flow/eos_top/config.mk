@@ -90,6 +90,7 @@ export POST_GLOBAL_ROUTE_TCL = $(EOS_SCRIPTS)/top_grt_repair.tcl
 export EOS_SHIFT_SDC := $(PROJECT_DIR)/flow/eos_top.shift.sdc
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_DETAIL_ROUTE_TCL = $(EOS_SCRIPTS)/top_detail_route.tcl
 
 # final report
 export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/final_report.tcl
