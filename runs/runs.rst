@@ -45,6 +45,8 @@ before the uncommitted RTL that the run read.
    lane sign-off 3, 8b7a357, "sign-off, power and ir only", n/a, n/a, n/a, n/a, n/a, n/a
    top clock tree 7, 8b7a357, clock tree, -0.41, -0.41, +9.92, not run, not run, n/a
    top global route 7, 8b7a357, "global route, setup repair only", -0.001, 0, "-20.7 (1,119 endpoints, left to the routed repair)", 0, not run, n/a
+   top detailed route 8, 8b7a357, "detailed route, stopped after the first pass", not read, not read, not read, n/a, "133,668 after the first pass", n/a
+   top detailed route 9, 8b7a357, "detailed route with a snapshot after each pass", not read, not read, not read, n/a, "133,668 after the first pass (snapshot kept)", n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -91,6 +93,9 @@ the views of that lane. The records:
   three ways of repairing hold at global route, and the detailed route
 - lane-power-2026-12-21: the lane's power and IR drop from its routed
   netlist's workload
+- top-route-8-2026-12-21: the top's detailed route with a swap file, its
+  memory plateau, its first pass and the snapshots that let it go on in a
+  later session
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them from the database of lane

@@ -56,34 +56,30 @@ lane sign-off 3). Its own checks on the routed database pass the scan
 shift simulation (32 chains, 10,028 flops), SLVT share (1.2%), Gray buses
 and its clock tree. The bench judges no output before the edge from which
 the interface specification defines the ports after a reset (Resets at
-the ports), and on the lane's synthesized and routed netlists all 56
-gate-level runs, from all ones and three random starts, pass on the bench
-of 51763fc.
+the ports), and a whole `signoff --only gatesim` run on the bench of
+e1bcead passes all 56 gate-level runs on the lane's synthesized and routed
+netlists, from all ones and three random starts (9,004 s at 3 threads).
 
 The RTL is frozen at 8b7a357.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top has no detailed route, and its detailed route does not fit in
-  this machine's 48 GB as the flow runs it. Tree 7 gives each SRAM clock
-  pin a buffer of its own, which cut the tree's hold buffers from 7,729 to
-  4,191, and global route 7 has no overflow and meets setup (-0.001 ps).
-  Hold is left with 1,119 endpoints at worst -20.7 ps for the routed
-  repair, since the global route's hold repair stalls on a few endpoints
-  and the same repair on placement parasitics buffers three times as
-  many. The detailed route's first pass grew to 35 GB at 10 threads, and
-  to 28 GB at 8 threads with jemalloc, before 20% of its first pass,
-  at about 1.8 GB a minute, and was stopped both times (the record of top
-  detailed route 7). The lane's first pass peaked at 17.8 GB.
+- The top has no finished detailed route. Its router needs about 43 GB at
+  its peak, which this machine's 48 GB holds only with a swap file beside
+  the other jobs (see Tools), and about six hours at 12 threads, more than
+  a working session. The first pass takes 104 minutes and leaves 133,668
+  violations (detailed routes 8 and 9). The route now writes a snapshot
+  after every pass, and `make top-route-resume` goes on from the newest;
+  the first pass's snapshot is kept, and the resumed route has not run.
+  Hold is left with 1,119 endpoints at worst -20.7 ps at global route 7
+  for the routed repair.
 - Not yet run, for want of a routed top: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
   clean checkout.
-- The lane's whole `signoff` has not passed. Of lane sign-off 2's misses,
-  the gate-level starts now pass run by run, but no whole gatesim run has
-  finished on the current bench, and power now passes. IR drop misses on
-  VDD by 0.0004 points (lane sign-off 3): the M5 straps stand 10.8 um
-  apart, and a denser grid needs the lane to be built again.
+- The lane's whole `signoff` has not passed. IR drop misses on VDD by
+  0.0004 points (lane sign-off 3): the M5 straps stand 10.8 um apart, and
+  a denser grid needs the lane to be built again.
 - The top's tree gives `core_clk` 644 to 672 ps of insertion at the slow
   corner, against 595 ps (tree 7, with the SRAM clock pins on buffers of
   their own).
@@ -133,6 +129,10 @@ Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog
 `make model`. `.ci/run` installs what the machine lacks
 from the package registries.
 
+The top's detailed route peaks at about 43 GB. On a machine with 48 GB it
+ran beside other jobs only with a 64 GB swap file (`fallocate`, `mkswap`,
+`swapon`), which the flow does not set up.
+
 ## Use
 
 | command | what it does |
@@ -145,6 +145,7 @@ from the package registries.
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane` (`lane-eco` repairs hold in both modes, slew and setup on the extracted routed database, one session a corner and mode, and routes the changed nets again); `lane-views` writes the abstract and one timing view per corner from the routed lane |
 | `make lane-views-cts` | the lane's views after its clock tree, for placing the top before the lane is routed |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
+| `make top-route-resume` | the top's detailed route from the newest snapshot that an earlier run left after one of its passes |
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
