@@ -33,6 +33,8 @@ check_power_top = --level top --top-odb $(check_top_odb) --lane-odb $(check_flat
 	--spef $(check_top_results)/$(CHECK_TOP_STAGE).spef \
 	$(foreach lane,$(CHECK_LANES),--spef '$(lane)=$(check_lane_results)/$(check_flat_lane_stage).spef')
 check_power_lane = --level lane --lane-odb $(check_flat_lane_odb) --spef $(check_lane_results)/$(check_flat_lane_stage).spef
+check_power_seconds_lane = 3600
+check_power_seconds_top = 14400
 
 kit_models = $(FLOW_HOME)/platforms/asap7/verilog
 top_models = $(kit_models)/fakeram_256x128.v $(kit_models)/fakeram_256x64.v $(kit_models)/fakeram7_256x32.v rtl/models/fakeram7_128x64.sv
@@ -111,8 +113,8 @@ check-flat-timing:
 	exit $$status
 
 check-idle-power:
-	checks/run.sh idle_power 14400 python3 checks/idle_power.py $(check_power_$(CHECK_POWER_LEVEL)) \
-		--jobs $(CHECK_THREADS) --out $(CHECKS_BUILD)/power.$(CHECK_POWER_LEVEL)
+	checks/run.sh idle_power $(check_power_seconds_$(CHECK_POWER_LEVEL)) python3 checks/idle_power.py $(check_power_$(CHECK_POWER_LEVEL)) \
+		--jobs $(CHECK_THREADS) --timeout $(check_power_seconds_$(CHECK_POWER_LEVEL)) --out $(CHECKS_BUILD)/power.$(CHECK_POWER_LEVEL)
 
 # RTL
 check-fourstate:
