@@ -91,6 +91,8 @@ the views of that lane. The records:
   three ways of repairing hold at global route, and the detailed route
 - lane-power-2026-12-21: the lane's power and IR drop from its routed
   netlist's workload
+- idle-power-2026-12-21: why the idle power check's build did not finish,
+  the check as it now runs, and the lane's idle and full-load power
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them from the database of lane

@@ -29,7 +29,7 @@ report, a review or a failing test.
 | SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, 8b7a357 |
 | core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 306.0 ps mean insertion and 57.6 ps skew (slow), 215.8 ps and 51.6 ps (fast); rx_clk 177.0 ps and 22.0 ps (slow). Top, tree 7 on placement 6 (the stage's own report, not on routed databases): core_clk mean insertion 643.5 to 672.1 ps by branch at the slow corner, over 595 ps, spread within a branch 39.9 to 71.6 ps; across the hierarchy not measured | own check on the routed lane, 8b7a357; top clock tree 7, 8b7a357 |
 | Gray pointer buses under 700 ps, spread under 250 ps | 427.1 ps longest, 12.0 ps spread, routed lane with its extracted parasitics | own check on the routed lane, 8b7a357 |
-| idle power at most 15% of full load | not measured: the top is not routed, and the stand-in on the lane's netlist did not finish its gate-level build in 2 hours | own check, 8b7a357 |
+| idle power at most 15% of full load | not met on the lane: its routed netlist, run beside each RTL lane under the top's RTL, draws 22.22 mW in idle against 125.38 mW at full load over the four lanes, 17.7%. The gated trees stop in idle, while the ungated `core_clk_regs` and `rx_clk_regs` trees keep 1,859 flops clocked. The top is not measured: it is not routed | own check at the lane level, check 1128bec, lane of 8b7a357 |
 | static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 1.0004% on VDD (7.0 mV, at a core_clk tree buffer) and 0.915% on VSS, from 27.12 mW of workload power at TT; the top not measured | lane sign-off 3 (power and ir), 8b7a357 |
 
 ## What is closed and what is open
@@ -89,6 +89,9 @@ Open, each with its figure in `signoff/pending`:
   their own).
 - The routed lane fills 63.5% of its core, above the band of 58% within 4
   points. A larger outline changes the top's floorplan.
+- Idle power on the lane is 17.7% of full load, against 15% (the record of
+  the idle power check). The gated trees stop in idle, but the ungated
+  `core_clk_regs` and `rx_clk_regs` trees keep 1,859 flops clocked.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
 - Mutants: the lane's runs caught 21 of 30 in the whole draw (70%, against
@@ -148,7 +151,7 @@ from the package registries.
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
-| `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power on the lane's netlist under the top's RTL, before the top is routed (its gate-level build does not finish in its 2-hour limit) |
+| `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power of the routed lane's netlist, run beside each of the four RTL lanes under the top's RTL, before the top is routed (about 32 minutes at `CHECK_THREADS=2`, 9 of them for the build) |
 | `make signoff` | every level from the sources to GDS, `signoff run` on both levels (in `build/signoff/eos_lane` and `eos_top`) and the own checks of both levels; every step runs, and the target fails if any failed. It takes many hours |
 
 `build/` may be a link to a folder elsewhere. Every stage is rebuilt by make
