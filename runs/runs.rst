@@ -96,6 +96,8 @@ the views of that lane. The records:
 - top-route-8-2026-12-21: the top's detailed route with a swap file, its
   memory plateau, its first pass and the snapshots that let it go on in a
   later session
+- idle-power-2026-12-21: why the idle power check's build did not finish,
+  the check as it now runs, and the lane's idle and full-load power
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them from the database of lane
