@@ -12,9 +12,9 @@ SRAMs.
 ![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 3, 8b7a357)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names, the latest 88891ea. The RTL is
-frozen at 8b7a357: from that commit on, an RTL change needs a reason from a
-report, a review or a failing test.
+`runs/` records, on the commits that each row names, the latest 31ffaae and
+1128bec. The RTL is frozen at 8b7a357: from that commit on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
