@@ -71,8 +71,11 @@ Open, each with its figure in `signoff/pending`:
   violations (detailed routes 8 and 9). The route now writes a snapshot
   after every pass, and `make top-route-resume` goes on from the newest;
   the first pass's snapshot is kept, and the resumed route has not run.
-  Hold is left with 1,119 endpoints at worst -20.7 ps at global route 7
-  for the routed repair.
+  Hold is left for the routed repair: at global route 7, 1,119 endpoints
+  at worst -20.7 ps in func, and in shift mode down to -645.3 ps on the
+  lanes' `scan_out` ports and -126.2 ps on scan-in pins fed from the
+  `scan_in` ports, found by a probe that swapped Vt in place and fixed
+  none of them. They need delay buffers and a reroute of their nets.
 - Not yet run, for want of a routed top: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
