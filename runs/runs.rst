@@ -46,7 +46,7 @@ before the uncommitted RTL that the run read.
    top clock tree 7, 8b7a357, clock tree, -0.41, -0.41, +9.92, not run, not run, n/a
    top global route 7, 8b7a357, "global route, setup repair only", -0.001, 0, "-20.7 (1,119 endpoints, left to the routed repair)", 0, not run, n/a
    top detailed route 8, 8b7a357, "detailed route, stopped after the first pass", not read, not read, not read, n/a, "133,668 after the first pass", n/a
-   top detailed route 9, 8b7a357, "detailed route with a snapshot after each pass", not read, not read, not read, n/a, "133,668 after the first pass (snapshot kept)", n/a
+   top detailed route 9, 8b7a357, "detailed route with a snapshot after each pass", not read, not read, not read, n/a, "39,552 after the second pass (snapshots of both kept)", n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome

@@ -73,4 +73,6 @@ top-route-resume needs. With wires on every net, the resumed router keeps
 them in its first three passes and repairs the remaining violations from
 its fourth on; that resumed run has not been made yet.
 
-The second pass started at 20:22, from 133,663 violations.
+The second pass took 104.6 minutes (peak 46.3 GB reported) and left
+39,552 violations. Its snapshot, drt_iter1.odb (402 MB), is kept too. The
+third pass had started when the run was stopped with the session.

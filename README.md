@@ -70,7 +70,7 @@ Open, each with its figure in `signoff/pending`:
   a working session. The first pass takes 104 minutes and leaves 133,668
   violations (detailed routes 8 and 9). The route now writes a snapshot
   after every pass, and `make top-route-resume` goes on from the newest;
-  the first pass's snapshot is kept, and the resumed route has not run.
+  the snapshot of the second pass (39,552 violations) is kept, and the resumed route has not run.
   Hold is left for the routed repair: at global route 7, 1,119 endpoints
   at worst -20.7 ps in func, and in shift mode down to -645.3 ps on the
   lanes' `scan_out` ports and -126.2 ps on scan-in pins fed from the
