@@ -375,6 +375,7 @@ module eos_lane
   eos_lane_registers u_registers (
     .clock(core_clk),
     .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),

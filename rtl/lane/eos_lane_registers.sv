@@ -3,6 +3,7 @@ module eos_lane_registers
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [9:0]  cfg_addr,
@@ -54,6 +55,9 @@ module eos_lane_registers
   logic        status_page;
   logic [5:0]  member;
   logic [31:0] read_value;
+  logic        config_write;
+  logic        config_enable;
+  logic        config_clock;
 
   // request capture
   always_ff @(posedge clock) begin
@@ -77,7 +81,27 @@ module eos_lane_registers
   assign member = address[5:0];
 
   // member configuration, groups beyond GROUPS are refused
-  always_ff @(posedge clock) begin
+  // Only a register write changes these 1,216 flops, so they take a clock
+  // gate of their own on the ungated branch. Like every gate, it is open
+  // while reset is asserted and for four cycles after, and in shift mode.
+  // The idle power check found them the largest clocked load in idle.
+  assign config_write = request && write && config_page && 5'(write_data[4:1]) < 5'(GROUPS);
+
+  eos_lane_gate_control u_config_gate_control (
+    .clock(clock),
+    .reset_n(reset_n),
+    .request(config_write),
+    .enable(config_enable)
+  );
+
+  eos_clock_gate u_config_gate (
+    .clock(clock),
+    .enable(config_enable),
+    .test_enable(test_enable),
+    .gated_clock(config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
     if (!reset_n) begin
       member_enable <= '0;
       for (int m = 0; m < 64; m++) begin
@@ -85,7 +109,7 @@ module eos_lane_registers
         position_table[m] <= '0;
         expected_sq[m] <= '0;
       end
-    end else if (request && write && config_page && 5'(write_data[4:1]) < 5'(GROUPS)) begin
+    end else if (config_write) begin
       member_enable[member] <= write_data[0];
       group_table[member] <= write_data[4:1];
       position_table[member] <= write_data[10:5];
