@@ -32,6 +32,12 @@ export SYNTH_ARGS = -noabc
 
 # floorplan
 export EOS_UTILIZATION = 0.58
+# From synthesis to the routed database the lane's cells grew by 9.5%
+# (outline at 58.0%, routed at 63.5%, lane detailed route 3), which put
+# it above the band of 4 points. The outline allows for 7% of growth, so
+# that the placed lane (about 56%) and the routed lane (about 59%) both
+# fall inside the band.
+export EOS_CELL_GROWTH = 1.07
 # Four lanes stacked with three 10 um channels must span the two bank rows
 # and the read channel at the top, which sets the lane's height to about a
 # third of its width.

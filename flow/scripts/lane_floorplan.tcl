@@ -11,7 +11,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
-set core_area [expr {$cell_area / $::env(EOS_UTILIZATION)}]
+# The utilization is the routed lane's, so the outline makes room for the
+# clock tree, hold buffers and repair cells that the later stages add.
+set core_area [expr {$cell_area * $::env(EOS_CELL_GROWTH) / $::env(EOS_UTILIZATION)}]
 
 # The height is a whole number of rows and the width a whole number of sites,
 # rounded up, so the utilization only falls.
