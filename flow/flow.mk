@@ -134,10 +134,21 @@ top-units: top-place
 top-cts: top-place
 	$(call orfs,eos_top) $(top_netlist) cts
 
-# The top's global route repairs setup only. Hold in both modes is left to
-# the routed repair (top-eco).
+# The top's global route repairs setup only, and the hold step after it
+# both modes' hold.
 top-grt: top-cts
 	$(call orfs,eos_top) $(top_netlist) grt
+	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_1_hold.done
+
+# Hold in both modes is repaired on the global route by chains of buffers
+# in front of the failing endpoints (top_hold.tcl), func first, since the
+# shift session reads the functional setup slack that it leaves.
+$(top_results)/5_1_hold.done: $(top_results)/5_1_grt.odb
+	for mode in func shift; do \
+	  $(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/top_hold.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_hold_$$mode EOS_HOLD_MODE=$$mode || exit 1; \
+	done
+	touch $@
 
 top-route: top-grt
 	$(call orfs,eos_top) $(top_netlist) route
