@@ -36,6 +36,21 @@ module eos_line_source #(
     end
   endfunction
 
+  // On a longer path the member's VC-4 bytes come again from that many bytes back. Whole
+  // VC-4 frames keep the pointer and set only the MFI back.
+  function automatic void change_path(int t);
+    int m;
+    longint index;
+    m = LANE * 64 + t;
+    if (member_delay_step[m] % 3 != 0) fail($sformatf("path of lane %0d slot %0d changed by %0d bytes", LANE, t, member_delay_step[m]));
+    index = vc_frame[t] * VC4_BYTES + vc_row[t] * VC4_COLUMNS + vc_column[t] - member_delay_step[m];
+    vc_frame[t] = index / VC4_BYTES;
+    vc_row[t] = int'(index % VC4_BYTES) / VC4_COLUMNS;
+    vc_column[t] = int'(index % VC4_BYTES) % VC4_COLUMNS;
+    member_delay[m] += member_delay_step[m];
+    member_delay_step[m] = 0;
+  endfunction
+
   // next byte of a member's VC-4
   function automatic logic [7:0] member_byte(int t);
     int m;
@@ -137,11 +152,12 @@ module eos_line_source #(
       started = 1;
     end
 
-    // justifications take effect from the frame start
+    // justifications and path changes take effect from the frame start
     if (row == 0 && column == 0) begin
       for (int t = 0; t < 64; t++) begin
         justify[t] = member_justify[LANE * 64 + t];
         member_justify[LANE * 64 + t] = 0;
+        if (member_delay_step[LANE * 64 + t] != 0) change_path(t);
       end
     end
 

@@ -83,6 +83,7 @@ package eos_tb_pkg;
   longint member_lom_last [MEMBERS];
   bit member_crc_bad [MEMBERS];
   int member_justify [MEMBERS];
+  int member_delay_step [MEMBERS];
   longint member_frame [MEMBERS];
   longint member_position [MEMBERS];
   longint h4_frame [MEMBERS];
@@ -502,6 +503,7 @@ package eos_tb_pkg;
       h4_cycle[m] = 0;
       member_crc_bad[m] = 0;
       member_justify[m] = 0;
+      member_delay_step[m] = 0;
       member_frame[m] = 0;
     end
     for (int g = 0; g < GROUP_IDS; g++) begin
