@@ -1518,8 +1518,8 @@ switch position. Packets of one group come a multiframe apart, so a group's
 previous change has been read before its next packet arrives.
 
 The models found nine counterexamples. Each was removed by one of the sink
-rules 1 to 8 (section LCAS sink), rule 1 removing two of them, and each but
-late_packet is a case of a testbench run below.
+rules 1 to 8 (section LCAS sink), rule 1 removing two of them, and each is a
+case of a testbench run below.
 
 Testbench runs
 --------------
@@ -1571,7 +1571,8 @@ most twelve runs, and new cases are added to the run that fits.
        below
    * - rebuilds
      - Two LCAS groups changing in one frame with a failure between their
-       events, the case below
+       events, and an ADD that reaches the sink after the group has read its
+       switch position, the cases below
    * - packets
      - An LCAS group of 63 members of lane 0 over all four slot engines
        through its first control packet (MST, received SQ and CTRL in
@@ -1675,9 +1676,10 @@ the window at either period. The lengths below are measured on the RTL.
        second removes the failed members)
    * - rebuilds
      - 2070 ps
-     - 46.2
+     - 46.6
      - multiframe, seven frames to the first packet, then two packets (the
-       changes are in the second)
+       changes are in the second), and the late ADD one VC-4 frame after the
+       second
    * - packets
      - 2070 ps
      - 29.1
@@ -1694,7 +1696,10 @@ stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and
 raised by the source at the H4 byte of a chosen frame, by sending a wrong MFI1
 in that frame and the two before it, and a member's delay places that byte a
 chosen number of positions after another group's H4 byte. The member recovers
-at the next MFI1 = 1 that follows two good H4 bytes. An rx reset of the
+at the next MFI1 = 1 that follows two good H4 bytes. While a member is failed,
+the source can make its path longer by whole VC-4 frames. It then sends the
+member's VC-4 bytes again from that many frames earlier, so the pointer stays
+and the MFI steps back. An rx reset of the
 member's lane is raised at a chosen core cycle, counted from the cycle in
 which the source sent the H4 byte that ends the member's packet. The offset
 is taken from the delay, measured in the same run on a member of another
@@ -1767,13 +1772,19 @@ that its frames are good.
        recovering. After it recovers, K stays at 3, and every frame after
        the switch position is good.
    * - late_packet
-     - (none)
+     - rebuilds
      - 2
-     - Not built. It needs a member whose path lags its group's read
-       position by more than the 1,040 positions from its packet's last H4
-       byte to the switch position, while it is not counted in ``gp_``. A
-       path that changes during a failure is not modelled by the line
-       source.
+     - Group 0 has two members and a third that the source keeps in IDLE,
+       so that it is not counted in ``gp_``. The third loses multiframe at
+       MFI1 = 12 to 14 of the first packet, its path grows by one VC-4 frame
+       while it is failed, and it recovers on the longer path. Its ADD in
+       the second packet then reaches the sink 2,340 positions after the
+       packet's last H4 byte, when the group has read more than 1,000
+       positions past the switch position. MST turns OK, and K stays at 2
+       with no RS-Ack toggle. Counted from its ADD on (rule 3), the member is
+       beyond the window, so the group stops in loss of alignment. With the
+       member disabled, the group realigns and delivers good frames, K at 2
+       and RS-Ack unchanged.
    * - lost_update
      - failures
      - 4

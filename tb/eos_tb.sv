@@ -1076,23 +1076,60 @@ module eos_tb;
     if (words_seen[3] != 0) fail($sformatf("group 3 in loss of alignment delivered %0d words", words_seen[3]));
   endtask
 
+  // late_packet: the member of group 0 that the source keeps in IDLE loses multiframe, and
+  // while it is failed its path grows by one VC-4 frame. The lane must recover it on the
+  // longer path at the next MFI1 = 1.
+  task automatic change_late_path(int member, longint last_wrong);
+    logic [31:0] data;
+    longint limit;
+    while (h4_frame[member] < last_wrong) wait_cycles(100);
+    limit = core_cycle + frame_cycles();
+    data = 0;
+    while (!(data[27] && data[2]) && core_cycle < limit) begin
+      wait_cycles(500);
+      reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
+    end
+    if (!data[27] || !data[2]) fail($sformatf("late_packet: member not failed in loss of multiframe, MEMBER_STATUS %h", data));
+    member_lom_first[member] = -1;
+    member_lom_last[member] = -2;
+    member_delay_step[member] = VC4_BYTES;
+    while (member_delay_step[member] != 0) wait_cycles(100);
+    $display("late_packet: path one VC-4 frame longer at cycle %0d, the member's line at frame %0d", core_cycle, member_frame[member]);
+    limit = core_cycle + 5 * frame_cycles();
+    while (data[27] && core_cycle < limit) begin
+      wait_cycles(500);
+      reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
+    end
+    if (data[27]) fail($sformatf("late_packet: member not recovered on its longer path, MEMBER_STATUS %h", data));
+    else $display("late_packet: member recovered at cycle %0d, its line at frame %0d and the group's at frame %0d",
+                  core_cycle, member_frame[member], member_frame[aug_slot(0)]);
+  endtask
+
   // second_rebuild_late. Groups 1 and 2 change in the same packet. Group 1's change comes
   // from a member on time, but its slowest member is 240 bytes behind, so it reaches the
   // switch position last. A member of fixed group 3, 21 bytes behind, loses multiframe
   // just after group 1's event, so the sink rebuilds at once while group 1's change waits.
   // Group 2, 162 bytes behind, changes after that rebuild and reaches its switch position
-  // while group 1 still waits for its own.
+  // while group 1 still waits for its own. In the same packet the late member of group 0
+  // sends its ADD one VC-4 frame behind the group, after the group has read the packet's
+  // switch position (late_packet).
   task automatic test_rebuilds();
     int failing;
     int changing;
+    int late;
     int tolerated;
     int lost;
     int fcs;
+    int toggles;
     longint packet;
     longint position;
+    longint ahead;
+    longint limit;
     logic [31:0] data;
     watchdog_cycles = 52 * frame_cycles();
-    lane_mode[0] = LANE_RANDOM;
+    for (int s = 0; s < 3; s++) add_member(0, aug_slot(s), 0, s, s, 0, (s == 2) ? CTRL_IDLE : (s == 1) ? CTRL_EOS : CTRL_NORM);
+    late = aug_slot(2);
+    add_group(0, 0, 1, 64, 600, 1);
     for (int s = 0; s < 4; s++) add_member(1, aug_slot(s), 1, s, s, (s == 3) ? 240 : 0, (s == 3) ? CTRL_EOS : CTRL_NORM);
     add_group(1, 1, 1, 64, 600, 1);
     for (int s = 0; s < 3; s++) add_member(2, aug_slot(s), 2, s, s, 162, (s == 2) ? CTRL_EOS : CTRL_NORM);
@@ -1102,9 +1139,10 @@ module eos_tb;
     failing = 3 * 64 + aug_slot(0);
     add_group(3, 3, 0, 64, 600, 1);
     power_up();
-    provision('hE);
+    provision();
 
-    // SQ 1 of groups 1 and 2 in DNU in the second packet after multiframe
+    // SQ 1 of groups 1 and 2 in DNU in the second packet after multiframe, and the ADD of
+    // group 0's late member, which loses multiframe at MFI1 = 12 to 14 of the packet before
     packet = next_packet(1) + 16;
     change_member(1 * 64 + aug_slot(1), CTRL_DNU, packet);
     add_epoch(1, packet);
@@ -1112,8 +1150,14 @@ module eos_tb;
     add_epoch(2, packet);
     member_lom_first[failing] = packet + 13;
     member_lom_last[failing] = packet + 15;
+    change_member(late, CTRL_ADD, packet);
+    member_lom_first[late] = packet - 12;
+    member_lom_last[late] = packet - 10;
     $display("groups 1 and 2 change in the packet of frame %0d", packet);
-    wait_flowing('hE, 28);
+    fork
+      wait_flowing('hF, 28);
+      change_late_path(late, packet - 10);
+    join
     clear_alarms();
     check_active(1, 4, "group 1 before its change");
     check_active(2, 3, "group 2 before its change");
@@ -1154,6 +1198,50 @@ module eos_tb;
     check_active(2, 2, "group 2 after its change");
     if (rsack_toggles[1] == 0) fail("RS-Ack of group 1 did not toggle");
     if (rsack_toggles[2] == 0) fail("RS-Ack of group 2 did not toggle");
+
+    // late_packet: the member that is not counted holds no group back
+    expect_register(16'h0020, 32'h1FF3, 32'h21, "late_packet: group 0 released with two members while its IDLE member is a frame behind");
+    check_group_alarms(0, 32'h3, 32'h0, "late_packet: group 0 before the late ADD");
+    if (mst[0][2] == 0) fail("late_packet: member in IDLE reported OK before its ADD");
+    toggles = rsack_toggles[0];
+    start_fault(0);
+
+    // Its ADD reaches the sink after the group has read the switch position, so it changes
+    // MST only (sink rule 2) and sets no switch.
+    while (h4_frame[late] < packet + 15) wait_cycles(100);
+    if (h4_frame[late] != packet + 15) fail($sformatf("late_packet: the bench missed the ADD packet's last H4 byte, at frame %0d", h4_frame[late]));
+    ahead = member_position[aug_slot(0)] - position;
+    $display("late_packet: the ADD left the source at cycle %0d, %0d positions after group 0's members had passed the switch position",
+             h4_cycle[late], ahead);
+    if (ahead <= 256) fail($sformatf("late_packet: group 0 was only %0d positions past the switch position at the ADD", ahead));
+    wait_mst(0, 2, 0, 1, "late_packet: ADD taken after its switch position");
+    $display("late_packet: MST OK %0d cycles after the ADD left the source", mst_cycle[0][2] - h4_cycle[late]);
+    check_active(0, 2, "late_packet: group 0 after the late ADD");
+    if (rsack_toggles[0] != toggles) fail("late_packet: RS-Ack of group 0 toggled for an ADD taken after its switch position");
+
+    // Counted from its ADD on (sink rule 3), the member is a VC-4 frame behind the others,
+    // beyond the window, so the group stops in loss of alignment.
+    limit = core_cycle + 50 * position_cycles();
+    data = 0;
+    while (!data[1] && core_cycle < limit) reg_read(16'h0020, data);
+    if (!data[1]) fail($sformatf("late_packet: group 0 not in loss of alignment with its added member a frame behind, GROUP_STATUS %h", data));
+    else $display("late_packet: group 0 in loss of alignment %0d cycles after the ADD left the source", core_cycle - h4_cycle[late]);
+    check_group_alarms(0, 32'h1, 32'h1, "late_packet: loss of alignment alarm");
+
+    // disabled, the member leaves the count and the group realigns
+    reg_write(lane_address(0, late), {13'h0, 8'd2, 6'd2, 4'd0, 1'b0});
+    wait_mst(0, 2, 1, 1, "late_packet: disabled member");
+    limit = core_cycle + 50 * position_cycles();
+    data = 0;
+    while (data[1:0] != 2'b01 && core_cycle < limit) reg_read(16'h0020, data);
+    if (data[1:0] != 2'b01) fail($sformatf("late_packet: group 0 not released after its late member was disabled, GROUP_STATUS %h", data));
+    else $display("late_packet: group 0 released again at cycle %0d", core_cycle);
+    check_active(0, 2, "late_packet: group 0 after its late member was disabled");
+    if (rsack_toggles[0] != toggles) fail("late_packet: RS-Ack of group 0 toggled");
+    end_fault(0);
+    wait_recovered(0, 1);
+    wait_frames(0, 2, 1);
+
     wait_recovered(2, 1);
     wait_frames(1, 3, 1);
     wait_frames(2, 3, 1);
