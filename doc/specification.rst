@@ -1284,6 +1284,16 @@ removes members from a group with more than 16 members on one lane, and each
 costs one more pass, one cycle. With many such conflicts a large group can be read
 below its line rate (see section Rules from the second review).
 
+The lcas run measures this case. Its 64 members of lane 0 are reordered so
+that every step holds four members in each of two byte lanes, four passes per
+step, and the group then drains a backlog at 1.69 bytes per cycle, against
+5.72 before the reorder. At the run's rx period of 2.07 ns its line carries
+1.75 bytes per cycle, so the group is read about 3% below its line rate. Its
+backlog would then grow by about one position in 30 and reach the window in
+some 7,700 positions, far longer than the run lasts after the reorder. At the
+nominal rx period the line carries 1.13 bytes per cycle, which the group keeps
+up with.
+
 Pointer table capacity
 ----------------------
 
@@ -1552,10 +1562,15 @@ most twelve runs, and new cases are added to the run that fits.
        of a held port, alarm registers
    * - lcas
      - LCAS changes: ADD, NORM to EOS, IDLE and DNU across 64 members, MST
-       and RS-Ack, and the cases below. Not built yet: a 64-member group
-       reordered by LCAS so that one step holds four members in one byte
-       lane, whose read rate falls below line rate while the data stay
-       correct (review case S2)
+       and RS-Ack, and the cases below. A fourth packet gives the 64 members
+       of lane 0 new SQs, so that every step holds four members in one byte
+       lane, and brings the DNU member back (review case S2). Every frame
+       stays good through the reorder, K goes to 64 and RS-Ack toggles at
+       the switch position. The group's drain is measured with its port held
+       for 200 positions before the reorder and 150 after it
+       (``FIGURE lcas_drain_bytes_per_cycle`` and
+       ``FIGURE lcas_reordered_drain_bytes_per_cycle``), and no overrun or
+       loss of alignment follows in the 300 positions after each
    * - idle
      - Clocks running with no lane in frame, activity for idle power, an rx
        reset of lane 0 alone while out of frame
@@ -1657,9 +1672,11 @@ the window at either period. The lengths below are measured on the RTL.
        nine
    * - lcas
      - 2070 ps
-     - 61.4
+     - 77.7
      - multiframe, seven frames to the first packet that starts after it,
-       then three packets of 16 frames (ADD, EOS and IDLE with DNU)
+       then four packets of 16 frames (ADD, EOS, IDLE with DNU and the
+       reorder of review case S2), with a drain of group 0 before and after
+       the reorder
    * - idle
      - 3214.9 ps
      - 0.3

@@ -116,7 +116,7 @@ module eos_mac_model (
     last_seq[group] = seq;
     if (kind == KIND_FCS) frames_fcs[group]++;
     else frames_good[group]++;
-    if (measure) measure_bytes += 8 + 4 * record_idles[group][slot];
+    if (measure && (measure_group < 0 || measure_group == group)) measure_bytes += 8 + 4 * record_idles[group][slot];
 
     // line to client latency of the frame's last byte
     done = completion_cycle(group, slot);
@@ -167,7 +167,7 @@ module eos_mac_model (
           fail($sformatf("group %0d frame longer than 1518 bytes", group));
           open[group] = 0;
         end
-        if (measure) measure_bytes += bytes;
+        if (measure && (measure_group < 0 || measure_group == group)) measure_bytes += bytes;
         if (client_eop) begin
           open[group] = 0;
           finish_frame(group, client_err);

@@ -476,6 +476,25 @@ module eos_tb;
     for (int p = 0; p < 4; p++) ready_mode[p] = 0;
   endtask
 
+  // drain of one group: its port held for the given positions, then released, and the
+  // group's VCAT payload bytes counted over a window while its backlog lasts
+  task automatic measure_group_drain(int group, int hold, int window, string figure, output real rate);
+    ready_mode[group_port[group]] = 1;
+    wait_cycles(hold * position_cycles());
+    ready_mode[group_port[group]] = 0;
+    wait_cycles(300);
+    measure_group = group;
+    measure_bytes = 0;
+    measure_cycles = 0;
+    measure = 1;
+    wait_cycles(window);
+    measure = 0;
+    measure_group = -1;
+    rate = real'(measure_bytes) / real'(measure_cycles);
+    $display("FIGURE %s %0.4f", figure, rate);
+    $display("drain of group %0d: %0d VCAT payload bytes in %0d core cycles", group, measure_bytes, measure_cycles);
+  endtask
+
   // schedules a control word change for the packet that follows the source's current one
   function automatic longint next_packet(int group);
     longint latest;
@@ -485,8 +504,9 @@ module eos_tb;
     return packet_start(latest) + 16;
   endfunction
 
-  // A change that the source has not reached yet would be lost, so it is an error.
-  function automatic void change_member(int member, logic [3:0] ctrl, longint packet);
+  // A change that the source has not reached yet would be lost, so it is an error. The SQ
+  // stays unless a new one is given.
+  function automatic void change_member(int member, logic [3:0] ctrl, longint packet, int sq = -1);
     if (member_change_frame[member] != 64'h7FFFFFFFFFFF && packet_start(member_frame[member]) < member_change_frame[member])
       fail($sformatf("member %0d changed for the packet of frame %0d before the source sent the change for frame %0d", member, packet, member_change_frame[member]));
     if (packet_start(member_frame[member]) >= member_change_frame[member]) begin
@@ -494,6 +514,7 @@ module eos_tb;
       member_sq_old[member] = member_sq_new[member];
     end
     member_ctrl_new[member] = ctrl;
+    if (sq >= 0) member_sq_new[member] = 8'(sq);
     member_change_frame[member] = packet;
   endfunction
 
@@ -609,8 +630,8 @@ module eos_tb;
     // design review findings by run: R1 (the four VC-4-64v), R3 and R4 workload, R2 groups
     // and workload, R5 lcas and groups, R6 idle, alarms and resets, R7 alarms, R8 and R9
     // groups, R10 workload (every member table entry in use; the lane outline itself is
-    // checked by synthesis), S1 alarms, S5 groups. The ten VC-4-7v and the VC-4-3v of R5
-    // need 11 groups and are not run while GROUPS is below 11.
+    // checked by synthesis), S1 alarms, S2 lcas, S5 groups. The ten VC-4-7v and the VC-4-3v
+    // of R5 need 11 groups and are not run while GROUPS is below 11.
     case (test_name)
       "workload": test_workload();
       "groups": test_groups();
@@ -941,13 +962,22 @@ module eos_tb;
     if (words_seen[1] != 0) fail("group 1 released words");
   endtask
 
+  // SQ of the member at position p of lane 0 in review case S2. Step s then holds byte lanes
+  // 2s and 2s + 1 of all four banks, four members in each byte lane.
+  function automatic int conflict_sq(int position);
+    return 8 * (position % 16 / 2) + 4 * (position % 2) + position / 16;
+  endfunction
+
   // LCAS on 64 members of lane 0 and one of lane 1. The first packet after multiframe
   // carries the new member in ADD. Once MST is OK, the next packet moves it to EOS (64 to
   // 65 members) and the one after that takes it out with IDLE and puts SQ 10 in DNU (65 to
   // 63). Group 1 adds a member 200 bytes behind its others in the same packets. In the
   // third packet two members of group 2, 750 bytes behind group 0, lose multiframe: the
   // first two frames before group 0's change, while group 3 is in loss of alignment and
-  // not read, and the second while group 0's change waits for its switch position.
+  // not read, and the second while group 0's change waits for its switch position. The
+  // fourth packet gives the 64 members of lane 0 new SQs, so that every step of group 0 holds
+  // four members in one byte lane (review case S2), and its drain is measured before and
+  // after.
   task automatic test_lcas();
     int joining;
     int late_joining;
@@ -959,7 +989,11 @@ module eos_tb;
     int lost;
     longint failed_position;
     longint packet;
-    watchdog_cycles = 64 * frame_cycles();
+    longint reorder_packet;
+    real line_rate;
+    real drain_rate;
+    real reordered_rate;
+    watchdog_cycles = 84 * frame_cycles();
     for (int s = 0; s < 64; s++) add_member(0, aug_slot(s), 0, s, s, 0, (s == 63) ? CTRL_EOS : CTRL_NORM);
     add_member(1, aug_slot(0), 0, 0, 64, 0, CTRL_ADD);
     joining = 1 * 64 + aug_slot(0);
@@ -1029,6 +1063,12 @@ module eos_tb;
     if (rsack_toggles[1] == late_toggles) fail("add_not_counted: RS-Ack of group 1 did not toggle after the member 200 bytes behind was added");
     wait_frames(1, 2, 1);
 
+    // S2: the reorder of the fourth packet, with SQ 10 back from DNU
+    reorder_packet = packet + 16;
+    for (int p = 0; p < 64; p++) change_member(aug_slot(p), (conflict_sq(p) == 63) ? CTRL_EOS : CTRL_NORM, reorder_packet, conflict_sq(p));
+    add_epoch(0, reorder_packet);
+    $display("S2: lane 0 reordered in the packet of frame %0d", reorder_packet);
+
     // idle_group_deadlock: a failure while group 3 is not read
     wait_source_frame(first_failing, packet + 12);
     start_fault(2);
@@ -1074,6 +1114,30 @@ module eos_tb;
     wait_frames(1, 2, 1);
     expect_register(16'h0023, 32'h3, 32'h2, "group 3 still in loss of alignment");
     if (words_seen[3] != 0) fail($sformatf("group 3 in loss of alignment delivered %0d words", words_seen[3]));
+
+    // S2: drain of group 0 in provisioned order, 63 members without byte lane conflicts
+    line_rate = 64.0 * real'(C4_BYTES) / real'(frame_cycles());
+    measure_group_drain(0, 200, 800, "lcas_drain_bytes_per_cycle", drain_rate);
+    wait_cycles(3000);
+
+    // Every frame stays good through the reorder, K is 64 and RS-Ack toggles at the switch.
+    toggles = rsack_toggles[0];
+    clear_alarms();
+    wait_group_position(0, longint'(reorder_packet + 16) * C4_BYTES + 16);
+    check_active(0, 64, "S2: group 0 after the reorder");
+    if (rsack_toggles[0] == toggles) fail("S2: RS-Ack of group 0 did not toggle at the reorder");
+    wait_group_position(0, longint'(reorder_packet + 16) * C4_BYTES + 300);
+    check_group_alarms(0, 32'h3, 32'h0, "S2: group 0 keeps up after the reorder");
+
+    // The same drain with four members in one byte lane in every step. The read rate is
+    // reported against the group's payload rate on the line.
+    measure_group_drain(0, 150, 3000, "lcas_reordered_drain_bytes_per_cycle", reordered_rate);
+    $display("S2: group 0 reads %0.3f bytes per cycle with every step in conflict and %0.3f before the reorder, its line carries %0.3f",
+             reordered_rate, drain_rate, line_rate);
+    wait_cycles(300 * position_cycles());
+    check_group_alarms(0, 32'h3, 32'h0, "S2: no loss of alignment or overrun of group 0 after its drain");
+    check_active(0, 64, "S2: group 0 after its drain");
+    wait_frames(0, 3, 1);
   endtask
 
   // late_packet: the member of group 0 that the source keeps in IDLE loses multiframe, and

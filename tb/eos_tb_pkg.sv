@@ -131,6 +131,7 @@ package eos_tb_pkg;
   int words_seen [GROUP_IDS];
   int interleaves [4];
   bit measure = 0;
+  int measure_group = -1;
   longint measure_bytes = 0;
   longint measure_cycles = 0;
   bit latency_check = 0;
