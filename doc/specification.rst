@@ -1569,8 +1569,8 @@ most twelve runs, and new cases are added to the run that fits.
        the switch position. The group's drain is measured with its port held
        for 200 positions before the reorder and 150 after it
        (``FIGURE lcas_drain_bytes_per_cycle`` and
-       ``FIGURE lcas_reordered_drain_bytes_per_cycle``), and no overrun or
-       loss of alignment follows in the 300 positions after each
+       ``FIGURE lcas_reordered_drain_bytes_per_cycle``). Group 0 raises no
+       overrun or loss of alignment through the drains and the reorder
    * - idle
      - Clocks running with no lane in frame, activity for idle power, an rx
        reset of lane 0 alone while out of frame

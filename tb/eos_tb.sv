@@ -1117,12 +1117,13 @@ module eos_tb;
 
     // S2: drain of group 0 in provisioned order, 63 members without byte lane conflicts
     line_rate = 64.0 * real'(C4_BYTES) / real'(frame_cycles());
+    clear_alarms();
     measure_group_drain(0, 200, 800, "lcas_drain_bytes_per_cycle", drain_rate);
     wait_cycles(3000);
+    check_group_alarms(0, 32'h3, 32'h0, "S2: no loss of alignment or overrun of group 0 after its drain in provisioned order");
 
     // Every frame stays good through the reorder, K is 64 and RS-Ack toggles at the switch.
     toggles = rsack_toggles[0];
-    clear_alarms();
     wait_group_position(0, longint'(reorder_packet + 16) * C4_BYTES + 16);
     check_active(0, 64, "S2: group 0 after the reorder");
     if (rsack_toggles[0] == toggles) fail("S2: RS-Ack of group 0 did not toggle at the reorder");
@@ -1279,7 +1280,7 @@ module eos_tb;
              h4_cycle[late], ahead);
     if (ahead <= 256) fail($sformatf("late_packet: group 0 was only %0d positions past the switch position at the ADD", ahead));
     wait_mst(0, 2, 0, 1, "late_packet: ADD taken after its switch position");
-    $display("late_packet: MST OK %0d cycles after the ADD left the source", mst_cycle[0][2] - h4_cycle[late]);
+    if (mst[0][2] == 0) $display("late_packet: MST OK %0d cycles after the ADD left the source", mst_cycle[0][2] - h4_cycle[late]);
     check_active(0, 2, "late_packet: group 0 after the late ADD");
     if (rsack_toggles[0] != toggles) fail("late_packet: RS-Ack of group 0 toggled for an ADD taken after its switch position");
 
