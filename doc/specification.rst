@@ -1287,7 +1287,7 @@ below its line rate (see section Rules from the second review).
 The lcas run measures this case. Its 64 members of lane 0 are reordered so
 that every step holds four members in each of two byte lanes, four passes per
 step, and the group then drains a backlog at 1.69 bytes per cycle, against
-5.72 before the reorder. At the run's rx period of 2.07 ns its line carries
+5.69 before the reorder. At the run's rx period of 2.07 ns its line carries
 1.75 bytes per cycle, so the group is read about 3% below its line rate. Its
 backlog would then grow by about one position in 30 and reach the window in
 some 7,700 positions, far longer than the run lasts after the reorder. At the
