@@ -476,6 +476,25 @@ module eos_tb;
     for (int p = 0; p < 4; p++) ready_mode[p] = 0;
   endtask
 
+  // drain of one group: its port held for the given positions, then released, and the
+  // group's VCAT payload bytes counted over a window while its backlog lasts
+  task automatic measure_group_drain(int group, int hold, int window, string figure, output real rate);
+    ready_mode[group_port[group]] = 1;
+    wait_cycles(hold * position_cycles());
+    ready_mode[group_port[group]] = 0;
+    wait_cycles(300);
+    measure_group = group;
+    measure_bytes = 0;
+    measure_cycles = 0;
+    measure = 1;
+    wait_cycles(window);
+    measure = 0;
+    measure_group = -1;
+    rate = real'(measure_bytes) / real'(measure_cycles);
+    $display("FIGURE %s %0.4f", figure, rate);
+    $display("drain of group %0d: %0d VCAT payload bytes in %0d core cycles", group, measure_bytes, measure_cycles);
+  endtask
+
   // schedules a control word change for the packet that follows the source's current one
   function automatic longint next_packet(int group);
     longint latest;
@@ -485,8 +504,9 @@ module eos_tb;
     return packet_start(latest) + 16;
   endfunction
 
-  // A change that the source has not reached yet would be lost, so it is an error.
-  function automatic void change_member(int member, logic [3:0] ctrl, longint packet);
+  // A change that the source has not reached yet would be lost, so it is an error. The SQ
+  // stays unless a new one is given.
+  function automatic void change_member(int member, logic [3:0] ctrl, longint packet, int sq = -1);
     if (member_change_frame[member] != 64'h7FFFFFFFFFFF && packet_start(member_frame[member]) < member_change_frame[member])
       fail($sformatf("member %0d changed for the packet of frame %0d before the source sent the change for frame %0d", member, packet, member_change_frame[member]));
     if (packet_start(member_frame[member]) >= member_change_frame[member]) begin
@@ -494,6 +514,7 @@ module eos_tb;
       member_sq_old[member] = member_sq_new[member];
     end
     member_ctrl_new[member] = ctrl;
+    if (sq >= 0) member_sq_new[member] = 8'(sq);
     member_change_frame[member] = packet;
   endfunction
 
@@ -609,8 +630,8 @@ module eos_tb;
     // design review findings by run: R1 (the four VC-4-64v), R3 and R4 workload, R2 groups
     // and workload, R5 lcas and groups, R6 idle, alarms and resets, R7 alarms, R8 and R9
     // groups, R10 workload (every member table entry in use; the lane outline itself is
-    // checked by synthesis), S1 alarms, S5 groups. The ten VC-4-7v and the VC-4-3v of R5
-    // need 11 groups and are not run while GROUPS is below 11.
+    // checked by synthesis), S1 alarms, S2 lcas, S5 groups. The ten VC-4-7v and the VC-4-3v
+    // of R5 need 11 groups and are not run while GROUPS is below 11.
     case (test_name)
       "workload": test_workload();
       "groups": test_groups();
@@ -941,13 +962,22 @@ module eos_tb;
     if (words_seen[1] != 0) fail("group 1 released words");
   endtask
 
+  // SQ of the member at position p of lane 0 in review case S2. Step s then holds byte lanes
+  // 2s and 2s + 1 of all four banks, four members in each byte lane.
+  function automatic int conflict_sq(int position);
+    return 8 * (position % 16 / 2) + 4 * (position % 2) + position / 16;
+  endfunction
+
   // LCAS on 64 members of lane 0 and one of lane 1. The first packet after multiframe
   // carries the new member in ADD. Once MST is OK, the next packet moves it to EOS (64 to
   // 65 members) and the one after that takes it out with IDLE and puts SQ 10 in DNU (65 to
   // 63). Group 1 adds a member 200 bytes behind its others in the same packets. In the
   // third packet two members of group 2, 750 bytes behind group 0, lose multiframe: the
   // first two frames before group 0's change, while group 3 is in loss of alignment and
-  // not read, and the second while group 0's change waits for its switch position.
+  // not read, and the second while group 0's change waits for its switch position. The
+  // fourth packet gives the 64 members of lane 0 new SQs, so that every step of group 0 holds
+  // four members in one byte lane (review case S2), and its drain is measured before and
+  // after.
   task automatic test_lcas();
     int joining;
     int late_joining;
@@ -959,7 +989,11 @@ module eos_tb;
     int lost;
     longint failed_position;
     longint packet;
-    watchdog_cycles = 64 * frame_cycles();
+    longint reorder_packet;
+    real line_rate;
+    real drain_rate;
+    real reordered_rate;
+    watchdog_cycles = 84 * frame_cycles();
     for (int s = 0; s < 64; s++) add_member(0, aug_slot(s), 0, s, s, 0, (s == 63) ? CTRL_EOS : CTRL_NORM);
     add_member(1, aug_slot(0), 0, 0, 64, 0, CTRL_ADD);
     joining = 1 * 64 + aug_slot(0);
@@ -1029,6 +1063,12 @@ module eos_tb;
     if (rsack_toggles[1] == late_toggles) fail("add_not_counted: RS-Ack of group 1 did not toggle after the member 200 bytes behind was added");
     wait_frames(1, 2, 1);
 
+    // S2: the reorder of the fourth packet, with SQ 10 back from DNU
+    reorder_packet = packet + 16;
+    for (int p = 0; p < 64; p++) change_member(aug_slot(p), (conflict_sq(p) == 63) ? CTRL_EOS : CTRL_NORM, reorder_packet, conflict_sq(p));
+    add_epoch(0, reorder_packet);
+    $display("S2: lane 0 reordered in the packet of frame %0d", reorder_packet);
+
     // idle_group_deadlock: a failure while group 3 is not read
     wait_source_frame(first_failing, packet + 12);
     start_fault(2);
@@ -1074,6 +1114,60 @@ module eos_tb;
     wait_frames(1, 2, 1);
     expect_register(16'h0023, 32'h3, 32'h2, "group 3 still in loss of alignment");
     if (words_seen[3] != 0) fail($sformatf("group 3 in loss of alignment delivered %0d words", words_seen[3]));
+
+    // S2: drain of group 0 in provisioned order, 63 members without byte lane conflicts
+    line_rate = 64.0 * real'(C4_BYTES) / real'(frame_cycles());
+    clear_alarms();
+    measure_group_drain(0, 200, 800, "lcas_drain_bytes_per_cycle", drain_rate);
+    wait_cycles(3000);
+    check_group_alarms(0, 32'h3, 32'h0, "S2: no loss of alignment or overrun of group 0 after its drain in provisioned order");
+
+    // Every frame stays good through the reorder, K is 64 and RS-Ack toggles at the switch.
+    toggles = rsack_toggles[0];
+    wait_group_position(0, longint'(reorder_packet + 16) * C4_BYTES + 16);
+    check_active(0, 64, "S2: group 0 after the reorder");
+    if (rsack_toggles[0] == toggles) fail("S2: RS-Ack of group 0 did not toggle at the reorder");
+    wait_group_position(0, longint'(reorder_packet + 16) * C4_BYTES + 300);
+    check_group_alarms(0, 32'h3, 32'h0, "S2: group 0 keeps up after the reorder");
+
+    // The same drain with four members in one byte lane in every step. The read rate is
+    // reported against the group's payload rate on the line.
+    measure_group_drain(0, 150, 3000, "lcas_reordered_drain_bytes_per_cycle", reordered_rate);
+    $display("S2: group 0 reads %0.3f bytes per cycle with every step in conflict and %0.3f before the reorder, its line carries %0.3f",
+             reordered_rate, drain_rate, line_rate);
+    wait_cycles(300 * position_cycles());
+    check_group_alarms(0, 32'h3, 32'h0, "S2: no loss of alignment or overrun of group 0 after its drain");
+    check_active(0, 64, "S2: group 0 after its drain");
+    wait_frames(0, 3, 1);
+  endtask
+
+  // late_packet: the member of group 0 that the source keeps in IDLE loses multiframe, and
+  // while it is failed its path grows by one VC-4 frame. The lane must recover it on the
+  // longer path at the next MFI1 = 1.
+  task automatic change_late_path(int member, longint last_wrong);
+    logic [31:0] data;
+    longint limit;
+    while (h4_frame[member] < last_wrong) wait_cycles(100);
+    limit = core_cycle + frame_cycles();
+    data = 0;
+    while (!(data[27] && data[2]) && core_cycle < limit) begin
+      wait_cycles(500);
+      reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
+    end
+    if (!data[27] || !data[2]) fail($sformatf("late_packet: member not failed in loss of multiframe, MEMBER_STATUS %h", data));
+    member_lom_first[member] = -1;
+    member_lom_last[member] = -2;
+    member_delay_step[member] = VC4_BYTES;
+    while (member_delay_step[member] != 0) wait_cycles(100);
+    $display("late_packet: path one VC-4 frame longer at cycle %0d, the member's line at frame %0d", core_cycle, member_frame[member]);
+    limit = core_cycle + 5 * frame_cycles();
+    while (data[27] && core_cycle < limit) begin
+      wait_cycles(500);
+      reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
+    end
+    if (data[27]) fail($sformatf("late_packet: member not recovered on its longer path, MEMBER_STATUS %h", data));
+    else $display("late_packet: member recovered at cycle %0d, its line at frame %0d and the group's at frame %0d",
+                  core_cycle, member_frame[member], member_frame[aug_slot(0)]);
   endtask
 
   // second_rebuild_late. Groups 1 and 2 change in the same packet. Group 1's change comes
@@ -1081,18 +1175,26 @@ module eos_tb;
   // switch position last. A member of fixed group 3, 21 bytes behind, loses multiframe
   // just after group 1's event, so the sink rebuilds at once while group 1's change waits.
   // Group 2, 162 bytes behind, changes after that rebuild and reaches its switch position
-  // while group 1 still waits for its own.
+  // while group 1 still waits for its own. In the same packet the late member of group 0
+  // sends its ADD one VC-4 frame behind the group, after the group has read the packet's
+  // switch position (late_packet).
   task automatic test_rebuilds();
     int failing;
     int changing;
+    int late;
     int tolerated;
     int lost;
     int fcs;
+    int toggles;
     longint packet;
     longint position;
+    longint ahead;
+    longint limit;
     logic [31:0] data;
     watchdog_cycles = 52 * frame_cycles();
-    lane_mode[0] = LANE_RANDOM;
+    for (int s = 0; s < 3; s++) add_member(0, aug_slot(s), 0, s, s, 0, (s == 2) ? CTRL_IDLE : (s == 1) ? CTRL_EOS : CTRL_NORM);
+    late = aug_slot(2);
+    add_group(0, 0, 1, 64, 600, 1);
     for (int s = 0; s < 4; s++) add_member(1, aug_slot(s), 1, s, s, (s == 3) ? 240 : 0, (s == 3) ? CTRL_EOS : CTRL_NORM);
     add_group(1, 1, 1, 64, 600, 1);
     for (int s = 0; s < 3; s++) add_member(2, aug_slot(s), 2, s, s, 162, (s == 2) ? CTRL_EOS : CTRL_NORM);
@@ -1102,9 +1204,10 @@ module eos_tb;
     failing = 3 * 64 + aug_slot(0);
     add_group(3, 3, 0, 64, 600, 1);
     power_up();
-    provision('hE);
+    provision();
 
-    // SQ 1 of groups 1 and 2 in DNU in the second packet after multiframe
+    // SQ 1 of groups 1 and 2 in DNU in the second packet after multiframe, and the ADD of
+    // group 0's late member, which loses multiframe at MFI1 = 12 to 14 of the packet before
     packet = next_packet(1) + 16;
     change_member(1 * 64 + aug_slot(1), CTRL_DNU, packet);
     add_epoch(1, packet);
@@ -1112,8 +1215,14 @@ module eos_tb;
     add_epoch(2, packet);
     member_lom_first[failing] = packet + 13;
     member_lom_last[failing] = packet + 15;
+    change_member(late, CTRL_ADD, packet);
+    member_lom_first[late] = packet - 12;
+    member_lom_last[late] = packet - 10;
     $display("groups 1 and 2 change in the packet of frame %0d", packet);
-    wait_flowing('hE, 28);
+    fork
+      wait_flowing('hF, 28);
+      change_late_path(late, packet - 10);
+    join
     clear_alarms();
     check_active(1, 4, "group 1 before its change");
     check_active(2, 3, "group 2 before its change");
@@ -1154,6 +1263,50 @@ module eos_tb;
     check_active(2, 2, "group 2 after its change");
     if (rsack_toggles[1] == 0) fail("RS-Ack of group 1 did not toggle");
     if (rsack_toggles[2] == 0) fail("RS-Ack of group 2 did not toggle");
+
+    // late_packet: the member that is not counted holds no group back
+    expect_register(16'h0020, 32'h1FF3, 32'h21, "late_packet: group 0 released with two members while its IDLE member is a frame behind");
+    check_group_alarms(0, 32'h3, 32'h0, "late_packet: group 0 before the late ADD");
+    if (mst[0][2] == 0) fail("late_packet: member in IDLE reported OK before its ADD");
+    toggles = rsack_toggles[0];
+    start_fault(0);
+
+    // Its ADD reaches the sink after the group has read the switch position, so it changes
+    // MST only (sink rule 2) and sets no switch.
+    while (h4_frame[late] < packet + 15) wait_cycles(100);
+    if (h4_frame[late] != packet + 15) fail($sformatf("late_packet: the bench missed the ADD packet's last H4 byte, at frame %0d", h4_frame[late]));
+    ahead = member_position[aug_slot(0)] - position;
+    $display("late_packet: the ADD left the source at cycle %0d, %0d positions after group 0's members had passed the switch position",
+             h4_cycle[late], ahead);
+    if (ahead <= 256) fail($sformatf("late_packet: group 0 was only %0d positions past the switch position at the ADD", ahead));
+    wait_mst(0, 2, 0, 1, "late_packet: ADD taken after its switch position");
+    if (mst[0][2] == 0) $display("late_packet: MST OK %0d cycles after the ADD left the source", mst_cycle[0][2] - h4_cycle[late]);
+    check_active(0, 2, "late_packet: group 0 after the late ADD");
+    if (rsack_toggles[0] != toggles) fail("late_packet: RS-Ack of group 0 toggled for an ADD taken after its switch position");
+
+    // Counted from its ADD on (sink rule 3), the member is a VC-4 frame behind the others,
+    // beyond the window, so the group stops in loss of alignment.
+    limit = core_cycle + 50 * position_cycles();
+    data = 0;
+    while (!data[1] && core_cycle < limit) reg_read(16'h0020, data);
+    if (!data[1]) fail($sformatf("late_packet: group 0 not in loss of alignment with its added member a frame behind, GROUP_STATUS %h", data));
+    else $display("late_packet: group 0 in loss of alignment %0d cycles after the ADD left the source", core_cycle - h4_cycle[late]);
+    check_group_alarms(0, 32'h1, 32'h1, "late_packet: loss of alignment alarm");
+
+    // disabled, the member leaves the count and the group realigns
+    reg_write(lane_address(0, late), {13'h0, 8'd2, 6'd2, 4'd0, 1'b0});
+    wait_mst(0, 2, 1, 1, "late_packet: disabled member");
+    limit = core_cycle + 50 * position_cycles();
+    data = 0;
+    while (data[1:0] != 2'b01 && core_cycle < limit) reg_read(16'h0020, data);
+    if (data[1:0] != 2'b01) fail($sformatf("late_packet: group 0 not released after its late member was disabled, GROUP_STATUS %h", data));
+    else $display("late_packet: group 0 released again at cycle %0d", core_cycle);
+    check_active(0, 2, "late_packet: group 0 after its late member was disabled");
+    if (rsack_toggles[0] != toggles) fail("late_packet: RS-Ack of group 0 toggled");
+    end_fault(0);
+    wait_recovered(0, 1);
+    wait_frames(0, 2, 1);
+
     wait_recovered(2, 1);
     wait_frames(1, 3, 1);
     wait_frames(2, 3, 1);
