@@ -142,7 +142,9 @@ The runs are those of the top-level testbench unless named otherwise.
      - Open. Positions are fixed by provisioning, and the retry keeps the
        data correct but not at line rate.
      - lcas: a reordered 64-member group, read rate reported
-     - open, not built
+     - open: the lcas run reads the reordered group at 1.69 bytes per
+       cycle against 1.75 of line at its 2.07 ns rx period, with every
+       frame correct (bench under signoff, 10c0317)
    * - S3
      - Removing the slowest member lets the reader take that member's bytes
        before they are written.

@@ -13,6 +13,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 no_slvt = *_ASAP7_75t_SL
 lane_results = $(FLOW_BUILD)/eos_lane/results/asap7/eos_lane/base
 top_results = $(FLOW_BUILD)/eos_top/results/asap7/eos_top/base
+lane_logs = $(FLOW_BUILD)/eos_lane/logs/asap7/eos_lane/base
+top_logs = $(FLOW_BUILD)/eos_top/logs/asap7/eos_top/base
 
 # Stages after synthesis take the netlist as it stands, so that an RTL edit
 # during a run cannot bring back a netlist that the scan swap has not seen.
@@ -60,7 +62,9 @@ lane-route: lane-grt
 # for each corner and mode, since a session with several corners mixes
 # their delays. The slow functional step comes last and also repairs
 # setup. The changed nets are then routed again, and the database replaces
-# 5_route.odb, which the finish stage reads.
+# 5_route.odb, which the finish stage reads. Where the router stops on a
+# pin without access (DRT-1231), that pin's net is routed again as well,
+# up to four tries.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/5_4_eco.odb
 
@@ -76,8 +80,13 @@ $(lane_results)/5_4_eco.odb: $(lane_results)/5_3_fillcell.odb
 	    EOS_ECO_INPUT=$(abspath $(lane_results))/5_4_eco_repair.odb \
 	    EOS_ECO_OUTPUT=$(abspath $(lane_results))/5_4_eco_repair.odb || exit 1; \
 	done
-	$(lane_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
-	  EOS_ECO_INPUT=$(abspath $(lane_results))/5_4_eco_repair.odb
+	rm -f $(lane_results)/5_4_eco_access_pins.txt
+	for try in 1 2 3 4; do \
+	  $(lane_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
+	    EOS_ECO_INPUT=$(abspath $(lane_results))/5_4_eco_repair.odb && break; \
+	  grep -o 'Pin [^ ]* does not have access point' $(lane_logs)/5_4_eco_route.log \
+	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(lane_results)/5_4_eco_access_pins.txt || exit 1; \
+	done; test -f $@
 	cp $@ $(lane_results)/5_route.odb
 
 lane-final: lane-eco
@@ -176,8 +185,13 @@ $(top_results)/5_4_eco.odb: $(top_results)/5_3_fillcell.odb
 	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb \
 	    EOS_ECO_OUTPUT=$(abspath $(top_results))/5_4_eco_repair.odb || exit 1; \
 	done
-	$(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
-	  EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb
+	rm -f $(top_results)/5_4_eco_access_pins.txt
+	for try in 1 2 3 4; do \
+	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
+	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb && break; \
+	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_4_eco_route.log \
+	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_4_eco_access_pins.txt || exit 1; \
+	done; test -f $@
 	cp $@ $(top_results)/5_route.odb
 
 top-final: top-eco

@@ -217,6 +217,29 @@ if { $step == "route" } {
   }
   puts "eco: wires taken off [llength $changed] nets"
 
+  # pins without access
+  # The router can stop with DRT-1231 on a pin of a net that the repair
+  # did not touch, when a new neighbour has taken its access points. The
+  # make step then lists each such pin, and its net is routed again too.
+  set access_file $::env(RESULTS_DIR)/5_4_eco_access_pins.txt
+  if { [file exists $access_file] } {
+    set block [ord::get_db_block]
+    set stream [open $access_file]
+    foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if { $inst == "NULL" } {
+        error "no instance for the pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: wires taken off [$net getName] for the pin $name"
+    }
+    close $stream
+  }
+
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   file delete $report
   detailed_route -output_drc $report -verbose 1
