@@ -61,6 +61,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# line inputs' hold
+# As in the tree stage (top_post_cts.tcl): with the lane as a view, no
+# register of the top marks the rx clocks' mean, so the line inputs' hold
+# counts from the ideal edge, about 200 ps ahead of the lane's registers.
+# Sign-off times it flat, and this step leaves it.
+if { $mode == "func" } {
+  foreach lane {0 1 2 3} {
+    set_false_path -hold -from [get_ports "rx_data${lane}\[*\] rx_fs$lane"]
+  }
+}
 estimate_parasitics -global_routing
 
 # endpoints below the margin, worst first, as {pin slack}
@@ -143,7 +154,6 @@ proc insert_chain {pin count location prefix} {
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $master "${prefix}_$i"]
     set link [odb::dbNet_create $block "${prefix}_net_$i"]
-    $link setDoNotTouch $dont_touch
     lappend chain $buffer $link
   }
   if { [$pin is_top_level_port] } {
@@ -170,6 +180,7 @@ proc insert_chain {pin count location prefix} {
   }
   $net setDoNotTouch $dont_touch
   foreach {buffer link} $chain {
+    $link setDoNotTouch $dont_touch
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
@@ -179,6 +190,7 @@ set block [ord::get_db_block]
 set added 0
 set refused {}
 set failures [report_hold "before" $margin]
+report_checks -path_delay min -format end -group_path_count 20
 for {set round 1} {$round <= $rounds && [llength $failures]} {incr round} {
   global_route -start_incremental
   set inserted 0
