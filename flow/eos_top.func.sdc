@@ -63,17 +63,13 @@ set_output_delay {*}$core_outside -min 0 $reg_outputs
 
 # scan ports
 # The tester holds scan_in still in this mode, and scan_out is read only
-# while shifting. Both are bounded like asynchronous pins. The bound on
-# scan_out is 2,000 ps rather than 700, because in shift mode the lanes'
-# rx chains end about 500 ps ahead of the core tree's mean, from which the
-# shift-mode port budget counts, and their scan_out wires carry up to
-# about 800 ps of hold delay at the slow corner (the top's probe at global
-# route 7 read -645.3 ps of shift-mode hold there).
+# while shifting. Both are bounded like asynchronous pins, within the
+# specification's 700 ps bound on any set_max_delay.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_max_delay 700 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_max_delay 2000 -ignore_clock_latency -to $scan_outputs
+set_max_delay 700 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # asynchronous resets
