@@ -134,11 +134,15 @@ def write_bench(path, top, ports, cycles, pattern_file, output_file):
         f'    file = $fopen("{output_file}", "w");',
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         "      scan_in = pattern[cycle];",
-        "      #5;",
+        "      #1;",
     ]
     lines += [f"      {clock} = 1'b1;" for clock in clocks]
     lines.append("      #5;")
     lines += [f"      {clock} = 1'b0;" for clock in clocks]
+    # scan_out is read late in the cycle, as a tester strobes it before
+    # the next rising edge, so that a lock-up latch, which passes the last
+    # flop's value on the falling edge, adds no sample.
+    lines.append("      #4;")
     lines += [
         '      $fdisplay(file, "%b", scan_out);',
         "    end",

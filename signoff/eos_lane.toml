@@ -115,6 +115,12 @@ what = "constant_output"
 names = ["cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]", "me_mfi[3]"]
 reason = "the lane's registers have no field above bit 28 (MEMBER_STATUS), so read data bits 31 to 29 read 0, and me_mfi carries MFI1 = 7 in its low four bits, whose bit 3 is always 0"
 
+# lock-up latches at the ends of the rx chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each rx_clk scan chain ends on a latch open while its clock is low, so that scan_out changes half a scan_clk cycle after the rx tree's edge: the rx tree is shorter than the core tree, whose mean arrival the scan ports' budgets count from, and without the latch the top read -645.3 ps of shift-mode hold at those scan_out ports"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.64
 export PRE_IO_PLACEMENT_TCL = $(EOS_SCRIPTS)/lane_pins.tcl
 export EOS_SCAN_FIRST = 0
 export EOS_SCAN_CHAINS = 32
+export EOS_SCAN_LOCKUP = rx_clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EOS_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(EOS_SCRIPTS)/lane_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(EOS_SCRIPTS)/supplies.tcl

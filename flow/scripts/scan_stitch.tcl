@@ -6,6 +6,20 @@ set first_port $::env(EOS_SCAN_FIRST)
 set chain_count $::env(EOS_SCAN_CHAINS)
 set chain_limit 400
 
+# Chains of the domains in EOS_SCAN_LOCKUP end on a lock-up latch, open
+# while their clock is low, so that scan_out changes half a scan_clk cycle
+# after the chain's last flop. In shift mode those domains' trees are
+# shorter than the core tree, whose mean arrival the scan ports' budgets
+# count from, so a chain's last flop would change scan_out several hundred
+# ps before that edge (-645.3 ps of shift-mode hold at the top's probe at
+# global route 7), more than delay buffers could carry within the ports'
+# functional bound.
+set lockup_domains [expr {[info exists ::env(EOS_SCAN_LOCKUP)] ? $::env(EOS_SCAN_LOCKUP) : {}}]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+if {[llength $lockup_domains] && $lockup_master eq "NULL"} {
+  error "scan stitch: no DLLx1_ASAP7_75t_R for the lock-up latches"
+}
+
 # Walk back from a clock pin to the clock ports that feed it, through
 # buffers, clock gates and the scan clock mux. Each net's roots are kept,
 # because an unbuffered clock net has every flop of its domain on it.
@@ -131,6 +145,18 @@ foreach domain $order {
       $input disconnect
       $input connect $previous
       set previous [[$flop findITerm QN] getNet]
+    }
+
+    if {$domain in $lockup_domains} {
+      set last [lindex $members end]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$port"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${port}_q"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      puts "scan stitch: chain $port ends on lock-up latch [$latch getName]"
     }
 
     # The RTL ties the scan output low: move the port onto the last QN.
