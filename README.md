@@ -93,19 +93,34 @@ Open, each with its figure in `signoff/pending`:
   `core_clk_regs` and `rx_clk_regs` trees keep 1,859 flops clocked.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
-- Mutants: the lane's runs caught 21 of 30 in the whole draw (70%, against
-  85%) and 16 of 20 in the control draw, which passes (bench of fcf54f2);
-  they run in CI. The bench of 4ef80ff catches three more survivors, each
-  tried by hand, and the other six change no output that the
-  specification defines, so the whole draw can reach at most 24 of 30,
-  under the bar of 26. The top's draw is not run whole, since a surviving
+- Mutants: on the gated lane RTL (39b8aa3) the CI run on fd1e4a5 caught
+  23 of 30 in the whole draw (2 more proved equivalent; 76.7% against
+  85%) and 15 of 20 in the control draw (2,218 s at 8 threads). Of the
+  seven survivors of the whole draw, the pair-merge condition stuck at 1
+  (group scan) failed one run of the bench of 4ef80ff when made by hand
+  in a copy of the RTL, yet survives the draw, which is not explained; the
+  other six change no output that the specification defines (the record
+  in `signoff/pending`), so the draw can reach at most 24 of 30, under
+  the bar of 26. The top's draw is not run whole, since a surviving
   mutant costs about 2,200 thread-seconds of runs.
-- The testbench has no case for the model-checking counterexample
-  late_packet, which needs a line source that changes a member's path
-  delay during a failure, nor for review case S2, which needs an LCAS
-  group through its first control packet (about 30 frames).
+- Review case S2 stays open: the lcas run's group of 64 members,
+  reordered to four per byte lane in every step, is read at 1.69 bytes per
+  cycle against 1.75 of line at its 2.07 ns rx period, every frame
+  correct (bench under `signoff`, 10c0317). The model-checking case
+  late_packet runs in the rebuilds run since 10c0317, whose line source
+  can lengthen a member's path by whole frames during a failure.
+- Weaknesses found while these cases were built, not resolved:
+  the read controller serialises byte-lane clashes that the data path may
+  not need (a fault copy without that serialisation drained 4.37 bytes
+  per cycle with every frame good, a copy that was not kept); a single
+  group without clashes drains 5.7 bytes per cycle rather than the 8 that
+  the read path can carry, not yet investigated; the "no switch" part of
+  sink rule 2 cannot be reached by a source that follows the protocol, so
+  only the Murphi model covers it.
 - Sink rule 8 is built, but how long a group can be held is not bounded by
-  its window, an open question of the specification.
+  its window, an open question of the specification: a recovered member
+  beyond the window can hold its group in loss of alignment for as long
+  as it stays, while its MST reads OK.
 - The locked planned size of the partition (48,000 cells) and of the top
   (36,000) are twice the requirements' 24,000 and 18,000; the size bar is
   judged against the locked figures as they stand.
