@@ -47,6 +47,17 @@ before the uncommitted RTL that the run read.
    top global route 7, 8b7a357, "global route, setup repair only", -0.001, 0, "-20.7 (1,119 endpoints, left to the routed repair)", 0, not run, n/a
    top detailed route 8, 8b7a357, "detailed route, stopped after the first pass", not read, not read, not read, n/a, "133,668 after the first pass", n/a
    top detailed route 9, 8b7a357, "detailed route with a snapshot after each pass", not read, not read, not read, n/a, "39,552 after the second pass (snapshots of both kept)", n/a
+   lane detailed route 4, 39b8aa3, final report after the routed repair, +17.16, 0, "+3.3 (sign-off)", 0, "0 (after a second reroute, DRT-1231)", "8,574"
+   top placement 7, 39b8aa3, placement, -23, not read, not read, not run, not run, n/a
+   top clock tree 8, 39b8aa3, clock tree, 0.0, 0, +9.79, not run, not run, n/a
+   top global route 8, 39b8aa3, "global route and hold step", 0.0, 0, "-5.8 (shift, 5 endpoints)", 0, not run, n/a
+   top detailed route 10, 39b8aa3, "detailed route, ended with the session", not read, not read, not read, n/a, "about 30,300 at 40% of the first pass", n/a
+   lane detailed route 5, 39b8aa3 (latches 8a909bf), final report after the routed repair, +6.87, 0, +8.67, 0, "0 (after the reroute)", n/a
+   lane sign-off 4, 39b8aa3 (latches 8a909bf), "sign-off but gatesim and mutants, 24 checks pass", +6.9, 0, "+7.8 (shift, FF)", 0, "drc passes", "8,572"
+   top placement 8, 39b8aa3 (latches 8a909bf), placement, -71.2, not read, not read, not run, not run, n/a
+   top clock tree 9, 39b8aa3 (latches 8a909bf), clock tree, -0.40, -0.40, +10.00, not run, not run, n/a
+   top global route 9, 39b8aa3 (latches 8a909bf), "global route (M2 at half its tracks) and hold step", +0.29, 0, "+0.39 (shift)", 0, not run, n/a
+   top detailed route 11, 39b8aa3 (latches 8a909bf), "detailed route, stopped after the first pass", not read, not read, not read, n/a, "110,176 after the first pass", n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -60,6 +71,7 @@ before the uncommitted RTL that the run read.
    bench 7, bb2ffdb, "8 of 8 pass, drain 8.06 bytes per cycle, 865 s"
    bench 8, 528d876, "8 of 8 pass, drain 8.07 bytes per cycle, 8.02 stalled, 1,134 s; coverage 98.5% of lines, 96.8% of branches; the lane's six runs 98.9% and 97.7% of the lane (3155485)"
    bench 9, 51cb740, "9 of 9 pass (17 items), drain 8.07 bytes per cycle, 8.02 stalled, 559 s at 3 threads; the lane's seven runs pass (11 items, 333 s at 2 threads); the lane's mutants catch 21 of 30 and 16 of 20 on the bench of fcf54f2 (7,953 s at 4 threads)"
+   bench 10, 10c0317 (RTL 39b8aa3), "the top's runs pass under signoff (lock, design, bench), drain 8.07 bytes per cycle, 8.02 stalled; the lcas run reads review case S2's reordered group at 1.69 bytes per cycle against 1.75 of line; late_packet runs in the rebuilds run; the lane's runs pass in lane sign-off 4"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:
@@ -98,11 +110,13 @@ the views of that lane. The records:
   later session
 - idle-power-2026-12-21: why the idle power check's build did not finish,
   the check as it now runs, and the lane's idle and full-load power
+- rebuild-2026-12-22: both levels built again on the gated RTL, twice, the
+  lock-up latches at the rx chains' ends, the top's global route with M2
+  held back, and its first detailed pass
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
-signoff/eos_lane.toml --record`` wrote them from the database of lane
-sign-off 2, in two runs (``--only size,placement,slack,clocks,electrical``
-and ``--only bench,routing,constrained,exceptions,sdc``); the record check
+signoff/eos_lane.toml --record`` wrote them in lane sign-off 4 (every
+check but gatesim and mutants, on lane detailed route 5); the record check
 compares later runs with it.
 
 Lane placement 7 is the placed lane of a clean clone, made by the CI's

@@ -6,15 +6,16 @@ eos_lane,bench_idle_end_ns,33078.5
 eos_lane,bench_idle_start_ns,4848.5
 eos_lane,bench_payload_bytes_per_cycle,8.0699
 eos_lane,bench_stall_payload_bytes_per_cycle,8.0159
-eos_lane,cell_area_um2,8553.62
-eos_lane,core_area_um2,13535.9
-eos_lane,die_area_um2,14105.7
+eos_lane,cell_area_um2,8572.35
+eos_lane,core_area_um2,14534.5
+eos_lane,die_area_um2,15125.3
 eos_lane,excepted_endpoints,234
 eos_lane,exceptions,18
-eos_lane,hold_slack_ns,0.007332
+eos_lane,hold_slack_ns,0.007789
 eos_lane,max_delays_ns,0.7
 eos_lane,period_ns,0.941
-eos_lane,setup_slack_ns,0.029469
-eos_lane,synth_cells,63755
-eos_lane,timed_endpoints,40760
-eos_lane,wire_length_um,345177
+eos_lane,power_mw,23.8488
+eos_lane,setup_slack_ns,0.006873
+eos_lane,synth_cells,63758
+eos_lane,timed_endpoints,40754
+eos_lane,wire_length_um,341177

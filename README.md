@@ -9,28 +9,32 @@ is built in ASAP7 at a 1.0625 GHz core clock (941 ps) as a top level,
 `eos_top`, holding four copies of one hardened partition, `eos_lane`, and 22
 SRAMs.
 
-![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 3, 8b7a357)](runs/eos_lane_routed.png)
+![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 5, RTL 39b8aa3, flow 584706d)](runs/eos_lane_routed.png)
 
 The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names, the latest 31ffaae and
-1128bec. The RTL is frozen at 8b7a357: from that commit on, an RTL change
-needs a reason from a report, a review or a failing test.
+`runs/` records, on the commits that each row names; the latest are lane
+detailed route 5 and lane sign-off 4 (RTL 39b8aa3, flow 584706d) and the
+top's global route 9 on the same commits. The RTL is frozen at 8b7a357:
+from that commit on, an RTL change needs a reason from a report, a review
+or a failing test. It has changed once since, at 39b8aa3, on the idle
+power check's report (17.7% of full load against 15%): the lane's member
+configuration went behind a clock gate with a write enable.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +29.5 ps (func, SS), hold +9.2 ps (func, FF) and +7.3 ps (shift, FF). Top not met: no detailed route; at global route 7 setup -0.001 ps, and hold -20.7 ps on 1,119 endpoints, left to the routed repair | lane sign-off 2, RTL 8b7a357, bench fcf54f2; top global route 7, 8b7a357 |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not met: no finished detailed route; at global route 9 after the hold step, setup +0.29 ps, hold +0.65 ps (func) and +0.39 ps (shift), the flow's estimate | lane sign-off 4, RTL 39b8aa3, flow 584706d; top global route 9, same commits |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
-| about 24,000 cells per lane and 18,000 of the top's own | lane 62,800 logic cells after routing (10,028 scan flops), top 189,152 synthesized cells, at GROUPS 4; the planned size is corrected to these | own checks on the routed lane and top synthesis, 8b7a357; sizing record |
+| about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
-| partition at 58%, top at 52% utilization | outlines at 58.0% and 52.0%; the lane at 60.1% after placement and 63.5% after routing, above the check's band of 4 points, because the outline leaves out the clock tree, hold buffers and repair cells | own check on the routed lane, 8b7a357; top placement 1, d31b246 |
+| partition at 58%, top at 52% utilization | lane 59.3% after routing (own check, within the band of 4 points), outline 52.0% at the top | own check on the routed lane, lane detailed route 5, 39b8aa3; top placement 8 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
-| SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, 8b7a357 |
-| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 306.0 ps mean insertion and 57.6 ps skew (slow), 215.8 ps and 51.6 ps (fast); rx_clk 177.0 ps and 22.0 ps (slow). Top, tree 7 on placement 6 (the stage's own report, not on routed databases): core_clk mean insertion 643.5 to 672.1 ps by branch at the slow corner, over 595 ps, spread within a branch 39.9 to 71.6 ps; across the hierarchy not measured | own check on the routed lane, 8b7a357; top clock tree 7, 8b7a357 |
-| Gray pointer buses under 700 ps, spread under 250 ps | 427.1 ps longest, 12.0 ps spread, routed lane with its extracted parasitics | own check on the routed lane, 8b7a357 |
-| idle power at most 15% of full load | not met on the lane: its routed netlist, run beside each RTL lane under the top's RTL, draws 22.22 mW in idle against 125.38 mW at full load over the four lanes, 17.7%. The gated trees stop in idle, while the ungated `core_clk_regs` and `rx_clk_regs` trees keep 1,859 flops clocked. The top is not measured: it is not routed | own check at the lane level, check 1128bec, lane of 8b7a357 |
-| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 1.0004% on VDD (7.0 mV, at a core_clk tree buffer) and 0.915% on VSS, from 27.12 mW of workload power at TT; the top not measured | lane sign-off 3 (power and ir), 8b7a357 |
+| SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, lane detailed route 5, 39b8aa3 |
+| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 304.8 ps mean insertion and 43.3 ps skew (slow), 209.0 ps and 36.5 ps (fast); rx_clk 192.3 ps and 28.5 ps (slow), 135.0 ps and 30.2 ps (fast). Top, tree 9 on placement 8 (the stage's own report, not on routed databases): core_clk mean insertion 609.9 to 641.4 ps by branch at the slow corner, over 595 ps, spread within a branch 43.5 to 68.6 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 5, 39b8aa3; top clock tree 9, 39b8aa3 |
+| Gray pointer buses under 700 ps, spread under 250 ps | 320.2 ps longest, 10.6 ps spread, routed lane with its extracted parasitics | own check on the routed lane, lane detailed route 5, 39b8aa3 |
+| idle power at most 15% of full load | met on the lane: its routed netlist, run beside each RTL lane under the top's RTL, draws 9.023 mW in idle against 112.330 mW at full load over the four lanes, 8.0% (17.7% before the member configuration's clock gate). The top is not measured: it is not routed | own check at the lane level, lane detailed route 5, 39b8aa3 |
+| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.62% on VDD (4.37 mV) and 0.69% on VSS (4.80 mV), from 23.85 mW of workload power; the top not measured | lane sign-off 4, 39b8aa3 |
 
 ## What is closed and what is open
 
@@ -45,52 +49,49 @@ coverage of both levels in CI (the top's runs 98.5% of lines and 97.0% of
 branches under `signoff` on a clean clone of f19c2bd; the lane's pass in the
 lane's sign-off 2).
 
-The lane, rebuilt at 8b7a357 with the framer reading `rx_fs`, routes with
-no DRC violation in the flow, and its routed repair stage leaves no hold or
-slew miss at any corner in either mode. Under `signoff` it passes slack in
-both modes at every corner, electrical, equivalence, LVS (traced, the kit
-has no deck), crossings, clocks, constraints, placement, grid, routing,
-DRC (36 of its 160 windows, as `signoff` draws them), coverage and bench
-(lane sign-off 2), and power (27.12 mW from its routed netlist's workload,
-lane sign-off 3). Its own checks on the routed database pass the scan
-shift simulation (32 chains, 10,028 flops), SLVT share (1.2%), Gray buses
-and its clock tree. The bench judges no output before the edge from which
-the interface specification defines the ports after a reset (Resets at
-the ports), and a whole `signoff --only gatesim` run on the bench of
-e1bcead passes all 56 gate-level runs on the lane's synthesized and routed
-netlists, from all ones and three random starts (9,004 s at 3 threads).
+The lane, rebuilt on the gated RTL (39b8aa3) with lock-up latches at the
+ends of its rx chains (lane detailed route 5), routes with no DRC
+violation in the flow, and its routed repair stage leaves no hold miss at
+any corner in either mode. Under `signoff` (lane sign-off 4, every check
+but gatesim and mutants) it passes slack in both modes at every corner,
+electrical, equivalence, LVS (traced, the kit has no deck), crossings,
+clocks, constraints, structure, placement, size, grid, routing, DRC (as
+`signoff` draws its windows), coverage, bench and rtl. Its own checks on
+the routed database pass the scan shift simulation (32 chains, 10,025
+flops), SLVT share (1.2%), utilization (59.3%), Gray buses, its clock
+tree and idle power at the lane level (8.0% of full load). The bench
+judges no output before the edge from which the interface specification
+defines the ports after a reset (Resets at the ports). The last whole
+`signoff --only gatesim` run, on the bench of e1bcead and the lane of
+8b7a357, passed all 56 gate-level runs (9,004 s at 3 threads); it has
+not been run on the gated lane.
 
-The RTL is frozen at 8b7a357.
+The RTL is frozen at 8b7a357, with one change since (39b8aa3, above).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top has no finished detailed route. Its router needs about 43 GB at
-  its peak, which this machine's 48 GB holds only with a swap file beside
-  the other jobs (see Tools), and about six hours at 12 threads, more than
-  a working session. The first pass takes 104 minutes and leaves 133,668
-  violations (detailed routes 8 and 9). The route now writes a snapshot
-  after every pass, and `make top-route-resume` goes on from the newest;
-  the snapshot of the second pass (39,552 violations) is kept, and the resumed route has not run.
-  Hold is left for the routed repair: at global route 7, 1,119 endpoints
-  at worst -20.7 ps in func, and in shift mode down to -645.3 ps on the
-  lanes' `scan_out` ports and -126.2 ps on scan-in pins fed from the
-  `scan_in` ports, found by a probe that swapped Vt in place and fixed
-  none of them. They need delay buffers and a reroute of their nets.
+- The top has no finished detailed route. Every working session so far
+  has started on a new machine without the last one's databases, and the
+  top's stages before detailed routing take nearly three hours, so its
+  route has had at most three hours in a session and has not finished.
+  With M2 held to half its tracks at global route, the first pass took 75
+  minutes at 14 threads and left 110,176 violations (detailed route 11;
+  104 minutes and 133,668 before, detailed routes 8 and 9); the second
+  pass of detailed route 9 left 39,552. The router peaks at about 46 GB,
+  which this machine's 48 GB holds only with a swap file (see Tools).
+  The route writes a snapshot after every pass, and `make
+  top-route-resume` goes on from the newest on a machine that keeps it.
+  At global route 9 the hold step leaves func hold at +0.65 ps and
+  shift hold at +0.39 ps at worst (the flow's estimate), with setup met.
 - Not yet run, for want of a routed top: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
   clean checkout.
-- The lane's whole `signoff` has not passed. IR drop misses on VDD by
-  0.0004 points (lane sign-off 3): the M5 straps stand 10.8 um apart, and
-  a denser grid needs the lane to be built again.
-- The top's tree gives `core_clk` 644 to 672 ps of insertion at the slow
-  corner, against 595 ps (tree 7, with the SRAM clock pins on buffers of
-  their own).
-- The routed lane fills 63.5% of its core, above the band of 58% within 4
-  points. A larger outline changes the top's floorplan.
-- Idle power on the lane is 17.7% of full load, against 15% (the record of
-  the idle power check). The gated trees stop in idle, but the ungated
-  `core_clk_regs` and `rx_clk_regs` trees keep 1,859 flops clocked.
+- The lane's whole `signoff` has not passed: mutants miss (below), and
+  gatesim has not run on the gated lane.
+- The top's tree gives `core_clk` 610 to 641 ps of mean insertion by
+  branch at the slow corner, against 595 ps (tree 9); the branch means
+  move by 20 to 25 ps from one placement to the next.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
 - Mutants: on the gated lane RTL (39b8aa3) the CI run on fd1e4a5 caught
@@ -150,9 +151,9 @@ Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog
 `make model`. `.ci/run` installs what the machine lacks
 from the package registries.
 
-The top's detailed route peaks at about 43 GB. On a machine with 48 GB it
-ran beside other jobs only with a 64 GB swap file (`fallocate`, `mkswap`,
-`swapon`), which the flow does not set up.
+The top's detailed route peaks at about 46 GB (detailed route 11). On a
+machine with 48 GB it ran beside other jobs only with a 64 GB swap file
+(`fallocate`, `mkswap`, `swapon`), which the flow does not set up.
 
 ## Use
 
