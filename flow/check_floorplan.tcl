@@ -304,11 +304,17 @@ proc chain_next {net} {
   return ""
 }
 
-# The port at the end of a chain, through any buffers.
+# The port at the end of a chain, through any buffers and a lock-up latch
+# (taken from D to Q, and kept in ::lockups for the domain check).
 proc chain_end {net} {
   set ends [lmap term [$net getBTerms] {$term getName}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+      lappend ::lockups $inst
+      lappend ends {*}[chain_end [[$inst findITerm Q] getNet]]
+      continue
+    }
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
@@ -361,8 +367,14 @@ if {!$stitched} {
     if {$length > [dict get $target chain_limit]} {
       fail "chain $port holds $length flops"
     }
+    set ::lockups {}
     if {"scan_out\[$port\]" ni [chain_end $net]} {
       fail "chain $port does not end at scan_out\[$port\]"
+    }
+    foreach latch $::lockups {
+      if {[clock_ports [[$latch findITerm CLK] getNet]] ne [lindex $domains 0]} {
+        fail "chain $port ends on lock-up latch [$latch getName] outside its clock domain"
+      }
     }
     puts "chain $port: $length flops on [lindex $domains 0]"
   }

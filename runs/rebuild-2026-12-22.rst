@@ -201,3 +201,21 @@ rx 135.0 and 30.2).
 ``make check-idle-power CHECK_POWER_LEVEL=lane CHECK_THREADS=2``: PASS,
 idle 9.023 mW against 112.330 mW at full load over the four lanes, 8.0%,
 all 62,431 nets annotated in each of the 8 runs, no output mismatch.
+
+Floorplan check and the lock-up latches
+---------------------------------------
+
+The floorplan and scan check (``make lane-check``) failed on the placed
+lane with the latches (``chain 0 does not end at scan_out[0]``, and the
+same for chain 1), since it followed a chain's end through buffers only.
+It now also passes through a latch from D to Q and fails a latch that
+is clocked outside its chain's domain. On the placed lane it passes
+(chains 0 and 1: 223 flops on rx_clk). Seen to fail on two copies made by
+throw-away odb scripts: the routed lane with ``scan_lockup_0`` fed from
+the second-to-last flop (``chain 0 does not end at scan_out[0]``), and
+the placed lane with ``scan_lockup_0`` clocked from ``core_gated_clock``
+(``chain 0 ends on lock-up latch scan_lockup_0 outside its clock
+domain``). With the latches, ``signoff run --early`` on the placed lane
+passes (lock, placement, exceptions, constrained, sdc), as do the placed
+lane's scan shift, SLVT, utilization (56.2%) and Gray bus checks that CI
+runs.
