@@ -24,7 +24,7 @@ top_netlist = -o $(abspath $(top_results))/1_1_yosys_canonicalize.rtlil
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-views-cts
 .PHONY: lane-check lane-early
 .PHONY: top-synth top-floorplan top-place top-units top-check top-early flow-ci
-.PHONY: top-cts top-grt top-route top-route-resume top-eco top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 # lane
 lane-synth:
@@ -161,13 +161,6 @@ $(top_results)/5_1_hold.done: $(top_results)/5_1_grt.odb
 
 top-route: top-grt
 	$(call orfs,eos_top) $(top_netlist) route
-
-# The top's detailed route outlasts a working session. Each pass leaves a
-# snapshot under drt_snapshots, and this goes on from the newest one.
-top-route-resume:
-	$(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/top_route_resume.tcl) \
-	  RUN_LOG_NAME_STEM=5_2_route_resume
-	$(call orfs,eos_top) $(top_netlist) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The routed top is repaired as the lane is, at its two corners.
 top-eco: top-route

@@ -141,7 +141,17 @@ if { $step == "repair" } {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
   if { $::env(EOS_ECO_MODE) == "func" } {
+    # The constraints hold scan_mode constant in both modes, so no repair
+    # has buffered its net, which runs from the port to the clock muxes
+    # and every lane across the die. It is repaired as an ordinary net.
+    set scan_mode [get_ports -quiet scan_mode]
+    if { $scan_mode != "" } {
+      unset_case_analysis $scan_mode
+    }
     repair_design -verbose
+    if { $scan_mode != "" } {
+      set_case_analysis 0 $scan_mode
+    }
 
     # long wires
     # repair_design judges a net on its global route, which does not show
