@@ -58,6 +58,9 @@ before the uncommitted RTL that the run read.
    top clock tree 9, 39b8aa3 (latches 8a909bf), clock tree, -0.40, -0.40, +10.00, not run, not run, n/a
    top global route 9, 39b8aa3 (latches 8a909bf), "global route (M2 at half its tracks) and hold step", +0.29, 0, "+0.39 (shift)", 0, not run, n/a
    top detailed route 11, 39b8aa3 (latches 8a909bf), "detailed route, stopped after the first pass", not read, not read, not read, n/a, "110,176 after the first pass", n/a
+   top detailed route 12, 39b8aa3 (latches 8a909bf), "detailed route, seven passes", not read, not read, not read, n/a, 0, n/a
+   top routed repair 1, 39b8aa3 (latches 8a909bf), "routed repair, before its route (flow's estimate)", +2.40, 0, "-175.9 (func, 132 line inputs)", n/a, "route stopped in its first pass", n/a
+   lane gatesim 2, 39b8aa3 (latches 8a909bf), "signoff --only gatesim on lane detailed route 5, 56 of 56 runs pass", n/a, n/a, n/a, n/a, n/a, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome

@@ -14,7 +14,7 @@ SRAMs.
 The design is not signed off. The figures below come from the runs that
 `runs/` records, on the commits that each row names; the latest are lane
 detailed route 5 and lane sign-off 4 (RTL 39b8aa3, flow 584706d) and the
-top's global route 9 on the same commits. The RTL is frozen at 8b7a357:
+top's detailed route 12 and routed repair 1 on the same commits. The RTL is frozen at 8b7a357:
 from that commit on, an RTL change needs a reason from a report, a review
 or a failing test. It has changed once since, at 39b8aa3, on the idle
 power check's report (17.7% of full load against 15%): the lane's member
@@ -24,7 +24,7 @@ configuration went behind a clock gate with a write enable.
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not met: no finished detailed route; at global route 9 after the hold step, setup +0.29 ps, hold +0.65 ps (func) and +0.39 ps (shift), the flow's estimate | lane sign-off 4, RTL 39b8aa3, flow 584706d; top global route 9, same commits |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not met: routed with no violation, its routed repair leaves setup at +2.40 ps (slow, func) and shift hold met, but the 132 line inputs miss hold at their lane pins by up to 175.9 ps, the flow's estimate on the extracted route | lane sign-off 4, RTL 39b8aa3, flow 584706d; top detailed route 12 and routed repair 1, same commits |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
@@ -61,34 +61,37 @@ the routed database pass the scan shift simulation (32 chains, 10,025
 flops), SLVT share (1.2%), utilization (59.3%), Gray buses, its clock
 tree and idle power at the lane level (8.0% of full load). The bench
 judges no output before the edge from which the interface specification
-defines the ports after a reset (Resets at the ports). The last whole
-`signoff --only gatesim` run, on the bench of e1bcead and the lane of
-8b7a357, passed all 56 gate-level runs (9,004 s at 3 threads); it has
-not been run on the gated lane.
+defines the ports after a reset (Resets at the ports). `signoff --only gatesim` on the gated lane of lane detailed route 5
+passed all 56 gate-level runs (28 on the synthesized netlist and 28 on
+the final one, at 3 threads beside the top's route and repair).
 
 The RTL is frozen at 8b7a357, with one change since (39b8aa3, above).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top has no finished detailed route. Every working session so far
-  has started on a new machine without the last one's databases, and the
-  top's stages before detailed routing take nearly three hours, so its
-  route has had at most three hours in a session and has not finished.
-  With M2 held to half its tracks at global route, the first pass took 75
-  minutes at 14 threads and left 110,176 violations (detailed route 11;
-  104 minutes and 133,668 before, detailed routes 8 and 9); the second
-  pass of detailed route 9 left 39,552. The router peaks at about 46 GB,
-  which this machine's 48 GB holds only with a swap file (see Tools).
-  The route writes a snapshot after every pass, and `make
-  top-route-resume` goes on from the newest on a machine that keeps it.
-  At global route 9 the hold step leaves func hold at +0.65 ps and
-  shift hold at +0.39 ps at worst (the flow's estimate), with setup met.
-- Not yet run, for want of a routed top: `signoff` on the top, the top's
+- The top is routed but not finished. Detailed route 12 converged in
+  seven passes with no violation (3 h 28 min at 14 threads, peak 47.8 GB
+  reported, which this machine's 48 GB holds only with a swap file, see
+  Tools). Its routed repair (routed repair 1) met setup at the slow
+  corner (+2.40 ps) and hold in shift mode, and buffered the scan_mode
+  net, which no earlier repair had touched since both modes hold it by
+  case analysis. It left the 132 line inputs (rx_data and rx_fs of
+  every lane) missing hold at their lane pins by up to 142.8 ps (fast)
+  and 175.9 ps (slow): the lane's routed views ask for the line's data
+  58 to 67 ps after the clock at their pins, the port budget lets it
+  change with the clock edge, and repair_timing leaves nets driven by
+  ports alone. A chain of buffers in front of each lane pin, tried on a
+  copy of the repaired database, stopped at its first insertion
+  (insert_buffer, RSZ-3017, on a net driven by a port), so those nets
+  need another way, such as a buffer after each port made by editing
+  the database directly. The repair's route was stopped with the
+  session in its first pass, and the final stage and the GDS of the
+  top have not run.
+- Not yet run, for want of the top's final database: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
   clean checkout.
-- The lane's whole `signoff` has not passed: mutants miss (below), and
-  gatesim has not run on the gated lane.
+- The lane's whole `signoff` has not passed: mutants miss (below).
 - The top's tree gives `core_clk` 610 to 641 ps of mean insertion by
   branch at the slow corner, against 595 ps (tree 9); the branch means
   move by 20 to 25 ps from one placement to the next.
@@ -111,11 +114,13 @@ Open, each with its figure in `signoff/pending`:
   late_packet runs in the rebuilds run since 10c0317, whose line source
   can lengthen a member's path by whole frames during a failure.
 - Weaknesses found while these cases were built, not resolved:
-  the read controller serialises byte-lane clashes that the data path may
-  not need (a fault copy without that serialisation drained 4.37 bytes
-  per cycle with every frame good, a copy that was not kept); a single
-  group without clashes drains 5.7 bytes per cycle rather than the 8 that
-  the read path can carry, not yet investigated; the "no switch" part of
+  the read controller serialises byte-lane clashes that the data path has
+  not needed since 2f4662b (without it the S2 drain reached 4.37 bytes
+  per cycle in a copy of the RTL); a single group drains 5.7 bytes per
+  cycle because refused reads of lines still being written cost five
+  cycles each (7.23 in the copy when a position is read only once the
+  next is released). Both changes are described in the read path's
+  second record and are not in the RTL; the "no switch" part of
   sink rule 2 cannot be reached by a source that follows the protocol, so
   only the Murphi model covers it.
 - Sink rule 8 is built, but how long a group can be held is not bounded by
@@ -167,7 +172,6 @@ machine with 48 GB it ran beside other jobs only with a 64 GB swap file
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | the partition by stage, in `build/eos_lane` (`lane-eco` repairs hold in both modes, slew and setup on the extracted routed database, one session a corner and mode, and routes the changed nets again); `lane-views` writes the abstract and one timing view per corner from the routed lane |
 | `make lane-views-cts` | the lane's views after its clock tree, for placing the top before the lane is routed |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
-| `make top-route-resume` | the top's detailed route from the newest snapshot that an earlier run left after one of its passes |
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
