@@ -91,6 +91,9 @@ export EOS_SHIFT_SDC := $(PROJECT_DIR)/flow/eos_top.shift.sdc
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(EOS_SCRIPTS)/top_detail_route.tcl
+# The routed repair puts a chain of hold buffers in front of each of the
+# lanes' line pins (routed_eco.tcl).
+export EOS_LINE_CHAINS = 1
 
 # final report
 export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/final_report.tcl

@@ -37,7 +37,13 @@ proc net_pins {net} {
       [$inst getOrient] [[$inst getMaster] getWidth]]
   }
   foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$bterm getName] $shapes]
   }
   return [lsort $pins]
 }
@@ -84,6 +90,227 @@ proc report_step {label} {
   report_worst_slack -max
   puts "eco: hold violations [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000]]"
   report_check_types -max_slew -max_capacitance -violators
+}
+
+
+# line inputs' hold
+# The line ports' budgets let the data change with the clock's edge at the
+# port (0 to 1.45 ns, from the rx clock's mean arrival at the top's
+# registers, and the rx clocks reach none at the top, so from the edge at
+# the port). The lane's view asks for the data some 60 ps after the clock
+# reaches its pin, which is itself 40 to 70 ps after the port, so every
+# line input misses hold by 140 to 180 ps. repair_timing leaves nets that
+# a port drives (RSZ-0064), and insert_buffer refused the lane's pin
+# (RSZ-3017), so each failing lane pin gets a chain of buffers in front of
+# it, made in the database. The lanes stand at the die's west edge with
+# their line pins near their south edge, so a chain goes into the nearest
+# free stretch of rows: the channel below its lane, or for the southern
+# lane the channel above it. The port-to-lane nets are dont_touch, and the
+# chain's links take the same setting, so no later repair takes them off.
+set line_buffer BUFx2_ASAP7_75t_R
+# a chain buffer's delay with its neighbour's pin as the load, for sizing a
+# chain before it is timed; a short chain is lengthened in the next round
+set line_delay [dict create fast 12.0 slow 24.0]
+set line_rounds 3
+set line_longest 40
+
+# endpoints below the margin whose net a port or a line chain drives
+proc line_failures {margin} {
+  set failures {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] || [string match eco_line_* [$net getName]] } {
+      lappend failures [list $pin [get_property $path slack]]
+    }
+  }
+  return $failures
+}
+
+# free stretches of rows, as {y x_min x_max cursor}, filled from the west
+proc row_stretches {} {
+  set stretches {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend stretches [list [$box yMin] [$box xMin] [$box xMax] [$box xMin]]
+  }
+  return $stretches
+}
+
+# the nearest stretch with room for a chain of the given width, by the
+# distance from the pin to the stretch's next free place
+proc take_room {x y width} {
+  set best -1
+  set best_cost 0
+  set index 0
+  foreach stretch $::line_rows {
+    lassign $stretch row_y x_min x_max cursor
+    if { $cursor + $width <= $x_max } {
+      set cost [expr { abs($row_y - $y) + abs($cursor - $x) }]
+      if { $best < 0 || $cost < $best_cost } {
+        set best $index
+        set best_cost $cost
+      }
+    }
+    incr index
+  }
+  if { $best < 0 } {
+    error "no free row for a line chain of width $width"
+  }
+  lassign [lindex $::line_rows $best] row_y x_min x_max cursor
+  lset ::line_rows $best 3 [expr { $cursor + $width }]
+  return [list $cursor $row_y]
+}
+
+# net -> first buffer -> link -> ... -> last link -> the lane's pin
+proc insert_line_chain {pin count prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::line_buffer]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set pad [expr { $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $site }]
+  set step [expr { [$master getWidth] + 2 * $pad + $site }]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  lassign [take_room $x $y [expr { $count * $step }]] chain_x chain_y
+  while { [$block findInst "${prefix}_0"] != "NULL" } {
+    append prefix _
+  }
+  set moved [sta::sta_to_db_pin $pin]
+  set net [$moved getNet]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $moved disconnect
+  set input $net
+  set nets [list $net]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$i"]
+    set link [odb::dbNet_create $block "${prefix}_net_$i"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation [expr { $chain_x + $pad + $i * $step }] $chain_y
+    $buffer setPlacementStatus PLACED
+    lappend nets $link
+    set input $link
+  }
+  $moved connect $input
+  foreach link $nets {
+    $link setDoNotTouch $dont_touch
+    est::estimate_parasitic_net [get_nets [$link getName]]
+  }
+}
+
+# line ports of a lane with no channel below it
+# The lanes' line pins lie near their south edges, and the southern lane's
+# face the die's edge, where no row lies. Its chains stand in the channel
+# above it, and with the ports beside the lane both wires of each of its
+# 33 chains climbed 70 um of the strip, which the global route could not
+# fit (GRT-0232). Its line ports therefore move up the west edge to the
+# channel above the lane, in their order and on their tracks, so that only
+# a chain's last wire climbs the strip. A rebuilt top places them there
+# (top_pins.tcl), and then nothing moves here.
+proc move_line_ports {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "eos_lane" } {
+      set box [$inst getBBox]
+      lappend lanes [list [$box yMin] [$box yMax] $inst]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set moved 0
+  for {set i 0} {$i + 1 < [llength $lanes]} {incr i} {
+    lassign [lindex $lanes $i] low high inst
+    if { $low - [$die yMin] > 10000 } {
+      continue
+    }
+    set top [lindex $lanes [expr { $i + 1 }] 0]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ![string match rx_data* $name] && ![string match rx_fs* $name] } {
+        continue
+      }
+      set net [$iterm getNet]
+      # a chain's input net, once the chain is in
+      foreach bterm [$net getBTerms] {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if { [$box yMin] >= $low && [$box yMax] <= $high } {
+          lappend pins $bterm
+        }
+      }
+    }
+    if { ![llength $pins] } {
+      continue
+    }
+    set first 1e12
+    set last 0
+    foreach bterm $pins {
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set first [expr { min($first, [$box yMin]) }]
+      set last [expr { max($last, [$box yMax]) }]
+    }
+    set pitch 96
+    set shift [expr { (($high + $top) / 2 - ($first + $last) / 2) / $pitch * $pitch }]
+    if { $first + $shift < $high || $last + $shift > $top } {
+      error "the line ports of [$inst getName] do not fit beside the channel above it"
+    }
+    foreach bterm [$block getBTerms] {
+      foreach box [[lindex [$bterm getBPins] 0] getBoxes] {
+        if { [$box xMin] < 1000 && [$box yMax] > $high && [$box yMin] < $top } {
+          error "[$bterm getName] already stands beside the channel above [$inst getName]"
+        }
+      }
+    }
+    foreach bterm $pins {
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      set layer [$box getTechLayer]
+      set shape [list [$box xMin] [expr { [$box yMin] + $shift }] [$box xMax] [expr { [$box yMax] + $shift }]]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$shape
+      $bpin setPlacementStatus $status
+      incr moved
+    }
+    puts "eco: [llength $pins] line ports of [$inst getName] moved by [ord::dbu_to_microns $shift] um"
+  }
+  return $moved
+}
+
+proc repair_line_inputs {corner margin} {
+  move_line_ports
+  set delay [dict get $::line_delay $corner]
+  set ::line_rows [row_stretches]
+  set added 0
+  for {set round 1} {$round <= $::line_rounds} {incr round} {
+    set failures [line_failures $margin]
+    puts "eco: line inputs, round $round: [llength $failures] pins under $margin ps"
+    if { ![llength $failures] } {
+      break
+    }
+    set index 0
+    foreach failure $failures {
+      lassign $failure pin slack
+      set count [expr { min($::line_longest, int(ceil(($margin - $slack) / $delay))) }]
+      insert_line_chain $pin $count eco_line_${corner}_${round}_$index
+      incr added $count
+      incr index
+    }
+  }
+  puts "eco: line inputs: $added buffers in chains"
+  foreach failure [line_failures $margin] {
+    lassign $failure pin slack
+    puts "eco: line input left [get_full_name $pin] [format %.2f $slack]"
+  }
 }
 
 set step $::env(EOS_ECO_STEP)
@@ -179,6 +406,9 @@ if { $step == "repair" } {
       insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R -location $location \
         -buffer_name eco_slew -net_name eco_slew_net
     }
+  }
+  if { $::env(EOS_ECO_MODE) == "func" && [env_var_equals EOS_LINE_CHAINS 1] } {
+    repair_line_inputs $::env(CORNERS) $::env(HOLD_SLACK_MARGIN)
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   if { $::env(EOS_ECO_MODE) == "func" && $::env(CORNERS) == "slow" } {

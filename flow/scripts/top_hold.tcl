@@ -65,8 +65,9 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # line inputs' hold
 # As in the tree stage (top_post_cts.tcl): with the lane as a view, no
 # register of the top marks the rx clocks' mean, so the line inputs' hold
-# counts from the ideal edge, about 200 ps ahead of the lane's registers.
-# Sign-off times it flat, and this step leaves it.
+# counts from the clock's edge at the port. This step leaves it to the
+# routed repair (routed_eco.tcl), which chains buffers in front of the
+# lanes' pins.
 if { $mode == "func" } {
   foreach lane {0 1 2 3} {
     set_false_path -hold -from [get_ports "rx_data${lane}\[*\] rx_fs$lane"]

@@ -20,10 +20,28 @@ set macros [block_instances]
 # Each lane's line pins and its own scan ports go on the west edge beside
 # it. Scan ports on the south edge left lane 0's scan_in wires 300 um long,
 # over their 700 ps bound.
+# A lane whose south edge meets the die's has its line data and frame
+# sync ports beside the channel above it instead: the routed repair puts
+# a chain of hold buffers in front of each line pin, in the nearest rows,
+# and a lane against the die's edge has those only in that channel.
 set lane_chains $::env(EOS_LANE_CHAINS)
+set die_low [expr { double([[$block getDieArea] yMin]) / [[ord::get_db_tech] getDbUnitsPerMicron] }]
 foreach lane {0 1 2 3} {
   lassign [box_um [dict get $macros "g_lane\[$lane\].u_lane"]] x1 y1 x2 y2
-  set pins [port_names "rx_clk$lane rx_rst_n$lane rx_data${lane}* rx_fs$lane"]
+  set pins [port_names "rx_clk$lane rx_rst_n$lane"]
+  set line_pins [port_names "rx_data${lane}* rx_fs$lane"]
+  if { $y1 - $die_low < 10 } {
+    set above 1e9
+    foreach other {0 1 2 3} {
+      set other_low [lindex [box_um [dict get $macros "g_lane\[$other\].u_lane"]] 1]
+      if { $other_low > $y2 } {
+        set above [expr { min($above, $other_low) }]
+      }
+    }
+    set_io_pin_constraint -region [format "left:%.3f-%.3f" $y2 $above] -pin_names $line_pins
+  } else {
+    lappend pins {*}$line_pins
+  }
   for {set chain [expr {$lane * $lane_chains}]} {$chain < ($lane + 1) * $lane_chains} {incr chain} {
     lappend pins [get_full_name [get_ports "scan_in\[$chain\]"]] [get_full_name [get_ports "scan_out\[$chain\]"]]
   }

@@ -100,13 +100,13 @@ read_sdc $::env(EOS_SDC)
 set_propagated_clock [all_clocks]
 
 # line inputs' hold
-# Sign-off reads the layout flat, where the rx registers nearest each rx
-# clock's mean lie inside its lane, behind the lane's own rx tree. Here
-# the lane is a view, so no register of the top marks the mean and the
-# inputs' minimum counts from the clock's ideal edge, about 200 ps ahead
-# of the lane's registers. Repair then chased that hold on the port nets,
-# which are dont_touch, and kept adding buffers elsewhere. The flow leaves
-# these inputs' hold to sign-off and times their setup only.
+# The lane is a view here, as it is in sign-off's timing of the top, so no
+# register of the top marks an rx clock's mean and the inputs' minimum
+# counts from the clock's edge at the port, while the lane's view asks for
+# the data some 60 ps after the clock reaches its pin. Repair chased that
+# hold on the port nets, which are dont_touch, and kept adding buffers
+# elsewhere. This stage times these inputs' setup only, and the routed
+# repair (routed_eco.tcl) puts a chain of buffers in front of each lane pin.
 foreach lane {0 1 2 3} {
   set_false_path -hold -from [get_ports "rx_data${lane}\[*\] rx_fs$lane"]
 }
