@@ -1,16 +1,18 @@
-"""Draws the routing layers M1 to M6 of a GDS file into a PNG.
+"""Draws the routing layers M1 to M6 (or up to TOP_METAL) of a GDS file into a PNG.
 
-usage: $PYTHON_EXE scripts/layout_picture.py LAYOUT.gds PICTURE.png [WIDTH HEIGHT]
+usage: $PYTHON_EXE scripts/layout_picture.py LAYOUT.gds PICTURE.png [WIDTH HEIGHT [TOP_METAL]]
 """
 import sys
 
 import klayout.lay as lay
 
-# ASAP7 GDS layer numbers of M1 to M6
-ROUTING_LAYERS = {19, 20, 30, 40, 50, 60}
+# ASAP7 GDS layer numbers of M1 to M9
+METAL_LAYERS = [19, 20, 30, 40, 50, 60, 70, 80, 90]
 
 gds, png = sys.argv[1], sys.argv[2]
 width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (1200, 460)
+top_metal = int(sys.argv[5]) if len(sys.argv) > 5 else 6
+ROUTING_LAYERS = set(METAL_LAYERS[:top_metal])
 
 view = lay.LayoutView()
 view.load_layout(gds, True)

@@ -1,5 +1,8 @@
 include = "signoff/eos_top.limits.toml"
 design = "design.json"
+# The top holds about 200,000 cells beside four lanes, several times the
+# lane, and every tool's time-out is stretched to match.
+patience = 4
 
 [vars]
 build = "build"

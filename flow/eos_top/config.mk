@@ -96,4 +96,8 @@ export PRE_DETAIL_ROUTE_TCL = $(EOS_SCRIPTS)/top_detail_route.tcl
 export EOS_LINE_CHAINS = 1
 
 # final report
+# The stage's own static IR analysis is left out at the top, where it costs
+# the most time; sign-off's ir check measures the drop on the final layout.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export POST_FINAL_REPORT_TCL = $(EOS_SCRIPTS)/final_report.tcl

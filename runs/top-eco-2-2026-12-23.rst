@@ -1,0 +1,114 @@
+eos_top routed repair 2: the line inputs' hold
+==============================================
+
+The routed repair of the top was run again from the filled database of
+detailed route 12 (RTL 39b8aa3, lock-up latches 8a909bf, flow 584706d),
+with the extracted parasitics of routed repair 1 and the lane's routed
+views, at 14 threads, on a machine that had kept the last session's
+databases. Its flow is that of a459403: each lane line pin that misses
+hold gets a chain of buffers in front of it.
+
+The line inputs
+---------------
+
+Routed repair 1 left all 132 line inputs (rx_data and rx_fs of every
+lane) missing hold at their lane pins, by up to 142.84 ps at the fast
+corner. repair_timing leaves nets driven by ports (RSZ-0064), and
+insert_buffer refused the lane pin (RSZ-3017). The functional steps now
+make the chains in the database (flow/scripts/routed_eco.tcl): the
+endpoint's pin is taken off the port's net, the buffers
+(BUFx2_ASAP7_75t_R) are made and linked one after the other in the
+nearest free stretch of rows, and the chain is timed again, in up to
+three rounds, with 12 ps a buffer assumed at the fast corner and 24 ps at
+the slow one. The links keep the port nets' dont_touch, so no later
+repair takes them off.
+
+The lanes stand against the die's west edge with their line pins near
+their south edges, 2.2 um from the ports. A chain can only stand in the
+10 um channel between two lanes, and both its wires climb the 2.16 um
+strip between the die's edge and the lane.
+
+The first functional step with chains (03:53 to 04:45) put 1,419 buffers
+in front of the 132 pins, in three rounds (132, then 7, then no pin
+under the 10 ps margin). Its incremental global route then searched for
+25 minutes and stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The southern lane's pins face the die's south edge, where no row lies,
+so its 33 chains stood in the channel above it and their 66 wires
+climbed 70 um of the strip. Three trials on a copy of the shift step's
+database placed 11 buffers for each pin, without timing, and ran the
+same incremental global route with congestion allowed (2 threads each):
+
+.. csv-table::
+   :header: trial, the southern lane's chains, overflow, wire of the rerouted nets (um)
+
+   all, "in the channel above the lane, ports beside the lane", "still searching after 15 min, stopped", n/a
+   east3, "in the rows east of the lane", 0, "75,623 (the lane's wires run about 1,100 um each)"
+   port3, "in the channel above the lane, its line ports moved beside that channel", 0, "61,245"
+
+The step therefore moves the southern lane's 33 line ports 75.36 um up
+the west edge, beside the channel above it, in their order and on their
+M4 tracks, before its chains are made; there only each chain's last
+wire climbs the strip. A rebuilt top places those ports there from the
+start (flow/scripts/top_pins.tcl; on the top's floorplan database the pin
+placer put rx_fs3 and rx_data3[0], the two read back, at 80.93 and
+81.02 um, inside the channel's 77.90 to 87.94 um).
+
+Steps
+-----
+
+After the fast shift step, one functional step ran without chains
+(04:53 to 05:02, flow with the chains switched off) and was superseded;
+the steps that make the database are:
+
+.. csv-table::
+   :header: step, run, hold before (ps), setup before (ps), what it did, hold after (ps), setup after (ps)
+
+   fast shift, 03:41 to 03:51, -34.73 (636 endpoints under the margin), +548.20, "484 hold buffers, 684 cells in all", +10.00, +548.20
+   fast func (no chains), 04:53 to 05:02, -142.84 (132 failing), +205.08, "6 slew, 4 hold buffers", -142.97, +205.05
+   slow shift, 05:02 to 05:09, +24.19, +443.90, nothing, +24.19, +443.90
+   fast func, 05:09 to 05:20, -142.97 (132 failing), +205.05, "33 ports moved, 1,419 chain buffers in three rounds (132, 7, 0 pins under the margin)", +10.00, +205.05
+   slow func, 05:20 to 05:33, +24.19, -60.08, "6 cells, 126 resized (110 to another Vt)", +24.35, +2.62
+
+After the fast functional step the line inputs' hold slack was +10.43 ps
+at the worst (lane 0), +12.70 (lane 1), +11.75 (lane 2) and +30.54 ps
+(lane 3, whose chains carry 75 um of wire back to the lane). Their setup
+slack at the slow corner stays above 1,569 ps. These are the flow's
+figures on the extracted route, with the new nets estimated from their
+placement.
+
+Four slews at the slow corner are left over the 320 ps limit, on
+placement buffers that drive three or four lane pins along the lanes'
+east edges: place45007 (343.03 ps, core_rst_n of lanes 1 to 3),
+place40160 (332.01, cfg_wdata[18]), place40144 (326.17, cfg_addr[3]) and
+place40157 (324.88, cfg_wdata[21]). The step's own slew repair buffers
+the loads of a violating input pin, and these violate at the driver's
+output, so nothing repaired them.
+
+The repair's route
+------------------
+
+The route step takes the wires off the 2,954 nets that the repair
+changed and routes them again with the rest of the wires in place
+(detailed_route at 14 threads, about 46 GB reported in its first pass).
+Pin access took 9 to 14 minutes a try. Two tries stopped on a pin
+without an access point, each time on the scan-enable pin of a flop
+whose net the repair had not changed and none of whose neighbours had
+moved or changed master (read from the databases before and after the
+repair):
+
+.. code-block:: text
+
+   try 1, at 10% of the first pass:
+   [ERROR DRT-1231] Pin u_lcas/g_queue\[1\].entry\[0\]\[0\]$_SDFFCE_PN0P_/SE does not have access point
+   try 2, between 80% and 90% of the first pass (36 minutes in):
+   [ERROR DRT-1231] Pin g_writer\[0\].u_writer/g_bank\[1\].slot_data\[124\]$_DFF_P_/SE does not have access point
+
+The step then takes the wires off each such pin's net as well and tries
+again. Try 3 (from 06:39) passed both pins: its first pass took 36.5
+minutes and left 5,877 violations, and its second pass came to 1,690 at
+80% after 30.5 minutes.
