@@ -109,6 +109,31 @@ repair):
    [ERROR DRT-1231] Pin g_writer\[0\].u_writer/g_bank\[1\].slot_data\[124\]$_DFF_P_/SE does not have access point
 
 The step then takes the wires off each such pin's net as well and tries
-again. Try 3 (from 06:39) passed both pins: its first pass took 36.5
-minutes and left 5,877 violations, and its second pass came to 1,690 at
-80% after 30.5 minutes.
+again. Try 3 (from 06:39) passed both pins and was converging when a
+third such pin stopped it at the end of its third pass:
+
+.. csv-table::
+   :header: pass, minutes, violations after it
+
+   0, 36.5, "5,877"
+   1, 39.7, 424
+   2, 2.3 (to 90%), "324 at 90%, then DRT-1231"
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_read/ring\[0\]\[107\]$_DFFE_PP_/SE does not have access point
+
+All three pins are scan-enable pins of scan flops (SDFHx1), on nets of
+the scan-enable buffer tree. Try 4 started at 08:12 with the three nets
+taken off as well; it could not end before the session's close (pin
+access and two passes alone take about 85 minutes) and was stopped in
+its pin access, so the routed repair has no routed database yet.
+
+A pin access run of its own (pin_access at 14 threads, 500 s) on the
+repaired database, after the same 2,954 nets had their wires taken off,
+gave every one of the 744,932 signal pins of the standard cells a
+preferred access point, the three scan-enable pins included. The
+router's stops therefore do not come from its pin access step alone;
+what takes the access away during the passes is not found. Not tried
+yet: taking off the wires of every net on the scan-enable tree before
+the route, or taking off the wires of the nets near each stopped pin.

@@ -83,11 +83,14 @@ Open, each with its figure in `signoff/pending`:
   where its chains are; the line inputs' hold is +10.43 ps at the
   worst. Four slews at the slow corner are left at 324.9 to 343.0 ps
   against 320 ps, on placement buffers that drive three or four lane
-  pins each. The repair's own route (ECO route) stopped twice on a pin
-  without an access point (DRT-1231, scan-enable pins of two flops
-  whose nets the repair had not changed); each such pin's net is
-  routed again on the next try. The final stage and the GDS of the top
-  have not run.
+  pins each. The repair's own route (ECO route) stopped three times on
+  a pin without an access point (DRT-1231), each time a scan-enable pin
+  of a scan flop whose net the repair had not changed, the third time
+  at the end of its third pass with 324 violations left (5,877 and 424
+  after the first two). A separate pin access run gave every signal
+  pin an access point, so the cause lies in the passes and is not
+  found. The top therefore has no routed repair, no final stage and no
+  GDS yet.
 - Not yet run, for want of the top's final database: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
   hierarchy, idle power and IR drop at the top, and `make signoff` from a
