@@ -87,7 +87,15 @@ east edges: place45007 (343.03 ps, core_rst_n of lanes 1 to 3),
 place40160 (332.01, cfg_wdata[18]), place40144 (326.17, cfg_addr[3]) and
 place40157 (324.88, cfg_wdata[21]). The step's own slew repair buffers
 the loads of a violating input pin, and these violate at the driver's
-output, so nothing repaired them.
+output, so nothing repaired them. The functional step now swaps such a
+buffer for one of at least twice its drive in the same Vt. One more
+slow functional step ran on the repaired database with that change
+(08:37 to 08:47, after the route's tries below): place40144, place40157
+and place40160 went from BUFx3 to BUFx6f and place45007 from BUFx2 to
+BUFx4 (all LVT). With the changed nets estimated from their placement,
+setup read -41.72 ps before the step and +2.01 ps after it (27 cells
+resized, 22 of them to another Vt), hold +24.35 ps, and no slew or
+capacitance over its limit was left.
 
 The repair's route
 ------------------

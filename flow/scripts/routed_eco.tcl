@@ -416,6 +416,36 @@ if { $step == "repair" } {
       -skip_buffering -skip_buffer_removal -verbose
   }
 
+  # drivers of long wires
+  # A buffer whose own output is over the slew limit drives a long wire to
+  # a few distant pins, such as the lanes' configuration and reset pins
+  # along their east edges, which neither repair above changes. It is
+  # swapped for a buffer of at least twice its drive, in the same Vt.
+  if { $::env(EOS_ECO_MODE) == "func" } {
+    set drives {2 BUFx2 3 BUFx3 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12 16 BUFx16f 24 BUFx24}
+    foreach name [slew_violations] {
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if { ![regexp {^BUFx(\d+)f?_(ASAP7_75t_[A-Z]+)$} $cell -> drive suffix] } {
+        puts "eco: slew at $name left, [get_full_name $inst] is a $cell"
+        continue
+      }
+      set stronger ""
+      dict for {size base} $drives {
+        if { $size >= 2 * $drive } {
+          set stronger ${base}_$suffix
+          break
+        }
+      }
+      puts "eco: [get_full_name $inst] from $cell to $stronger"
+      replace_cell $inst [get_lib_cells */$stronger]
+    }
+  }
+
   # legalization of new and resized cells
   # Every other cell is locked, so that its wiring stands.
   set locked {}

@@ -25,7 +25,7 @@ configuration went behind a clock gate with a write enable.
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not judged by `signoff` yet: routed with no violation, its routed repair leaves setup at +2.62 ps (slow, func) and hold at +10.00 ps or more in both modes at both corners, the 132 line inputs included, in the flow's figures on the extracted route before the repair's own route | lane sign-off 4, RTL 39b8aa3, flow 584706d; top detailed route 12 (same commits) and routed repair 2 (flow a459403) |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not judged by `signoff` yet: routed with no violation, its routed repair leaves setup at +2.01 ps (slow, func) and hold at +10.00 ps or more in both modes at both corners, the 132 line inputs included, in the flow's figures on the extracted route before the repair's own route | lane sign-off 4, RTL 39b8aa3, flow 584706d; top detailed route 12 (same commits) and routed repair 2 (flow a459403) |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
@@ -74,16 +74,18 @@ Open, each with its figure in `signoff/pending`:
   seven passes with no violation (3 h 28 min at 14 threads, peak 47.8 GB
   reported, which this machine's 48 GB holds only with a swap file, see
   Tools). Its routed repair (routed repair 2) meets setup at the slow
-  corner (+2.62 ps) and hold at both corners in both modes, in the
+  corner (+2.01 ps) and hold at both corners in both modes, in the
   flow's figures on the extracted route. The 132 line inputs (rx_data
   and rx_fs of every lane), which missed hold at their lane pins by up
   to 142.8 ps (fast) and 175.9 ps (slow), now have a chain of buffers
   in front of each lane pin, made in the database (1,419 buffers), and
   the southern lane's line ports stand beside the channel above it,
   where its chains are; the line inputs' hold is +10.43 ps at the
-  worst. Four slews at the slow corner are left at 324.9 to 343.0 ps
-  against 320 ps, on placement buffers that drive three or four lane
-  pins each. The repair's own route (ECO route) stopped three times on
+  worst. Four slews at the slow corner of 324.9 to 343.0 ps against
+  320 ps, on placement buffers that drive three or four lane pins
+  each, went when those buffers were swapped for ones of twice their
+  drive, in one more slow functional step (setup +2.01 ps after it).
+  The repair's own route (ECO route) stopped three times on
   a pin without an access point (DRT-1231), each time a scan-enable pin
   of a scan flop whose net the repair had not changed, the third time
   at the end of its third pass with 324 violations left (5,877 and 424
