@@ -90,7 +90,7 @@ the loads of a violating input pin, and these violate at the driver's
 output, so nothing repaired them. The functional step now swaps such a
 buffer for one of at least twice its drive in the same Vt. One more
 slow functional step ran on the repaired database with that change
-(08:37 to 08:47, after the route's tries below): place40144, place40157
+(flow 5c06250, 08:37 to 08:47, after the route's tries below): place40144, place40157
 and place40160 went from BUFx3 to BUFx6f and place45007 from BUFx2 to
 BUFx4 (all LVT). With the changed nets estimated from their placement,
 setup read -41.72 ps before the step and +2.01 ps after it (27 cells

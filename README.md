@@ -14,8 +14,8 @@ SRAMs.
 The design is not signed off. The figures below come from the runs that
 `runs/` records, on the commits that each row names; the latest are lane
 detailed route 5 and lane sign-off 4 (RTL 39b8aa3, flow 584706d) and the
-top's detailed route 12 and routed repair 2 (flow a459403) on the same
-RTL. The RTL is frozen at 8b7a357:
+top's detailed route 12 and routed repair 2 (flow a459403, and 5c06250
+for its last step) on the same RTL. The RTL is frozen at 8b7a357:
 from that commit on, an RTL change needs a reason from a report, a review
 or a failing test. It has changed once since, at 39b8aa3, on the idle
 power check's report (17.7% of full load against 15%): the lane's member
@@ -25,7 +25,7 @@ configuration went behind a clock gate with a write enable.
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not judged by `signoff` yet: routed with no violation, its routed repair leaves setup at +2.01 ps (slow, func) and hold at +10.00 ps or more in both modes at both corners, the 132 line inputs included, in the flow's figures on the extracted route before the repair's own route | lane sign-off 4, RTL 39b8aa3, flow 584706d; top detailed route 12 (same commits) and routed repair 2 (flow a459403) |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not judged by `signoff` yet: routed with no violation, its routed repair leaves setup at +2.01 ps (slow, func) and hold at +10.00 ps or more in both modes at both corners, the 132 line inputs included, in the flow's figures on the extracted route before the repair's own route | lane sign-off 4, RTL 39b8aa3, flow 584706d; top detailed route 12 (same commits) and routed repair 2 (flow a459403 and 5c06250) |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
