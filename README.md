@@ -91,7 +91,7 @@ Open, each with its figure in `signoff/pending`:
   at the end of its third pass with 324 violations left (5,877 and 424
   after the first two). A separate pin access run gave every signal
   pin an access point, so the cause lies in the passes and is not
-  found. The top therefore has no routed repair, no final stage and no
+  found. The repaired top is therefore not routed again yet, and has no final stage and no
   GDS yet.
 - Not yet run, for want of the top's final database: `signoff` on the top, the top's
   scan shift simulation, flat timing, clock skew and insertion across the
