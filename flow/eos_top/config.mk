@@ -94,6 +94,8 @@ export PRE_DETAIL_ROUTE_TCL = $(EOS_SCRIPTS)/top_detail_route.tcl
 # The routed repair puts a chain of hold buffers in front of each of the
 # lanes' line pins (routed_eco.tcl).
 export EOS_LINE_CHAINS = 1
+# Its route takes the wires off every scan-enable net too (routed_eco.tcl).
+export EOS_ECO_REROUTE_SCAN_ENABLE = 1
 
 # final report
 # The stage's own static IR analysis is left out at the top, where it costs

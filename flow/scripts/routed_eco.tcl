@@ -487,6 +487,34 @@ if { $step == "route" } {
   }
   puts "eco: wires taken off [llength $changed] nets"
 
+  # scan-enable nets
+  # The top's repair route stopped three times on DRT-1231, each time at
+  # the SE pin of an SDFHx1 whose net and neighbours the repair had not
+  # changed. SE pins are 2.8% of the top's signal pins, so three of three
+  # is no chance. With EOS_ECO_REROUTE_SCAN_ENABLE = 1, every net on a scan
+  # flop's SE pin is routed again, from the access points of this run.
+  if { [env_var_equals EOS_ECO_REROUTE_SCAN_ENABLE 1] } {
+    set scan_nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match SDFH* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm SE] getNet]
+      if { $net != "NULL" } {
+        dict set scan_nets [$net getName] $net
+      }
+    }
+    if { [dict size $scan_nets] == 0 } {
+      error "no scan-enable net found"
+    }
+    dict for {name net} $scan_nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires taken off [dict size $scan_nets] scan-enable nets"
+  }
+
   # pins without access
   # The router can stop with DRT-1231 on a pin of a net that the repair
   # did not touch, when a new neighbour has taken its access points. The
