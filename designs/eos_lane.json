@@ -57,7 +57,8 @@
       "+test=idle",
       "+test=groups +rx_ps=2070",
       "+test=packets +rx_ps=2070",
-      "+test=hint +rx_ps=2070"
+      "+test=hint +rx_ps=2070",
+      "+test=failures +rx_ps=2070"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,8 @@ export EOS_FUNC_SDC = $(PROJECT_DIR)/flow/eos_top.func.sdc
 
 # macros and the hardened lane
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lef/$(sram).lef) $(LANE_RESULTS)/eos_lane.lef
+# The lane's layout goes into the top's GDS; the SRAMs have none (GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS = $(LANE_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_VIEWS)/lib/NLDM/$(sram).lib)
 export SYNTH_BLACKBOXES = eos_lane
 
