@@ -70,14 +70,15 @@ check-clock-lane:
 	done; \
 	exit $$status
 
-# top, each lane counted in as its own database
+# top, each lane counted in as its own database, the lane's final one
+# unless CHECK_LANE_STAGE is given
 check-scan-top:
 	checks/run.sh scan_shift 7200 python3 checks/scan_shift.py --top eos_top \
-		--odb $(check_top_odb) --odb $(check_lane_odb) $(foreach model,$(top_models),--model $(model)) \
+		--odb $(check_top_odb) --odb $(check_flat_lane_odb) $(foreach model,$(top_models),--model $(model)) \
 		--out $(CHECKS_BUILD)/scan.eos_top
 
 check-slvt-top:
-	EOS_ODB=$(check_top_odb) EOS_BLOCK_ODBS=$(check_lane_odb) checks/run.sh slvt_share 600 $(check_openroad) checks/slvt_share.tcl
+	EOS_ODB=$(check_top_odb) EOS_BLOCK_ODBS=$(check_flat_lane_odb) checks/run.sh slvt_share 600 $(check_openroad) checks/slvt_share.tcl
 
 check-utilization-top:
 	EOS_ODB=$(check_top_odb) checks/run.sh utilization 600 $(check_openroad) checks/utilization.tcl
@@ -85,7 +86,7 @@ check-utilization-top:
 check-clock-top:
 	mkdir -p $(CHECKS_BUILD)/clock.eos_top
 	EOS_ODB=$(check_top_odb) EOS_NETLIST=$(CHECKS_BUILD)/clock.eos_top/eos_top.v $(check_openroad) checks/write_netlist.tcl
-	EOS_ODB=$(check_lane_odb) EOS_NETLIST=$(CHECKS_BUILD)/clock.eos_top/eos_lane.v $(check_openroad) checks/write_netlist.tcl
+	EOS_ODB=$(check_flat_lane_odb) EOS_NETLIST=$(CHECKS_BUILD)/clock.eos_top/eos_lane.v $(check_openroad) checks/write_netlist.tcl
 	status=0; \
 	for corner in slow fast; do \
 	  EOS_TOP=eos_top EOS_VERILOG="$(CHECKS_BUILD)/clock.eos_top/eos_top.v $(CHECKS_BUILD)/clock.eos_top/eos_lane.v" \

@@ -81,10 +81,21 @@ if {[catch {
       estimate_parasitics -placement
     }
   } else {
+    # OpenROAD links only with a technology, and the hierarchy is kept so
+    # that each lane's parasitics can be read by instance.
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    suppress_message ODB 227
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
+      read_lef $lef
+    }
+    foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+      read_lef $platform/lef/$sram.lef
+    }
     foreach file $::env(EOS_VERILOG) {
       read_verilog $file
     }
-    link_design $::env(EOS_TOP)
+    link_design -hier $::env(EOS_TOP)
     set clocks [define_clocks]
     foreach item $::env(EOS_SPEF) {
       if {[regexp {^(.*)=(.*)$} $item -> path file]} {

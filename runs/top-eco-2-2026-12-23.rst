@@ -145,3 +145,48 @@ router's stops therefore do not come from its pin access step alone;
 what takes the access away during the passes is not found. Not tried
 yet: taking off the wires of every net on the scan-enable tree before
 the route, or taking off the wires of the nets near each stopped pin.
+
+Route try 5: every scan-enable net rerouted
+-------------------------------------------
+
+Flow b3e0416 (EOS_ECO_REROUTE_SCAN_ENABLE = 1 in the top's configuration).
+All three stops were at SE pins of SDFHx1, which are 21,062 of the top's
+744,932 signal pins (2.8%); three of three at random is not credible, so
+the route step now takes the wires off every net that reaches a scan
+flop's SE pin (499 nets, 22,060 pins) besides the 2,983 nets that the
+repair changed and the three listed pins' nets. The route of
+5_4_eco_repair.odb (routed repair 2 with its last slow functional step)
+ran at 14 threads from 10:55 to 12:24 on 2026-12-23:
+
+.. csv-table::
+   :header: pass, minutes, violations after it
+
+   pin access, 8.6, n/a
+   0, 35.3, "10,981"
+   1, 31.6, 937
+   2, 5.8, 440
+   3, 2.7, 7
+   4 to 6, 1.0, "3, 3, 0"
+
+76.4 minutes for detailed routing, peak 47.7 GB (with the swap file),
+no DRT-1231, no violation left, 441,838 filler cells. Wire 2,181,061 um,
+2,591,143 vias (M2 334,237, M3 578,177, M4 490,577, M5 296,567, M6
+420,972, M7 60,529 um).
+
+Final stage and GDS
+-------------------
+
+The final stage (do-finish, 12:24 to 12:37) wrote 6_final.odb, .def,
+.spef, .v and .sdc: 655,762 instances with fill, 21,064 flops, 22,488
+repair buffers, 1,411 clock buffers and 1,080 clock inverters, 26
+macros (22 SRAMs and four lanes). Its own timing report reads the
+flow's SDC, which leaves the scan enable free and so mixes the modes: it
+gives -491.74 ps on the scan outputs' 700 ps budget (both modes' paths
+in one check) and +4.18 ps of hold. These are not the sign-off's
+figures; `signoff` reads each mode's own SDC.
+
+The first GDS merge stopped: the top's configuration gave the lane's LEF
+but not its GDS, and the merge refused an empty eos_lane. With
+ADDITIONAL_GDS set to the lane's 6_final.gds (flow 4e1c3e3) the merge
+passed (12:46 to 12:48), and runs/eos_top_routed.png is drawn from
+that GDS.
