@@ -164,7 +164,7 @@ top-route: top-grt
 
 # The routed top is repaired as the lane is, at its two corners.
 top-eco: top-route
-	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_4_eco.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_5_eco.odb
 
 top_eco = $(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/routed_eco.tcl)
 top_eco_steps = fast.shift fast.func slow.shift slow.func
@@ -184,6 +184,27 @@ $(top_results)/5_4_eco.odb: $(top_results)/5_3_fillcell.odb
 	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb && break; \
 	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_4_eco_route.log \
 	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_4_eco_access_pins.txt || exit 1; \
+	done; test -f $@
+	cp $@ $(top_results)/5_route.odb
+
+# second round, on the first round's routed database: a buffer beside each
+# lane pin that drives a top output port alone (the scan outputs). The
+# first round rerouted every scan-enable net, so this one leaves them.
+top_eco_2 = $(top_eco) EOS_ECO_BASE=5_4_eco EOS_ECO_ROUND=5_5_eco EOS_ECO_REROUTE_SCAN_ENABLE=0
+
+$(top_results)/5_5_eco.odb: $(top_results)/5_4_eco.odb
+	$(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_extract EOS_ECO_STEP=extract
+	cp $< $(top_results)/5_5_eco_repair.odb
+	$(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_slow_outputs EOS_ECO_STEP=repair \
+	  CORNERS=slow EOS_ECO_MODE=outputs \
+	  EOS_ECO_INPUT=$(abspath $(top_results))/5_5_eco_repair.odb \
+	  EOS_ECO_OUTPUT=$(abspath $(top_results))/5_5_eco_repair.odb
+	rm -f $(top_results)/5_5_eco_access_pins.txt
+	for try in 1 2 3 4; do \
+	  $(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_route EOS_ECO_STEP=route \
+	    EOS_ECO_INPUT=$(abspath $(top_results))/5_5_eco_repair.odb && break; \
+	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_5_eco_route.log \
+	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_5_eco_access_pins.txt || exit 1; \
 	done; test -f $@
 	cp $@ $(top_results)/5_route.odb
 

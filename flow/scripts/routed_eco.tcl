@@ -1,5 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# rounds
+# The first round starts from the detailed route (5_3_fillcell) and writes
+# 5_4_eco. A later round starts from an earlier round's routed database:
+# EOS_ECO_BASE names that database (it is then the reference whose wires
+# stand) and EOS_ECO_ROUND the names of this round's files.
+set eco_base [expr { [info exists ::env(EOS_ECO_BASE)] ? $::env(EOS_ECO_BASE) : "5_3_fillcell" }]
+set eco_round [expr { [info exists ::env(EOS_ECO_ROUND)] ? $::env(EOS_ECO_ROUND) : "5_4_eco" }]
+
 # libraries of the session's corners
 # The kit's clock gates time CLK to GCLK only under a condition on ENA and
 # SE. With SE held at 1 in shift mode, OpenSTA then passes no edge through
@@ -64,7 +72,7 @@ proc changed_nets {reference} {
 
 proc read_reference {} {
   set reference [odb::dbDatabase_create]
-  odb::read_db $reference $::env(RESULTS_DIR)/5_3_fillcell.odb
+  odb::read_db $reference $::env(RESULTS_DIR)/$::eco_base.odb
   return [[$reference getChip] getBlock]
 }
 
@@ -313,16 +321,109 @@ proc repair_line_inputs {corner margin} {
   }
 }
 
+# lane outputs at the top's ports
+# Each lane's scan outputs run straight to the top's scan_out ports on the
+# die's west edge. The lane's pins lie on its south edge, so each net
+# crosses the channel below the lane, and with the lane's view as its
+# driver (no repair sees a limit on the lane's pin or on the port) the
+# routed top read 142 fF on such a net, 1.74 ns of slew at the port and
+# 0.99 ns from the lane's clock pin, against the 700 ps bound that the
+# functional constraints put on scan_out (signoff's timing at the typical
+# corner, first GDS of routed repair 2). The EOS_ECO_MODE "outputs" puts
+# one buffer beside the lane's pin on each output port's net that a lane
+# pin alone drives, placed on the nearest row clear of macros and then
+# legalised; no other repair runs in that mode.
+set port_buffer BUFx4_ASAP7_75t_R
+
+proc buffer_lane_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    if { [[[$driver getInst] getMaster] getName] != "eos_lane" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if { !$found } {
+      error "no place for the pin of [$bterm getName]"
+    }
+    # the nearest row whose site under the pin lies clear of every macro
+    set best ""
+    set best_distance 0
+    foreach row $rows {
+      lassign $row row_y x_min x_max
+      if { $x < $x_min || $x + [$master getWidth] > $x_max } {
+        continue
+      }
+      set clear 1
+      foreach box $macros {
+        if { $x + [$master getWidth] > [$box xMin] && $x < [$box xMax] \
+            && $row_y + [$master getHeight] > [$box yMin] && $row_y < [$box yMax] } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear && ($best == "" || abs($row_y - $y) < $best_distance) } {
+        set best $row_y
+        set best_distance [expr { abs($row_y - $y) }]
+      }
+    }
+    if { $best == "" } {
+      error "no row for the buffer of [$bterm getName]"
+    }
+    set name eco_port_[$bterm getName]
+    regsub -all {[][]} $name _ name
+    set buffer [odb::dbInst_create $block $master $name]
+    set link [odb::dbNet_create $block ${name}_net]
+    set dont_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $driver disconnect
+    $driver connect $link
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $best
+    $buffer setPlacementStatus PLACED
+    foreach each [list $net $link] {
+      $each setDoNotTouch $dont_touch
+      est::estimate_parasitic_net [get_nets [$each getName]]
+    }
+    incr added
+  }
+  puts "eco: $added lane outputs buffered at their ports' nets"
+  if { !$added } {
+    error "no lane output found to buffer"
+  }
+}
+
 set step $::env(EOS_ECO_STEP)
 
 # extraction
 # The extractor rewrites the wires that it reads, without the router's
 # patches, so it runs in a session of its own that writes no database.
 if { $step == "extract" } {
-  read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  read_db $::env(RESULTS_DIR)/$eco_base.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+  write_spef $::env(OBJECTS_DIR)/$eco_round.spef
   exit
 }
 
@@ -346,7 +447,7 @@ if { $step == "repair" } {
   # single net unless it has first estimated the whole design.
   estimate_parasitics -placement
   suppress_message STA 1651
-  read_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+  read_spef $::env(OBJECTS_DIR)/$eco_round.spef
   set reference [read_reference]
   set estimated 0
   foreach net [changed_nets $reference] {
@@ -410,7 +511,11 @@ if { $step == "repair" } {
   if { $::env(EOS_ECO_MODE) == "func" && [env_var_equals EOS_LINE_CHAINS 1] } {
     repair_line_inputs $::env(CORNERS) $::env(HOLD_SLACK_MARGIN)
   }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if { $::env(EOS_ECO_MODE) == "outputs" } {
+    buffer_lane_outputs
+  } else {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
   if { $::env(EOS_ECO_MODE) == "func" && $::env(CORNERS) == "slow" } {
     repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -verbose
@@ -519,7 +624,7 @@ if { $step == "route" } {
   # The router can stop with DRT-1231 on a pin of a net that the repair
   # did not touch, when a new neighbour has taken its access points. The
   # make step then lists each such pin, and its net is routed again too.
-  set access_file $::env(RESULTS_DIR)/5_4_eco_access_pins.txt
+  set access_file $::env(RESULTS_DIR)/${eco_round}_access_pins.txt
   if { [file exists $access_file] } {
     set block [ord::get_db_block]
     set stream [open $access_file]
@@ -538,7 +643,7 @@ if { $step == "route" } {
     close $stream
   }
 
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set report $::env(REPORTS_DIR)/${eco_round}_drc.rpt
   file delete $report
   detailed_route -output_drc $report -verbose 1
   set stream [open $report]
@@ -553,7 +658,7 @@ if { $step == "route" } {
   }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  write_db $::env(RESULTS_DIR)/$eco_round.odb
   exit
 }
 
