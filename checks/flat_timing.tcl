@@ -81,6 +81,74 @@ if {[catch {
     error "no clock defined by $::env(EOS_SDC)"
   }
   set_propagated_clock [all_clocks]
+
+  # the lanes' own exceptions
+  # The top's constraints see each lane as a block, so in the flat design
+  # the lane's crossings and elastic buffer words lack the exceptions that
+  # the lane's functional constraints give them: every path from another
+  # clock into the first stage of a synchronizer (a plain flop named
+  # first) is bounded to 700 ps without a hold check, and so is every
+  # path from a buffer word to core_clk. They are applied here to each
+  # lane in the functional mode; the lane's shift constraints have none.
+  if {$mode eq "func"} {
+    set lanes {}
+    foreach lane [get_cells -quiet -hierarchical -filter "ref_name == eos_lane"] {
+      lappend lanes [get_full_name $lane]
+    }
+    if {![llength $lanes]} {
+      error "no lane instance for the lanes' exceptions"
+    }
+    set stages 0
+    set words 0
+    set storage [dict create]
+    foreach cell [get_cells -hierarchical *] {
+      set name [get_full_name $cell]
+      set owner ""
+      foreach lane $lanes {
+        if {[string first "$lane/" $name] == 0} {
+          set owner $lane
+        }
+      }
+      if {$owner eq ""} {
+        continue
+      }
+      if {[string first "$owner/u_buffer_write/storage" $name] == 0} {
+        dict lappend storage $owner $cell
+        continue
+      }
+      if {![string match {*/first$_*} $name] || ![string match DFFHQN* [get_property $cell ref_name]]} {
+        continue
+      }
+      set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      set own [get_property $clock_pin clocks]
+      if {[llength $own] != 1} {
+        error "$name has [llength $own] clocks"
+      }
+      set others {}
+      foreach clock [all_clocks] {
+        if {[get_full_name $clock] ne [get_full_name $own]} {
+          lappend others $clock
+        }
+      }
+      set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+      set_max_delay 700 -ignore_clock_latency -from $others -to $data
+      set_false_path -hold -from $others -to $data
+      incr stages
+    }
+    foreach lane $lanes {
+      if {![dict exists $storage $lane]} {
+        error "no buffer words in $lane"
+      }
+      set cells [dict get $storage $lane]
+      set_max_delay 700 -ignore_clock_latency -from $cells -to [get_clocks core_clk]
+      set_false_path -hold -from $cells -to [get_clocks core_clk]
+      incr words [llength $cells]
+    }
+    if {!$stages} {
+      error "no synchronizer stage in the lanes"
+    }
+    puts "flat_timing: the lanes' exceptions on $stages synchronizer stages and $words buffer word cells"
+  }
 } message]} {
   puts "flat_timing: $message"
   verdict FAIL "$mode $corner not measured"

@@ -187,18 +187,22 @@ $(top_results)/5_4_eco.odb: $(top_results)/5_3_fillcell.odb
 	done; test -f $@
 	cp $@ $(top_results)/5_route.odb
 
-# second round, on the first round's routed database: a buffer beside each
-# lane pin that drives a top output port alone (the scan outputs). The
-# first round rerouted every scan-enable net, so this one leaves them.
+# second round, on the first round's routed database and its extraction: a
+# buffer beside each lane pin that drives a top output port alone (the
+# scan outputs), setup by sizing at the slow corner and hold at the fast
+# one. The first round rerouted every scan-enable net, so this one leaves
+# them.
 top_eco_2 = $(top_eco) EOS_ECO_BASE=5_4_eco EOS_ECO_ROUND=5_5_eco EOS_ECO_REROUTE_SCAN_ENABLE=0
 
 $(top_results)/5_5_eco.odb: $(top_results)/5_4_eco.odb
 	$(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_extract EOS_ECO_STEP=extract
 	cp $< $(top_results)/5_5_eco_repair.odb
-	$(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_slow_outputs EOS_ECO_STEP=repair \
-	  CORNERS=slow EOS_ECO_MODE=outputs \
-	  EOS_ECO_INPUT=$(abspath $(top_results))/5_5_eco_repair.odb \
-	  EOS_ECO_OUTPUT=$(abspath $(top_results))/5_5_eco_repair.odb
+	for corner in slow fast; do \
+	  $(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_$${corner}_outputs EOS_ECO_STEP=repair \
+	    CORNERS=$$corner EOS_ECO_MODE=outputs \
+	    EOS_ECO_INPUT=$(abspath $(top_results))/5_5_eco_repair.odb \
+	    EOS_ECO_OUTPUT=$(abspath $(top_results))/5_5_eco_repair.odb || exit 1; \
+	done
 	rm -f $(top_results)/5_5_eco_access_pins.txt
 	for try in 1 2 3 4; do \
 	  $(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_route EOS_ECO_STEP=route \

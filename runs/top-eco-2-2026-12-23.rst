@@ -190,3 +190,65 @@ but not its GDS, and the merge refused an empty eos_lane. With
 ADDITIONAL_GDS set to the lane's 6_final.gds (flow 4e1c3e3) the merge
 passed (12:46 to 12:48), and runs/eos_top_routed.png is drawn from
 that GDS.
+
+Sign-off 1 of the top (first GDS)
+---------------------------------
+
+`signoff run signoff/eos_top.toml --only timing` (and `--only layout`,
+`--only logic,decks`, each with its own --out, -j 4 each, side by side)
+on the first GDS, flow 11bc5a3, from 12:47 on 2026-12-23. The check
+lines are in runs/top-signoff-1-2026-12-23.txt. The timing run ended
+(4,451 s); the layout and logic runs were stopped before drc and routing.
+
+- Hold passes in both modes at every corner.
+- setup/func/SS: -33.8 ps, 28 of 45,396 endpoints, -0.285 ns in all
+  (bank writer data to u_read/rd_data); the flow's own extraction of the
+  same route gives -33.81 ps on the same path.
+- output_setup: the scan outputs miss the functional 700 ps bound by
+  491.7 ps (SS), 295.1 ps (TT) and 194.2 ps (FF). Each runs from a lane's
+  pin on its south edge, along the channel and the strip beside the
+  lane, to a scan_out port on the west edge, with no buffer: 142 fF and
+  1.74 ns of slew at the port.
+- electrical: 55 pins over the 320 ps slew limit at SS, the worst at the
+  scan_in ports (523.7 ps); port_buffers: 260 ports meet a lane pin with
+  nothing between (rx_rst_n0 to 3, 128 scan_in, 128 scan_out).
+- macros: the lane's LEF differs from the one the layout was made with
+  in 12 places (Vt implant obstructions among them). Not read further.
+- ir: 6.12% on VSS and 3.78% on VDD against 2%, the peaks 2.4 to 3.0 um
+  from the die's west edge, in the strip beside the lanes (rx clock
+  muxes, line chains). Not read further.
+- crossings: 152 crossings without an entry and the reset entry failing
+  on the lanes' reset pins; entries added to signoff/eos_top.toml, not
+  run since.
+- rtl: 4,097 of 20,929 registers' next states and 13 macro inputs differ
+  from the RTL, while equiv passes. Not read further.
+- Passed: parasitics, corners, placement, grid, power, structure, equiv,
+  lvs; size stays open as before.
+
+Own checks on the first GDS
+---------------------------
+
+- utilization: PASS, 53.6% (target 52%, within 4 points).
+- slvt_share: PASS, 1.2% SLVT of 445,968 logic cells, with the lane's
+  final database (a first run with the lane's placed database read 0.5%;
+  the top's checks now name the final one).
+- clock_tree (flat): stopped on ORD-2010, no figure; mended, not rerun.
+- flat_timing, func slow only: FAIL, setup -853.2 ps, hold -198.6 ps,
+  1,806 loaded drivers without parasitics (nets that cross a lane's edge).
+  The worst paths are the lanes' own crossings; the lane exceptions that
+  the check now applies reach only 12 synchronizer stages, and the worst
+  paths stay.
+
+Second ECO round (5_5_eco)
+--------------------------
+
+Flow b3cfc07 and later: routed_eco.tcl's mode "outputs" on 5_4_eco.odb
+with its own extraction (5_5_eco.spef): a BUFx4 on every port net that
+meets a lane pin alone, at the free row place nearest the lane's pin (an
+output) or the port (an input), then the parasitics set up again, setup
+by sizing and the drivers of long wires at SS, and hold at FF. A first
+try with only the scan outputs buffered, placed by the row under the
+pin, put the southern lane's buffers in the channel above it and left
+-79.8 ps on scan_out[125] in the flow's estimate; the second stopped on
+EST-0104 in its setup repair, before the parasitics were set up again.
+The third started at 14:52; its route could not end before this stop.

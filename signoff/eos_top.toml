@@ -47,7 +47,35 @@ gds = "$build/eos_lane/results/asap7/eos_lane/base/6_final.gds"
 lib = { slow = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane_slow.lib", typical = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane_typical.lib", fast = "$build/eos_lane/results/asap7/eos_lane/base/eos_lane_fast.lib" }
 
 # The raw core reset reaches the top's reset synchronizer, and each lane
-# synchronizes its own resets inside.
+# synchronizes its own resets inside. The crossing search does not see
+# inside a lane, so the lane's reset pins, and the lane outputs that its
+# core_clk registers drive, are entered here; they come before the reset
+# entry, which would otherwise take the lanes' reset pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_lane[*].u_lane.core_rst_n"]
+modes = ["func"]
+reason = "each lane releases its core reset through its own synchronizer (eos_reset_sync on core_clk), inside the lane"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["g_lane[*].u_lane.rx_rst_n"]
+reason = "each lane releases its rx reset through its own synchronizer (eos_reset_sync on rx_clk), inside the lane"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_lane.cfg_rdata", "g_lane[*].u_lane.me_mfi"]
+reason = "registers of the lane's core_clk domain (its register block and event queue), read by the top's core_clk registers and timed as synchronous paths through the lane's timing view"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "the tester holds scan_in still in the functional mode; it is used only while shifting"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

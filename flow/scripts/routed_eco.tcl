@@ -321,97 +321,142 @@ proc repair_line_inputs {corner margin} {
   }
 }
 
-# lane outputs at the top's ports
+# scan ports of the lanes
 # Each lane's scan outputs run straight to the top's scan_out ports on the
-# die's west edge. The lane's pins lie on its south edge, so each net
-# crosses the channel below the lane, and with the lane's view as its
-# driver (no repair sees a limit on the lane's pin or on the port) the
-# routed top read 142 fF on such a net, 1.74 ns of slew at the port and
-# 0.99 ns from the lane's clock pin, against the 700 ps bound that the
-# functional constraints put on scan_out (signoff's timing at the typical
-# corner, first GDS of routed repair 2). The EOS_ECO_MODE "outputs" puts
-# one buffer beside the lane's pin on each output port's net that a lane
-# pin alone drives, placed on the nearest row clear of macros and then
-# legalised; no other repair runs in that mode.
+# die's west edge, and its scan inputs straight from the scan_in ports.
+# The lane's scan pins lie on its south edge and the ports beside the lane,
+# so each net runs along the channel below the lane and up the strip
+# between the lane and the die's edge; the southern lane's run along the
+# die's bottom edge. With the lane's view as the driver, no repair sees a
+# limit on the lane's pin or on the port: the routed top read 142 fF on
+# such a net, 1.74 ns of slew at the port and 0.99 ns from the lane's
+# clock pin, against the 700 ps bound that the functional constraints put
+# on scan_out (signoff's timing at the typical corner on the first GDS of
+# routed repair 2), and 50 scan_in ports over the 320 ps slew limit at the
+# slow corner in the flow's figures on its extraction. The EOS_ECO_MODE
+# "outputs" puts one buffer on each output port's net that a lane pin
+# alone drives, at the free row place nearest the lane's pin, and one on
+# each input port's net that reaches a lane pin alone (scan inputs and
+# rx resets), at the free row place nearest the port; both are then
+# legalised. Sign-off's port buffer check had found these 260 ports
+# meeting the lanes with nothing between.
+# The mode then repairs setup by sizing at the slow corner, as the
+# functional mode does, swaps the drivers of long wires there, or repairs
+# hold at the fast corner, and nothing else, so that a late round on a
+# routed database changes few nets.
 set port_buffer BUFx4_ASAP7_75t_R
 
-proc buffer_lane_outputs {} {
+# free stretches of every row, as {y x_min x_max}, beside the macros
+proc free_row_stretches {} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::port_buffer]
   set macros {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       lappend macros [$inst getBBox]
     }
   }
-  set rows {}
+  set stretches {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+    set cuts {}
+    foreach macro $macros {
+      if { [$macro yMax] > [$box yMin] && [$macro yMin] < [$box yMax] } {
+        lappend cuts [list [$macro xMin] [$macro xMax]]
+      }
+    }
+    set from [$box xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut low high
+      if { $low > $from } {
+        lappend stretches [list [$box yMin] $from [expr { min($low, [$box xMax]) }]]
+      }
+      set from [expr { max($from, $high) }]
+    }
+    if { $from < [$box xMax] } {
+      lappend stretches [list [$box yMin] $from [$box xMax]]
+    }
   }
-  set added 0
+  return $stretches
+}
+
+# the free row place nearest a point, by Manhattan distance
+proc nearest_free_place {stretches x y width} {
+  set best ""
+  set best_cost 0
+  foreach stretch $stretches {
+    lassign $stretch row_y low high
+    if { $high - $low < $width } {
+      continue
+    }
+    set place_x [expr { min(max($x, $low), $high - $width) }]
+    set cost [expr { abs($place_x - $x) + abs($row_y - $y) }]
+    if { $best == "" || $cost < $best_cost } {
+      set best [list $place_x $row_y]
+      set best_cost $cost
+    }
+  }
+  if { $best == "" } {
+    error "no free row place near $x $y"
+  }
+  return $best
+}
+
+# a buffer between a driving pin (a lane's output or an input port) and
+# the rest of its net; the pin keeps a short net to the buffer's input
+proc buffer_beside {net pin x y name stretches} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer]
+  lassign [nearest_free_place $stretches $x $y [$master getWidth]] place_x place_y
+  set buffer [odb::dbInst_create $block $master $name]
+  set link [odb::dbNet_create $block ${name}_net]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $link
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $place_x $place_y
+  $buffer setPlacementStatus PLACED
+  foreach each [list $net $link] {
+    $each setDoNotTouch $dont_touch
+    est::estimate_parasitic_net [get_nets [$each getName]]
+  }
+  puts "eco: $name at [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y]"
+}
+
+proc buffer_scan_ports {} {
+  set block [ord::get_db_block]
+  set stretches [free_row_stretches]
+  set outputs 0
+  set inputs 0
   foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] != "OUTPUT" } {
-      continue
-    }
+    set port [$bterm getName]
     set net [$bterm getNet]
-    if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
+    if { $net == "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1 } {
       continue
     }
-    set driver [lindex [$net getITerms] 0]
-    if { [[[$driver getInst] getMaster] getName] != "eos_lane" } {
+    set iterm [lindex [$net getITerms] 0]
+    if { [[[$iterm getInst] getMaster] getName] != "eos_lane" } {
       continue
     }
-    lassign [$driver getAvgXY] found x y
-    if { !$found } {
-      error "no place for the pin of [$bterm getName]"
-    }
-    # the nearest row whose site under the pin lies clear of every macro
-    set best ""
-    set best_distance 0
-    foreach row $rows {
-      lassign $row row_y x_min x_max
-      if { $x < $x_min || $x + [$master getWidth] > $x_max } {
-        continue
-      }
-      set clear 1
-      foreach box $macros {
-        if { $x + [$master getWidth] > [$box xMin] && $x < [$box xMax] \
-            && $row_y + [$master getHeight] > [$box yMin] && $row_y < [$box yMax] } {
-          set clear 0
-          break
-        }
-      }
-      if { $clear && ($best == "" || abs($row_y - $y) < $best_distance) } {
-        set best $row_y
-        set best_distance [expr { abs($row_y - $y) }]
-      }
-    }
-    if { $best == "" } {
-      error "no row for the buffer of [$bterm getName]"
-    }
-    set name eco_port_[$bterm getName]
+    set name eco_port_$port
     regsub -all {[][]} $name _ name
-    set buffer [odb::dbInst_create $block $master $name]
-    set link [odb::dbNet_create $block ${name}_net]
-    set dont_touch [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $driver disconnect
-    $driver connect $link
-    [$buffer findITerm A] connect $link
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $best
-    $buffer setPlacementStatus PLACED
-    foreach each [list $net $link] {
-      $each setDoNotTouch $dont_touch
-      est::estimate_parasitic_net [get_nets [$each getName]]
+    if { [$bterm getIoType] == "OUTPUT" } {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        error "no place for the lane pin of $port"
+      }
+      buffer_beside $net $iterm $x $y $name $stretches
+      incr outputs
+    } else {
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      buffer_beside $net $bterm $x $y $name $stretches
+      incr inputs
     }
-    incr added
   }
-  puts "eco: $added lane outputs buffered at their ports' nets"
-  if { !$added } {
-    error "no lane output found to buffer"
-  }
+  puts "eco: $outputs lane outputs and $inputs lane inputs buffered at their ports' nets"
 }
 
 set step $::env(EOS_ECO_STEP)
@@ -511,12 +556,19 @@ if { $step == "repair" } {
   if { $::env(EOS_ECO_MODE) == "func" && [env_var_equals EOS_LINE_CHAINS 1] } {
     repair_line_inputs $::env(CORNERS) $::env(HOLD_SLACK_MARGIN)
   }
-  if { $::env(EOS_ECO_MODE) == "outputs" } {
-    buffer_lane_outputs
-  } else {
+  if { $::env(EOS_ECO_MODE) == "outputs" && $::env(CORNERS) == "slow" } {
+    buffer_scan_ports
+    # The setup repair below stopped on EST-0104 (inconsistent parasitics
+    # state) right after these buffers. The parasitics are set up again as
+    # at the step's start: the extraction for every net that it holds, an
+    # estimate from placement for the new ones.
+    estimate_parasitics -placement
+    read_spef $::env(OBJECTS_DIR)/$eco_round.spef
+  }
+  if { $::env(EOS_ECO_MODE) != "outputs" || $::env(CORNERS) == "fast" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
-  if { $::env(EOS_ECO_MODE) == "func" && $::env(CORNERS) == "slow" } {
+  if { $::env(EOS_ECO_MODE) in {func outputs} && $::env(CORNERS) == "slow" } {
     repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -verbose
   }
@@ -526,10 +578,15 @@ if { $step == "repair" } {
   # a few distant pins, such as the lanes' configuration and reset pins
   # along their east edges, which neither repair above changes. It is
   # swapped for a buffer of at least twice its drive, in the same Vt.
-  if { $::env(EOS_ECO_MODE) == "func" } {
+  if { $::env(EOS_ECO_MODE) == "func" \
+      || ($::env(EOS_ECO_MODE) == "outputs" && $::env(CORNERS) == "slow") } {
     set drives {2 BUFx2 3 BUFx3 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12 16 BUFx16f 24 BUFx24}
     foreach name [slew_violations] {
-      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if { $pin == "" } {
+        puts "eco: slew at the port $name left"
+        continue
+      }
       if { [get_property $pin direction] != "output" } {
         continue
       }
