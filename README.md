@@ -11,11 +11,14 @@ SRAMs.
 
 ![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 5, RTL 39b8aa3, flow 584706d)](runs/eos_lane_routed.png)
 
+![eos_top after its repair's route, M1 to M7, the four lanes on the west edge, drawn from its first GDS by scripts/layout_picture.py (routed repair 2, route 5, flow 11bc5a3)](runs/eos_top_routed.png)
+
 The design is not signed off. The figures below come from the runs that
 `runs/` records, on the commits that each row names; the latest are lane
 detailed route 5 and lane sign-off 4 (RTL 39b8aa3, flow 584706d) and the
-top's detailed route 12 and routed repair 2 (flow a459403, and 5c06250
-for its last step) on the same RTL. The RTL is frozen at 8b7a357:
+top's detailed route 12, routed repair 2 (flow a459403, and 5c06250
+for its last step), its fifth route (flow b3e0416), its first GDS and
+top sign-off 1 (flow 11bc5a3) on the same RTL. The RTL is frozen at 8b7a357:
 from that commit on, an RTL change needs a reason from a report, a review
 or a failing test. It has changed once since, at 39b8aa3, on the idle
 power check's report (17.7% of full load against 15%): the lane's member
@@ -25,17 +28,17 @@ configuration went behind a clock gate with a write enable.
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top not judged by `signoff` yet: routed with no violation, its routed repair leaves setup at +2.01 ps (slow, func) and hold at +10.00 ps or more in both modes at both corners, the 132 line inputs included, in the flow's figures on the extracted route before the repair's own route | lane sign-off 4, RTL 39b8aa3, flow 584706d; top detailed route 12 (same commits) and routed repair 2 (flow a459403 and 5c06250) |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top, first GDS under `signoff` (timing run ended): hold met in both modes at every corner; setup missed at SS by 33.8 ps on core_clk (28 endpoints), and the scan outputs miss the functional 700 ps bound by up to 491.7 ps (SS) | lane sign-off 4, RTL 39b8aa3, flow 584706d; top sign-off 1, flow 11bc5a3 |
 | VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
-| partition at 58%, top at 52% utilization | lane 59.3% after routing (own check, within the band of 4 points), outline 52.0% at the top | own check on the routed lane, lane detailed route 5, 39b8aa3; top placement 8 |
+| partition at 58%, top at 52% utilization | lane 59.3% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 5, 39b8aa3, and on the top's first GDS, flow 11bc5a3 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
-| SLVT at most 32% of cells | lane 1.2% of logic cells after routing | own check on the routed lane, lane detailed route 5, 39b8aa3 |
+| SLVT at most 32% of cells | lane 1.2% of logic cells after routing; 1.2% of the 445,968 logic cells of the top with its four lanes | own checks on the routed lane, lane detailed route 5, 39b8aa3, and on the top's first GDS, flow 11bc5a3 |
 | core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 304.8 ps mean insertion and 43.3 ps skew (slow), 209.0 ps and 36.5 ps (fast); rx_clk 192.3 ps and 28.5 ps (slow), 135.0 ps and 30.2 ps (fast). Top, tree 9 on placement 8 (the stage's own report, not on routed databases): core_clk mean insertion 609.9 to 641.4 ps by branch at the slow corner, over 595 ps, spread within a branch 43.5 to 68.6 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 5, 39b8aa3; top clock tree 9, 39b8aa3 |
 | Gray pointer buses under 700 ps, spread under 250 ps | 320.2 ps longest, 10.6 ps spread, routed lane with its extracted parasitics | own check on the routed lane, lane detailed route 5, 39b8aa3 |
 | idle power at most 15% of full load | met on the lane: its routed netlist, run beside each RTL lane under the top's RTL, draws 9.023 mW in idle against 112.330 mW at full load over the four lanes, 8.0% (17.7% before the member configuration's clock gate). The top is not measured: it is not routed | own check at the lane level, lane detailed route 5, 39b8aa3 |
-| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.62% on VDD (4.37 mV) and 0.69% on VSS (4.80 mV), from 23.85 mW of workload power; the top not measured | lane sign-off 4, 39b8aa3 |
+| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.62% on VDD (4.37 mV) and 0.69% on VSS (4.80 mV), from 23.85 mW of workload power; the top misses: 6.12% on VSS and 3.78% on VDD against its 2%, the peaks in the strip between the lanes and the die's west edge | lane sign-off 4, 39b8aa3; top sign-off 1, flow 11bc5a3 |
 
 ## What is closed and what is open
 
@@ -44,8 +47,9 @@ early sign-off runs (constraints, exceptions, taps) of both levels, the
 floorplan and scan check of both placed levels, the reference model's tests
 (33, with the framer's hint rules), the Murphi models of the LCAS sink
 (`make model`), the four-state simulation of the RTL, the testbench (nine
-runs of the top, and seven of the lane with the lane's own bench beside
-them, pass under `signoff` on the bench of 4ef80ff), and
+runs of the top pass under `signoff` on the bench of 4ef80ff, and eight
+of the lane, the failures case added, with the lane's own bench beside
+them, on 4e1c3e3), and
 coverage of both levels in CI (the top's runs 98.5% of lines and 97.0% of
 branches under `signoff` on a clean clone of f19c2bd; the lane's pass in the
 lane's sign-off 2).
@@ -70,33 +74,45 @@ The RTL is frozen at 8b7a357, with one change since (39b8aa3, above).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is routed but not finished. Detailed route 12 converged in
-  seven passes with no violation (3 h 28 min at 14 threads, peak 47.8 GB
-  reported, which this machine's 48 GB holds only with a swap file, see
-  Tools). Its routed repair (routed repair 2) meets setup at the slow
-  corner (+2.01 ps) and hold at both corners in both modes, in the
-  flow's figures on the extracted route. The 132 line inputs (rx_data
-  and rx_fs of every lane), which missed hold at their lane pins by up
-  to 142.8 ps (fast) and 175.9 ps (slow), now have a chain of buffers
-  in front of each lane pin, made in the database (1,419 buffers), and
-  the southern lane's line ports stand beside the channel above it,
-  where its chains are; the line inputs' hold is +10.43 ps at the
-  worst. Four slews at the slow corner of 324.9 to 343.0 ps against
-  320 ps, on placement buffers that drive three or four lane pins
-  each, went when those buffers were swapped for ones of twice their
-  drive, in one more slow functional step (setup +2.01 ps after it).
-  The repair's own route (ECO route) stopped three times on
-  a pin without an access point (DRT-1231), each time a scan-enable pin
-  of a scan flop whose net the repair had not changed, the third time
-  at the end of its third pass with 324 violations left (5,877 and 424
-  after the first two). A separate pin access run gave every signal
-  pin an access point, so the cause lies in the passes and is not
-  found. The repaired top is therefore not routed again yet, and has no final stage and no
-  GDS yet.
-- Not yet run, for want of the top's final database: `signoff` on the top, the top's
-  scan shift simulation, flat timing, clock skew and insertion across the
-  hierarchy, idle power and IR drop at the top, and `make signoff` from a
-  clean checkout.
+- The top is routed, finished and streamed to GDS, and not signed off.
+  Detailed route 12 converged with no violation (3 h 28 min at 14
+  threads, peak 47.8 GB, which this machine's 48 GB holds only with a
+  swap file, see Tools). Routed repair 2 added hold buffers in both
+  modes, a chain of buffers in front of each of the 132 line inputs
+  (1,419 buffers, the southern lane's line ports moved beside the
+  channel above it) and stronger drivers for four slow slews. Its route
+  stopped three times on DRT-1231, each time at the scan-enable pin of a
+  scan flop that the repair had not touched; with the wires of all 499
+  scan-enable nets taken off as well, the fifth route converged with no
+  violation in 76 minutes. The final stage and GDS followed (the GDS
+  merge needed the lane's layout named, ADDITIONAL_GDS).
+- Top sign-off 1, on that first GDS (runs/top-signoff-1-2026-12-23.txt;
+  the layout and logic runs were stopped before drc and routing): hold
+  is met in both modes at every corner; setup misses by 33.8 ps at SS on
+  core_clk (28 endpoints, the same figure as the flow's own extraction),
+  and the scan outputs miss their 700 ps functional bound by up to 491.7
+  ps, since each runs unbuffered from the lane's pin to its port (142 fF,
+  1.74 ns of slew). 55 pins are over the slew limit (the scan_in ports)
+  and 260 ports meet a lane pin with no buffer. The lane's LEF differs
+  from the one the top was built with (12 places, not read further), the
+  static drop is 6.12% on VSS and 3.78% on VDD against 2% (peaks in the
+  strip between the lanes and the die's west edge, not read further),
+  152 crossings lacked entries (entries added, not run since), and the
+  rtl check finds 4,097 registers whose next state differs from the RTL
+  while equiv passes (not read further). Parasitics, corners, placement,
+  grid, power, structure, equiv and LVS pass.
+- A second ECO round on the routed top (`make top-eco` now ends with
+  5_5_eco.odb) buffers every port net that meets a lane pin alone and
+  repairs setup by sizing at SS and hold at FF; its route is not run to
+  the end yet.
+- Own checks on the first GDS: utilization 53.6% and SLVT 1.2% pass.
+  Flat timing (func, slow only) fails: the lanes' internal crossings show
+  up to -853.2 ps of setup and -198.6 ps of hold, because the lane's own
+  exceptions, which the check now applies by name, reach only 12
+  synchronizer stages, and 1,806 drivers of nets that cross a lane's
+  edge carry no parasitics. The flat clock check stopped on ORD-2010 and
+  is mended but not run again. Not yet run on the top: scan shift, idle
+  power, and `make signoff` from a clean checkout.
 - The lane's whole `signoff` has not passed: mutants miss (below).
 - The top's tree gives `core_clk` 610 to 641 ps of mean insertion by
   branch at the slow corner, against 595 ps (tree 9); the branch means
@@ -105,14 +121,17 @@ Open, each with its figure in `signoff/pending`:
   and the top's synthesized netlist is above the `size` bar.
 - Mutants: on the gated lane RTL (39b8aa3) the CI run on fd1e4a5 caught
   23 of 30 in the whole draw (2 more proved equivalent; 76.7% against
-  85%) and 15 of 20 in the control draw (2,218 s at 8 threads). Of the
-  seven survivors of the whole draw, the pair-merge condition stuck at 1
-  (group scan) failed one run of the bench of 4ef80ff when made by hand
-  in a copy of the RTL, yet survives the draw, which is not explained; the
-  other six change no output that the specification defines (the record
-  in `signoff/pending`), so the draw can reach at most 24 of 30, under
-  the bar of 26. The top's draw is not run whole, since a surviving
-  mutant costs about 2,200 thread-seconds of runs.
+  85%) and 15 of 20 in the control draw (2,218 s at 8 threads). One
+  survivor, the pair merge of the lane's group scan, is explained: with
+  the merge forced whenever two members' groups are equal, counted or
+  not, in a scratch copy of the bench, the lane's seven runs and the
+  top's lcas run pass and the top's failures run fails (a loss of
+  alignment), and the lane's bench did not run that case; it does since
+  4e1c3e3, and the draw on it is judged by the next CI run. The other
+  six change no output that the specification defines (the record in
+  `signoff/pending`), so the draw can reach at most 24 of 30, under the
+  bar of 26. The top's draw is not run whole, since a surviving mutant
+  costs about 2,200 thread-seconds of runs.
 - Review case S2 stays open: the lcas run's group of 64 members,
   reordered to four per byte lane in every step, is read at 1.69 bytes per
   cycle against 1.75 of line at its 2.07 ns rx period, every frame
