@@ -222,6 +222,11 @@ lines are in runs/top-signoff-1-2026-12-23.txt. The timing run ended
   run since.
 - rtl: 4,097 of 20,929 registers' next states and 13 macro inputs differ
   from the RTL, while equiv passes. Not read further.
+- routing (the layout run's tiles, read at 15:20 before the run ended):
+  581 violations in 22 tiles (354 Lef58EolKeepOut, 63 Metal Spacing, 63
+  Corner Spacing, 51 Lef58SpacingEndOfLine, 50 Min Width, on M2 and M3,
+  for example at 232 to 257 um east among the bank writers and the read
+  controller), where the ECO route reported none. Not read further.
 - Passed: parasitics, corners, placement, grid, power, structure, equiv,
   lvs; size stays open as before.
 

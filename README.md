@@ -97,7 +97,9 @@ Open, each with its figure in `signoff/pending`:
   from the one the top was built with (12 places, not read further), the
   static drop is 6.12% on VSS and 3.78% on VDD against 2% (peaks in the
   strip between the lanes and the die's west edge, not read further),
-  152 crossings lacked entries (entries added, not run since), and the
+  the routing check's tiles read so far hold 581 violations (end-of-line
+  and spacing on M2 and M3) where the router reported none, 152
+  crossings lacked entries (entries added, not run since), and the
   rtl check finds 4,097 registers whose next state differs from the RTL
   while equiv passes (not read further). Parasitics, corners, placement,
   grid, power, structure, equiv and LVS pass.
