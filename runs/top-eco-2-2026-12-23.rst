@@ -256,4 +256,12 @@ try with only the scan outputs buffered, placed by the row under the
 pin, put the southern lane's buffers in the channel above it and left
 -79.8 ps on scan_out[125] in the flow's estimate; the second stopped on
 EST-0104 in its setup repair, before the parasitics were set up again.
-The third started at 14:52; its route could not end before this stop.
+The third started at 14:52. Its slow step put in 260 cells (256 port
+buffers, the rest from setup sizing and four drivers of long wires made
+stronger) and its fast step 82 hold buffers; in the flow's figures on
+the extraction, with the new nets estimated from placement: setup +2.04
+ps at SS (the scan outputs and the 28 core_clk misses met), hold +30.34
+ps at SS and +8.63 ps at FF, one slew left over the limit at SS
+(u_regs/_4626_, an INVx2, 350.4 ps; the step swaps only buffers). Its
+route (694 nets, 8 threads) started at 15:14 and could not end before
+this stop.

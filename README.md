@@ -105,8 +105,10 @@ Open, each with its figure in `signoff/pending`:
   grid, power, structure, equiv and LVS pass.
 - A second ECO round on the routed top (`make top-eco` now ends with
   5_5_eco.odb) buffers every port net that meets a lane pin alone and
-  repairs setup by sizing at SS and hold at FF; its route is not run to
-  the end yet.
+  repairs setup by sizing at SS and hold at FF. Before its route, in the
+  flow's figures on the extraction, setup is +2.04 ps at SS (scan outputs
+  included) and hold +8.63 ps at FF, with one slew of 350.4 ps left on an
+  inverter; its route is not run to the end yet.
 - Own checks on the first GDS: utilization 53.6% and SLVT 1.2% pass.
   Flat timing (func, slow only) fails: the lanes' internal crossings show
   up to -853.2 ps of setup and -198.6 ps of hold, because the lane's own
