@@ -190,9 +190,10 @@ $(top_results)/5_4_eco.odb: $(top_results)/5_3_fillcell.odb
 # second round, on the first round's routed database and its extraction: a
 # buffer beside each lane pin that drives a top output port alone (the
 # scan outputs), setup by sizing at the slow corner and hold at the fast
-# one. The first round rerouted every scan-enable net, so this one leaves
-# them.
-top_eco_2 = $(top_eco) EOS_ECO_BASE=5_4_eco EOS_ECO_ROUND=5_5_eco EOS_ECO_REROUTE_SCAN_ENABLE=0
+# one. Its route takes the scan-enable nets' wires off too: left in place,
+# the first round's wires of one of them stopped the route at once on
+# DRT-1231, at a pin that had stopped the first round as well.
+top_eco_2 = $(top_eco) EOS_ECO_BASE=5_4_eco EOS_ECO_ROUND=5_5_eco
 
 $(top_results)/5_5_eco.odb: $(top_results)/5_4_eco.odb
 	$(top_eco_2) RUN_LOG_NAME_STEM=5_5_eco_extract EOS_ECO_STEP=extract

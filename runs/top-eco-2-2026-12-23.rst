@@ -263,5 +263,11 @@ the extraction, with the new nets estimated from placement: setup +2.04
 ps at SS (the scan outputs and the 28 core_clk misses met), hold +30.34
 ps at SS and +8.63 ps at FF, one slew left over the limit at SS
 (u_regs/_4626_, an INVx2, 350.4 ps; the step swaps only buffers). Its
-route (694 nets, 8 threads) started at 15:14 and could not end before
-this stop.
+route (694 nets, 8 threads, scan-enable wires left in place) started at
+15:14 and stopped at 15:36 in its first pass on DRT-1231 at
+u_lcas/g_queue[1].entry[0][0]/SE, the pin that had stopped the first
+round's second try too, although the first round had routed its net
+afresh. A pin on a scan-enable net thus fails whenever its wires stand,
+whoever routed them, so the second round now takes those nets' wires off
+as well (flow.mk). That route started at 15:37 at 12 threads and could
+not end before this stop.

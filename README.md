@@ -108,7 +108,10 @@ Open, each with its figure in `signoff/pending`:
   repairs setup by sizing at SS and hold at FF. Before its route, in the
   flow's figures on the extraction, setup is +2.04 ps at SS (scan outputs
   included) and hold +8.63 ps at FF, with one slew of 350.4 ps left on an
-  inverter; its route is not run to the end yet.
+  inverter. Its first route try stopped in its first pass on DRT-1231 at
+  a scan-enable pin that had stopped the first round too, so the round
+  now reroutes the scan-enable nets as well; that route is not run to
+  the end yet.
 - Own checks on the first GDS: utilization 53.6% and SLVT 1.2% pass.
   Flat timing (func, slow only) fails: the lanes' internal crossings show
   up to -853.2 ps of setup and -198.6 ps of hold, because the lane's own
