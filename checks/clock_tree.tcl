@@ -109,8 +109,13 @@ if {[catch {
   # partitions of a flat design
   set design [get_name [sta::top_instance]]
   set partitions {}
-  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $partition_cell"] {
-    lappend partitions [get_full_name $cell]
+  # The hierarchical link gives each copy of the partition its own module
+  # name (eos_lane, eos_lane_g_lane[1].u_lane and so on); read from a
+  # database, a partition is a macro under its own name.
+  foreach cell [get_cells *] {
+    if {[string match ${partition_cell}* [get_property $cell ref_name]]} {
+      lappend partitions [get_full_name $cell]
+    }
   }
 
   # Sinks are the clock pins of registers and macros. Clock gates are

@@ -91,9 +91,14 @@ if {[catch {
   # path from a buffer word to core_clk. They are applied here to each
   # lane in the functional mode; the lane's shift constraints have none.
   if {$mode eq "func"} {
+    # The hierarchical link gives each copy of the lane its own module
+    # name (eos_lane, eos_lane_g_lane[1].u_lane and so on), so the lanes
+    # are the top's hierarchical cells whose module name begins so.
     set lanes {}
-    foreach lane [get_cells -quiet -hierarchical -filter "ref_name == eos_lane"] {
-      lappend lanes [get_full_name $lane]
+    foreach cell [get_cells *] {
+      if {[get_property $cell is_hierarchical] && [string match eos_lane* [get_property $cell ref_name]]} {
+        lappend lanes [get_full_name $cell]
+      }
     }
     if {![llength $lanes]} {
       error "no lane instance for the lanes' exceptions"
