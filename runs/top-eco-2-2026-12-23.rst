@@ -240,9 +240,11 @@ Own checks on the first GDS
 - clock_tree (flat): stopped on ORD-2010, no figure; mended, not rerun.
 - flat_timing, func slow only: FAIL, setup -853.2 ps, hold -198.6 ps,
   1,806 loaded drivers without parasitics (nets that cross a lane's edge).
-  The worst paths are the lanes' own crossings; the lane exceptions that
-  the check now applies reach only 12 synchronizer stages, and the worst
-  paths stay.
+  The worst paths are the lanes' own crossings. The lane exceptions that
+  the check now applies reached lane 0 alone (the hierarchical link names
+  each lane copy's module apart: eos_lane, eos_lane_g_lane[1].u_lane, and
+  so on), and lane 0's crossings left the worst paths; the check finds
+  every lane since dd0493a, and that run had not ended at this stop.
 
 Second ECO round (5_5_eco)
 --------------------------

@@ -114,9 +114,11 @@ Open, each with its figure in `signoff/pending`:
   the end yet.
 - Own checks on the first GDS: utilization 53.6% and SLVT 1.2% pass.
   Flat timing (func, slow only) fails: the lanes' internal crossings show
-  up to -853.2 ps of setup and -198.6 ps of hold, because the lane's own
-  exceptions, which the check now applies by name, reach only 12
-  synchronizer stages, and 1,806 drivers of nets that cross a lane's
+  up to -853.2 ps of setup and -198.6 ps of hold. The check applies the
+  lane's own exceptions to each lane, but it found lane 0 alone, since
+  the hierarchical link gives each copy of the lane its own module name;
+  lane 0's crossings were gone from the worst paths, and the check now
+  finds every lane (dd0493a), not yet run to its end. 1,806 drivers of nets that cross a lane's
   edge carry no parasitics. The flat clock check stopped on ORD-2010 and
   is mended but not run again. Not yet run on the top: scan shift, idle
   power, and `make signoff` from a clean checkout.
