@@ -570,8 +570,8 @@ cfg\_ port
 ----------
 
 The ``cfg_`` port follows the protocol of the register port. The lane
-acknowledges a request 1 to 8 cycles after it. Its registers are on the
-ungated branch and answer while the lane is out of frame.
+acknowledges a request 1 to 8 cycles after it. Its registers are outside
+the lane's core gate and answer while the lane is out of frame.
 
 Registers of eos_lane
 =====================

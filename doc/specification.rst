@@ -326,8 +326,8 @@ LOP and LOM. The container entry keeps its values, so that an event that is
 still waiting is sent with its packet's fields.
 
 Member configuration (``MEMBER_CONFIG``) holds the enable, the group, the
-position and the expected SQ. It sits on the ungated branch with the lane's
-register block.
+position and the expected SQ. It is clocked through a gate of its own
+(section Clock gating).
 
 Streams to the top
 ------------------
@@ -937,6 +937,9 @@ effect, and also while ``scan_en`` is high.
    * - lane rx gate
      - descrambler and buffer write side
      - the framer is in frame
+   * - lane configuration gate, on the ungated core branch
+     - member configuration (``MEMBER_CONFIG``)
+     - a write to ``MEMBER_CONFIG`` is taken
    * - top gate a
      - bank write units and read controller with the crossbar
      - any lane is in frame, or the branch is not drained
@@ -945,9 +948,9 @@ effect, and also while ``scan_en`` is high.
      - any lane is in frame, or the branch is not drained
 
 The ungated branches hold the lane's buffer read side and synchronizers,
-in-frame status, member fail outputs, member configuration and register
-block, and at the top the register port, the LCAS sink, the reset logic and
-the gate control. The lane's in-frame and member fail signals must keep
+in-frame status, member fail outputs and the rest of its register block, and
+at the top the register port, the LCAS sink, the reset logic and the gate
+control. The lane's in-frame and member fail signals must keep
 working out of frame, because they report that the lane has gone out of frame.
 
 The lane core gate opens before the first word of a new in-frame period
