@@ -184,7 +184,8 @@ Ports of eos_top
      - out
      - 176
      - ``scan_clk``
-     - same mapping as ``scan_in``
+     - same mapping as ``scan_in``, bits 32k and 32k + 1 (the ``rx_clk``
+       chains of lane k) change after the falling edge of ``scan_clk``
 
 Client stream
 -------------
@@ -523,7 +524,8 @@ rx-side ports to its ``rx_clk`` port.
      - out
      - 32
      - ``scan_clk``
-     - chain outputs
+     - chain outputs, bits 0 and 1 (the ``rx_clk`` chains) change after the
+       falling edge of ``scan_clk``
 
 pw\_ stream
 -----------

@@ -975,10 +975,13 @@ All flops are scan flops except the first stages of the synchronizers and the
 reset synchronizers. ASAP7's scan flop has only an inverted output, so the
 chains invert from stage to stage. The flow replaces flops and stitches the
 chains by location with a database script of the project. Chains stay within one clock
-domain and one level and hold at most 400 flops. Chains of different domains
-never meet, so no lockup latch is needed. Each lane has 32 chains (up to
-12,800 flops, against the 9,798 scan flops of the placed lane), and the top
-has 48 of its own. The top ports ``scan_in`` and ``scan_out`` are 176 bits
+domain and one level and hold at most 400 flops. Each lane has 32 chains (up
+to 12,800 flops, against the 10,025 scan flops of the routed lane), and the
+top has 48 of its own. A lane's ``rx_clk`` chains, chains 0 and 1, end on a
+lock-up latch that is open while the clock is low, because the rx trees are
+shorter than the core tree from whose mean arrival the scan ports' budgets
+count. Their ``scan_out`` bits therefore change after the falling edge of
+``scan_clk``. The top ports ``scan_in`` and ``scan_out`` are 176 bits
 wide. Bit 32k + i is chain i of lane k, and bit 128 + j is top chain j. The
 ports of a lane's chains are placed on the west edge beside that lane.
 
