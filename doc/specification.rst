@@ -205,7 +205,7 @@ I bits are bits 9, 7, 5, 3 and 1 of the 10-bit value, and the D bits are bits
      - any other pair, and every new pointer
 
 The states change as follows. Runs are of consecutive frames, and any other
-event ends a run.
+event ends a run. The acceptance of a new value also ends the runs.
 
 .. list-table::
    :header-rows: 1
@@ -697,14 +697,18 @@ settled.
 Fixed groups
 ------------
 
-A group in fixed (non-LCAS) mode takes its provisioned members that are not
-failed, in expected-SQ order, as its active set from the moment it is
-enabled. No control packet is needed before data flows, and received CTRL
-words are ignored. The lane still decodes H4, and a received SQ that differs
-from the expected one is reported as a mismatch. A member that fails leaves
-the active set at once, as in an LCAS group. A member that recovers rejoins at
-the switch position of its next good control packet. Until it does, the
-group's frames are damaged and are marked by the FCS check.
+A group in fixed (non-LCAS) mode takes its provisioned members, in
+expected-SQ order, as its active set from the moment it is enabled, apart
+from members that are failed or wait to rejoin as described below. No
+control packet is needed before data flows, and received CTRL words are
+ignored. The lane still decodes H4, and a received SQ that differs from the
+expected one is reported as a mismatch. A member that has not been
+up since it was provisioned joins the active set as soon as it is up. A
+member that fails leaves the active set at once, as in an LCAS group. A
+member that fails while its group is enabled rejoins only at the switch
+position of its next good control packet, also when the group is disabled
+and enabled again meanwhile. Until it does, the group's frames are damaged
+and are marked by the FCS check.
 
 GFP-F
 -----
