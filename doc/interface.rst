@@ -324,6 +324,9 @@ of groups from ``GROUPS`` to 15 are unmapped.
 (loss of alignment), and bit 1 a stop by the fastest member running more than
 256 bytes ahead of the read position (overrun).
 
+A frame cut short by a flush is counted in neither ``GROUP_FRAMES`` nor
+``GROUP_FCS_ERRORS``.
+
 Changing ``GROUP_CONFIG`` of an enabled group is allowed only for bit 0.
 Clearing the enable flushes the group, so an open frame ends with
 ``client_err``. The client port and the mode must be written while the group
