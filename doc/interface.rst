@@ -648,6 +648,11 @@ counts as risen before the first of these edges when it meets the flops' setup
 time to that edge. The first cycle after a reset is the cycle that begins at
 the second edge, and a transfer presented in it is accepted.
 
+``core_rst_n`` must be low for at least three periods of every ``rx_clkN``
+(9.7 ns at 311.04 MHz). The lanes' rx sides see the core reset only through a
+synchronizer on ``rx_clk``, and a shorter pulse can pass there unseen, so that
+the elastic buffer is not held empty.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 27 27 26
