@@ -224,6 +224,11 @@ flow control. An update is sent:
 * for every provisioned member after a refresh request (``CONTROL`` bit 0),
 * for a group's lowest active SQ when the group's RS-Ack toggles.
 
+The LCAS sink samples each member's MST once per sweep over its 256 members,
+one member every four cycles while no member event is waiting, so an update
+follows a change of MST within about 1,100 cycles. A change that is undone
+within that time may go unreported.
+
 An update carries the member's current MST and its group's current RS-Ack.
 ``lcas_sq`` is the member's received SQ in an LCAS group and its expected SQ
 in a fixed group. MST is FAIL for a member that is failed, not provisioned or

@@ -551,6 +551,10 @@ The SRAM has one port, so an event takes a read cycle and then a write cycle,
 and no read is made in a write cycle. The fail line and the word valid flag of
 the member being read are selected by two one-hot registers, one for each
 4-bit half of the member index, which are loaded when the read is issued.
+Cycles left free by configuration writes, events and RS-Ack updates carry a
+sweep that reads the members in turn, one every four cycles, or one per
+cycle while a rebuild scans them. The sweep finds the failures, recoveries
+and group enables that change a member's MST.
 
 The sink state of a member is IDLE after provisioning and after a good IDLE
 packet, and OK after any other good control packet received while the member
