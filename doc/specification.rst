@@ -1646,9 +1646,10 @@ The workload and idle runs keep every clock at its nominal period, so that the
 throughput figure and the activity for power are those of the line rate. The
 other runs give the four recovered clocks a period of 2.07 ns, which shortens
 a frame from 125 us to 80.5 us. At that period only the provisionings of
-these runs are shown to stay inside the design's rate limits, and any other
-provisioning is rated at the nominal period alone. The loads of these runs
-at that period are:
+these runs are shown to stay inside the design's rate limits, apart from the
+lcas run's group after its reorder, which is read about 3% below its line
+rate (section Read capacity). Any other provisioning is rated at the nominal
+period alone. The loads of these runs at 2.07 ns are:
 
 * A word arrives every 2.2 core cycles. The lane as built takes a word from its
   elastic buffer at most every second core cycle (1.882 ns), so 9% is spare.
@@ -1656,8 +1657,7 @@ at that period are:
   (eight members of one group with different delays) needs 17 of them for
   eight read-modify-writes and one read.
 * A value of N lasts 36.6 core cycles, of which a group of 65 members reads
-  in 9 steps. The lcas run's group after its reorder is read about 3% below
-  its line rate (section Read capacity).
+  in 9 steps.
 * Four full lanes at this period would carry 7.0 payload bytes per core cycle,
   within the 8 of the read path.
 
