@@ -194,9 +194,8 @@ A word is transferred in a cycle in which ``client_valid`` is high and
 ``client_ready[client_port]`` is high. The block decides which word to offer
 from the ready inputs of earlier cycles. A word can be offered to a port up
 to three cycles after the port drops its ready. Such a word is not
-transferred. The block
-may offer it again in a later cycle or offer another port's word instead, so a
-refused word can be withdrawn. Other ports go on while one port is stopped.
+transferred. The block may offer it again in a later cycle or offer another
+port's word instead, so a refused word can be withdrawn. Other ports go on while one port is stopped.
 
 The words of one group are sent in order, each frame from its start word to
 its end word. Words of different groups can interleave, also on one port, and

@@ -706,13 +706,13 @@ expected-SQ order, as its active set from the moment it is enabled, apart
 from members that are failed or wait to rejoin as described below. No
 control packet is needed before data flows, and received CTRL words are
 ignored. The lane still decodes H4, and a received SQ that differs from the
-expected one is reported as a mismatch. A member that has not been
-up since it was provisioned joins the active set as soon as it is up. A
-member that fails leaves the active set at once, as in an LCAS group. A
-member that fails while its group is enabled rejoins only at the switch
-position of its next good control packet, also when the group is disabled
-and enabled again meanwhile. Until it does, the group's frames are damaged
-and are marked by the FCS check.
+expected one is reported as a mismatch. A member that has not been up since
+it was provisioned joins the active set as soon as it is up. A member that
+fails leaves the active set at once, as in an LCAS group. A member that fails
+while its group is enabled rejoins only at the switch position of its next
+good control packet, also when the group is disabled and enabled again
+meanwhile. Until it does, the group's frames are damaged and are marked by
+the FCS check.
 
 GFP-F
 -----
@@ -958,8 +958,8 @@ effect, and also while ``scan_en`` is high.
 The ungated branches hold the lane's buffer read side and synchronizers,
 in-frame status, member fail outputs and the rest of its register block, and
 at the top the register port, the LCAS sink, the reset logic and the gate
-control. The lane's in-frame and member fail signals must keep
-working out of frame, because they report that the lane has gone out of frame.
+control. The lane's in-frame and member fail signals must keep working out of
+frame, because they report that the lane has gone out of frame.
 
 The lane core gate opens before the first word of a new in-frame period
 reaches the slot engines.
