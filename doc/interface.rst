@@ -627,8 +627,7 @@ received SQ and CTRL come from the last control packet with a good CRC. The SQ
 mismatch bit is set in a fixed group when the received SQ differs from the
 expected one.
 
-A write to ``MEMBER_CONFIG`` that names a group of ``GROUPS`` or above is
-dropped and acknowledged, and the member keeps its configuration.
+A member whose group is ``GROUPS`` or above is treated as not enabled.
 
 Resets at the ports
 ===================
