@@ -184,17 +184,18 @@ Ports of eos_top
      - out
      - 176
      - ``scan_clk``
-     - same mapping as ``scan_in``
+     - same mapping as ``scan_in``, bits 32k and 32k + 1 (the ``rx_clk``
+       chains of lane k) change after the falling edge of ``scan_clk``
 
 Client stream
 -------------
 
 A word is transferred in a cycle in which ``client_valid`` is high and
 ``client_ready[client_port]`` is high. The block decides which word to offer
-from the ready inputs of the previous cycle, so a word can be offered to a
-port that has just dropped its ready. Such a word is not transferred. The block
-may offer it again in a later cycle or offer another port's word instead, so a
-refused word can be withdrawn. Other ports go on while one port is stopped.
+from the ready inputs of earlier cycles. A word can be offered to a port up
+to three cycles after the port drops its ready. Such a word is not
+transferred. The block may offer it again in a later cycle or offer another
+port's word instead, so a refused word can be withdrawn. Other ports go on while one port is stopped.
 
 The words of one group are sent in order, each frame from its start word to
 its end word. Words of different groups can interleave, also on one port, and
@@ -221,6 +222,11 @@ flow control. An update is sent:
 * for a member when it is provisioned,
 * for every provisioned member after a refresh request (``CONTROL`` bit 0),
 * for a group's lowest active SQ when the group's RS-Ack toggles.
+
+The LCAS sink samples each member's MST once per sweep over its 256 members,
+one member every four cycles while no member event is waiting, so an update
+follows a change of MST within about 1,100 cycles. A change that is undone
+within that time may go unreported.
 
 An update carries the member's current MST and its group's current RS-Ack.
 ``lcas_sq`` is the member's received SQ in an LCAS group and its expected SQ
@@ -321,6 +327,9 @@ of groups from ``GROUPS`` to 15 are unmapped.
 ``GROUP_ALARM`` records a stop by a spread of the members beyond 256 bytes
 (loss of alignment), and bit 1 a stop by the fastest member running more than
 256 bytes ahead of the read position (overrun).
+
+A frame cut short by a flush is counted in neither ``GROUP_FRAMES`` nor
+``GROUP_FCS_ERRORS``.
 
 Changing ``GROUP_CONFIG`` of an enabled group is allowed only for bit 0.
 Clearing the enable flushes the group, so an open frame ends with
@@ -523,7 +532,8 @@ rx-side ports to its ``rx_clk`` port.
      - out
      - 32
      - ``scan_clk``
-     - chain outputs
+     - chain outputs, bits 0 and 1 (the ``rx_clk`` chains) change after the
+       falling edge of ``scan_clk``
 
 pw\_ stream
 -----------
@@ -570,8 +580,8 @@ cfg\_ port
 ----------
 
 The ``cfg_`` port follows the protocol of the register port. The lane
-acknowledges a request 1 to 8 cycles after it. Its registers are on the
-ungated branch and answer while the lane is out of frame.
+acknowledges a request 1 to 8 cycles after it. Its registers are outside
+the lane's core gate and answer while the lane is out of frame.
 
 Registers of eos_lane
 =====================
@@ -640,6 +650,11 @@ pin rises, because the release passes through a two-flop synchronizer. The pin
 counts as risen before the first of these edges when it meets the flops' setup
 time to that edge. The first cycle after a reset is the cycle that begins at
 the second edge, and a transfer presented in it is accepted.
+
+``core_rst_n`` must be low for at least three periods of every ``rx_clkN``
+(9.7 ns at 311.04 MHz). The lanes' rx sides see the core reset only through a
+synchronizer on ``rx_clk``, and a shorter pulse can pass there unseen, so that
+the elastic buffer is not held empty.
 
 .. list-table::
    :header-rows: 1

@@ -205,7 +205,7 @@ I bits are bits 9, 7, 5, 3 and 1 of the 10-bit value, and the D bits are bits
      - any other pair, and every new pointer
 
 The states change as follows. Runs are of consecutive frames, and any other
-event ends a run.
+event ends a run. The acceptance of a new value also ends the runs.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +326,8 @@ LOP and LOM. The container entry keeps its values, so that an event that is
 still waiting is sent with its packet's fields.
 
 Member configuration (``MEMBER_CONFIG``) holds the enable, the group, the
-position and the expected SQ. It sits on the ungated branch with the lane's
-register block.
+position and the expected SQ. It is clocked through a gate of its own
+(section Clock gating).
 
 Streams to the top
 ------------------
@@ -551,6 +551,10 @@ The SRAM has one port, so an event takes a read cycle and then a write cycle,
 and no read is made in a write cycle. The fail line and the word valid flag of
 the member being read are selected by two one-hot registers, one for each
 4-bit half of the member index, which are loaded when the read is issued.
+Cycles left free by configuration writes, events and RS-Ack updates carry a
+sweep that reads the members in turn, one every four cycles, or one per
+cycle while a rebuild scans them. The sweep finds the failures, recoveries
+and group enables that change a member's MST.
 
 The sink state of a member is IDLE after provisioning and after a good IDLE
 packet, and OK after any other good control packet received while the member
@@ -697,14 +701,18 @@ settled.
 Fixed groups
 ------------
 
-A group in fixed (non-LCAS) mode takes its provisioned members that are not
-failed, in expected-SQ order, as its active set from the moment it is
-enabled. No control packet is needed before data flows, and received CTRL
-words are ignored. The lane still decodes H4, and a received SQ that differs
-from the expected one is reported as a mismatch. A member that fails leaves
-the active set at once, as in an LCAS group. A member that recovers rejoins at
-the switch position of its next good control packet. Until it does, the
-group's frames are damaged and are marked by the FCS check.
+A group in fixed (non-LCAS) mode takes its provisioned members, in
+expected-SQ order, as its active set from the moment it is enabled, apart
+from members that are failed or wait to rejoin as described below. No
+control packet is needed before data flows, and received CTRL words are
+ignored. The lane still decodes H4, and a received SQ that differs from the
+expected one is reported as a mismatch. A member that has not been up since
+it was provisioned joins the active set as soon as it is up. A member that
+fails leaves the active set at once, as in an LCAS group. A member that fails
+while its group is enabled rejoins only at the switch position of its next
+good control packet, also when the group is disabled and enabled again
+meanwhile. Until it does, the group's frames are damaged and are marked by
+the FCS check.
 
 GFP-F
 -----
@@ -937,6 +945,9 @@ effect, and also while ``scan_en`` is high.
    * - lane rx gate
      - descrambler and buffer write side
      - the framer is in frame
+   * - lane configuration gate, on the ungated core branch
+     - member configuration (``MEMBER_CONFIG``)
+     - a write to ``MEMBER_CONFIG`` is taken
    * - top gate a
      - bank write units and read controller with the crossbar
      - any lane is in frame, or the branch is not drained
@@ -945,10 +956,10 @@ effect, and also while ``scan_en`` is high.
      - any lane is in frame, or the branch is not drained
 
 The ungated branches hold the lane's buffer read side and synchronizers,
-in-frame status, member fail outputs, member configuration and register
-block, and at the top the register port, the LCAS sink, the reset logic and
-the gate control. The lane's in-frame and member fail signals must keep
-working out of frame, because they report that the lane has gone out of frame.
+in-frame status, member fail outputs and the rest of its register block, and
+at the top the register port, the LCAS sink, the reset logic and the gate
+control. The lane's in-frame and member fail signals must keep working out of
+frame, because they report that the lane has gone out of frame.
 
 The lane core gate opens before the first word of a new in-frame period
 reaches the slot engines.
@@ -972,10 +983,13 @@ All flops are scan flops except the first stages of the synchronizers and the
 reset synchronizers. ASAP7's scan flop has only an inverted output, so the
 chains invert from stage to stage. The flow replaces flops and stitches the
 chains by location with a database script of the project. Chains stay within one clock
-domain and one level and hold at most 400 flops. Chains of different domains
-never meet, so no lockup latch is needed. Each lane has 32 chains (up to
-12,800 flops, against the 9,798 scan flops of the placed lane), and the top
-has 48 of its own. The top ports ``scan_in`` and ``scan_out`` are 176 bits
+domain and one level and hold at most 400 flops. Each lane has 32 chains (up
+to 12,800 flops, against the 10,025 scan flops of the routed lane), and the
+top has 48 of its own. A lane's ``rx_clk`` chains, chains 0 and 1, end on a
+lock-up latch that is open while the clock is low, because the rx trees are
+shorter than the core tree from whose mean arrival the scan ports' budgets
+count. Their ``scan_out`` bits therefore change after the falling edge of
+``scan_clk``. The top ports ``scan_in`` and ``scan_out`` are 176 bits
 wide. Bit 32k + i is chain i of lane k, and bit 128 + j is top chain j. The
 ports of a lane's chains are placed on the west edge beside that lane.
 
@@ -1631,8 +1645,11 @@ later.
 The workload and idle runs keep every clock at its nominal period, so that the
 throughput figure and the activity for power are those of the line rate. The
 other runs give the four recovered clocks a period of 2.07 ns, which shortens
-a frame from 125 us to 80.5 us. The design stays inside its rate limits at
-that period:
+a frame from 125 us to 80.5 us. At that period only the provisionings of
+these runs are shown to stay inside the design's rate limits, apart from the
+lcas run's group after its reorder, which is read about 3% below its line
+rate (section Read capacity). Any other provisioning is rated at the nominal
+period alone. The loads of these runs at 2.07 ns are:
 
 * A word arrives every 2.2 core cycles. The lane as built takes a word from its
   elastic buffer at most every second core cycle (1.882 ns), so 9% is spare.
