@@ -318,7 +318,11 @@ module eos_lane_slot_engine #(
         second_equal_active <= pointer_value == pointer.active;
         second_equal_candidate <= pointer_value == pointer.candidate;
         second_hit <= first_area == three_pointer;
-        if (container.vc_column == LAST_VC_COLUMN) begin
+        // past the last byte the count waits for the next J1
+        if (container.vc_row == WRAP_ROW) begin
+          second_row_next <= WRAP_ROW;
+          second_column_next <= '0;
+        end else if (container.vc_column == LAST_VC_COLUMN) begin
           second_row_next <= container.vc_row + 4'd1;
           second_column_next <= '0;
         end else begin
@@ -433,7 +437,7 @@ module eos_lane_slot_engine #(
     hit_now = data_byte && second_hit;
     aligned_data = norm && (container.aligned || hit_now);
     aligned_now = first_h2 ? state_new == NORM && container.aligned : aligned_data;
-    vc_start = data_byte && aligned_data && (hit_now || container.vc_row == WRAP_ROW);
+    vc_start = hit_now;
     row_this = vc_start ? 4'd0 : container.vc_row;
     column_this = vc_start ? 9'd0 : container.vc_column;
     mfi_this = vc_start ? second_mfi_next : container.mfi;
