@@ -147,6 +147,7 @@ module eos_lane_slot_engine #(
   logic [8:0]  second_column_next;
   logic [11:0] second_mfi_next;
   logic        second_mfi1_match;
+  logic        second_mfi2_wrong;
   logic [7:0]  second_crc;
   logic [9:0]  second_active_up;
   logic [9:0]  second_active_down;
@@ -304,6 +305,7 @@ module eos_lane_slot_engine #(
       second_column_next <= '0;
       second_mfi_next <= '0;
       second_mfi1_match <= 1'b0;
+      second_mfi2_wrong <= 1'b0;
       second_crc <= '0;
       second_active_up <= '0;
       second_active_down <= '0;
@@ -331,6 +333,8 @@ module eos_lane_slot_engine #(
         end
         second_mfi_next <= container.mfi + 12'd1;
         second_mfi1_match <= first_data[3:0] == container.mfi[3:0];
+        second_mfi2_wrong <= first_data[3:1] == 3'd0
+                             && first_data[7:4] != (first_data[0] ? container.mfi[7:4] : container.mfi[11:8]);
         second_crc <= crc_nibble(first_data[3:0] == 4'd8 ? 8'd0 : container.crc, first_data[7:4]);
         second_active_up <= pointer.active == LAST_POINTER ? 10'd0 : pointer.active + 10'd1;
         second_active_down <= pointer.active == 10'd0 ? LAST_POINTER : pointer.active - 10'd1;
@@ -467,24 +471,24 @@ module eos_lane_slot_engine #(
       container_write.mfi2_seen = 1'b0;
       container_write.packet_open = 1'b0;
     end else if (h4) begin
-      if (mfi1 == 4'd0 || mfi1 == 4'd14) begin
+      if (expected && (mfi1 == 4'd0 || mfi1 == 4'd14)) begin
         container_write.nibble = upper;
       end
+
       if (!first_lom) begin
-        if (expected) begin
+        // in multiframe the count runs on and H4 is only checked
+        if (expected && !second_mfi2_wrong) begin
           container_write.mf_count = '0;
-          if (mfi1 == 4'd1) begin
-            container_write.mfi = {container.nibble, upper, mfi1};
-          end
-        end else if (container.mf_count == 2'd2) begin
+        end else if (expected || container.mf_count == 2'd1) begin
           lom_new = 1'b1;
           container_write.mf_count = '0;
           container_write.mfi2_seen = 1'b0;
           container_write.mfi[3:0] = mfi1;
         end else begin
-          container_write.mf_count = container.mf_count + 2'd1;
+          container_write.mf_count = 2'd1;
         end
       end else if (expected) begin
+        // hunt, MFI2 taken at MFI1 = 1 after a checked MFI1 = 0
         if (container.mf_count != 2'd2) begin
           container_write.mf_count = container.mf_count + 2'd1;
         end
