@@ -46,6 +46,17 @@ module eos_lane_group_scan
   logic        flush;
   logic [3:0]  flush_group;
 
+  // Positions run modulo 1170 x 8192, so a difference wraps in its upper 11
+  // bits only. a precedes b when those bits, with the borrow of the low 13,
+  // read modulo 1170 as -585 to -1.
+  function automatic logic precedes(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] difference;
+    logic [11:0] upper;
+    difference = {1'b0, a} - {1'b0, b};
+    upper = difference[24:13];
+    return upper[11] ? upper >= 12'(-585) : upper >= 12'd585;
+  endfunction
+
   logic [GROUPS-1:0] present;
   logic [23:0] minimum [GROUPS];
   logic [23:0] maximum [GROUPS];
@@ -79,7 +90,7 @@ module eos_lane_group_scan
   assign second_group = word_second ? word_group[15:12] : word_group[7:4];
   assign first_position = word_second ? word_position[71:48] : word_position[23:0];
   assign second_position = word_second ? word_position[95:72] : word_position[47:24];
-  assign first_lower = first_position < second_position;
+  assign first_lower = precedes(first_position, second_position);
 
   // merge a pair that falls in one group
   always_ff @(posedge clock) begin
@@ -160,10 +171,10 @@ module eos_lane_group_scan
         minimum[g] <= low;
         maximum[g] <= high;
       end else if (hit) begin
-        if (low < minimum[g]) begin
+        if (precedes(low, minimum[g])) begin
           minimum[g] <= low;
         end
-        if (high > maximum[g]) begin
+        if (precedes(maximum[g], high)) begin
           maximum[g] <= high;
         end
       end

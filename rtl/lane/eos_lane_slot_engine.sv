@@ -550,9 +550,15 @@ module eos_lane_slot_engine #(
         third_fail <= state_new != NORM || lom_new;
         third_data <= first_data;
         third_slot <= first_slot;
-        third_row <= container_write.vc_row;
+        // the position after the last byte is the next VC-4's first, 0 after MFI 4095
+        if (container_write.vc_row == WRAP_ROW) begin
+          third_row <= '0;
+          third_mfi <= second_mfi_next;
+        end else begin
+          third_row <= container_write.vc_row;
+          third_mfi <= container_write.mfi;
+        end
         third_column <= container_write.vc_column;
-        third_mfi <= container_write.mfi;
       end
     end
   end
