@@ -310,7 +310,6 @@ class MemberReceiver:
         self.vc4_mfi = None
         self.aligned = False
         self.mfi1_errors = 0
-        self.mfi2_errors = 0
         self.last_mfi1 = None
         self.mfi2_high = 0
         self.packet = None
@@ -381,37 +380,32 @@ class MemberReceiver:
             position += count
             self.vc4_index += count
 
+    def _lose(self):
+        self.aligned = False
+        self.mfi1_errors = 0
+        self.segments.append(None)
+
     def _h4(self, h4):
         mfi1 = h4 & 0xF
         nibble = h4 >> 4
 
-        # multiframe alignment
+        # multiframe alignment, the count runs on and H4 only checks it
         if self.aligned:
             if mfi1 != self.vc4_mfi & 0xF:
                 self.mfi1_errors += 1
                 if self.mfi1_errors >= 2:
-                    self.aligned = False
-                    self.segments.append(None)
+                    self._lose()
             else:
                 self.mfi1_errors = 0
+                if mfi1 in (0, 1) and nibble != (self.vc4_mfi >> (8 - 4 * mfi1)) & 0xF:
+                    self._lose()
+        elif mfi1 == 1 and self.last_mfi1 == 0:
+            self.aligned = True
+            self.mfi1_errors = 0
+            self.vc4_mfi = (((self.mfi2_high << 4) | nibble) << 4) | 1
+            self.packet = None
         if mfi1 == 0:
             self.mfi2_high = nibble
-        if mfi1 == 1 and self.last_mfi1 == 0:
-            candidate = (((self.mfi2_high << 4) | nibble) << 4) | 1
-            if not self.aligned:
-                self.aligned = True
-                self.mfi1_errors = 0
-                self.mfi2_errors = 0
-                self.vc4_mfi = candidate
-                self.packet = None
-            elif candidate != self.vc4_mfi:
-                self.mfi2_errors += 1
-                if self.mfi2_errors >= 2:
-                    self.vc4_mfi = candidate
-                    self.mfi2_errors = 0
-                    self.segments.append(None)
-            else:
-                self.mfi2_errors = 0
         self.last_mfi1 = mfi1
 
         # control packet, MFI1 8..15 then 0..7

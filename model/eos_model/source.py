@@ -41,7 +41,7 @@ def packet_of(mfi):
 
 class SourceMember:
     def __init__(self, lane, slot, group, sq, pointer=0, delay=0, ctrl=CTRL_FIXED, controls=None,
-                 justifications=None, bad_crc_packets=(), ais_frames=()):
+                 justifications=None, bad_crc_packets=(), ais_frames=(), h4_errors=None):
         self.lane = lane
         self.slot = slot
         self.group = group
@@ -53,6 +53,7 @@ class SourceMember:
         self.justifications = dict(justifications or {})
         self.bad_crc_packets = set(bad_crc_packets)
         self.ais_frames = set(ais_frames)
+        self.h4_errors = dict(h4_errors or {})
 
     def control(self, packet):
         """(ctrl, sq) sent in a packet; controls maps a first packet to ctrl or (ctrl, sq)"""
@@ -75,7 +76,7 @@ class SourceMember:
         nibbles = control_nibbles(packet, ctrl, sq)
         if packet in self.bad_crc_packets:
             nibbles[15] ^= 1
-        return (nibbles[(mfi - 8) % 16] << 4) | (mfi & 15)
+        return ((nibbles[(mfi - 8) % 16] << 4) | (mfi & 15)) ^ self.h4_errors.get(mfi, 0)
 
 
 class SourceGroup:

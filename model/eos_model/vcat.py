@@ -1,5 +1,5 @@
 from .gfp import ClientFrame, GfpReceiver
-from .sdh import C4_BYTES
+from .sdh import C4_BYTES, MULTIFRAMES
 
 CTRL_FIXED = 0x0
 CTRL_ADD = 0x1
@@ -9,6 +9,7 @@ CTRL_IDLE = 0x5
 CTRL_DNU = 0xF
 
 WINDOW = 256
+POSITIONS = MULTIFRAMES * C4_BYTES
 STORE_LIMIT = 3 * C4_BYTES
 DATA_CTRL = (CTRL_FIXED, CTRL_NORM, CTRL_EOS)
 RELEASE_CTRL = (CTRL_FIXED, CTRL_ADD, CTRL_NORM, CTRL_EOS, CTRL_DNU)
@@ -16,6 +17,11 @@ RELEASE_CTRL = (CTRL_FIXED, CTRL_ADD, CTRL_NORM, CTRL_EOS, CTRL_DNU)
 IDLE = "IDLE"
 RUN = "RUN"
 LOA = "LOA"
+
+
+def ahead(position, reference):
+    """position minus reference modulo the position cycle, read as signed"""
+    return (position - reference + POSITIONS // 2) % POSITIONS - POSITIONS // 2
 
 
 class MemberStore:
@@ -27,7 +33,7 @@ class MemberStore:
     def next_write(self):
         if self.start is None:
             return None
-        return self.start + len(self.data)
+        return (self.start + len(self.data)) % POSITIONS
 
     def append(self, position, chunk):
         if self.start is None or position != self.next_write:
@@ -36,23 +42,24 @@ class MemberStore:
         else:
             self.data += chunk
         if len(self.data) > 2 * STORE_LIMIT:
-            self.trim(self.next_write - STORE_LIMIT)
+            self.trim((self.next_write - STORE_LIMIT) % POSITIONS)
 
     def reset(self):
         self.start = None
         self.data = bytearray()
 
     def covers(self, first, last):
-        return self.start is not None and self.start <= first and last <= self.next_write
+        return self.start is not None and ahead(first, self.start) >= 0 and ahead(last, self.next_write) <= 0
 
     def slice(self, first, last):
-        return self.data[first - self.start:last - self.start]
+        offset = ahead(first, self.start)
+        return self.data[offset:offset + ahead(last, first)]
 
     def trim(self, position):
-        if self.start is not None and position > self.start:
-            cut = min(position - self.start, len(self.data))
+        if self.start is not None and ahead(position, self.start) > 0:
+            cut = min(ahead(position, self.start), len(self.data))
             del self.data[:cut]
-            self.start += cut
+            self.start = (self.start + cut) % POSITIONS
 
 
 class Member:
@@ -131,7 +138,8 @@ class Group:
                 switch.control = switch.control or control
                 return
         self.pending.append(Switch(position, members, control))
-        self.pending.sort(key=lambda switch: switch.position)
+        reference = self.read_position if self.read_position is not None else position
+        self.pending.sort(key=lambda switch: ahead(switch.position, reference))
 
     def remove_now(self, member):
         self.table = [other for other in self.table if other is not member]
@@ -194,8 +202,8 @@ class LcasSink:
         member.gid = packet.gid
         self.report(member)
         chosen = group.data_set()
-        position = (packet.mfi + 1) * C4_BYTES
-        if group.state == RUN and position < group.read_position:
+        position = (packet.mfi + 1) * C4_BYTES % POSITIONS
+        if group.state == RUN and ahead(position, group.read_position) < 0:
             return
         if chosen != group.target():
             group.schedule(position, chosen, True)
@@ -223,10 +231,10 @@ class LcasSink:
         if not chosen or any(member.store.start is None for member in chosen):
             return
         writes = [member.store.next_write for member in chosen]
-        low = min(writes)
-        high = max(writes)
+        low = min(writes, key=lambda position: ahead(position, writes[0]))
+        high = max(writes, key=lambda position: ahead(position, writes[0]))
 
-        if high - low > WINDOW:
+        if ahead(high, low) > WINDOW:
             if group.state == RUN:
                 group.gfp.flush()
                 self.collect(group)
@@ -249,7 +257,7 @@ class LcasSink:
 
     def release(self, group, limit):
         while True:
-            while group.pending and group.pending[0].position <= group.read_position:
+            while group.pending and ahead(group.pending[0].position, group.read_position) <= 0:
                 switch = group.pending.pop(0)
                 group.table = switch.members
                 if not group.table:
@@ -257,11 +265,11 @@ class LcasSink:
                     self.collect(group)
                 if switch.control:
                     self.toggle(group)
-            if group.read_position >= limit:
+            if ahead(group.read_position, limit) >= 0:
                 break
             end = limit
-            if group.pending:
-                end = min(end, group.pending[0].position)
+            if group.pending and ahead(group.pending[0].position, end) < 0:
+                end = group.pending[0].position
             first = group.read_position
             count = len(group.table)
             if count:
@@ -272,7 +280,7 @@ class LcasSink:
                     group.gfp.flush()
                     self.collect(group)
                     return
-                out = bytearray(count * (end - first))
+                out = bytearray(count * ahead(end, first))
                 for order, member in enumerate(group.table):
                     out[order::count] = member.store.slice(first, end)
                 group.gfp.push(out)
