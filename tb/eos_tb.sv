@@ -204,6 +204,23 @@ module eos_tb;
     if (reg_req && released_edges >= 3) outstanding = 1;
   end
 
+  // read data only with the acknowledge
+  bit rdata_check = 0;
+  int rdata_held = 0;
+  int cfg_rdata_held = 0;
+  always @(posedge core_clk) begin
+    if (rdata_check && ports_judged) begin
+      if (!reg_ack && reg_rdata != 0) begin
+        if (rdata_held == 0) fail($sformatf("item 8: reg_rdata %h without reg_ack", reg_rdata));
+        rdata_held++;
+      end
+      if (!dut.g_lane[0].u_lane.cfg_ack && dut.g_lane[0].u_lane.cfg_rdata != 0) begin
+        if (cfg_rdata_held == 0) fail($sformatf("item 8: cfg_rdata of lane 0 %h without cfg_ack", dut.g_lane[0].u_lane.cfg_rdata));
+        cfg_rdata_held++;
+      end
+    end
+  end
+
   // watchdog
   always @(posedge core_clk) begin
     if (core_cycle > watchdog_cycles) begin
@@ -1499,6 +1516,14 @@ module eos_tb;
     wait_cycles(30000);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "ID");
+
+    // read data outside the acknowledge, on the top's port and on lane 0's cfg_ port
+    rdata_check = 1;
+    expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "item 8: ID");
+    wait_cycles(4);
+    expect_register(lane_address(0, aug_slot(1)), 32'hFFFFFFFF, {13'h0, 8'd1, 6'd1, 4'd0, 1'b1}, "item 8: MEMBER_CONFIG");
+    wait_cycles(4);
+    rdata_check = 0;
     expect_register(16'h0002, 32'hF, 32'h0, "no lane in frame");
     expect_register(16'h0020, 32'h1, 32'h0, "group not released");
     for (int s = 0; s < 8; s++) if (mst[0][s] != 1) fail($sformatf("out of frame, MST of SQ %0d is %0d", s, mst[0][s]));
