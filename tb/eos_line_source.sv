@@ -22,6 +22,8 @@ module eos_line_source #(
   int vc_row [64];
   int vc_column [64];
   int justify [64];
+  int ndf_gap [64];
+  bit ndf_now [64];
 
   function automatic void start_members();
     longint index;
@@ -33,6 +35,8 @@ module eos_line_source #(
       vc_row[t] = int'(index % VC4_BYTES) / VC4_COLUMNS;
       vc_column[t] = int'(index % VC4_BYTES) % VC4_COLUMNS;
       justify[t] = 0;
+      ndf_gap[t] = 0;
+      ndf_now[t] = 0;
     end
   endfunction
 
@@ -57,6 +61,13 @@ module eos_line_source #(
     logic [7:0] value;
     longint position;
     m = LANE * 64 + t;
+
+    // bytes between the old and the new J1 after an NDF
+    if (ndf_gap[t] > 0 && vc_row[t] == 0 && vc_column[t] == 0) begin
+      ndf_gap[t]--;
+      return member_ais[m] ? 8'hFF : 8'h00;
+    end
+
     member_frame[m] = vc_frame[t];
     if (vc_column[t] == 0) begin
       case (vc_row[t])
@@ -94,8 +105,15 @@ module eos_line_source #(
     logic [31:0] h;
     m = LANE * 64 + t;
     if (member_ais[m]) return 16'hFFFF;
-    offset = (VC4_BYTES - (vc_row[t] * VC4_COLUMNS + vc_column[t])) % VC4_BYTES;
-    if (offset % 3 != 0) fail($sformatf("lane %0d slot %0d pointer offset %0d", LANE, t, offset));
+
+    // An NDF moves J1 later by the requested bytes, and the next VC-4 starts there.
+    if (member_ndf[m] != 0) begin
+      ndf_gap[t] = member_ndf[m];
+      ndf_now[t] = 1;
+      member_ndf[m] = 0;
+    end
+    offset = (VC4_BYTES - (vc_row[t] * VC4_COLUMNS + vc_column[t])) % VC4_BYTES + ndf_gap[t];
+    if (offset % 3 != 0 || offset > 3 * 782) fail($sformatf("lane %0d slot %0d pointer offset %0d", LANE, t, offset));
     value = 10'(offset / 3);
     if (justify[t] > 0) value ^= 10'b1010101010;
     if (justify[t] < 0) value ^= 10'b0101010101;
@@ -103,7 +121,7 @@ module eos_line_source #(
       h = mix(m, 32'(frame_count), 5);
       value = 10'd800 + 10'(h[7:0] % 200);
     end
-    return {4'b0110, 2'b10, value};
+    return {ndf_now[t] ? 4'b1001 : 4'b0110, 2'b10, value};
   endfunction
 
   function automatic logic [7:0] line_byte(int r, int c);
@@ -113,6 +131,7 @@ module eos_line_source #(
     logic [15:0] word;
     if (c < SOH_COLUMNS) begin
       if (r == 0) begin
+        if (lane_framing_bad[LANE]) return 8'h00;
         if (c < 192) return 8'hF6;
         if (c < 384) return 8'h28;
         return 8'h00;
@@ -157,6 +176,7 @@ module eos_line_source #(
       for (int t = 0; t < 64; t++) begin
         justify[t] = member_justify[LANE * 64 + t];
         member_justify[LANE * 64 + t] = 0;
+        ndf_now[t] = 0;
         if (member_delay_step[LANE * 64 + t] != 0) change_path(t);
       end
     end

@@ -33,6 +33,8 @@ module eos_mac_model (
   // a lost frame is allowed only right after an uncorrectable header
   function automatic bit may_lose(int group, int seq);
     int slot;
+    slot = seq % RECORDS;
+    if (seq > 0 && record_seq[group][slot] == seq && record_kind[group][slot] == KIND_CHEC_TWO) return 1;
     for (int s = seq - 3; s <= seq; s++) begin
       slot = s % RECORDS;
       if (s > 0 && record_seq[group][slot] == s && record_kind[group][slot] == KIND_HEADER_TWO) return 1;
@@ -98,17 +100,17 @@ module eos_mac_model (
         frames_tolerated[group]++;
         return;
       end
-      fail($sformatf("group %0d delivered a frame of %0d bytes (err %0d) that was never sent, seq field %0d", group, length, error, seq));
+      fail($sformatf("%sgroup %0d delivered a frame of %0d bytes (err %0d) that was never sent, seq field %0d", group_case[group], group, length, error, seq));
       return;
     end
 
-    if (kind == KIND_TYPE) fail($sformatf("group %0d delivered frame %0d of a non-Ethernet type", group, seq));
-    if (kind == KIND_THEC) fail($sformatf("group %0d delivered frame %0d with a wrong tHEC", group, seq));
-    if (error != (kind == KIND_FCS)) fail($sformatf("group %0d frame %0d client_err %0d, expected %0d", group, seq, error, kind == KIND_FCS));
-    if (seq <= last_seq[group]) fail($sformatf("group %0d frame %0d after frame %0d", group, seq, last_seq[group]));
+    if (kind == KIND_TYPE) fail($sformatf("%sgroup %0d delivered frame %0d of a non-Ethernet type", group_case[group], group, seq));
+    if (kind == KIND_THEC) fail($sformatf("%sgroup %0d delivered frame %0d with a wrong tHEC", group_case[group], group, seq));
+    if (error != (kind == KIND_FCS)) fail($sformatf("%sgroup %0d frame %0d client_err %0d, expected %0d", group_case[group], group, seq, error, kind == KIND_FCS));
+    if (seq <= last_seq[group]) fail($sformatf("%sgroup %0d frame %0d after frame %0d", group_case[group], group, seq, last_seq[group]));
     for (int s = last_seq[group] + 1; s < seq; s++)
       if (record_kind[group][s % RECORDS] != KIND_TYPE && record_kind[group][s % RECORDS] != KIND_THEC && !may_lose(group, s)) begin
-        if (!lenient[group]) fail($sformatf("group %0d lost frame %0d", group, s));
+        if (!lenient[group]) fail($sformatf("%sgroup %0d lost frame %0d", group_case[group], group, s));
         frames_lost[group]++;
       end
     began = frame_began(group, slot);
@@ -126,7 +128,7 @@ module eos_mac_model (
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
       if (latency_check && core_cycle - port_quiet_since[group_port[group]] > 4000 && latency > latency_limit)
-        fail($sformatf("group %0d frame %0d left %0d core cycles after its last byte was sent", group, seq, latency));
+        fail($sformatf("%sgroup %0d frame %0d left %0d core cycles after its last byte was sent", group_case[group], group, seq, latency));
     end
   endfunction
 
@@ -142,7 +144,7 @@ module eos_mac_model (
       if (core_cycle - last_word_cycle[group] > word_gap_max[group]) word_gap_max[group] = core_cycle - last_word_cycle[group];
       last_word_cycle[group] = core_cycle;
       if (!group_used[group]) fail($sformatf("word of unprovisioned group %0d", group));
-      else if (group_port[group] != int'(client_port)) fail($sformatf("group %0d word on port %0d, provisioned on %0d", group, client_port, group_port[group]));
+      else if (group_port[group] != int'(client_port)) fail($sformatf("%sgroup %0d word on port %0d, provisioned on %0d", group_case[group], group, client_port, group_port[group]));
       if (!client_eop && client_bytes != 0) fail("client_bytes set on a word that is not the last");
       if (!client_eop && client_err) fail("client_err set on a word that is not the last");
 
@@ -157,7 +159,8 @@ module eos_mac_model (
         count[group] = 0;
       end
       if (!open[group]) begin
-        if (!lenient[group]) fail($sformatf("group %0d word outside a frame", group));
+        if (!lenient[group] || strict_framing[group])
+          fail($sformatf("%sgroup %0d word outside a frame (sop %0d eop %0d err %0d)", group_case[group], group, client_sop, client_eop, client_err));
       end else begin
         for (int i = 0; i < bytes; i++) begin
           if (count[group] < 2048) frame[group][count[group]] = client_data[8 * i +: 8];

@@ -853,7 +853,7 @@ module eos_tb;
     bit done;
     longint limit;
     logic [31:0] data;
-    watchdog_cycles = 18 * frame_cycles();
+    watchdog_cycles = 25 * frame_cycles();
 
     // Group 0 on lane 0, spread over the four slot engines, with its AIS member in the
     // second engine and its LOM members in the third and fourth. Group 1 with its late
@@ -977,6 +977,33 @@ module eos_tb;
     check_group_alarms(3, 32'hF, 32'h0, "healthy group");
     wait_frames(3, 3, 1);
     if (words_seen[1] != 0) fail("group 1 released words");
+
+    // Long frames on groups 2 and 3, then A1 and A2 corrupted on lanes 1 to 3 while lane 0
+    // is already out of frame. A frame left open must end with client_err.
+    group_case[2] = "item 5, frame open when every lane goes out of frame: ";
+    group_case[3] = group_case[2];
+    for (int g = 2; g < 4; g++) begin
+      group_length_min[g] = 1000;
+      group_length_max[g] = 1500;
+      group_idle_max[g] = 0;
+    end
+    wait_frames(3, 2, 1);
+    while (!u_mac.open[3]) wait_cycles(10);
+    for (int l = 1; l < 4; l++) lane_framing_bad[l] = 1;
+    start_fault(2);
+    start_fault(3);
+    limit = core_cycle + 6 * frame_cycles();
+    data = 32'hF;
+    while (data[3:0] != 0 && core_cycle < limit) begin
+      wait_cycles(500);
+      reg_read(16'h0002, data);
+    end
+    if (data[3:0] != 0) fail($sformatf("item 5: lanes still in frame with A1 and A2 corrupted, STATUS %h", data));
+    $display("item 5: every lane out of frame at cycle %0d, group 2 frame open %0d, group 3 frame open %0d",
+             core_cycle, u_mac.open[2], u_mac.open[3]);
+    wait_cycles(20000);
+    for (int g = 2; g < 4; g++)
+      if (u_mac.open[g]) fail($sformatf("item 5: a frame of group %0d still open 20000 cycles after every lane went out of frame", g));
   endtask
 
   // SQ of the member at position p of lane 0 in review case S2. Step s then holds byte lanes

@@ -37,6 +37,9 @@ package eos_tb_pkg;
   localparam int KIND_HEADER_ONE = 3;
   localparam int KIND_HEADER_TWO = 4;
   localparam int KIND_THEC = 5;
+  localparam int KIND_CHEC_TWO = 6;
+  localparam int KIND_IDLE_ERRORED = 7;
+  localparam int KIND_ALIGN = 8;
 
   // lane modes
   localparam int LANE_FRAMED = 0;
@@ -88,6 +91,15 @@ package eos_tb_pkg;
   longint member_position [MEMBERS];
   longint h4_frame [MEMBERS];
   longint h4_cycle [MEMBERS];
+  int member_ndf [MEMBERS];
+  int member_mfi2_step [MEMBERS];
+  longint member_mfi2_from [MEMBERS];
+  bit lane_framing_bad [4];
+
+  // single H4 errors: MFI1 of one member's frame raised by a step
+  int h4_error_member [$];
+  longint h4_error_frame [$];
+  int h4_error_step [$];
 
   // group streams
   bit group_used [GROUP_IDS];
@@ -101,6 +113,10 @@ package eos_tb_pkg;
   logic [42:0] scrambler_history [GROUP_IDS];
   int inject_seq [GROUP_IDS][$];
   int inject_kind [GROUP_IDS][$];
+
+  // name of the case a group's checks belong to, and strict framing while flushed
+  string group_case [GROUP_IDS];
+  bit strict_framing [GROUP_IDS];
 
   // frame records, by seq mod RECORDS
   int record_seq [GROUP_IDS][RECORDS];
@@ -290,6 +306,13 @@ package eos_tb_pkg;
     push_byte(group, out);
   endfunction
 
+  function automatic int injected(int group, int seq);
+    int kind;
+    kind = KIND_GOOD;
+    for (int i = 0; i < inject_seq[group].size(); i++) if (inject_seq[group][i] == seq) kind = inject_kind[group][i];
+    return kind;
+  endfunction
+
   // one GFP unit: idle frames, then one client frame
   function automatic void produce(int group);
     byte unsigned data [MAX_FRAME];
@@ -308,15 +331,23 @@ package eos_tb_pkg;
     h = mix(group + 100, seq, 7);
     length = group_length_min[group] + int'(h[15:0]) % (group_length_max[group] - group_length_min[group] + 1);
     idles = (group_idle_max[group] == 0) ? 0 : int'(h[23:16]) % (group_idle_max[group] + 1);
-    kind = KIND_GOOD;
-    for (int i = 0; i < inject_seq[group].size(); i++) if (inject_seq[group][i] == seq) kind = inject_kind[group][i];
+    kind = injected(group, seq);
+    if (injected(group, seq - 1) == KIND_CHEC_TWO) idles = 1;
+    if (kind == KIND_IDLE_ERRORED) idles = 2;
+
+    // a frame that puts the next unit's first byte at a given offset modulo 8
+    if (kind >= KIND_ALIGN) begin
+      length += (kind - KIND_ALIGN - int'((produced[group] + 4 * idles + 8 + length) % 8) + 8) % 8;
+      if (length > group_length_max[group]) length -= 8;
+      kind = KIND_GOOD;
+    end
 
     // idle frames
     for (int i = 0; i < idles; i++) begin
       push_byte(group, 8'hB6);
       push_byte(group, 8'hAB);
-      push_byte(group, 8'h31);
-      push_byte(group, 8'hE0);
+      push_byte(group, (kind == KIND_IDLE_ERRORED && i == 0) ? 8'h33 : 8'h31);
+      push_byte(group, (kind == KIND_IDLE_ERRORED && i == 0) ? 8'hE1 : 8'hE0);
     end
 
     // core header
@@ -331,6 +362,7 @@ package eos_tb_pkg;
     header = {pli, chec} ^ 32'hB6AB31E0;
     if (kind == KIND_HEADER_ONE) header[h[28:24]] ^= 1'b1;
     if (kind == KIND_HEADER_TWO) header = header ^ 32'h00100200;
+    if (kind == KIND_CHEC_TWO) header = header ^ 32'h00000201;
     push_byte(group, header[31:24]);
     push_byte(group, header[23:16]);
     push_byte(group, header[15:8]);
@@ -376,6 +408,7 @@ package eos_tb_pkg;
     logic [7:0] mfi2;
     logic [7:0] sq;
     mfi2 = 8'(frame >> 4);
+    if (frame >= member_mfi2_from[member]) mfi2 += 8'(member_mfi2_step[member]);
     sq = sq_at(member, frame);
     case (frame & 15)
       0: return mfi2[7:4];
@@ -406,6 +439,8 @@ package eos_tb_pkg;
       h = mix(member, 32'(frame), 99);
       mfi1 = mfi1 ^ (h[3:0] | 4'h1);
     end
+    for (int i = 0; i < h4_error_member.size(); i++)
+      if (h4_error_member[i] == member && h4_error_frame[i] == frame) mfi1 += 4'(h4_error_step[i]);
     return {upper, mfi1};
   endfunction
 
@@ -485,6 +520,7 @@ package eos_tb_pkg;
       lane_shift[l] = 0;
       lane_hint[l] = HINT_FRAME;
       lane_hint_word[l] = 0;
+      lane_framing_bad[l] = 0;
     end
     for (int m = 0; m < MEMBERS; m++) begin
       member_used[m] = 0;
@@ -502,6 +538,9 @@ package eos_tb_pkg;
       member_lom_last[m] = -2;
       h4_frame[m] = -1;
       h4_cycle[m] = 0;
+      member_ndf[m] = 0;
+      member_mfi2_step[m] = 0;
+      member_mfi2_from[m] = 64'h7FFFFFFFFFFFFFFF;
       member_crc_bad[m] = 0;
       member_justify[m] = 0;
       member_delay_step[m] = 0;
@@ -530,6 +569,8 @@ package eos_tb_pkg;
       rsack[g] = -1;
       group_enabled[g] = 0;
       rsack_toggles[g] = 0;
+      group_case[g] = "";
+      strict_framing[g] = 0;
       for (int s = 0; s < 256; s++) begin
         mst[g][s] = -1;
         mst_cycle[g][s] = 0;
