@@ -756,13 +756,20 @@ module eos_tb;
     logic [31:0] frames_register;
     groups = (GROUPS < 8) ? GROUPS : 8;
     watchdog_cycles = 9 * frame_cycles();
+
+    // With four groups the run goes on through the MFI wrap at line frame 4096, and the
+    // source starts 21 frames before it, the latest start that finds multiframe first.
+    if (groups == 4) begin
+      start_frame = 4075;
+      watchdog_cycles = 30 * frame_cycles();
+    end
     for (int p = 0; p < 4; p++) sharing[p] = 0;
     for (int g = 0; g < groups; g++) begin
       lane = g % 4;
       base = (g < 4) ? 0 : 16;
       count = (g == groups - 1) ? 3 : 7;
       for (int s = 0; s < count; s++)
-        add_member(lane, group_slot(g, base + s), g, base + s, s, 3 * ((s * 5 + g) % 7), CTRL_FIXED);
+        add_member(lane, group_slot(g, base + s), g, base + s, (g == 1) ? 32 + s : s, 3 * ((s * 5 + g) % 7), CTRL_FIXED);
       add_group(g, g / 2, 0, 64, 300, 3);
       sharing[g / 2]++;
     end
@@ -825,6 +832,158 @@ module eos_tb;
       $display("port %0d: %0d words of one group between two words of another group's open frame", p, interleaves[p]);
       if (sharing[p] > 1 && interleaves[p] == 0) fail($sformatf("the frames of two groups never interleaved on port %0d", p));
     end
+    if (groups == 4) groups_wrap_cases();
+  endtask
+
+  // a member in NORM, in multiframe and not failed, with the MFI the source sent
+  task automatic check_member_mfi(int member, string what);
+    logic [31:0] data;
+    logic [11:0] mfi;
+    reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
+    mfi = 12'(h4_frame[member]);
+    if (data[2:0] != 3'd0 || data[27])
+      fail($sformatf("%s: MEMBER_STATUS of lane %0d member %0d reads %h", what, member / 64, member % 64, data));
+    else if (data[14:3] != mfi && data[14:3] != mfi - 12'd1)
+      fail($sformatf("%s: lane %0d member %0d reads MFI %0d, the source sent %0d", what, member / 64, member % 64, data[14:3], mfi));
+  endtask
+
+  // until the member shows LOM, or the source has sent the H4 byte of the given frame
+  task automatic wait_lom(int member, longint frame, string what);
+    logic [31:0] data;
+    data = 0;
+    while (!data[2] && h4_frame[member] < frame) begin
+      wait_cycles(2000);
+      reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
+    end
+    if (!data[2]) fail($sformatf("%s: lane %0d member %0d not in LOM at frame %0d, MEMBER_STATUS %h", what, member / 64, member % 64, frame, data));
+  endtask
+
+  // Cases of the groups run from line frame 4085 on, while the MFI wraps from 4095 to 0 at
+  // line frame 4096. Group 0 gets uncorrectable core headers and then an NDF, group 1 FCS
+  // errors and then errored H4 bytes, and a member of group 3 is moved to group 12. Group
+  // 2 is left alone and must cross the wrap with no alarm and no damaged frame.
+  task automatic groups_wrap_cases();
+    int base [2];
+    int lost;
+    int good_before;
+    int fcs_seen_before;
+    int ndf_member;
+    int lom_member;
+    int mfi2_member;
+    int single_member;
+    int moved;
+    longint frame;
+    longint lom_frame;
+    longint multiframe;
+    logic [31:0] frames_before;
+    logic [31:0] fcs_before;
+    logic [31:0] frames_after;
+    logic [31:0] fcs_after;
+    logic [31:0] value;
+    logic [31:0] data;
+    $display("wrap cases from line frame %0d at cycle %0d", u_source0.frame_count, core_cycle);
+
+    // FCS errors on 30 frames of group 1, counted by GROUP_FCS_ERRORS only
+    group_case[1] = "item 9, GROUP_FRAMES with bad FCS: ";
+    reg_read(16'h0041, frames_before);
+    reg_read(16'h0051, fcs_before);
+    good_before = frames_good[1];
+    fcs_seen_before = frames_fcs[1];
+    base[1] = next_seq[1];
+    for (int i = 0; i < 30; i++) inject(1, base[1] + 2 + i, KIND_FCS);
+
+    // Group 0: a data frame with two cHEC errors and one idle frame after it, then at each
+    // of the eight byte offsets an idle frame with two cHEC errors followed by a good one.
+    // The frame after each bad header must be delivered.
+    group_case[0] = "item 4, GFP frame after an uncorrectable core header: ";
+    lost = frames_lost[0];
+    base[0] = next_seq[0];
+    inject(0, base[0] + 2, KIND_CHEC_TWO);
+    for (int k = 0; k < 8; k++) begin
+      inject(0, base[0] + 6 + 4 * k, KIND_ALIGN + k);
+      inject(0, base[0] + 7 + 4 * k, KIND_IDLE_ERRORED);
+    end
+    while (last_seq[0] < base[0] + 40 || last_seq[1] < base[1] + 40) wait_cycles(1000);
+    if (frames_lost[0] != lost)
+      fail($sformatf("item 4: group 0 lost %0d frames that followed an uncorrectable core header and an idle frame", frames_lost[0] - lost));
+    reg_read(16'h0041, frames_after);
+    reg_read(16'h0051, fcs_after);
+    $display("item 9: GROUP_FRAMES of group 1 went up by %0d and GROUP_FCS_ERRORS by %0d, the MAC received %0d good frames and %0d with client_err",
+             frames_after - frames_before, fcs_after - fcs_before, frames_good[1] - good_before, frames_fcs[1] - fcs_seen_before);
+    if (frames_fcs[1] - fcs_seen_before != 30) fail($sformatf("item 9: the MAC received %0d frames of group 1 with client_err, 30 were sent", frames_fcs[1] - fcs_seen_before));
+    if (fcs_after - fcs_before != 30) fail($sformatf("item 9: GROUP_FCS_ERRORS of group 1 went up by %0d, 30 frames had a bad FCS", fcs_after - fcs_before));
+    if (int'(frames_after - frames_before) > frames_good[1] - good_before + 8 || int'(frames_after - frames_before) < frames_good[1] - good_before - 8)
+      fail($sformatf("item 9: GROUP_FRAMES of group 1 went up by %0d while the MAC received %0d frames without client_err (and 30 with a bad FCS)",
+                     frames_after - frames_before, frames_good[1] - good_before));
+    group_case[0] = "";
+    group_case[1] = "";
+
+    // an NDF that moves J1 of a member of group 0 by 30 bytes
+    group_case[0] = "item 1, NDF moving J1 later: ";
+    ndf_member = group_slot(0, 2);
+    member_ndf[ndf_member] = 30;
+    while (member_ndf[ndf_member] != 0) wait_cycles(100);
+    frame = h4_frame[ndf_member];
+    $display("item 1: NDF sent on lane 0 member %0d near frame %0d", ndf_member, frame);
+
+    // Group 1: MFI1 5 and 9 too high in two consecutive frames on one member, MFI2 one too
+    // high from the next multiframe on another, and on a third MFI1 too high only at MFI1 = 0
+    // and MFI1 = 2 of that multiframe. Its SQ of 0x23 differs from MFI2 in the high nibble.
+    group_case[1] = "item 2, H4 decode: ";
+    start_fault(1);
+    lom_member = 64 + aug_slot(1);
+    mfi2_member = 64 + aug_slot(2);
+    single_member = 64 + aug_slot(3);
+    lom_frame = h4_frame[lom_member] + 2;
+    h4_error_member.push_back(lom_member);
+    h4_error_frame.push_back(lom_frame);
+    h4_error_step.push_back(5);
+    h4_error_member.push_back(lom_member);
+    h4_error_frame.push_back(lom_frame + 1);
+    h4_error_step.push_back(9);
+    multiframe = (h4_frame[single_member] / 16 + 1) * 16;
+    if (h4_frame[single_member] % 16 > 13) multiframe += 16;
+    member_mfi2_from[mfi2_member] = multiframe;
+    member_mfi2_step[mfi2_member] = 1;
+    h4_error_member.push_back(single_member);
+    h4_error_frame.push_back(multiframe);
+    h4_error_step.push_back(3);
+    h4_error_member.push_back(single_member);
+    h4_error_frame.push_back(multiframe + 2);
+    h4_error_step.push_back(3);
+
+    // A member of group 3 moved to group 12 is no longer enabled.
+    group_case[3] = "item 7, MEMBER_CONFIG with group 12: ";
+    start_fault(3);
+    moved = 3 * 64 + aug_slot(2);
+    value = {13'h0, 8'd2, 6'd2, 4'd12, 1'b1};
+    reg_write(lane_address(3, aug_slot(2)), value);
+    expect_register(lane_address(3, aug_slot(2)), 32'hFFFFFFFF, value, "item 7: MEMBER_CONFIG written with group 12");
+    wait_mst(3, 2, 1, 1, "item 7: member moved to group 12");
+    check_active(3, 2, "item 7: group 3 after a member moved to group 12");
+
+    wait_lom(lom_member, lom_frame + 3, "item 2: MFI1 wrong in two consecutive frames");
+    while (h4_frame[ndf_member] < frame + 4) wait_cycles(1000);
+    check_member_mfi(ndf_member, "item 1: member four frames after an NDF moved its J1 30 bytes later");
+    if (mst[0][2] != 0) fail("item 1: member reported FAIL after an NDF");
+
+    // group 2 and group 0 across the wrap
+    group_case[2] = "item 3, MFI wrap: ";
+    wait_source_frame(2 * 64 + aug_slot(0), 4098);
+    check_group_alarms(2, 32'h3, 32'h0, "item 3: group 2 across the MFI wrap");
+    check_group_alarms(0, 32'h3, 32'h0, "item 3 (or item 1): group 0 across the MFI wrap");
+    check_member_status('h4, "item 3: lane 2 after the MFI wrap");
+    wait_frames(2, 3, 1);
+
+    wait_lom(mfi2_member, multiframe + 3, "item 2: MFI2 one higher than the previous value plus one");
+    data = 0;
+    while (h4_frame[single_member] < multiframe + 4 && !data[2]) begin
+      wait_cycles(2000);
+      reg_read(lane_address(1, 16'h040 + single_member % 64), data);
+    end
+    if (data[2]) fail($sformatf("item 2: single errored H4 bytes put the member in LOM, MEMBER_STATUS %h", data));
+    check_member_mfi(single_member, "item 2: member after single errored H4 bytes at MFI1 = 0 and 2");
+    for (int g = 0; g < 4; g++) group_case[g] = "";
   endtask
 
   // Group 1 has one member 1,128 VC-4 bytes late (about 1,124 positions), beside a member
