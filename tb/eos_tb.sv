@@ -1815,12 +1815,13 @@ module eos_tb;
   task automatic test_resets();
     int previous [GROUP_IDS];
     int waited;
+    int flushes;
     logic [31:0] data;
     logic [31:0] lane_status;
     longint limit;
     longint released;
     longint in_frame_cycle;
-    watchdog_cycles = 12 * frame_cycles();
+    watchdog_cycles = 20 * frame_cycles();
     for (int g = 0; g < 3; g++) begin
       for (int s = 0; s < 8; s++) add_member(g, aug_slot(s), g, s, s, 3 * s, CTRL_FIXED);
       add_group(g, g, 0, 64, 512, 1);
@@ -1829,6 +1830,34 @@ module eos_tb;
     provision();
     wait_flowing('h7, 2);
     wait_cycles(3000);
+
+    // Group 0 flushed 250 times with short frames back to back, enabled again 1,100 to
+    // 1,300 cycles later. Frames can be cut, but every word must belong to a frame.
+    group_case[0] = "item 6, flush outside a frame: ";
+    group_length_min[0] = 60;
+    group_length_max[0] = 68;
+    group_idle_max[0] = 0;
+    wait_frames(0, 20, 1);
+    start_fault(0);
+    strict_framing[0] = 1;
+    flushes = 0;
+    while (flushes < 250 && errors == 0) begin
+      logic [31:0] h;
+      h = mix(flushes, 20, 6);
+      wait_cycles(400 + int'(h[15:0]) % 1001);
+      reg_write(16'h0010, 32'h0);
+      flushes++;
+      wait_cycles(1100 + int'(h[31:16]) % 201);
+      reg_write(16'h0010, 32'h1);
+    end
+    $display("item 6: %0d flushes of group 0 by cycle %0d", flushes, core_cycle);
+    strict_framing[0] = 0;
+    group_length_min[0] = 64;
+    group_length_max[0] = 512;
+    group_idle_max[0] = 1;
+    end_fault(0);
+    wait_recovered(0, 1);
+    group_case[0] = "";
 
     // rx reset of lane 0
     start_fault(0);
