@@ -835,16 +835,20 @@ module eos_tb;
     if (groups == 4) groups_wrap_cases();
   endtask
 
-  // a member in NORM, in multiframe and not failed, with the MFI the source sent
+  // A member in NORM, in multiframe and not failed, with the MFI of the last H4 byte that
+  // the source sent or of the one before, or the MFI of the VC-4 it is sending, which the
+  // lane takes at J1, five rows ahead of the H4 byte.
   task automatic check_member_mfi(int member, string what);
     logic [31:0] data;
     logic [11:0] mfi;
+    logic [11:0] sending;
     reg_read(lane_address(member / 64, 16'h040 + member % 64), data);
     mfi = 12'(h4_frame[member]);
+    sending = 12'(member_frame[member]);
     if (data[2:0] != 3'd0 || data[27])
       fail($sformatf("%s: MEMBER_STATUS of lane %0d member %0d reads %h", what, member / 64, member % 64, data));
-    else if (data[14:3] != mfi && data[14:3] != mfi - 12'd1)
-      fail($sformatf("%s: lane %0d member %0d reads MFI %0d, the source sent %0d", what, member / 64, member % 64, data[14:3], mfi));
+    else if (data[14:3] != mfi && data[14:3] != mfi - 12'd1 && data[14:3] != sending)
+      fail($sformatf("%s: lane %0d member %0d reads MFI %0d, the source sent %0d in its last H4 byte", what, member / 64, member % 64, data[14:3], mfi));
   endtask
 
   // until the member shows LOM, or the source has sent the H4 byte of the given frame
@@ -972,7 +976,7 @@ module eos_tb;
     wait_source_frame(2 * 64 + aug_slot(0), 4098);
     check_group_alarms(2, 32'h3, 32'h0, "item 3: group 2 across the MFI wrap");
     check_group_alarms(0, 32'h3, 32'h0, "item 3 (or item 1): group 0 across the MFI wrap");
-    check_member_status('h4, "item 3: lane 2 after the MFI wrap");
+    for (int s = 0; s < 7; s++) check_member_mfi(2 * 64 + group_slot(2, s), "item 3: lane 2 after the MFI wrap");
     wait_frames(2, 3, 1);
 
     wait_lom(mfi2_member, multiframe + 3, "item 2: MFI2 one higher than the previous value plus one");
