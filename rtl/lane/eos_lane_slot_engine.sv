@@ -147,6 +147,7 @@ module eos_lane_slot_engine #(
   logic [8:0]  second_column_next;
   logic [11:0] second_mfi_next;
   logic        second_mfi1_match;
+  logic        second_mfi2_wrong;
   logic [7:0]  second_crc;
   logic [9:0]  second_active_up;
   logic [9:0]  second_active_down;
@@ -304,6 +305,7 @@ module eos_lane_slot_engine #(
       second_column_next <= '0;
       second_mfi_next <= '0;
       second_mfi1_match <= 1'b0;
+      second_mfi2_wrong <= 1'b0;
       second_crc <= '0;
       second_active_up <= '0;
       second_active_down <= '0;
@@ -318,7 +320,11 @@ module eos_lane_slot_engine #(
         second_equal_active <= pointer_value == pointer.active;
         second_equal_candidate <= pointer_value == pointer.candidate;
         second_hit <= first_area == three_pointer;
-        if (container.vc_column == LAST_VC_COLUMN) begin
+        // past the last byte the count waits for the next J1
+        if (container.vc_row == WRAP_ROW) begin
+          second_row_next <= WRAP_ROW;
+          second_column_next <= '0;
+        end else if (container.vc_column == LAST_VC_COLUMN) begin
           second_row_next <= container.vc_row + 4'd1;
           second_column_next <= '0;
         end else begin
@@ -327,6 +333,8 @@ module eos_lane_slot_engine #(
         end
         second_mfi_next <= container.mfi + 12'd1;
         second_mfi1_match <= first_data[3:0] == container.mfi[3:0];
+        second_mfi2_wrong <= first_data[3:1] == 3'd0
+                             && first_data[7:4] != (first_data[0] ? container.mfi[7:4] : container.mfi[11:8]);
         second_crc <= crc_nibble(first_data[3:0] == 4'd8 ? 8'd0 : container.crc, first_data[7:4]);
         second_active_up <= pointer.active == LAST_POINTER ? 10'd0 : pointer.active + 10'd1;
         second_active_down <= pointer.active == 10'd0 ? LAST_POINTER : pointer.active - 10'd1;
@@ -433,7 +441,7 @@ module eos_lane_slot_engine #(
     hit_now = data_byte && second_hit;
     aligned_data = norm && (container.aligned || hit_now);
     aligned_now = first_h2 ? state_new == NORM && container.aligned : aligned_data;
-    vc_start = data_byte && aligned_data && (hit_now || container.vc_row == WRAP_ROW);
+    vc_start = hit_now;
     row_this = vc_start ? 4'd0 : container.vc_row;
     column_this = vc_start ? 9'd0 : container.vc_column;
     mfi_this = vc_start ? second_mfi_next : container.mfi;
@@ -463,24 +471,24 @@ module eos_lane_slot_engine #(
       container_write.mfi2_seen = 1'b0;
       container_write.packet_open = 1'b0;
     end else if (h4) begin
-      if (mfi1 == 4'd0 || mfi1 == 4'd14) begin
+      if (expected && (mfi1 == 4'd0 || mfi1 == 4'd14)) begin
         container_write.nibble = upper;
       end
+
       if (!first_lom) begin
-        if (expected) begin
+        // in multiframe the count runs on and H4 is only checked
+        if (expected && !second_mfi2_wrong) begin
           container_write.mf_count = '0;
-          if (mfi1 == 4'd1) begin
-            container_write.mfi = {container.nibble, upper, mfi1};
-          end
-        end else if (container.mf_count == 2'd2) begin
+        end else if (expected || container.mf_count == 2'd1) begin
           lom_new = 1'b1;
           container_write.mf_count = '0;
           container_write.mfi2_seen = 1'b0;
           container_write.mfi[3:0] = mfi1;
         end else begin
-          container_write.mf_count = container.mf_count + 2'd1;
+          container_write.mf_count = 2'd1;
         end
       end else if (expected) begin
+        // hunt, MFI2 taken at MFI1 = 1 after a checked MFI1 = 0
         if (container.mf_count != 2'd2) begin
           container_write.mf_count = container.mf_count + 2'd1;
         end
@@ -542,9 +550,15 @@ module eos_lane_slot_engine #(
         third_fail <= state_new != NORM || lom_new;
         third_data <= first_data;
         third_slot <= first_slot;
-        third_row <= container_write.vc_row;
+        // the position after the last byte is the next VC-4's first, 0 after MFI 4095
+        if (container_write.vc_row == WRAP_ROW) begin
+          third_row <= '0;
+          third_mfi <= second_mfi_next;
+        end else begin
+          third_row <= container_write.vc_row;
+          third_mfi <= container_write.mfi;
+        end
         third_column <= container_write.vc_column;
-        third_mfi <= container_write.mfi;
       end
     end
   end
