@@ -190,6 +190,7 @@ module eos_lane_registers
       cfg_rdata <= '0;
     end else begin
       cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
       if (request && !write && status_page) begin
         status_request <= 1'b1;
         status_member <= member;

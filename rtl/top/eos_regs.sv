@@ -265,6 +265,7 @@ module eos_regs
     end else begin
       cfg_req <= '0;
       reg_ack <= 1'b0;
+      reg_rdata <= '0;
       lcas_refresh <= 1'b0;
       member_config_valid <= 1'b0;
 
