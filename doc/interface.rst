@@ -225,7 +225,8 @@ flow control. An update is sent:
 An update carries the member's current MST and its group's current RS-Ack.
 ``lcas_sq`` is the member's received SQ in an LCAS group and its expected SQ
 in a fixed group. MST is FAIL for a member that is failed, not provisioned or
-in a disabled group. In an LCAS group it is also FAIL from provisioning until
+in a disabled group. A member written with a group from ``GROUPS`` up reports
+its MST FAIL for the group that it leaves, with its SQ in that group. In an LCAS group it is also FAIL from provisioning until
 the member's first good control packet other than IDLE, and again after a
 good IDLE packet, so that MST turns OK only after an ADD has arrived. MST is
 OK otherwise. A member whose sink state is OK reports OK as soon as it

@@ -42,6 +42,7 @@ module eos_lane_registers
   logic        write;
   logic [9:0]  address;
   logic [18:0] write_data;
+  logic [63:0] enable_table;
   logic [3:0]  group_table [64];
   logic [5:0]  position_table [64];
   logic [7:0]  expected_sq [64];
@@ -80,12 +81,12 @@ module eos_lane_registers
   assign status_page = address[9:6] == PAGE_STATUS;
   assign member = address[5:0];
 
-  // member configuration, groups beyond GROUPS are refused
+  // member configuration
   // Only a register write changes these 1,216 flops, so they take a clock
   // gate of their own on the ungated branch. Like every gate, it is open
   // while reset is asserted and for four cycles after, and in shift mode.
   // The idle power check found them the largest clocked load in idle.
-  assign config_write = request && write && config_page && 5'(write_data[4:1]) < 5'(GROUPS);
+  assign config_write = request && write && config_page;
 
   eos_lane_gate_control u_config_gate_control (
     .clock(clock),
@@ -103,14 +104,14 @@ module eos_lane_registers
 
   always_ff @(posedge config_clock) begin
     if (!reset_n) begin
-      member_enable <= '0;
+      enable_table <= '0;
       for (int m = 0; m < 64; m++) begin
         group_table[m] <= '0;
         position_table[m] <= '0;
         expected_sq[m] <= '0;
       end
     end else if (config_write) begin
-      member_enable[member] <= write_data[0];
+      enable_table[member] <= write_data[0];
       group_table[member] <= write_data[4:1];
       position_table[member] <= write_data[10:5];
       expected_sq[member] <= write_data[18:11];
@@ -119,9 +120,11 @@ module eos_lane_registers
 
   // Tables rather than part-selects at a variable offset. Yosys writes
   // those as selects from a negative base, and the bench failed on that
-  // copy in the mutant flow's simulation.
+  // copy in the mutant flow's simulation. A member of a group from GROUPS up
+  // counts as not enabled.
   always_comb begin
     for (int m = 0; m < 64; m++) begin
+      member_enable[m] = enable_table[m] && 5'(group_table[m]) < 5'(GROUPS);
       member_group[4 * m +: 4] = group_table[m];
       member_position[6 * m +: 6] = position_table[m];
     end
@@ -165,7 +168,7 @@ module eos_lane_registers
   always_comb begin
     read_value = '0;
     if (config_page) begin
-      read_value[0] = member_enable[member];
+      read_value[0] = enable_table[member];
       read_value[4:1] = group_table[member];
       read_value[10:5] = position_table[member];
       read_value[18:11] = expected_sq[member];

@@ -513,8 +513,21 @@ module eos_lcas_sink
   logic               change_lcas;
   logic [23:0]        change_position;
   logic [3:0]         update_group;
+  logic               update_old;
 
-  assign update_group = (update_job.kind == JOB_RSACK) ? update_job.argument[3:0] : new_word.group;
+  // a member moved to a group from GROUPS up is no longer enabled, so its MST
+  // FAIL is reported in the group that it leaves, under its old SQ
+  assign update_old = update_job.kind == JOB_CONFIG && 32'(new_word.group) >= GROUPS;
+
+  always_comb begin
+    if (update_job.kind == JOB_RSACK) begin
+      update_group = update_job.argument[3:0];
+    end else if (update_old) begin
+      update_group = old_word.group;
+    end else begin
+      update_group = new_word.group;
+    end
+  end
 
   assign member_change = write_job && (write_old_active != write_new_active || (write_new_active && write_order_differs));
 
@@ -590,7 +603,7 @@ module eos_lcas_sink
           lcas_sq <= 8'd0;
           lcas_mst <= 1'b1;
         end else begin
-          lcas_sq <= new_key;
+          lcas_sq <= update_old ? old_key : new_key;
           lcas_mst <= new_word.mst;
         end
         lcas_rsack <= 32'(update_group) < GROUPS && rsack[update_group[SLOT_BITS-1:0]];

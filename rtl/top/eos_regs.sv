@@ -95,8 +95,7 @@ module eos_regs
 
   assign lane_window = request_address[15:12] == 4'h1;
   assign lane_index = request_address[11:10];
-  // the lane refuses a member in a group beyond GROUPS, so such a write is not snooped
-  assign member_config_write = request_write && request_address[9:6] == 4'h0 && 32'(request_data[4:1]) < GROUPS;
+  assign member_config_write = request_write && request_address[9:6] == 4'h0;
   assign top_page = request_address[15:8] == 8'h00;
   assign region = request_address[7:4];
   assign group_index = request_address[3:0];
@@ -229,14 +228,17 @@ module eos_regs
     end
   end
 
-  // position masks of the snooped write
+  // position masks of the snooped write, where a member of a group from
+  // GROUPS up counts as not enabled
   logic                old_enable;
   logic [5:0]          old_position;
+  logic                new_enable;
   logic [MEMBERS-1:0]  position_clear;
   logic [MEMBERS-1:0]  position_set;
 
+  assign new_enable = request_data[0] && 32'(request_data[4:1]) < GROUPS;
   assign position_clear = old_enable ? (MEMBERS'(1) << old_position) : '0;
-  assign position_set = request_data[0] ? (MEMBERS'(1) << request_data[10:5]) : '0;
+  assign position_set = new_enable ? (MEMBERS'(1) << request_data[10:5]) : '0;
 
   // access sequencer
   port_state_t state;
@@ -294,7 +296,7 @@ module eos_regs
 
         PORT_SNOOP: begin
           if (cfg_ack[lane_select]) begin
-            old_enable <= lane_read_data[0];
+            old_enable <= lane_read_data[0] && 32'(lane_read_data[4:1]) < GROUPS;
             old_position <= lane_read_data[10:5];
             cfg_req[lane_select] <= 1'b1;
             cfg_we <= 1'b1;
@@ -311,7 +313,7 @@ module eos_regs
             if (member_config_write) begin
               member_config_valid <= 1'b1;
               member_config_index <= {lane_select, request_address[5:0]};
-              member_config_value <= request_data[18:0];
+              member_config_value <= {request_data[18:1], new_enable};
               position_used[lane_select] <= (position_used[lane_select] & ~position_clear) | position_set;
             end
           end
