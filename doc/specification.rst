@@ -955,6 +955,10 @@ reaches the slot engines.
 
 A top branch closes only when no lane is in frame and the logic behind it has
 drained: no valid word in its pipelines, the FIFOs empty and no frame open.
+The read branch also stays open while the LCAS sink has a member change,
+rebuild or switch under way, and while any group of the read controller holds
+members, a switch, a flush or a step, so that the flush of a group whose lanes
+have all gone out of frame reaches GFP.
 A frame left open when the lanes go out of frame is closed by the flush of its
 group, with an end word marked as an error, before the gates close. The gates
 sit at equal depth on all branches near the root, so that the tree still meets

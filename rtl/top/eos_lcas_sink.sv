@@ -1104,6 +1104,8 @@ module eos_lcas_sink
     end
   end
 
-  assign busy = rebuild_state != REBUILD_IDLE || pending != '0;
+  // busy until the table in use matches the member states and the last
+  // switch has left
+  assign busy = !quiet || sw_valid;
 
 endmodule

@@ -168,6 +168,7 @@ module eos_top
   logic       read_path_idle;
   logic       gfp_path_idle;
   logic       lcas_busy;
+  logic       read_busy;
   logic       read_gate_enable;
   logic       gfp_gate_enable;
 
@@ -419,7 +420,8 @@ module eos_top
     .group_released(group_released),
     .group_loa(group_loa),
     .loa_event(loa_event),
-    .overrun_event(overrun_event)
+    .overrun_event(overrun_event),
+    .busy(read_busy)
   );
 
   eos_pointer_ram u_pointer_ram (
@@ -431,22 +433,22 @@ module eos_top
     .read_data(pointer_read_data)
   );
 
-  // the read path has no drained flag of its own, so it is taken as drained when
-  // no payload word, step or flush has been seen for 64 cycles, longer than the
-  // writers take to force out their last line (FORCE_AGE + 10)
+  // The read path is drained when the read controller is not busy and no
+  // payload word, figure, step or flush has been seen for 64 cycles, longer
+  // than the writers take to force out their last line (FORCE_AGE + 10).
   logic [5:0] read_drain_count;
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       read_drain_count <= '1;
-    end else if (pw_valid != '0 || rd_valid || group_flush_valid) begin
+    end else if (pw_valid != '0 || gp_valid != '0 || rd_valid || group_flush_valid) begin
       read_drain_count <= '1;
     end else if (read_drain_count != 6'd0) begin
       read_drain_count <= read_drain_count - 6'd1;
     end
   end
 
-  assign read_path_idle = read_drain_count == 6'd0;
+  assign read_path_idle = read_drain_count == 6'd0 && !read_busy;
 
   // gfp and packet fifo
   logic [1:0]  gf_valid;

@@ -54,7 +54,10 @@ module eos_read_ctrl
   output logic [GROUPS-1:0] group_released,
   output logic [GROUPS-1:0] group_loa,
   output logic [GROUPS-1:0] loa_event,
-  output logic [GROUPS-1:0] overrun_event
+  output logic [GROUPS-1:0] overrun_event,
+
+  // clock gating
+  output logic busy
 );
 
   localparam int GROUP_INDEX = $clog2(GROUPS);
@@ -177,6 +180,7 @@ module eos_read_ctrl
   logic [GROUPS-1:0] advance_all;
   logic [GROUPS-1:0] flush_pending;
   logic [GROUPS-1:0] eligible;
+  logic [GROUPS-1:0] group_busy;
 
   // alignment check, one group per cycle in three stages
   logic [GROUP_INDEX-1:0] check_group;
@@ -670,6 +674,7 @@ module eos_read_ctrl
     assign read_position[POSITION_BITS*g +: POSITION_BITS] = position;
     assign group_released[g] = state == STATE_RUN;
     assign group_loa[g] = state == STATE_ALIGN;
+    assign group_busy[g] = state != STATE_IDLE || member_count != '0 || switch_valid;
   end
 
   // table read in flight
@@ -1034,6 +1039,11 @@ module eos_read_ctrl
       end
     end
   end
+
+  // Busy while a group holds members or a switch, or a flush or step is on
+  // its way to GFP. The root gate stays open until then, because a flush
+  // held in the ring would leave the group's frame open at GFP.
+  assign busy = group_busy != '0 || flush_pending != '0 || transfer_valid || ring_count != '0;
 
   // output to GFP
   always_ff @(posedge clock) begin
