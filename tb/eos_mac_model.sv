@@ -81,6 +81,8 @@ module eos_mac_model (
     bit match;
     int done;
     longint began;
+    real x;
+    real y;
     length = count[group];
     seq = -1;
     if (length >= 19 && frame[group][14] == 8'(group))
@@ -116,7 +118,23 @@ module eos_mac_model (
     last_seq[group] = seq;
     if (kind == KIND_FCS) frames_fcs[group]++;
     else frames_good[group]++;
-    if (measure && (measure_group < 0 || measure_group == group)) measure_bytes += 8 + 4 * record_idles[group][slot];
+    if (measure && (measure_group < 0 || measure_group == group)) begin
+      measure_bytes += 8 + 4 * record_idles[group][slot];
+
+      // stream position just past the frame, against the cycle
+      if (drain_frames[group] == 0) begin
+        drain_first_cycle[group] = core_cycle;
+        drain_first_end[group] = record_start[group][slot] + 8 + length;
+      end
+      x = real'(core_cycle - drain_first_cycle[group]);
+      y = real'(record_start[group][slot] + 8 + length - drain_first_end[group]);
+      drain_frames[group]++;
+      drain_sums[group][0] += x;
+      drain_sums[group][1] += y;
+      drain_sums[group][2] += x * x;
+      drain_sums[group][3] += x * y;
+      drain_sums[group][4] = x;
+    end
 
     // line to client latency of the frame's last byte
     done = completion_cycle(group, slot);

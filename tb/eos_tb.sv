@@ -453,25 +453,57 @@ module eos_tb;
     expect_register(16'h0030 + 16'(group), mask, value, what);
   endtask
 
-  // drain measurement: hold every port, then release and measure
+  // Drain of the read path. While the ports are held, the groups send long runs of idle
+  // frames, so that once released the MAC takes about two words in three and the packet
+  // FIFOs empty in about 2,500 cycles while the banks are still backlogged. The rate comes
+  // from the stream positions of the frame ends in the window, since client bytes would
+  // also count the words that the FIFOs held at the release. Each group's rate is the
+  // least-squares slope of its frame ends, because a group is read in steps some cycles
+  // apart and a single frame end can be late by as many.
   task automatic measure_drain(int hold, int window, string figure, int release_mode);
+    int idle_max [GROUP_IDS];
     real start_ns;
     real rate;
+    real slope;
+    real n;
+    for (int g = 0; g < GROUP_IDS; g++) begin
+      idle_max[g] = group_idle_max[g];
+      if (group_used[g]) group_idle_max[g] = 200;
+    end
     for (int p = 0; p < 4; p++) ready_mode[p] = 1;
     wait_cycles(hold);
     for (int p = 0; p < 4; p++) ready_mode[p] = release_mode;
-    wait_cycles(300);
+    wait_cycles(2500);
     start_ns = $realtime;
+    for (int g = 0; g < GROUP_IDS; g++) begin
+      drain_frames[g] = 0;
+      drain_sums[g] = '{5{0.0}};
+    end
     measure_bytes = 0;
     measure_cycles = 0;
     measure = 1;
     wait_cycles(window);
     measure = 0;
-    rate = real'(measure_bytes) / real'(measure_cycles);
+    group_idle_max = idle_max;
+
+    rate = 0.0;
+    for (int g = 0; g < GROUP_IDS; g++)
+      if (group_used[g]) begin
+        n = real'(drain_frames[g]);
+        if (drain_frames[g] < 3) begin
+          fail($sformatf("group %0d ended %0d frames in the drain window", g, drain_frames[g]));
+        end else begin
+          slope = (n * drain_sums[g][3] - drain_sums[g][0] * drain_sums[g][1])
+                  / (n * drain_sums[g][2] - drain_sums[g][0] * drain_sums[g][0]);
+          rate += slope;
+          $display("drain of group %0d: %0d frame ends over %0.0f core cycles, %0.4f bytes per cycle",
+                   g, drain_frames[g], drain_sums[g][4], slope);
+        end
+      end
     $display("FIGURE drain_start_ns %0.1f", start_ns);
     $display("FIGURE drain_end_ns %0.1f", $realtime);
     $display("FIGURE %s %0.4f", figure, rate);
-    $display("drain window: %0d VCAT payload bytes in %0d core cycles", measure_bytes, measure_cycles);
+    $display("drain window: %0d VCAT payload bytes at the client port in %0d core cycles", measure_bytes, measure_cycles);
     if (rate < 7.95) fail($sformatf("%s %0.4f is below 7.95", figure, rate));
     for (int p = 0; p < 4; p++) ready_mode[p] = 0;
   endtask
@@ -676,12 +708,10 @@ module eos_tb;
     check_member_status('hF, "members in multiframe");
     wait_cycles(3000);
 
-    // VCAT payload bytes: every client byte plus eight GFP header bytes per frame and
-    // four bytes per idle frame ahead of it, over the drain window
     measure_drain(9000, 7000, "payload_bytes_per_cycle", 0);
 
-    // the rest of the backlog drains in about 5,000 cycles
-    wait_cycles(6000);
+    // the rest of the backlog drains in about 3,000 cycles
+    wait_cycles(4000);
     for (int g = 0; g < 4; g++) begin
       check_group_alarms(g, 32'hF, 32'h0, "no alarm after the drain");
       check_active(g, 64, "active members");
