@@ -93,3 +93,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# the read controller held to 15 steps in 16 cycles, 7.5 bytes per cycle,
+# must fail the workload's drain rate
+[[fault]]
+patch = "tests/faults/read_rate_cap.patch"
+fails = "bench:run/test=workload"
