@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator outside signoff and runs one
-# or more runs: scripts/bench.sh [-o DIR] [-top eos_tb] PLUSARGS...
+# or more runs: scripts/bench.sh [-o DIR] [-top eos_tb] [-f FILE]... PLUSARGS...
+# -f adds a source beyond design.json's, for a top that stands outside the bench.
 # The kit's SRAM models OR each write into the old word, so the build uses
 # copies with a plain overwrite, as signoff does.
 set -euo pipefail
@@ -8,10 +9,12 @@ cd "$(dirname "$0")/.."
 
 out=build/sim/bench
 top=eos_tb
+extra=""
 while [ $# -gt 0 ]; do
   case $1 in
     -o) out=$2; shift 2 ;;
     -top) top=$2; shift 2 ;;
+    -f) extra="$extra $2"; shift 2 ;;
     *) break ;;
   esac
 done
@@ -51,7 +54,7 @@ for pattern in d["files"] + d["bench"]["files"]:
             out.append(name)
 print(" ".join(out))
 PY
-)
+)$extra
 
 stamp=$(cat $files $models/*.v rtl/models/*.sv "$0" | sha1sum | cut -c1-16)
 if [ ! -x "$out/obj/V$top" ] || [ "$(cat "$out/stamp" 2>/dev/null)" != "$stamp" ]; then

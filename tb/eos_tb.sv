@@ -660,8 +660,8 @@ module eos_tb;
     $display("run %s: core period %0.4f ns, rx period %0.4f ns, %0.2f core cycles per rx word",
              test_name, core_period_ns, rx_period_ns, rx_period_ns / core_period_ns);
     // design review findings by run: R1 (the four VC-4-64v), R3 and R4 workload, R2 groups
-    // and workload, R5 lcas and groups, R6 idle, alarms and resets, R7 alarms, R8 and R9
-    // groups, R10 workload (every member table entry in use; the lane outline itself is
+    // and workload, R5 lcas and groups, R6 idle, alarms and resets, R7 alarms, R8 groups,
+    // R9 every run under eos_cut_through_tb, R10 workload (every member table entry in use; the lane outline itself is
     // checked by synthesis), S1 alarms, S2 lcas, S5 groups. The ten VC-4-7v and the VC-4-3v
     // of R5 need 11 groups and are not run while GROUPS is below 11.
     case (test_name)
