@@ -110,9 +110,14 @@ The runs are those of the top-level testbench unless named otherwise.
      - high
      - Latency is counted per FIFO word from the bank read of its last byte,
        and a frame's last word leaves at its end.
-     - workload with the latency monitor, at most 9 cycles per word, frames
-       at all eight offsets
-     - groups passes end to end (9cd8c7a); no assertion inside the design yet
+     - every run of the testbench under ``eos_cut_through_tb``, whose
+       monitor holds every FIFO word to 9 cycles from the granted bank read
+       of its last byte to its macro write. The groups run has frames at
+       all eight offsets.
+     - fails: a word whose last byte is granted in a pass before a refused
+       byte of its step waits for the retry, 13 cycles in workload and
+       alarms and 16 in lcas. Counted from the step's last grant, every word
+       takes 8 or 9 cycles (d6c3a1a).
    * - R10
      - 64 members of about 82 bits need 5,300 flops, so the planned 72 x 66
        um lane is too small and four lanes do not fit the die.
