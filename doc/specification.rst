@@ -742,7 +742,9 @@ the destination address to the FCS included. Frames are delivered from the
 header that brings the context into SYNC. The frame is realigned into 8-byte
 words, first byte in bits 7 to 0. The FCS is checked over the whole frame
 (CRC-32 residue 0xC704DD7B), and a bad FCS is marked on the frame's last word.
-The FCS error event follows the frame's delivery event by one cycle.
+A frame with a correct FCS raises the frame event with its last word, and a
+frame with a bad FCS raises the FCS error event one cycle after its last word.
+A frame cut short by a flush raises neither.
 
 A step can end one frame and start the next, and the realignment carry can
 then give two words in one cycle, so GFP and the FIFOs take two words per

@@ -948,6 +948,7 @@ module eos_gfp
   logic [31:0] crc_rest;
   logic fcs_bad;
   logic [31:0] fcs_miss_last;
+  logic frame_end;
   logic [31:0] crc_state_part;
 
   assign crc_start = s4_crc_start;
@@ -980,6 +981,7 @@ module eos_gfp
       gf_bytes1 <= '0;
       gf_err <= 2'b00;
       frame_event <= '0;
+      frame_end <= 1'b0;
       fcs_miss_last <= '0;
       fcs_error_event <= '0;
     end else begin
@@ -993,11 +995,12 @@ module eos_gfp
       gf_bytes0 <= s4_bytes0;
       gf_bytes1 <= s4_valid[1] ? s4_bytes1 : 3'd0;
       gf_err <= {s4_valid[1] && fcs_bad, s4_end_word || (s4_eop0 && fcs_bad)};
-      frame_event <= s4_check ? group_bit(s4_group) : '0;
-      // the fcs alarm follows the frame event by one cycle, off the crc path, and registers the
+      frame_event <= (s4_check && !fcs_bad) ? group_bit(s4_group) : '0;
+      frame_end <= s4_check;
+      // the fcs alarm follows the frame's last word by one cycle, off the crc path, and registers the
       // differing bits so that the compare ends in the alarm's own cycle
       fcs_miss_last <= crc_state_part ^ s4_fcs_target;
-      fcs_error_event <= (|fcs_miss_last) ? frame_event : '0;
+      fcs_error_event <= (frame_end && (|fcs_miss_last)) ? group_bit(gf_group) : '0;
     end
   end
 
