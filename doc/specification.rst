@@ -750,7 +750,10 @@ A step can end one frame and start the next, and the realignment carry can
 then give two words in one cycle, so GFP and the FIFOs take two words per
 cycle. On a flush, GFP writes an end word with the error mark if the group has
 a frame open, and returns the context to HUNT. The end word carries the bytes
-left in the carry, or eight bytes of no meaning when the carry is empty.
+left in the carry, or eight bytes of no meaning when the carry is empty. A
+frame is open from the step that accepts its payload header, so a frame whose
+start word has not been written yet ends in one word with both the start and
+the end flag.
 
 Packet FIFOs
 ------------

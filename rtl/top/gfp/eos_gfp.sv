@@ -803,7 +803,10 @@ module eos_gfp
 
     realign_next.carry = r_eop ? '0 : (total >= 5'd8 ? joined[119:64] : joined[55:0]);
     realign_next.carry_count = r_eop ? 3'd0 : total[2:0];
-    realign_next.at_start = at_start && !(total >= 5'd8) && !r_eop;
+    // a frame accepted before its first byte keeps its start open, so that a flush still ends it
+    // with a start word
+    realign_next.at_start = (at_start && !(total >= 5'd8) && !r_eop)
+                          || (r_ph_done && r_taken == 4'd0 && deliver_new);
 
     // a flushed group closes its open frame
     if (end_word) begin
