@@ -710,17 +710,19 @@ GFP-F
 -----
 
 GFP-F keeps one context per group: the delineation state, the remaining
-payload length, a partly received header, the x^43+1 descrambler history (43
-bits), a realignment carry of up to seven bytes and the CRC-32 state. It takes
-one step per cycle from the read controller and works on its bytes in the
-context of the step's group.
+payload length, a partly received header, the x^43+1 descrambler history, a
+realignment carry of up to seven bytes and the CRC-32 state. It takes one step
+per cycle from the read controller and works on its bytes in the context of
+the step's group.
 
 Delineation comes first:
 
 * The core header is the two-byte PLI and its two-byte cHEC (CRC-16,
   x^16+x^12+x^5+1), XORed with 0xB6AB31E0.
 * In HUNT the context tries each byte offset until four bytes hold a correct
-  cHEC, without correction, and moves to PRESYNC.
+  cHEC, without correction, and moves to PRESYNC. A wrong header that returns
+  the context to HUNT does not end the search in its step, which goes on at
+  the byte offsets after that header.
 * In PRESYNC the next header, PLI + 4 bytes on, must be correct without
   correction. One correct header moves the context to SYNC (DELTA = 1), and a
   wrong one returns it to HUNT.
@@ -730,7 +732,14 @@ Delineation comes first:
 
 Only the payload area (the PLI bytes after a core header) is descrambled, with
 the self-synchronous x^43+1 descrambler, because the descrambler must skip
-every core header. The history runs on across frames of the same group.
+every core header. The history runs on across frames of the same group. In
+HUNT the bytes after the last examined header also enter the history, and the
+bytes of the header that is found leave it again, up to three of them from
+earlier steps. At the header that ends the hunt the history thus holds the last
+payload bits sent before it, as in ITU-T G.7041, and the frame after an idle
+frame that brings PRESYNC is descrambled correctly. The context keeps 67 bits
+of history for this, and the number (0 to 3) of the stream's last bytes that
+are in it.
 
 The descrambled payload area starts with the payload header, a two-byte type
 and its two-byte tHEC (CRC-16 over the type). A frame is delivered only when

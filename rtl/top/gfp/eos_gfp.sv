@@ -51,6 +51,19 @@ module eos_gfp
     logic [2:0] header_left;
   } delineation_t;
 
+  // outcome of the headers of a step from a given header or byte on
+  typedef struct packed {
+    logic [1:0] state;
+    logic candidate;
+    logic fresh;
+    logic [16:0] gap;
+    logic [2:0] header_left;
+    logic [2:0] ph_low;
+    logic [2:0] ph_count;
+    logic ph_done;
+    logic [7:0] area;
+  } search_t;
+
   typedef struct packed {
     logic deliver;
     logic type_ok;
@@ -131,7 +144,10 @@ module eos_gfp
   endfunction
 
   delineation_t delineation_table [GROUPS];
-  logic [42:0] history_table [GROUPS];
+  // payload area history with three bytes more, so that a header found in HUNT can take back its
+  // bytes of the previous step, and the number of the stream's last bytes that are in it (0 to 3)
+  logic [66:0] history_table [GROUPS];
+  logic [1:0] recent_table [GROUPS];
   check_t check_table [GROUPS];
   realign_t realign_table [GROUPS];
   logic [23:0] tail_table [GROUPS];
@@ -194,6 +210,7 @@ module eos_gfp
   logic [63:0] s1_data;
   logic [3:0] s1_count;
   logic [7:0] s1_exact;
+  logic [7:0] s1_hits;
   logic [7:0] s1_single;
   logic [15:0] s1_length [8];
   delineation_t s1_context;
@@ -262,6 +279,7 @@ module eos_gfp
       s1_data <= '0;
       s1_count <= 4'h0;
       s1_exact <= '0;
+      s1_hits <= '0;
       s1_single <= '0;
       s1_context <= '0;
       for (int j = 0; j < 8; j++) begin
@@ -275,6 +293,9 @@ module eos_gfp
       s1_data <= rd_data;
       s1_count <= rd_valid ? rd_count : 4'd0;
       s1_exact <= candidate_exact;
+      for (int j = 0; j < 8; j++) begin
+        s1_hits[j] <= rd_valid && candidate_exact[j] && 4'(j) < rd_count;
+      end
       s1_single <= candidate_single;
       s1_context <= delineation_before;
       for (int j = 0; j < 8; j++) begin
@@ -298,10 +319,10 @@ module eos_gfp
   // the context, so that the context loop only picks the header end and selects from these
   logic [3:0] count;
   logic [7:0] hits;
-  logic hunt_found;
-  logic [2:0] hunt_end;
+  logic [7:0] in_step;
   logic [7:0] big;
   logic [7:0] fixable;
+  logic [5:0] gap_low [8];
   logic [16:0] gap_after [8];
   logic [3:0] second_sum [8];
   logic [2:0] second_end [8];
@@ -319,35 +340,52 @@ module eos_gfp
   logic [2:0] second_ph [8];
   logic [7:0] area_after [8];
   logic [7:0] second_area [8];
+  logic [7:0] later_hits [9];
+  logic [2:0] later_first [9];
+  logic [7:0] retry_hits [8];
+  logic [2:0] retry_first [8];
+  search_t chain [8];
+  search_t hunt [9];
+  search_t hunt_after [8];
+  search_t hunt_second [4];
+  search_t accepted [8];
+  logic [7:0] second_error;
 
   always_comb begin
     count = s1_count;
     for (int j = 0; j < 8; j++) begin
-      hits[j] = s1_exact[j] && (4'(j) < count);
-    end
-    hunt_found = |hits;
-    hunt_end = 3'd0;
-    for (int j = 7; j >= 0; j--) begin
-      if (hits[j]) begin
-        hunt_end = 3'(j);
-      end
+      hits[j] = s1_hits[j];
+      in_step[j] = 4'(j) < count;
     end
 
     // header accepted at end byte j
     for (int j = 0; j < 8; j++) begin
       big[j] = s1_length[j] >= 16'd8;
       fixable[j] = s1_exact[j] | s1_single[j];
-      gap_after[j] = 17'(j + 4) + {1'b0, s1_length[j]} - 17'(count);
+      // the count only reaches the low four bits, and the upper bits are chosen by their carry
+      gap_low[j] = 6'(s1_length[j][3:0]) + 6'(j + 4) - 6'(count);
+      if (gap_low[j][5]) begin
+        gap_after[j] = {{1'b0, s1_length[j][15:4]} - 13'd1, gap_low[j][3:0]};
+      end else if (gap_low[j][4]) begin
+        gap_after[j] = {{1'b0, s1_length[j][15:4]} + 13'd1, gap_low[j][3:0]};
+      end else begin
+        gap_after[j] = {1'b0, s1_length[j][15:4], gap_low[j][3:0]};
+      end
       second_sum[j] = 4'(j + 4) + {2'b00, s1_length[j][1:0]};
-      second_found[j] = s1_length[j] < 16'd4 && second_sum[j] < count;
+      second_found[j] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (s1_length[j] == 16'(k) && j + 4 + k < 8) begin
+          second_found[j] = in_step[j + 4 + k];
+        end
+      end
       second_end[j] = second_sum[j][2:0];
       left_after[j] = (count - 4'(j) - 4'd1 >= 4'd4) ? 3'd0 : 3'd4 - 3'(count - 4'(j) - 4'd1);
-      room_after[j] = 4'(j) + 4'd5 < count;
+      room_after[j] = (j + 5 < 8) ? in_step[(j + 5) % 8] : 1'b0;
       eth_after[j] = count - 4'(j) - 4'd5;
       ph_after[j] = (count - 4'(j) - 4'd1 > 4'd4) ? 3'd4 : 3'(count - 4'(j) - 4'd1);
-      ph_done_after[j] = 4'(j) + 4'd4 < count;
+      ph_done_after[j] = (j + 4 < 8) ? in_step[(j + 4) % 8] : 1'b0;
       for (int i = 0; i < 8; i++) begin
-        area_after[j][i] = (4'(i) < count) && i > j
+        area_after[j][i] = in_step[i] && i > j
                          && (s1_length[j] >= 16'd7 || 3'(i - j) <= s1_length[j][2:0]);
       end
     end
@@ -362,22 +400,126 @@ module eos_gfp
       second_ph[j] = 3'(count - {1'b0, second_end[j]} - 4'd1);
       second_area[j] = area_after[second_end[j]];
     end
+
+    // a hunt whose first correct header ends at byte j: the header after it when it is an idle or
+    // control frame, and the search going on after that header when it is wrong
+    for (int j = 0; j < 8; j++) begin
+      retry_hits[j] = hits & 8'(9'h1fe << second_end[j]);
+      retry_first[j] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (retry_hits[j][i]) begin
+          retry_first[j] = 3'(i);
+        end
+      end
+      chain[j].state = PRESYNC;
+      chain[j].candidate = 1'b0;
+      chain[j].fresh = 1'b1;
+      chain[j].gap = gap_after[j];
+      chain[j].header_left = left_after[j];
+      chain[j].ph_low = 3'(j) + 3'd1;
+      chain[j].ph_count = ph_after[j];
+      chain[j].ph_done = 1'b0;
+      chain[j].area = area_after[j];
+      if (j < 4 && second_found[j] && second_exact[j]) begin
+        chain[j].state = SYNC;
+        chain[j].candidate = second_big[j];
+        chain[j].gap = second_gap[j];
+        chain[j].header_left = second_left[j];
+        chain[j].ph_low = second_end[j] + 3'd1;
+        chain[j].ph_count = second_ph[j];
+        chain[j].area = area_after[j] | second_area[j];
+      end else if (j < 4 && second_found[j]) begin
+        chain[j].state = (retry_hits[j] != 8'h00) ? PRESYNC : HUNT;
+        chain[j].gap = gap_after[retry_first[j]];
+        chain[j].header_left = left_after[retry_first[j]];
+        for (int i = 0; i < 8; i++) begin
+          chain[j].area[i] = area_after[j][i]
+                           || (3'(i) > second_end[j] && in_step[i]
+                               && (retry_hits[j] == 8'h00 || 4'(i) + 4'd3 < {1'b0, retry_first[j]}));
+        end
+        if (retry_hits[j] != 8'h00) begin
+          chain[j].area = chain[j].area | area_after[retry_first[j]];
+        end
+      end
+    end
+
+    // a hunt from byte s on, s = 8 being an empty one; the bytes before the header found go into
+    // the descrambler history
+    for (int s = 0; s < 9; s++) begin
+      later_hits[s] = hits & 8'(9'h1ff << s);
+      later_first[s] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (later_hits[s][i]) begin
+          later_first[s] = 3'(i);
+        end
+      end
+      hunt[s] = chain[later_first[s]];
+      if (later_hits[s] == 8'h00) begin
+        hunt[s].state = HUNT;
+        hunt[s].candidate = 1'b0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        hunt[s].area[i] = i >= s && in_step[i]
+                        && (later_hits[s] == 8'h00 || 4'(i) + 4'd3 < {1'b0, later_first[s]});
+      end
+      if (later_hits[s] != 8'h00) begin
+        hunt[s].area = hunt[s].area | chain[later_first[s]].area;
+      end
+    end
+
+    // the hunt after a wrong header at byte j, or after a wrong header that follows the idle or
+    // control frame ending at byte j, which can only be one of bytes 0 to 3
+    for (int j = 0; j < 8; j++) begin
+      hunt_after[j] = hunt[j + 1];
+    end
+    for (int j = 0; j < 4; j++) begin
+      hunt_second[j] = hunt[8];
+      for (int k = 5; k < 8; k++) begin
+        if (second_end[j] == 3'(j + k - 1) && j + k < 9) begin
+          hunt_second[j] = hunt[j + k];
+        end
+      end
+    end
+
+    // the context's header at byte j accepted, in SYNC from then on, with the header after it
+    // when it is an idle or control frame
+    for (int j = 0; j < 8; j++) begin
+      second_error[j] = second_found[j] && !second_fixable[j];
+      accepted[j].state = SYNC;
+      accepted[j].candidate = big[j];
+      accepted[j].fresh = !(big[j] && room_after[j]);
+      accepted[j].gap = gap_after[j];
+      accepted[j].header_left = left_after[j];
+      accepted[j].ph_low = 3'(j) + 3'd1;
+      accepted[j].ph_count = ph_after[j];
+      accepted[j].ph_done = ph_done_after[j];
+      accepted[j].area = area_after[j];
+      if (j < 4 && second_found[j]) begin
+        if (second_fixable[j]) begin
+          accepted[j].candidate = second_big[j];
+          accepted[j].fresh = 1'b1;
+          accepted[j].gap = second_gap[j];
+          accepted[j].header_left = second_left[j];
+          accepted[j].ph_low = second_end[j] + 3'd1;
+          accepted[j].ph_count = second_ph[j];
+          accepted[j].ph_done = 1'b0;
+          accepted[j].area = second_area[j];
+        end else begin
+          accepted[j] = hunt_second[j % 4];
+        end
+        accepted[j].area = accepted[j].area | area_after[j];
+      end
+    end
   end
 
   delineation_t entry;
   logic hunting;
   logic found1;
   logic [2:0] end1;
-  logic exact1;
-  logic fixable1;
-  logic [1:0] state1;
   logic accept1;
-  logic found2;
-  logic [2:0] end2;
-  logic exact2;
-  logic fixable2;
-  logic [1:0] state2;
-  logic accept2;
+  logic headed;
+  search_t outcome;
+  logic [1:0] drop;
   logic header_error;
   logic [7:0] payload;
   logic current;
@@ -386,16 +528,17 @@ module eos_gfp
   logic [3:0] eth_current;
   logic eop_current;
   logic candidate1;
-  logic candidate2;
   logic [2:0] eth_low;
   logic [3:0] eth_count;
   logic eth_sop;
   logic eth_eop;
   logic [2:0] ph_low;
   logic [2:0] ph_count;
+  logic [2:0] ph_current;
   logic [1:0] ph_first;
   logic ph_done;
   logic gap_high;
+  logic [4:0] gap_borrow;
   logic [16:0] gap_remaining;
 
   always_comb begin
@@ -403,48 +546,31 @@ module eos_gfp
     hunting = entry.state == HUNT;
     gap_high = entry.gap[16:3] != 14'd0;
 
-    // first header of the step
+    // header the context expects in the step, exact in PRESYNC and corrected in SYNC
+    found1 = !hunting && !gap_high && {1'b0, entry.gap[2:0]} < count;
+    end1 = entry.gap[2:0];
+    accept1 = found1 && (entry.state == PRESYNC ? s1_exact[end1] : fixable[end1]);
+    header_error = found1 && ((entry.state == SYNC && !fixable[end1]) || (accept1 && second_error[end1]));
+
+    // a wrong header does not end the step's search, which goes on at the later byte offsets
+    headed = hunting || found1;
     if (hunting) begin
-      found1 = hunt_found;
-      end1 = hunt_end;
+      outcome = hunt[0];
+    end else if (accept1) begin
+      outcome = accepted[end1];
     end else begin
-      found1 = !gap_high && {1'b0, entry.gap[2:0]} < count;
-      end1 = entry.gap[2:0];
+      outcome = hunt_after[end1];
     end
-    exact1 = s1_exact[end1];
-    fixable1 = fixable[end1];
-    if (!found1) begin
-      state1 = entry.state;
-    end else if (hunting) begin
-      state1 = PRESYNC;
-    end else if (entry.state == PRESYNC) begin
-      state1 = exact1 ? SYNC : HUNT;
-    end else begin
-      state1 = fixable1 ? SYNC : HUNT;
-    end
-    accept1 = found1 && state1 != HUNT;
 
-    // second header, only after an idle or control frame
-    found2 = accept1 && second_found[end1];
-    end2 = second_end[end1];
-    exact2 = second_exact[end1];
-    fixable2 = second_fixable[end1];
-    if (state1 == PRESYNC) begin
-      state2 = exact2 ? SYNC : HUNT;
-    end else begin
-      state2 = fixable2 ? SYNC : HUNT;
-    end
-    accept2 = found2 && state2 != HUNT;
-
-    header_error = (found1 && entry.state == SYNC && !fixable1)
-                 || (found2 && state1 == SYNC && !fixable2);
+    // bytes of a header that began in an earlier step of the hunt leave the history again
+    drop = (hunting && later_hits[0] != 8'h00 && later_first[0] < 3'd3) ? 2'(3'd3 - later_first[0]) : 2'd0;
 
     // payload area bytes, the descrambler input
     for (int i = 0; i < 8; i++) begin
       current_area[i] = (4'(i) < count) && !hunting
                       && (entry.gap[16:4] != 13'd0 || 4'(i) + 4'd3 < entry.gap[3:0]);
     end
-    payload = current_area | (accept1 ? area_after[end1] : 8'h00) | (accept2 ? second_area[end1] : 8'h00);
+    payload = current_area | (headed ? outcome.area : 8'h00);
 
     // frame in progress at the start of the step
     current = entry.candidate && !hunting;
@@ -459,8 +585,7 @@ module eos_gfp
                                                             : 4'd0;
     eop_current = current && entry.gap < 17'(count) + 17'd4;
 
-    candidate1 = accept1 && state1 == SYNC && big[end1];
-    candidate2 = accept2 && state2 == SYNC && second_big[end1];
+    candidate1 = accept1 && big[end1];
 
     // ethernet bytes of one frame at most
     eth_low = 3'd0;
@@ -483,44 +608,33 @@ module eos_gfp
     ph_count = 3'd0;
     ph_first = 2'd0;
     ph_done = 1'b0;
+    ph_current = (4'(entry.header_left) < count) ? entry.header_left : count[2:0];
     if (current && entry.header_left != 3'd0) begin
-      ph_count = (4'(entry.header_left) < count) ? entry.header_left : count[2:0];
+      ph_count = ph_current;
       ph_first = 2'(3'd4 - entry.header_left);
       ph_done = 4'(entry.header_left) <= count;
-    end else if (candidate1) begin
-      ph_low = end1 + 3'd1;
-      ph_count = ph_after[end1];
-      ph_done = ph_done_after[end1];
-    end else if (candidate2) begin
-      ph_low = end2 + 3'd1;
-      ph_count = second_ph[end1];
+    end else if (headed && outcome.candidate) begin
+      ph_low = outcome.ph_low;
+      ph_count = outcome.ph_count;
+      ph_done = outcome.ph_done;
     end
 
     // context after the step
-    gap_remaining = entry.gap - 17'(count);
+    gap_borrow = {1'b0, entry.gap[3:0]} - {1'b0, count};
+    gap_remaining = {gap_borrow[4] ? entry.gap[16:4] - 13'd1 : entry.gap[16:4], gap_borrow[3:0]};
     delineation_next = entry;
-    delineation_next.state = found2 ? state2 : state1;
-    if (accept2) begin
-      delineation_next.gap = second_gap[end1];
-      delineation_next.candidate = candidate2;
-      delineation_next.fresh = 1'b1;
-      delineation_next.header_left = second_left[end1];
-    end else if (accept1 && !found2) begin
-      delineation_next.gap = gap_after[end1];
-      delineation_next.candidate = candidate1;
-      delineation_next.fresh = !(candidate1 && room_after[end1]);
-      delineation_next.header_left = left_after[end1];
-    end else if (!hunting && !found1) begin
+    if (headed) begin
+      delineation_next.state = outcome.state;
+      delineation_next.gap = outcome.gap;
+      delineation_next.candidate = outcome.candidate;
+      delineation_next.fresh = outcome.fresh;
+      delineation_next.header_left = outcome.header_left;
+    end else begin
       delineation_next.gap = gap_remaining;
       delineation_next.candidate = current && !eop_current;
       delineation_next.fresh = entry.fresh && !(current && eth_current != 4'd0);
       delineation_next.header_left = (current && entry.header_left != 3'd0)
-                                   ? entry.header_left - ph_count : entry.header_left;
-    end else begin
-      delineation_next.candidate = 1'b0;
-    end
-    if (delineation_next.state == HUNT) begin
-      delineation_next.candidate = 1'b0;
+                                   ? entry.header_left - ph_current : entry.header_left;
     end
   end
 
@@ -540,12 +654,16 @@ module eos_gfp
   logic [1:0] s2_ph_first;
   logic s2_ph_done;
   logic s2_header_error;
-  logic [42:0] s2_history;
+  logic [3:0] s2_count;
+  logic [1:0] s2_drop;
+  logic [66:0] s2_history;
+  logic [1:0] s2_recent;
   logic s2_active;
 
   assign s2_active = s2_valid | s2_flush;
 
-  logic [42:0] history_next;
+  logic [66:0] history_next;
+  logic [1:0] recent_next;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -564,7 +682,10 @@ module eos_gfp
       s2_ph_first <= '0;
       s2_ph_done <= 1'b0;
       s2_header_error <= 1'b0;
+      s2_count <= '0;
+      s2_drop <= '0;
       s2_history <= '0;
+      s2_recent <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_flush <= s1_flush;
@@ -581,11 +702,15 @@ module eos_gfp
       s2_ph_first <= ph_first;
       s2_ph_done <= ph_done;
       s2_header_error <= header_error;
+      s2_count <= count;
+      s2_drop <= drop;
       // descrambler history read a cycle early, with a bypass when the group follows itself
       if (s2_active && s2_group == s1_group) begin
         s2_history <= history_next;
+        s2_recent <= recent_next;
       end else begin
         s2_history <= history_table[s1_group[INDEX_BITS-1:0]];
+        s2_recent <= recent_table[s1_group[INDEX_BITS-1:0]];
       end
     end
   end
@@ -594,16 +719,23 @@ module eos_gfp
     if (!reset_n) begin
       for (int g = 0; g < GROUPS; g++) begin
         history_table[g] <= '0;
+        recent_table[g] <= '0;
       end
     end else if (s2_active) begin
       history_table[s2_group[INDEX_BITS-1:0]] <= history_next;
+      recent_table[s2_group[INDEX_BITS-1:0]] <= recent_next;
     end
   end
 
   // descrambling
   logic [2:0] prefix [9];
   logic [7:0] slot [8];
-  logic [106:0] stream;
+  logic [1:0] recent;
+  logic [1:0] taken_back;
+  logic [66:0] kept;
+  logic [130:0] stream;
+  logic [2:0] last_in;
+  logic [3:0] trailing;
   logic [63:0] clear;
   logic [7:0] plain [8];
   logic [2:0] eth_base;
@@ -629,16 +761,34 @@ module eos_gfp
     end
 
     // x^43+1, first bit of each byte in its msb
-    stream = {s2_history, slot[0], slot[1], slot[2], slot[3], slot[4], slot[5], slot[6], slot[7]};
+    recent = s2_flush ? 2'd0 : s2_recent;
+    taken_back = (s2_drop < recent) ? s2_drop : recent;
+    kept = s2_history >> (8 * taken_back);
+    stream = {kept, slot[0], slot[1], slot[2], slot[3], slot[4], slot[5], slot[6], slot[7]};
     clear = stream[63:0] ^ stream[106:43];
     for (int i = 0; i < 8; i++) begin
       plain[i] = clear[63 - 8 * i -: 8];
     end
     if (s2_payload == 8'hff) begin
-      history_next = stream[42:0];
+      history_next = stream[66:0];
     end else begin
-      history_next = stream[(7'd64 - 7'(8 * int'(prefix[8]))) +: 43];
+      history_next = stream[(8'd64 - 8'(8 * int'(prefix[8]))) +: 67];
     end
+
+    // the stream's last bytes that went into the history
+    for (int k = 0; k < 3; k++) begin
+      last_in[k] = s2_count > 4'(k) && s2_payload[3'(s2_count - 4'(k + 1))];
+    end
+    if (s2_payload == 8'(9'h0ff >> (4'd8 - s2_count))) begin
+      trailing = 4'(recent) + s2_count;
+    end else if (last_in == 3'b111) begin
+      trailing = 4'd3;
+    end else if (last_in[1:0] == 2'b11) begin
+      trailing = 4'd2;
+    end else begin
+      trailing = {3'b000, last_in[0]};
+    end
+    recent_next = (trailing > 4'd3) ? 2'd3 : trailing[1:0];
 
     // payload header bytes
     ph_base = prefix[{1'b0, s2_ph_low}];
