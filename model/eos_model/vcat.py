@@ -209,7 +209,8 @@ class LcasSink:
     def collect(self, group):
         for data, error, cut in group.gfp.frames:
             self.frames.append(ClientFrame(group.index, group.port, data, error, cut))
-            group.frames += 1
+            if not error:
+                group.frames += 1
         group.fcs_errors = group.gfp.fcs_errors
         group.gfp.frames.clear()
 
