@@ -143,6 +143,15 @@ module eos_lane_tb;
     if (cfg_req && released_edges >= 3) outstanding = 1;
   end
 
+  // read data only with the acknowledge
+  int rdata_held = 0;
+  always @(posedge core_clk) begin
+    if (ports_judged && !cfg_ack && cfg_rdata != 0) begin
+      if (rdata_held == 0) fail($sformatf("item 8: cfg_rdata %h without cfg_ack", cfg_rdata));
+      rdata_held++;
+    end
+  end
+
   // watchdog
   always @(posedge core_clk) begin
     if (core_cycle > 20000) begin

@@ -207,17 +207,10 @@ module eos_tb;
   // read data only with the acknowledge
   bit rdata_check = 0;
   int rdata_held = 0;
-  int cfg_rdata_held = 0;
   always @(posedge core_clk) begin
-    if (rdata_check && ports_judged) begin
-      if (!reg_ack && reg_rdata != 0) begin
-        if (rdata_held == 0) fail($sformatf("item 8: reg_rdata %h without reg_ack", reg_rdata));
-        rdata_held++;
-      end
-      if (!dut.g_lane[0].u_lane.cfg_ack && dut.g_lane[0].u_lane.cfg_rdata != 0) begin
-        if (cfg_rdata_held == 0) fail($sformatf("item 8: cfg_rdata of lane 0 %h without cfg_ack", dut.g_lane[0].u_lane.cfg_rdata));
-        cfg_rdata_held++;
-      end
+    if (rdata_check && ports_judged && !reg_ack && reg_rdata != 0) begin
+      if (rdata_held == 0) fail($sformatf("item 8: reg_rdata %h without reg_ack", reg_rdata));
+      rdata_held++;
     end
   end
 
@@ -885,7 +878,7 @@ module eos_tb;
     logic [31:0] fcs_after;
     logic [31:0] value;
     logic [31:0] data;
-    $display("wrap cases from line frame %0d at cycle %0d", u_source0.frame_count, core_cycle);
+    $display("wrap cases from VC-4 frame %0d at cycle %0d", member_frame[group_slot(0, 0)], core_cycle);
 
     // FCS errors on 30 frames of group 1, counted by GROUP_FCS_ERRORS only
     group_case[1] = "item 9, GROUP_FRAMES with bad FCS: ";
@@ -1707,7 +1700,7 @@ module eos_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "ID");
 
-    // read data outside the acknowledge, on the top's port and on lane 0's cfg_ port
+    // read data outside the acknowledge, after a read of the top and of a lane
     rdata_check = 1;
     expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "item 8: ID");
     wait_cycles(4);
