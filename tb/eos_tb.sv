@@ -949,15 +949,21 @@ module eos_tb;
     h4_error_frame.push_back(multiframe + 2);
     h4_error_step.push_back(3);
 
-    // A member of group 3 moved to group 12 is no longer enabled.
+    // A member of group 3 is disabled and then given group 12 with its enable set. It must
+    // read back as written and count in no group, group 0 included.
     group_case[3] = "item 7, MEMBER_CONFIG with group 12: ";
     start_fault(3);
     moved = 3 * 64 + aug_slot(2);
+    reg_write(lane_address(3, aug_slot(2)), {13'h0, 8'd2, 6'd2, 4'd3, 1'b0});
+    wait_mst(3, 2, 1, 1, "item 7: member disabled");
+    reg_read(16'h0020, data);
     value = {13'h0, 8'd2, 6'd2, 4'd12, 1'b1};
     reg_write(lane_address(3, aug_slot(2)), value);
     expect_register(lane_address(3, aug_slot(2)), 32'hFFFFFFFF, value, "item 7: MEMBER_CONFIG written with group 12");
-    wait_mst(3, 2, 1, 1, "item 7: member moved to group 12");
-    check_active(3, 2, "item 7: group 3 after a member moved to group 12");
+    wait_cycles(5000);
+    check_active(3, 2, "item 7: group 3 after its member was given group 12");
+    check_active(0, int'(data[12:4]), "item 7: group 0 after a member of lane 3 was given group 12");
+    if (mst[3][2] != 1) fail("item 7: member given group 12 reported OK in group 3");
 
     wait_lom(lom_member, lom_frame + 3, "item 2: MFI1 wrong in two consecutive frames");
     while (h4_frame[ndf_member] < frame + 4) wait_cycles(1000);
