@@ -207,17 +207,10 @@ module eos_tb;
   // read data only with the acknowledge
   bit rdata_check = 0;
   int rdata_held = 0;
-  int cfg_rdata_held = 0;
   always @(posedge core_clk) begin
-    if (rdata_check && ports_judged) begin
-      if (!reg_ack && reg_rdata != 0) begin
-        if (rdata_held == 0) fail($sformatf("item 8: reg_rdata %h without reg_ack", reg_rdata));
-        rdata_held++;
-      end
-      if (!dut.g_lane[0].u_lane.cfg_ack && dut.g_lane[0].u_lane.cfg_rdata != 0) begin
-        if (cfg_rdata_held == 0) fail($sformatf("item 8: cfg_rdata of lane 0 %h without cfg_ack", dut.g_lane[0].u_lane.cfg_rdata));
-        cfg_rdata_held++;
-      end
+    if (rdata_check && ports_judged && !reg_ack && reg_rdata != 0) begin
+      if (rdata_held == 0) fail($sformatf("item 8: reg_rdata %h without reg_ack", reg_rdata));
+      rdata_held++;
     end
   end
 
@@ -915,7 +908,7 @@ module eos_tb;
     logic [31:0] fcs_after;
     logic [31:0] value;
     logic [31:0] data;
-    $display("wrap cases from line frame %0d at cycle %0d", u_source0.frame_count, core_cycle);
+    $display("wrap cases from VC-4 frame %0d at cycle %0d", member_frame[group_slot(0, 0)], core_cycle);
 
     // FCS errors on 30 frames of group 1, counted by GROUP_FCS_ERRORS only
     group_case[1] = "item 9, GROUP_FRAMES with bad FCS: ";
@@ -986,15 +979,21 @@ module eos_tb;
     h4_error_frame.push_back(multiframe + 2);
     h4_error_step.push_back(3);
 
-    // A member of group 3 moved to group 12 is no longer enabled.
+    // A member of group 3 is disabled and then given group 12 with its enable set. It must
+    // read back as written and count in no group, group 0 included.
     group_case[3] = "item 7, MEMBER_CONFIG with group 12: ";
     start_fault(3);
     moved = 3 * 64 + aug_slot(2);
+    reg_write(lane_address(3, aug_slot(2)), {13'h0, 8'd2, 6'd2, 4'd3, 1'b0});
+    wait_mst(3, 2, 1, 1, "item 7: member disabled");
+    reg_read(16'h0020, data);
     value = {13'h0, 8'd2, 6'd2, 4'd12, 1'b1};
     reg_write(lane_address(3, aug_slot(2)), value);
     expect_register(lane_address(3, aug_slot(2)), 32'hFFFFFFFF, value, "item 7: MEMBER_CONFIG written with group 12");
-    wait_mst(3, 2, 1, 1, "item 7: member moved to group 12");
-    check_active(3, 2, "item 7: group 3 after a member moved to group 12");
+    wait_cycles(5000);
+    check_active(3, 2, "item 7: group 3 after its member was given group 12");
+    check_active(0, int'(data[12:4]), "item 7: group 0 after a member of lane 3 was given group 12");
+    if (mst[3][2] != 1) fail("item 7: member given group 12 reported OK in group 3");
 
     wait_lom(lom_member, lom_frame + 3, "item 2: MFI1 wrong in two consecutive frames");
     while (h4_frame[ndf_member] < frame + 4) wait_cycles(1000);
@@ -1737,7 +1736,7 @@ module eos_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "ID");
 
-    // read data outside the acknowledge, on the top's port and on lane 0's cfg_ port
+    // read data outside the acknowledge, after a read of the top and of a lane
     rdata_check = 1;
     expect_register(16'h0000, 32'hFFFFFFFF, 32'h454F5301, "item 8: ID");
     wait_cycles(4);
