@@ -39,7 +39,7 @@ check_power_seconds_top = 14400
 kit_models = $(FLOW_HOME)/platforms/asap7/verilog
 top_models = $(kit_models)/fakeram_256x128.v $(kit_models)/fakeram_256x64.v $(kit_models)/fakeram7_256x32.v rtl/models/fakeram7_128x64.sv
 
-.PHONY: checks-lane checks-top check-fourstate
+.PHONY: checks-lane checks-top check-fourstate check-cut-through
 .PHONY: check-scan-lane check-slvt-lane check-utilization-lane check-gray-lane check-clock-lane
 .PHONY: check-scan-top check-slvt-top check-utilization-top check-clock-top check-flat-timing check-idle-power
 
@@ -118,5 +118,9 @@ check-idle-power:
 		--jobs $(CHECK_THREADS) --timeout $(check_power_seconds_$(CHECK_POWER_LEVEL)) --out $(CHECKS_BUILD)/power.$(CHECK_POWER_LEVEL)
 
 # RTL
+# every bench run with the cut-through monitor tied into the RTL
+check-cut-through:
+	checks/run.sh cut_through 3600 bash checks/cut_through.sh -o $(CHECKS_BUILD)/cut_through -j $(CHECK_THREADS)
+
 check-fourstate:
 	checks/run.sh fourstate 1800 bash checks/fourstate.sh -o $(CHECKS_BUILD)/fourstate
