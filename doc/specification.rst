@@ -1746,7 +1746,7 @@ The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and
 ``GROUP_ALARM``. A member fails in one of two ways. Loss of multiframe is
 raised by the source at the H4 byte of a chosen frame, by sending a wrong MFI1
-in that frame and the two before it, and a member's delay places that byte a
+in that frame and the one before it, and a member's delay places that byte a
 chosen number of positions after another group's H4 byte. The member recovers
 at the next MFI1 = 1 that follows two good H4 bytes. While a member is failed,
 the source can make its path longer by whole VC-4 frames. It then sends the
@@ -1828,7 +1828,7 @@ that its frames are good.
      - 2
      - Group 0 has two members and a third that the source keeps in IDLE,
        so that it is not counted in ``gp_``. The third loses multiframe at
-       MFI1 = 12 to 14 of the first packet, its path grows by one VC-4 frame
+       MFI1 = 14 of the first packet, its path grows by one VC-4 frame
        while it is failed, and it recovers on the longer path. Its ADD in
        the second packet then reaches the sink 2,340 positions after the
        packet's last H4 byte, when the group has read more than 1,000

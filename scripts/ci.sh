@@ -62,6 +62,7 @@ step lane-floorplan own floorplan_lane make --no-print-directory lane-check
 step lane-scan own scan_shift_lane make --no-print-directory check-scan-lane
 step lane-measures own measures_lane make --no-print-directory check-slvt-lane check-utilization-lane check-gray-lane
 step fourstate own fourstate make --no-print-directory check-fourstate
+step cut-through own cut_through make --no-print-directory check-cut-through CHECK_THREADS=4
 step top-synth make --no-print-directory top-synth
 step top-early signoff run signoff/eos_top.toml --early build/eos_top/results/asap7/eos_top/base/1_2_yosys.v --out build/ci/eos_top.early
 step lane-mutants collect $lane_mutants build/ci/eos_lane.mutants.log

@@ -1284,9 +1284,9 @@ module eos_tb;
     $display("IDLE and DNU in the packet of frame %0d", packet);
 
     // group 2 loses multiframe at MFI1 = 5 and 7 of that packet
-    member_lom_first[first_failing] = packet + 11;
+    member_lom_first[first_failing] = packet + 12;
     member_lom_last[first_failing] = packet + 13;
-    member_lom_first[second_failing] = packet + 13;
+    member_lom_first[second_failing] = packet + 14;
     member_lom_last[second_failing] = packet + 15;
 
     // each change is read 16 bytes after its switch position
@@ -1443,16 +1443,16 @@ module eos_tb;
     provision();
 
     // SQ 1 of groups 1 and 2 in DNU in the second packet after multiframe, and the ADD of
-    // group 0's late member, which loses multiframe at MFI1 = 12 to 14 of the packet before
+    // group 0's late member, which loses multiframe at MFI1 = 14 of the packet before
     packet = next_packet(1) + 16;
     change_member(1 * 64 + aug_slot(1), CTRL_DNU, packet);
     add_epoch(1, packet);
     change_member(changing, CTRL_DNU, packet);
     add_epoch(2, packet);
-    member_lom_first[failing] = packet + 13;
+    member_lom_first[failing] = packet + 14;
     member_lom_last[failing] = packet + 15;
     change_member(late, CTRL_ADD, packet);
-    member_lom_first[late] = packet - 12;
+    member_lom_first[late] = packet - 11;
     member_lom_last[late] = packet - 10;
     $display("groups 1 and 2 change in the packet of frame %0d", packet);
     fork
@@ -1591,7 +1591,7 @@ module eos_tb;
     change_member(stale, CTRL_IDLE, packet);
     change_member(aug_slot(3), CTRL_EOS, packet);
     add_epoch(0, packet);
-    member_lom_first[stale] = packet + 4;
+    member_lom_first[stale] = packet + 5;
     member_lom_last[stale] = packet + 6;
     for (int g = 1; g < 4; g++) begin
       change_member(member[g], CTRL_IDLE, packet);
