@@ -78,6 +78,7 @@ before the uncommitted RTL that the run read.
    bench 8, 528d876, "8 of 8 pass, drain 8.07 bytes per cycle, 8.02 stalled, 1,134 s; coverage 98.5% of lines, 96.8% of branches; the lane's six runs 98.9% and 97.7% of the lane (3155485)"
    bench 9, 51cb740, "9 of 9 pass (17 items), drain 8.07 bytes per cycle, 8.02 stalled, 559 s at 3 threads; the lane's seven runs pass (11 items, 333 s at 2 threads); the lane's mutants catch 21 of 30 and 16 of 20 on the bench of fcf54f2 (7,953 s at 4 threads)"
    bench 10, 10c0317 (RTL 39b8aa3), "the top's runs pass under signoff (lock, design, bench), drain 8.07 bytes per cycle, 8.02 stalled; the lcas run reads review case S2's reordered group at 1.69 bytes per cycle against 1.75 of line; late_packet runs in the rebuilds run; the lane's runs pass in lane sign-off 4"
+   bench 11, a8772d0 (RTL 39e9513), "the top's nine runs pass under signoff (17 items, 485 s at 4 threads), with a case for each of the nine defects at the ports (runs/port-defects-2026-12-24.rst); the read path's own rate 7.9998 bytes per cycle, 8.0006 stalled (the client count read 8.07 with the packet FIFOs' backlog); the lane's eight runs and its own bench pass; the cut-through check fails at 16 cycles (lcas), 13 (workload, alarms)"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:

@@ -1193,6 +1193,7 @@ module eos_tb;
     if (data[3:0] != 0) fail($sformatf("item 5: lanes still in frame with A1 and A2 corrupted, STATUS %h", data));
     $display("item 5: every lane out of frame at cycle %0d, group 2 frame open %0d, group 3 frame open %0d",
              core_cycle, u_mac.open[2], u_mac.open[3]);
+    if (!u_mac.open[2] && !u_mac.open[3]) fail("item 5: no frame open when every lane went out of frame, so the case did not arise");
     wait_cycles(20000);
     for (int g = 2; g < 4; g++)
       if (u_mac.open[g]) fail($sformatf("item 5: a frame of group %0d still open 20000 cycles after every lane went out of frame", g));

@@ -13,23 +13,27 @@ SRAMs.
 
 ![eos_top after its repair's route, M1 to M7, the four lanes on the west edge, drawn from its first GDS by scripts/layout_picture.py (routed repair 2, route 5, flow 11bc5a3)](runs/eos_top_routed.png)
 
-The design is not signed off. The figures below come from the runs that
-`runs/` records, on the commits that each row names; the latest are lane
-detailed route 5 and lane sign-off 4 (RTL 39b8aa3, flow 584706d) and the
-top's detailed route 12, routed repair 2 (flow a459403, and 5c06250
-for its last step), its fifth route (flow b3e0416), its first GDS and
-top sign-off 1 (flow 11bc5a3) on the same RTL. The RTL is frozen at 8b7a357:
-from that commit on, an RTL change needs a reason from a report, a review
-or a failing test. It has changed once since, at 39b8aa3, on the idle
-power check's report (17.7% of full load against 15%): the lane's member
-configuration went behind a clock gate with a write enable.
+The design is not signed off. The RTL was frozen at 8b7a357, and since
+then an RTL change needs a reason from a report, a review or a failing
+test. It has changed twice: at 39b8aa3, on the idle power check's report
+(the lane's member configuration went behind a clock gate with a write
+enable), and at 39e9513, which mends nine defects found by driving the
+top's ports, each with a testbench case that fails on the earlier RTL
+(runs/port-defects-2026-12-24.rst). The layout figures below come from the
+RTL of 39b8aa3: lane detailed route 5 and lane sign-off 4 (flow 584706d),
+and the top's detailed route 12, routed repair 2, its fifth route, its
+first GDS and top sign-off 1 (flow 11bc5a3). Neither level has been laid
+out to sign-off on the RTL of 39e9513, and the lane's new layout is
+recorded in the run table as it stands. The function figures come from the
+RTL of 39e9513 and the bench of the commit that each row names.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
 | setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top, first GDS under `signoff` (timing run ended): hold met in both modes at every corner; setup missed at SS by 33.8 ps on core_clk (28 endpoints), and the scan outputs miss the functional 700 ps bound by up to 491.7 ps (SS) | lane sign-off 4, RTL 39b8aa3, flow 584706d; top sign-off 1, flow 11bc5a3 |
-| VCAT payload released per core cycle at least 7.95 bytes | 8.07 bytes per cycle in the workload drain on four ports (8.0699), 8.02 with all groups on one port and the MAC ready 999 cycles in 1,000 (8.0159) | bench under `signoff` on a clean clone, 51cb740 |
+| VCAT payload released per core cycle at least 7.95 bytes | 7.9998 bytes per cycle read by the read path in the workload drain on four ports, and 8.0006 with all groups on one port and the MAC ready 999 cycles in 1,000, each the slope of the groups' frame ends' stream positions over a window in which the packet FIFOs hold no backlog (the read controller's ceiling is 8); the sign-off fault that holds the read controller to 15 steps in 16 cycles reads 7.4999 and fails | bench under `signoff`, RTL 39e9513, bench a8772d0 |
+| bank read to packet FIFO write at most 9 core cycles | missed: 16 cycles in the lcas run, 13 in the workload and alarms runs, 8 in the others, from the granted bank read of a word's last byte to its FIFO write; every word over 9 belongs to a step with a refused byte, whose first-pass bytes wait for the retry | own check cut_through, RTL 39e9513, bench a8772d0 |
 | about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
 | partition at 58%, top at 52% utilization | lane 59.3% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 5, 39b8aa3, and on the top's first GDS, flow 11bc5a3 |
@@ -46,13 +50,16 @@ Closed: the lock of the limits, the design description checks and the
 early sign-off runs (constraints, exceptions, taps) of both levels, the
 floorplan and scan check of both placed levels, the reference model's tests
 (33, with the framer's hint rules), the Murphi models of the LCAS sink
-(`make model`), the four-state simulation of the RTL, the testbench (nine
-runs of the top pass under `signoff` on the bench of 4ef80ff, and eight
-of the lane, the failures case added, with the lane's own bench beside
-them, on 4e1c3e3), and
-coverage of both levels in CI (the top's runs 98.5% of lines and 97.0% of
-branches under `signoff` on a clean clone of f19c2bd; the lane's pass in the
-lane's sign-off 2).
+(`make model`), the four-state simulation of the RTL, the testbench (the
+nine runs of the top, with a case for each of the nine defects mended at
+39e9513, pass under `signoff` on the RTL of 39e9513 and the bench of
+a8772d0, and so do the lane's eight runs with the lane's own bench beside
+them), the sign-off fault that caps the read path below the throughput
+goal, and coverage of both levels in CI (the top's runs 98.5% of lines
+and 97.0% of branches under `signoff` on a clean clone of f19c2bd, on
+the RTL before 39e9513; the lane's pass in the lane's sign-off 2).
+
+The lane's paragraph below describes its layout on the RTL of 39b8aa3.
 
 The lane, rebuilt on the gated RTL (39b8aa3) with lock-up latches at the
 ends of its rx chains (lane detailed route 5), routes with no DRC
@@ -70,10 +77,31 @@ defines the ports after a reset (Resets at the ports). `signoff --only gatesim` 
 passed all 56 gate-level runs (28 on the synthesized netlist and 28 on
 the final one, at 3 threads beside the top's route and repair).
 
-The RTL is frozen at 8b7a357, with one change since (39b8aa3, above).
+The RTL is frozen at 8b7a357, with two changes since (39b8aa3 and 39e9513, above).
 
 Open, each with its figure in `signoff/pending`:
 
+- The nine defects' mends are in the RTL (39e9513) and the bench, and not
+  yet in any layout. Both levels must be laid out again on this RTL and
+  signed off. The lane's new layout is in the run table as far as it
+  has gone; the top's figures below are of the RTL of 39b8aa3.
+- The cut-through budget is missed: 16 cycles at worst from a bank read
+  to the packet FIFO write (lcas run), 13 in the workload and alarms
+  runs, in steps where a byte is refused and read again
+  (`make check-cut-through`, which CI runs). The top's goal
+  `bench_cut_through_cycles` has no figure under `signoff`, since its
+  bench may neither name nor bind the design's inner nets; the own check
+  stands in (a `tool:` row).
+- The mends lengthen two paths whose timing is not yet known from a
+  layout of the top: GFP's delineation step (a 67-bit history per group
+  and a second hunt from each byte offset) and the group scan's modular
+  position compares (the lane's worst endpoint at its global route).
+- The reference model does not descramble in GFP's HUNT state and does
+  not hunt on after a failed PRESYNC, so for the GFP header defect it
+  does not follow the RTL.
+- The read path's root gate stays open while the LCAS sink waits for a
+  switch position that cannot be reached because every lane is out of
+  frame. No data is lost, but idle power is not saved then.
 - The top is routed, finished and streamed to GDS, and not signed off.
   Detailed route 12 converged with no violation (3 h 28 min at 14
   threads, peak 47.8 GB, which this machine's 48 GB holds only with a
@@ -170,7 +198,7 @@ Open, each with its figure in `signoff/pending`:
 | path | content |
 | --- | --- |
 | `rtl/` | SystemVerilog: `common/` (package, synchronizer, reset synchronizer, clock gate and clock mux wrappers), `lane/`, `top/` with `read/` and `gfp/`, `models/` (the 128x64 SRAM model) |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, the lane's own testbench, and the cut-through monitor with the wrapper that ties it into the design |
 | `model/` | the Python reference model with its tests, and the Murphi models of the LCAS sink |
 | `doc/` | the specification, the interface specification and the design review table |
 | `flow/` | SDC per level and mode, ORFS configurations and the Tcl hooks, make targets |
@@ -180,6 +208,7 @@ Open, each with its figure in `signoff/pending`:
 | `designs/` | the design description of the hardened partition |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | reference vectors written by `model/gen_cases.py` |
+| `tests/faults/` | the patches of the project's own sign-off faults |
 
 ## Tools
 
@@ -198,7 +227,7 @@ machine with 48 GB it ran beside other jobs only with a 64 GB swap file
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench` on both levels, the lane's mutants, coverage of both levels, the lane through placement with `signoff run --early`, the floorplan check, the scan shift simulation and the SLVT, utilization and Gray bus checks, the four-state simulation of the RTL, and the top's synthesis with `signoff run --early` |
+| `make ci` | the test command: lock, model tests, `signoff run --only lock,design,bench` on both levels, the lane's mutants, coverage of both levels, the lane through placement with `signoff run --early`, the floorplan check, the scan shift simulation and the SLVT, utilization and Gray bus checks, the four-state simulation of the RTL, the cut-through check, and the top's synthesis with `signoff run --early` |
 | `make bench` | the testbench on the RTL under `signoff` |
 | `scripts/bench.sh RUN...` | one or more bench runs outside `signoff`, for example `scripts/bench.sh "+test=lcas +rx_ps=2070"` |
 | `make model-test` | the reference model's tests |
@@ -208,7 +237,7 @@ machine with 48 GB it ran beside other jobs only with a 64 GB swap file
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage, in `build/eos_top`; `TOP_LANE_VIEWS=lane-views-cts` places it on the lane's views after its clock tree |
 | `make top-units` | the placed top's failing paths, counted by pair of units |
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
-| `make checks-lane`, `checks-top`, `check-fourstate` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
+| `make checks-lane`, `checks-top`, `check-fourstate`, `check-cut-through` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, the cut-through monitor on every bench run (`check-cut-through`), and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
 | `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power of the routed lane's netlist, run beside each of the four RTL lanes under the top's RTL, before the top is routed (about 32 minutes at `CHECK_THREADS=2`, 9 of them for the build) |
 | `make signoff` | every level from the sources to GDS, `signoff run` on both levels (in `build/signoff/eos_lane` and `eos_top`) and the own checks of both levels; every step runs, and the target fails if any failed. It takes many hours |
 
