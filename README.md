@@ -55,9 +55,9 @@ nine runs of the top, with a case for each of the nine defects mended at
 39e9513, pass under `signoff` on the RTL of 39e9513 and the bench of
 a8772d0, and so do the lane's eight runs with the lane's own bench beside
 them), the sign-off fault that caps the read path below the throughput
-goal, and coverage of both levels in CI (the top's runs 98.5% of lines
-and 97.0% of branches under `signoff` on a clean clone of f19c2bd, on
-the RTL before 39e9513; the lane's pass in the lane's sign-off 2).
+goal, and coverage of both levels in CI (the top's runs 98.8% of lines
+and 97.3% of branches under `signoff` on the RTL of 39e9513 and the bench
+of 4d8a719; the lane's pass in the lane's sign-off 2).
 
 The lane's paragraph below describes its layout on the RTL of 39b8aa3.
 
