@@ -64,6 +64,8 @@ before the uncommitted RTL that the run read.
    top routed repair 2, 39b8aa3 (latches 8a909bf), "routed repair with the line chains (flow a459403) and the slew drivers (one more slow func step), before its route (flow's estimate)", +2.01, 0, "+10.00 (fast; line inputs +10.43)", n/a, "route: three tries stopped on DRT-1231, the third with 324 left in its third pass", n/a
    top routed repair 2 route 5, 39b8aa3 (latches 8a909bf), "ECO route with every scan-enable net rerouted (flow b3e0416), final stage and GDS (4e1c3e3)", not read, not read, not read, n/a, "0 after seven passes (76 min)", n/a
    top sign-off 1, 39b8aa3 (latches 8a909bf), "signoff --only timing, layout, logic on the first GDS (flow 11bc5a3); layout and logic stopped before drc", "-33.8 (core_clk); scan outputs -491.7", -285, "met (all modes and corners)", n/a, not run, n/a
+   lane detailed route 6, 39e9513, "final report after the routed repair (flow 9232e85)", +8.15, 0, +10.02, 0, "0 (after the reroute, DRT-1231)", n/a
+   lane sign-off 5, 39e9513, "sign-off, logic, layout, decks, timing, lock and goals: 21 checks pass", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
 
 .. csv-table::
    :header: bench run, RTL, outcome

@@ -9,7 +9,7 @@ is built in ASAP7 at a 1.0625 GHz core clock (941 ps) as a top level,
 `eos_top`, holding four copies of one hardened partition, `eos_lane`, and 22
 SRAMs.
 
-![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 5, RTL 39b8aa3, flow 584706d)](runs/eos_lane_routed.png)
+![eos_lane after detailed routing, M1 to M6, drawn from its GDS by scripts/layout_picture.py (lane detailed route 6, RTL 39e9513, flow 9232e85)](runs/eos_lane_routed.png)
 
 ![eos_top after its repair's route, M1 to M7, the four lanes on the west edge, drawn from its first GDS by scripts/layout_picture.py (routed repair 2, route 5, flow 11bc5a3)](runs/eos_top_routed.png)
 
@@ -20,29 +20,29 @@ test. It has changed twice: at 39b8aa3, on the idle power check's report
 enable), and at 39e9513, which mends nine defects found by driving the
 top's ports, each with a testbench case that fails on the earlier RTL
 (runs/port-defects-2026-12-24.rst). The layout figures below come from the
-RTL of 39b8aa3: lane detailed route 5 and lane sign-off 4 (flow 584706d),
-and the top's detailed route 12, routed repair 2, its fifth route, its
-first GDS and top sign-off 1 (flow 11bc5a3). Neither level has been laid
-out to sign-off on the RTL of 39e9513, and the lane's new layout is
-recorded in the run table as it stands. The function figures come from the
-RTL of 39e9513 and the bench of the commit that each row names.
+mended RTL of 39e9513 for the lane (lane detailed route 6 and lane
+sign-off 5, flow 9232e85) and from the RTL of 39b8aa3 for the top (its
+detailed route 12, routed repair 2, fifth route, first GDS and top
+sign-off 1, flow 11bc5a3), since the top has not been laid out again on
+the mended RTL. The function figures come from the RTL of 39e9513 and the
+bench of the commit that each row names.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
-| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +6.9 ps, hold +7.8 ps (worst of all modes and corners; hold in shift mode at FF). Top, first GDS under `signoff` (timing run ended): hold met in both modes at every corner; setup missed at SS by 33.8 ps on core_clk (28 endpoints), and the scan outputs miss the functional 700 ps bound by up to 491.7 ps (SS) | lane sign-off 4, RTL 39b8aa3, flow 584706d; top sign-off 1, flow 11bc5a3 |
+| setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +8.8 ps (func, SS), hold +4.6 ps (shift, FF), worst of all modes and corners. Top (RTL 39b8aa3), first GDS under `signoff` (timing run ended): hold met in both modes at every corner; setup missed at SS by 33.8 ps on core_clk (28 endpoints), and the scan outputs miss the functional 700 ps bound by up to 491.7 ps (SS) | lane sign-off 5, RTL 39e9513, flow 9232e85; top sign-off 1, flow 11bc5a3 |
 | VCAT payload released per core cycle at least 7.95 bytes | 7.9998 bytes per cycle read by the read path in the workload drain on four ports, and 8.0006 with all groups on one port and the MAC ready 999 cycles in 1,000, each the slope of the groups' frame ends' stream positions over a window in which the packet FIFOs hold no backlog (the read controller's ceiling is 8); the sign-off fault that holds the read controller to 15 steps in 16 cycles reads 7.4999 and fails | bench under `signoff`, RTL 39e9513, bench a8772d0 |
 | bank read to packet FIFO write at most 9 core cycles | missed: 16 cycles in the lcas run, 13 in the workload and alarms runs, 8 in the others, from the granted bank read of a word's last byte to its FIFO write; every word over 9 belongs to a step with a refused byte, whose first-pass bytes wait for the retry | own check cut_through, RTL 39e9513, bench a8772d0 |
-| about 24,000 cells per lane and 18,000 of the top's own | lane 62,673 logic cells after routing (10,025 scan flops, 2 lock-up latches), top 189,152 synthesized cells (8b7a357), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 5, 39b8aa3; top synthesis, 8b7a357; sizing record |
+| about 24,000 cells per lane and 18,000 of the top's own | lane 64,503 logic cells after routing (10,029 scan flops, 2 lock-up latches), top 193,545 synthesized cells (39e9513), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 6, 39e9513; top synthesis, 39e9513; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
-| partition at 58%, top at 52% utilization | lane 59.3% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 5, 39b8aa3, and on the top's first GDS, flow 11bc5a3 |
+| partition at 58%, top at 52% utilization | lane 59.7% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
-| SLVT at most 32% of cells | lane 1.2% of logic cells after routing; 1.2% of the 445,968 logic cells of the top with its four lanes | own checks on the routed lane, lane detailed route 5, 39b8aa3, and on the top's first GDS, flow 11bc5a3 |
-| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 304.8 ps mean insertion and 43.3 ps skew (slow), 209.0 ps and 36.5 ps (fast); rx_clk 192.3 ps and 28.5 ps (slow), 135.0 ps and 30.2 ps (fast). Top, tree 9 on placement 8 (the stage's own report, not on routed databases): core_clk mean insertion 609.9 to 641.4 ps by branch at the slow corner, over 595 ps, spread within a branch 43.5 to 68.6 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 5, 39b8aa3; top clock tree 9, 39b8aa3 |
-| Gray pointer buses under 700 ps, spread under 250 ps | 320.2 ps longest, 10.6 ps spread, routed lane with its extracted parasitics | own check on the routed lane, lane detailed route 5, 39b8aa3 |
-| idle power at most 15% of full load | met on the lane: its routed netlist, run beside each RTL lane under the top's RTL, draws 9.023 mW in idle against 112.330 mW at full load over the four lanes, 8.0% (17.7% before the member configuration's clock gate). The top is not measured: it is not routed | own check at the lane level, lane detailed route 5, 39b8aa3 |
-| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.62% on VDD (4.37 mV) and 0.69% on VSS (4.80 mV), from 23.85 mW of workload power; the top misses: 6.12% on VSS and 3.78% on VDD against its 2%, the peaks in the strip between the lanes and the die's west edge | lane sign-off 4, 39b8aa3; top sign-off 1, flow 11bc5a3 |
+| SLVT at most 32% of cells | lane 2.0% of logic cells after routing; 1.2% of the 445,968 logic cells of the top with its four lanes (RTL 39b8aa3) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
+| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 305.9 ps mean insertion and 42.4 ps skew (slow), 209.7 ps and 36.2 ps (fast); rx_clk 177.0 ps and 19.0 ps (slow), 114.2 ps and 10.9 ps (fast). Top, tree 9 on placement 8 (the stage's own report, not on routed databases): core_clk mean insertion 609.9 to 641.4 ps by branch at the slow corner, over 595 ps, spread within a branch 43.5 to 68.6 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 6, 39e9513; top clock tree 9, 39b8aa3 |
+| Gray pointer buses under 700 ps, spread under 250 ps | 348.4 ps longest, 173.7 ps spread (10.6 ps on lane detailed route 5), routed lane with its extracted parasitics | own check on the routed lane, lane detailed route 6, 39e9513 |
+| idle power at most 15% of full load | met on the lane of 39b8aa3 (not measured on the mended lane): its routed netlist, run beside each RTL lane under the top's RTL, draws 9.023 mW in idle against 112.330 mW at full load over the four lanes, 8.0% (17.7% before the member configuration's clock gate). The top is not measured: it is not routed | own check at the lane level, lane detailed route 5, 39b8aa3 |
+| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.58% (4.09 mV, the worse rail) from 24.13 mW of workload power; the top (RTL 39b8aa3) misses: 6.12% on VSS and 3.78% on VDD against its 2%, the peaks in the strip between the lanes and the die's west edge | lane sign-off 5, 39e9513; top sign-off 1, flow 11bc5a3 |
 
 ## What is closed and what is open
 
@@ -59,32 +59,35 @@ goal, and coverage of both levels in CI (the top's runs 98.8% of lines
 and 97.3% of branches under `signoff` on the RTL of 39e9513 and the bench
 of 4d8a719; the lane's pass in the lane's sign-off 2).
 
-The lane's paragraph below describes its layout on the RTL of 39b8aa3.
-
-The lane, rebuilt on the gated RTL (39b8aa3) with lock-up latches at the
-ends of its rx chains (lane detailed route 5), routes with no DRC
-violation in the flow, and its routed repair stage leaves no hold miss at
-any corner in either mode. Under `signoff` (lane sign-off 4, every check
-but gatesim and mutants) it passes slack in both modes at every corner,
-electrical, equivalence, LVS (traced, the kit has no deck), crossings,
-clocks, constraints, structure, placement, size, grid, routing, DRC (as
-`signoff` draws its windows), coverage, bench and rtl. Its own checks on
-the routed database pass the scan shift simulation (32 chains, 10,025
-flops), SLVT share (1.2%), utilization (59.3%), Gray buses, its clock
-tree and idle power at the lane level (8.0% of full load). The bench
-judges no output before the edge from which the interface specification
-defines the ports after a reset (Resets at the ports). `signoff --only gatesim` on the gated lane of lane detailed route 5
-passed all 56 gate-level runs (28 on the synthesized netlist and 28 on
-the final one, at 3 threads beside the top's route and repair).
+The lane, rebuilt on the mended RTL (39e9513, lane detailed route 6,
+runs/lane-route-6-2026-12-24.rst), routes with no DRC violation in the
+flow, and its routed repair leaves no setup or hold miss. Under `signoff`
+(lane sign-off 5: every check of the logic, layout, decks and timing
+groups, with lock and goals) it passes slack in both modes at every corner
+(setup +8.8 ps, hold +4.6 ps), electrical, equivalence, rtl, LVS (traced,
+the kit has no deck), crossings, clocks, constraints, structure,
+placement, size, grid, routing, DRC (as `signoff` draws its windows),
+power and IR, and its bench passes on the same RTL. Its own checks on the
+routed database pass the scan shift simulation (32 chains, 10,029 flops),
+SLVT share (2.0%), utilization (59.7%), Gray buses and its clock tree.
+Not run on this lane yet: gatesim, its coverage and mutants (CI runs
+these on the RTL), and idle power at the lane level. On the lane of
+39b8aa3, `signoff --only gatesim` passed all 56 gate-level runs and idle
+power read 8.0% of full load. The bench judges no output before the edge
+from which the interface specification defines the ports after a reset
+(Resets at the ports).
 
 The RTL is frozen at 8b7a357, with two changes since (39b8aa3 and 39e9513, above).
 
 Open, each with its figure in `signoff/pending`:
 
-- The nine defects' mends are in the RTL (39e9513) and the bench, and not
-  yet in any layout. Both levels must be laid out again on this RTL and
-  signed off. The lane's new layout is in the run table as far as it
-  has gone; the top's figures below are of the RTL of 39b8aa3.
+- The nine defects' mends are laid out in the lane (lane detailed route
+  6) and not yet in the top. The top must be laid out again on the lane's
+  new views and signed off; the top's figures below are of the RTL of
+  39b8aa3 and its earlier lane.
+- The lane's whole `signoff` has not been run on its new layout: gatesim
+  and the checks of the project group (faults, levels, rebuilt, record)
+  were left out of lane sign-off 5.
 - The cut-through budget is missed: 16 cycles at worst from a bank read
   to the packet FIFO write (lcas run), 13 in the workload and alarms
   runs, in steps where a byte is refused and read again
