@@ -96,14 +96,20 @@ lane-final: lane-eco
 # set_driving_cell, because write_timing_model would count the clock
 # port's driver into every arc. One session per corner, so that each view
 # keeps its own corner's delays.
+# The views are written again only when the final database is newer, since
+# new views make every stage of the top out of date.
 lane_views = $(call orfs,eos_lane) $(lane_netlist) do-generate_abstract ABSTRACT_SOURCE=6_views
 lane-views: lane-final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(lane_results)/6_views.done
+
+$(lane_results)/6_views.done: $(lane_results)/6_final.odb $(lane_results)/6_final.spef $(lane_results)/6_final.sdc
 	ln -sf 6_final.odb $(lane_results)/6_views.odb
 	ln -sf 6_final.spef $(lane_results)/6_views.spef
 	sed -e ':join' -e '/\\$$/N; s/\\\n//; t join' $(lane_results)/6_final.sdc | grep -v '^set_driving_cell' > $(lane_results)/6_views.sdc
 	$(lane_views) CORNERS=slow
 	$(lane_views) CORNERS=fast
 	$(lane_views) CORNERS=typical
+	touch $@
 
 # Views of the lane after its clock tree let the top be placed before the
 # lane is routed. Views of the placed lane are of no use to the top: with no
