@@ -53,3 +53,23 @@ none fails; frozen, macros, antenna and goals have nothing to judge.
 
 Not run on this layout: gatesim, coverage, mutants, the project group's
 faults, levels, rebuilt and record, and idle power at the lane level.
+
+The top was synthesized on the same RTL (193,545 cells) and placed on
+this lane's views (top placement 9). Its failing endpoints at the slow
+corner, counted by pair of units (`make top-units`):
+
+.. code-block:: text
+
+   worst slack max -65.86
+   tns max -896.09
+   UNIT u_fifo -> u_fifo                             n     30 worst    -65.9
+   UNIT g_writer[0].u_writer -> u_read               n      3 worst    -46.6
+   UNIT u_gfp -> u_gfp                               n      6 worst    -30.2
+   UNIT g_writer[0].u_writer -> g_writer[0].u_writer n     22 worst    -21.6
+   UNIT g_writer[3].u_writer -> g_writer[3].u_writer n      1 worst    -20.8
+   UNIT u_read -> u_read                             n      2 worst    -18.7
+   UNIT u_core_reset_sync -> u_lcas                  n      2 worst     -9.3
+
+Top placement 8, on the RTL of 39b8aa3, read -71.2 ps. GFP's mended
+delineation step gives six endpoints at up to -30.2 ps, within what the
+tree and the repairs after it have met before.

@@ -82,9 +82,11 @@ The RTL is frozen at 8b7a357, with two changes since (39b8aa3 and 39e9513, above
 Open, each with its figure in `signoff/pending`:
 
 - The nine defects' mends are laid out in the lane (lane detailed route
-  6) and not yet in the top. The top must be laid out again on the lane's
-  new views and signed off; the top's figures below are of the RTL of
-  39b8aa3 and its earlier lane.
+  6) and not yet in the top. The top is synthesized (193,545 cells) and
+  placed on the lane's new views (top placement 9: -65.9 ps at the slow
+  corner, GFP's worst endpoint -30.2 ps), and must still be taken through
+  its tree, routing, repair and GDS and signed off; the top's figures
+  below are of the RTL of 39b8aa3 and its earlier lane.
 - The lane's whole `signoff` has not been run on its new layout: gatesim
   and the checks of the project group (faults, levels, rebuilt, record)
   were left out of lane sign-off 5.
