@@ -66,7 +66,7 @@ before the uncommitted RTL that the run read.
    top sign-off 1, 39b8aa3 (latches 8a909bf), "signoff --only timing, layout, logic on the first GDS (flow 11bc5a3); layout and logic stopped before drc", "-33.8 (core_clk); scan outputs -491.7", -285, "met (all modes and corners)", n/a, not run, n/a
    lane detailed route 6, 39e9513, "final report after the routed repair (flow 9232e85)", +8.15, 0, +10.02, 0, "0 (after the reroute, DRT-1231)", n/a
    lane sign-off 5, 39e9513, "sign-off, logic, layout, decks, timing, lock and goals: 21 checks pass", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
-   top placement 9, 39e9513, "placement on the views of lane detailed route 6 (flow b48c68e's lane views, read by make top-units)", -65.9, -896, not read, not run, not run, n/a
+   top placement 9, 39e9513, "placement on the views of lane detailed route 6, read by make top-units", -65.9, -896, not read, not run, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
