@@ -67,6 +67,7 @@ before the uncommitted RTL that the run read.
    lane detailed route 6, 39e9513, "final report after the routed repair (flow 9232e85)", +8.15, 0, +10.02, 0, "0 (after the reroute, DRT-1231)", n/a
    lane sign-off 5, 39e9513, "sign-off, logic, layout, decks, timing, lock and goals: 21 checks pass", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
    top placement 9, 39e9513, "placement on the views of lane detailed route 6, read by make top-units", -65.9, -896, not read, not run, not run, n/a
+   top clock tree 10, 39e9513, "clock tree on top placement 9, the stage's own report", -0.65, -0.65, +7.65, not run, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome

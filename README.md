@@ -84,8 +84,9 @@ Open, each with its figure in `signoff/pending`:
 - The nine defects' mends are laid out in the lane (lane detailed route
   6) and not yet in the top. The top is synthesized (193,545 cells) and
   placed on the lane's new views (top placement 9: -65.9 ps at the slow
-  corner, GFP's worst endpoint -30.2 ps), and must still be taken through
-  its tree, routing, repair and GDS and signed off; the top's figures
+  corner, GFP's worst endpoint -30.2 ps) with its tree built (top clock
+  tree 10: setup -0.65 ps, hold +7.65 ps in the stage's own report), and
+  must still be routed, repaired, streamed to GDS and signed off; the top's figures
   below are of the RTL of 39b8aa3 and its earlier lane.
 - The lane's whole `signoff` has not been run on its new layout: gatesim
   and the checks of the project group (faults, levels, rebuilt, record)
