@@ -168,37 +168,42 @@ $(top_results)/5_1_hold.done: $(top_results)/5_1_grt.odb
 top-route: top-grt
 	$(call orfs,eos_top) $(top_netlist) route
 
-# The routed top is repaired as the lane is, at its two corners.
+# The routed top is repaired as the lane is, at its two corners, and its
+# port nets that meet a lane pin alone get a buffer each (the "outputs"
+# steps) in the same round, so that one route serves all. The repair and
+# the route are stages of their own: the route starts again from the
+# repaired database.
 top-eco: top-route
-	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_5_eco.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk $(top_results)/5_4_eco.odb
 
 top_eco = $(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/routed_eco.tcl)
-top_eco_steps = fast.shift fast.func slow.shift slow.func
+top_eco_steps = fast.shift fast.func slow.shift slow.func slow.outputs fast.outputs
 
-$(top_results)/5_4_eco.odb: $(top_results)/5_3_fillcell.odb
+$(top_results)/5_4_eco_repair.odb: $(top_results)/5_3_fillcell.odb
 	$(top_eco) RUN_LOG_NAME_STEM=5_4_eco_extract EOS_ECO_STEP=extract
-	cp $< $(top_results)/5_4_eco_repair.odb
+	cp $< $(top_results)/5_4_eco_repair.tmp.odb
 	for step in $(top_eco_steps); do \
 	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_$${step%.*}_$${step#*.} EOS_ECO_STEP=repair \
 	    CORNERS=$${step%.*} EOS_ECO_MODE=$${step#*.} \
-	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb \
-	    EOS_ECO_OUTPUT=$(abspath $(top_results))/5_4_eco_repair.odb || exit 1; \
+	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.tmp.odb \
+	    EOS_ECO_OUTPUT=$(abspath $(top_results))/5_4_eco_repair.tmp.odb || exit 1; \
 	done
+	mv $(top_results)/5_4_eco_repair.tmp.odb $@
+
+$(top_results)/5_4_eco.odb: $(top_results)/5_4_eco_repair.odb
 	rm -f $(top_results)/5_4_eco_access_pins.txt
 	for try in 1 2 3 4; do \
 	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
-	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.odb && break; \
+	    EOS_ECO_INPUT=$(abspath $<) && break; \
 	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_4_eco_route.log \
 	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_4_eco_access_pins.txt || exit 1; \
 	done; test -f $@
 	cp $@ $(top_results)/5_route.odb
 
-# second round, on the first round's routed database and its extraction: a
-# buffer beside each lane pin that drives a top output port alone (the
-# scan outputs), setup by sizing at the slow corner and hold at the fast
-# one. Its route takes the scan-enable nets' wires off too: left in place,
-# the first round's wires of one of them stopped the route at once on
-# DRT-1231, at a pin that had stopped the first round as well.
+# A second round, on the first round's routed database and its own
+# extraction, which buffered the port nets when the first round did not
+# (flow b3cfc07 to 69e2d42, RTL 39b8aa3). The top's flow no longer runs
+# it: the first round buffers those nets before its route.
 top_eco_2 = $(top_eco) EOS_ECO_BASE=5_4_eco EOS_ECO_ROUND=5_5_eco
 
 $(top_results)/5_5_eco.odb: $(top_results)/5_4_eco.odb

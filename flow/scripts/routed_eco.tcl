@@ -561,9 +561,13 @@ if { $step == "repair" } {
     # The setup repair below stopped on EST-0104 (inconsistent parasitics
     # state) right after these buffers. The parasitics are set up again as
     # at the step's start: the extraction for every net that it holds, an
-    # estimate from placement for the new ones.
+    # estimate from placement for the new ones and for those that an
+    # earlier step of the round changed.
     estimate_parasitics -placement
     read_spef $::env(OBJECTS_DIR)/$eco_round.spef
+    foreach net [changed_nets $reference] {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
   }
   if { $::env(EOS_ECO_MODE) != "outputs" || $::env(CORNERS) == "fast" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
