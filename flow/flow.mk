@@ -179,16 +179,26 @@ top-eco: top-route
 top_eco = $(call orfs,eos_top) $(top_netlist) run RUN_SCRIPT=$(abspath flow/scripts/routed_eco.tcl)
 top_eco_steps = fast.shift fast.func slow.shift slow.func slow.outputs fast.outputs
 
+# The extraction leaves a stamp and each step writes a database of its
+# own. A stamp newer than the detailed route, or a step's database newer
+# than the one before it, is not made again, so that a stopped repair goes
+# on from its last finished step.
 $(top_results)/5_4_eco_repair.odb: $(top_results)/5_3_fillcell.odb
-	$(top_eco) RUN_LOG_NAME_STEM=5_4_eco_extract EOS_ECO_STEP=extract
-	cp $< $(top_results)/5_4_eco_repair.tmp.odb
+	test $(top_results)/5_4_eco_extract.done -nt $< || { \
+	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_extract EOS_ECO_STEP=extract \
+	  && touch $(top_results)/5_4_eco_extract.done; }
+	input=$(abspath $<); n=0; \
 	for step in $(top_eco_steps); do \
-	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_$${step%.*}_$${step#*.} EOS_ECO_STEP=repair \
-	    CORNERS=$${step%.*} EOS_ECO_MODE=$${step#*.} \
-	    EOS_ECO_INPUT=$(abspath $(top_results))/5_4_eco_repair.tmp.odb \
-	    EOS_ECO_OUTPUT=$(abspath $(top_results))/5_4_eco_repair.tmp.odb || exit 1; \
-	done
-	mv $(top_results)/5_4_eco_repair.tmp.odb $@
+	  n=$$((n + 1)); \
+	  output=$(abspath $(top_results))/5_4_eco_repair_$${n}_$${step%.*}_$${step#*.}.odb; \
+	  if ! test $$output -nt $$input; then \
+	    $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_$${step%.*}_$${step#*.} EOS_ECO_STEP=repair \
+	      CORNERS=$${step%.*} EOS_ECO_MODE=$${step#*.} \
+	      EOS_ECO_INPUT=$$input EOS_ECO_OUTPUT=$${output%.odb}.tmp.odb && mv $${output%.odb}.tmp.odb $$output || exit 1; \
+	  fi; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
 
 $(top_results)/5_4_eco.odb: $(top_results)/5_4_eco_repair.odb
 	rm -f $(top_results)/5_4_eco_access_pins.txt
