@@ -68,6 +68,11 @@ before the uncommitted RTL that the run read.
    lane sign-off 5, 39e9513, "sign-off, logic, layout, decks, timing, lock and goals: 21 checks pass", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
    top placement 9, 39e9513, "placement on the views of lane detailed route 6, read by make top-units", -65.9, -896, not read, not run, not run, n/a
    top clock tree 10, 39e9513, "clock tree on top placement 9, the stage's own report", -0.65, -0.65, +7.65, not run, not run, n/a
+   top global route 11, 39e9513, "global route and hold step on top clock tree 10, not routed further; its database showed the rail without a via (runs/top-grid-2026-12-25.rst)", +0.004, 0, "+9.70 (func, after the hold step)", 0, not run, n/a
+   top placement 10, 39e9513, "placement on the mended grid (lanes' halo 1.5 um south and north, M8 and M9 at 12.5 um, flow f418b2d)", not read, not read, not read, not run, not run, n/a
+   top clock tree 11, 39e9513, "clock tree on top placement 10, the stage's own report (the figures of tree 10)", -0.65, -0.65, +7.65, not run, not run, n/a
+   top global route 12, 39e9513, "global route and hold step on top clock tree 11", -0.05, -0.05, "+9.70 (func); shift -37.4 on 5 endpoints (u_fifo/ready_last, client_valid)", 0, not run, n/a
+   top detailed route 13, 39e9513, "detailed route of global route 12 at 14 threads, 2 h 10 min, peak 47.4 GB", not read, not read, not read, 0, 0, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome

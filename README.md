@@ -23,9 +23,11 @@ top's ports, each with a testbench case that fails on the earlier RTL
 mended RTL of 39e9513 for the lane (lane detailed route 6 and lane
 sign-off 5, flow 9232e85) and from the RTL of 39b8aa3 for the top (its
 detailed route 12, routed repair 2, fifth route, first GDS and top
-sign-off 1, flow 11bc5a3), since the top has not been laid out again on
-the mended RTL. The function figures come from the RTL of 39e9513 and the
-bench of the commit that each row names.
+sign-off 1, flow 11bc5a3), since the top on the mended RTL is routed
+(detailed route 13, flow f418b2d, runs/top-grid-2026-12-25.rst) but not
+yet repaired, streamed to GDS or signed off. The function figures come
+from the RTL of 39e9513 and the bench of the commit that each row names.
+The figures in this file were written at 98b5e2d.
 
 ## Targets and results
 
@@ -40,9 +42,9 @@ bench of the commit that each row names.
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
 | SLVT at most 32% of cells | lane 2.0% of logic cells after routing; 1.2% of the 445,968 logic cells of the top with its four lanes (RTL 39b8aa3) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
 | core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 305.9 ps mean insertion and 42.4 ps skew (slow), 209.7 ps and 36.2 ps (fast); rx_clk 177.0 ps and 19.0 ps (slow), 114.2 ps and 10.9 ps (fast). Top, tree 9 on placement 8 (the stage's own report, not on routed databases): core_clk mean insertion 609.9 to 641.4 ps by branch at the slow corner, over 595 ps, spread within a branch 43.5 to 68.6 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 6, 39e9513; top clock tree 9, 39b8aa3 |
-| Gray pointer buses under 700 ps, spread under 250 ps | 348.4 ps longest, 173.7 ps spread (10.6 ps on lane detailed route 5), routed lane with its extracted parasitics | own check on the routed lane, lane detailed route 6, 39e9513 |
+| Gray pointer buses under 700 ps, spread under 250 ps | 348.4 ps longest, 173.7 ps spread (10.6 ps on lane detailed route 5), routed lane with its extracted parasitics. The spread is the read pointer's bus into rx_clk: its bit 3 starts at the binary pointer's top register (u_buffer_read/read_pointer[3]), into which synthesis merged the Gray register of equal next state, 320.0 ps from the first synchronizer stage against 140.6 to 142.3 ps for bits 0 to 2 | own check on the routed lane, lane detailed route 6, 39e9513 |
 | idle power at most 15% of full load | met on the lane of 39b8aa3 (not measured on the mended lane): its routed netlist, run beside each RTL lane under the top's RTL, draws 9.023 mW in idle against 112.330 mW at full load over the four lanes, 8.0% (17.7% before the member configuration's clock gate). The top is not measured: it is not routed | own check at the lane level, lane detailed route 5, 39b8aa3 |
-| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.58% (4.09 mV, the worse rail) from 24.13 mW of workload power; the top (RTL 39b8aa3) misses: 6.12% on VSS and 3.78% on VDD against its 2%, the peaks in the strip between the lanes and the die's west edge | lane sign-off 5, 39e9513; top sign-off 1, flow 11bc5a3 |
+| static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.58% (4.09 mV, the worse rail) from 24.13 mW of workload power; the top (RTL 39b8aa3) misses: 6.12% on VSS and 3.78% on VDD against its 2%, both in the row next to a lane at the west end of a channel between two lanes, whose outermost rail had no via to the grid. The grid is mended (flow f418b2d: those rails reach the straps, M8 and M9 at 12.5 um) and not yet judged by sign-off | lane sign-off 5, 39e9513; top sign-off 1, flow 11bc5a3; runs/top-grid-2026-12-25.rst |
 
 ## What is closed and what is open
 
@@ -70,10 +72,10 @@ placement, size, grid, routing, DRC (as `signoff` draws its windows),
 power and IR, and its bench passes on the same RTL. Its own checks on the
 routed database pass the scan shift simulation (32 chains, 10,029 flops),
 SLVT share (2.0%), utilization (59.7%), Gray buses and its clock tree.
-Not run on this lane yet: gatesim, its coverage and mutants (CI runs
-these on the RTL), and idle power at the lane level. On the lane of
-39b8aa3, `signoff --only gatesim` passed all 56 gate-level runs and idle
-power read 8.0% of full load. The bench judges no output before the edge
+Lane sign-off 6 (below, not ended) has since passed gatesim (16 items),
+coverage and rtl on this lane as well. Not run on this lane yet: idle
+power at the lane level, which read 8.0% of full load on the lane of
+39b8aa3. The bench judges no output before the edge
 from which the interface specification defines the ports after a reset
 (Resets at the ports).
 
@@ -82,15 +84,24 @@ The RTL is frozen at 8b7a357, with two changes since (39b8aa3 and 39e9513, above
 Open, each with its figure in `signoff/pending`:
 
 - The nine defects' mends are laid out in the lane (lane detailed route
-  6) and not yet in the top. The top is synthesized (193,545 cells) and
-  placed on the lane's new views (top placement 9: -65.9 ps at the slow
-  corner, GFP's worst endpoint -30.2 ps) with its tree built (top clock
-  tree 10: setup -0.65 ps, hold +7.65 ps in the stage's own report), and
-  must still be routed, repaired, streamed to GDS and signed off; the top's figures
+  6) and routed in the top, which is not yet repaired, streamed to GDS
+  or signed off. The top is synthesized (193,545 cells), placed on the
+  lane's new views and the mended grid (top placement 10; placement 9
+  read -65.9 ps at the slow corner, GFP's worst endpoint -30.2 ps), its
+  tree built (clock tree 11: setup -0.65 ps, hold +7.65 ps in the stage's
+  own report), globally routed with no overflow (global route 12: setup
+  -0.05 ps; after the hold step +9.70 ps in the functional mode and
+  -37.4 ps on five shift endpoints whose setup slack allowed no more) and
+  routed in detail with no violation (detailed route 13: 2 h 10 min at 14
+  threads, 2,142,077 um). Its routed repair (`make top-eco`) had run its
+  first step of six when these figures were written. The top's figures
   below are of the RTL of 39b8aa3 and its earlier lane.
-- The lane's whole `signoff` has not been run on its new layout: gatesim
-  and the checks of the project group (faults, levels, rebuilt, record)
-  were left out of lane sign-off 5.
+- The lane's whole `signoff` has not ended on its new layout. Lane
+  sign-off 6 (every check, -j 3, from 01:19 on 2026-12-25) had passed 25
+  checks when these figures were written, none failing: among them
+  timing, electrical, coverage (98.7% of lines, 98.4% of branches by the
+  design's own bench), drc, power, ir, gatesim (16 items) and rtl;
+  mutants, faults, goals and record had not ended.
 - The cut-through budget is missed: 16 cycles at worst from a bank read
   to the packet FIFO write (lcas run), 13 in the workload and alarms
   runs, in steps where a byte is refused and read again
@@ -130,22 +141,22 @@ Open, each with its figure in `signoff/pending`:
   and 260 ports meet a lane pin with no buffer. The lane's LEF differs
   from the one the top was built with (12 places, not read further), the
   static drop is 6.12% on VSS and 3.78% on VDD against 2% (peaks in the
-  strip between the lanes and the die's west edge, not read further),
+  rows next to a lane at a channel's west end, whose outermost rail had
+  no via; the grid is mended since f418b2d and not yet judged),
   the routing check's tiles read so far hold 581 violations (end-of-line
   and spacing on M2 and M3) where the router reported none, 152
   crossings lacked entries (entries added, not run since), and the
   rtl check finds 4,097 registers whose next state differs from the RTL
   while equiv passes (not read further). Parasitics, corners, placement,
   grid, power, structure, equiv and LVS pass.
-- A second ECO round on the routed top (`make top-eco` now ends with
-  5_5_eco.odb) buffers every port net that meets a lane pin alone and
-  repairs setup by sizing at SS and hold at FF. Before its route, in the
-  flow's figures on the extraction, setup is +2.04 ps at SS (scan outputs
-  included) and hold +8.63 ps at FF, with one slew of 350.4 ps left on an
-  inverter. Its first route try stopped in its first pass on DRT-1231 at
-  a scan-enable pin that had stopped the first round too, so the round
-  now reroutes the scan-enable nets as well; that route is not run to
-  the end yet.
+- The routed repair now buffers every port net that meets a lane pin
+  alone (the scan ports and rx resets) in its first round, before its
+  route (since f418b2d). On the first GDS's layout this ran as a second
+  round (the 5_5_eco.odb recipe in flow/flow.mk, flow b3cfc07 to
+  69e2d42), which the flow keeps out of its chain: before its route, in
+  the flow's figures on the extraction, setup was +2.04 ps at SS (scan
+  outputs included) and hold +8.63 ps at FF, and its route was not run
+  to the end.
 - Own checks on the first GDS: utilization 53.6% and SLVT 1.2% pass.
   Flat timing (func, slow only) fails: the lanes' internal crossings show
   up to -853.2 ps of setup and -198.6 ps of hold. The check applies the
@@ -157,9 +168,9 @@ Open, each with its figure in `signoff/pending`:
   is mended but not run again. Not yet run on the top: scan shift, idle
   power, and `make signoff` from a clean checkout.
 - The lane's whole `signoff` has not passed: mutants miss (below).
-- The top's tree gives `core_clk` 610 to 641 ps of mean insertion by
-  branch at the slow corner, against 595 ps (tree 9); the branch means
-  move by 20 to 25 ps from one placement to the next.
+- The top's tree gives `core_clk` 624.6 to 665.3 ps of mean insertion
+  by branch at the slow corner, against 595 ps (tree 11; 420.2 to 448.7
+  ps at the fast corner); tree 9 read 610 to 641 ps.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
 - Mutants: on the gated lane RTL (39b8aa3) the CI run on fd1e4a5 caught
