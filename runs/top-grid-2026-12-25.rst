@@ -125,6 +125,25 @@ peak 47.4 GB (with the swap file), and ended with 2,142,077 um of wire
 um) and 2,628,179 vias. Detailed route 12 took 3 h 28 min for seven
 passes; its first pass counted 110,176 violations in 48.5 minutes.
 
-The routed repair (`make top-eco FLOW_CORES=14`) started at 06:03. Its
-fast shift step added 654 cells and left no hold violation in that mode
-(69 before). The other steps had not ended when this record was written.
+The routed repair (`make top-eco FLOW_CORES=14`) started at 06:03. In the
+flow's figures on its extraction (5_4_eco.spef), with the nets that a
+step changed estimated from their placement:
+
+.. csv-table::
+   :header: step, hold before (ps), setup before (ps), what it did, hold after (ps), setup after (ps)
+
+   fast shift, "69 endpoints failing", n/a, "654 cells (hold buffers)", +10.00, +576.40
+   fast func, "-157.50 (133 endpoints failing, the line inputs among them)", +202.89, "1,444 chain buffers before the 132 line inputs in three rounds (132, 11, 0 pins under the margin), three buffers for slow loads", +10.00, +204.37
+   slow shift, +8.57, +465.01, "nothing added", +26.84, +465.01
+   slow func, +8.57, -70.91, "23 cells; three placement buffers from BUFx3 to BUFx6f", +26.84, +2.07
+   slow outputs, +9.57, "-16.73 (u_gfp/s1_context[1]; the scan outputs +95.95)", "260 port buffers (128 lane outputs, 132 lane inputs: scan_in and rx_rst_n)", +9.57, +2.07
+   fast outputs, -8.21 (1 endpoint), n/a, nothing added, +10.00, n/a
+
+The slow outputs step read -16.73 ps before it where the slow functional
+step had left +2.07 ps; both estimate the nets changed since the
+extraction, and the cause of the difference was not read. One slew stays
+over the 320 ps limit at the slow corner, at u_lcas/_17237_/Y (338.65
+ps), an INVx1, which the step's driver swap leaves since it swaps
+buffers only. The repair's route started at 06:43 and had not ended when
+this stop came; the repaired database (5_4_eco_repair.odb) stands in the
+build folder.

@@ -27,7 +27,7 @@ sign-off 1, flow 11bc5a3), since the top on the mended RTL is routed
 (detailed route 13, flow f418b2d, runs/top-grid-2026-12-25.rst) but not
 yet repaired, streamed to GDS or signed off. The function figures come
 from the RTL of 39e9513 and the bench of the commit that each row names.
-The figures in this file were written at 98b5e2d.
+The top's new route and repair figures come from flow 98b5e2d.
 
 ## Targets and results
 
@@ -72,8 +72,8 @@ placement, size, grid, routing, DRC (as `signoff` draws its windows),
 power and IR, and its bench passes on the same RTL. Its own checks on the
 routed database pass the scan shift simulation (32 chains, 10,029 flops),
 SLVT share (2.0%), utilization (59.7%), Gray buses and its clock tree.
-Lane sign-off 6 (below, not ended) has since passed gatesim (16 items),
-coverage and rtl on this lane as well. Not run on this lane yet: idle
+Lane sign-off 6 (below, stopped before its verdict) has since passed
+gatesim (16 items), coverage and rtl on this lane as well. Not run on this lane yet: idle
 power at the lane level, which read 8.0% of full load on the lane of
 39b8aa3. The bench judges no output before the edge
 from which the interface specification defines the ports after a reset
@@ -93,15 +93,18 @@ Open, each with its figure in `signoff/pending`:
   -0.05 ps; after the hold step +9.70 ps in the functional mode and
   -37.4 ps on five shift endpoints whose setup slack allowed no more) and
   routed in detail with no violation (detailed route 13: 2 h 10 min at 14
-  threads, 2,142,077 um). Its routed repair (`make top-eco`) had run its
-  first step of six when these figures were written. The top's figures
-  below are of the RTL of 39b8aa3 and its earlier lane.
+  threads, 2,142,077 um). Its routed repair (`make top-eco`) ran its six
+  steps (in the flow's figures setup +2.07 ps at SS, hold +10.00 ps at
+  FF, one slew of 338.65 ps left on an inverter); its route did not run
+  to its end. The top's figures below are of the RTL of 39b8aa3 and its
+  earlier lane.
 - The lane's whole `signoff` has not ended on its new layout. Lane
-  sign-off 6 (every check, -j 3, from 01:19 on 2026-12-25) had passed 25
-  checks when these figures were written, none failing: among them
+  sign-off 6 (every check, -j 3, from 01:19 on 2026-12-25) passed 25
+  checks, none failing, before it was stopped in its mutants: among them
   timing, electrical, coverage (98.7% of lines, 98.4% of branches by the
-  design's own bench), drc, power, ir, gatesim (16 items) and rtl;
-  mutants, faults, goals and record had not ended.
+  design's own bench), drc, power, ir, gatesim (16 items) and rtl
+  (runs/lane-signoff-6-2026-12-25.txt); mutants, faults, goals and record
+  did not run to their end, so it has no verdict and wrote no record.
 - The cut-through budget is missed: 16 cycles at worst from a bank read
   to the packet FIFO write (lcas run), 13 in the workload and alarms
   runs, in steps where a byte is refused and read again
