@@ -500,6 +500,9 @@ module eos_lcas_sink
   logic [GROUPS-1:0]  rsack;
   logic               write_job;
   logic               write_event;
+  logic               write_sweep;
+  logic               write_config;
+  logic               write_alive;
   logic               write_old_active;
   logic               write_new_active;
   logic               write_order_differs;
@@ -550,6 +553,9 @@ module eos_lcas_sink
       write_word <= '0;
       write_job <= 1'b0;
       write_event <= 1'b0;
+      write_sweep <= 1'b0;
+      write_config <= 1'b0;
+      write_alive <= 1'b0;
       write_old_active <= 1'b0;
       write_new_active <= 1'b0;
       write_order_differs <= 1'b0;
@@ -573,6 +579,9 @@ module eos_lcas_sink
       write_word <= new_word;
       write_job <= update_job.valid;
       write_event <= update_job.kind == JOB_EVENT;
+      write_sweep <= update_job.valid && update_job.kind == JOB_SWEEP;
+      write_config <= update_job.valid && update_job.kind == JOB_CONFIG;
+      write_alive <= new_word.enable && !new_word.fail && new_group_on;
       write_old_active <= old_active;
       write_new_active <= new_active;
       write_order_differs <= old_key != new_key || old_word.position != new_word.position
@@ -708,6 +717,11 @@ module eos_lcas_sink
   logic                    scan_complete;
   logic                    quiet;
   logic [GROUPS-1:0]       rsack_toggle;
+  logic [GROUPS-1:0]       live_seen;
+  logic                    pass_config;
+  logic [GROUPS-1:0]       group_dead;
+  logic                    write_live;
+  logic                    compare_dead;
 
   assign settle_done = &settle_count;
   assign rebuild_start = rebuild_state == REBUILD_IDLE && pending == '0
@@ -987,17 +1001,18 @@ module eos_lcas_sink
       end
 
       // pending switches: taken by the read controller, or at once for a group not
-      // read. A failure forces none of them, since that would give the group its new
-      // set before its switch position, so the failure's rebuild waits for them.
+      // read or for a group that has no member left to read (group_dead). Another
+      // failure forces none of them, since that would give the group its new set
+      // before its switch position, so the failure's rebuild waits for them.
       if (compare_valid && !compare_switch && pending[compare_slot]) begin
-        if (compare_passed || !compare_released) begin
+        if (compare_passed || !compare_released || compare_dead) begin
           pending[compare_slot] <= 1'b0;
           pending_lcas[compare_slot] <= 1'b0;
           if (pending_lcas[compare_slot] && group_lcas[compare_slot]) begin
             rsack_toggle[compare_slot] <= 1'b1;
           end
         end
-        if (!compare_passed && !compare_released) begin
+        if (!compare_passed && (!compare_released || compare_dead)) begin
           sw_valid <= 1'b1;
           sw_group <= 4'(compare_slot);
           sw_half <= current_half;
@@ -1058,6 +1073,42 @@ module eos_lcas_sink
         release_flags[write_member] <= 1'b1;
       end else if (release_clear) begin
         release_flags[write_member] <= 1'b0;
+      end
+    end
+  end
+
+  // A group reads on only while one of its members is counted in the lanes'
+  // gp_ and not failed. The sweep visits every member once in 256 sweep jobs;
+  // a group of which no such member was seen in a whole pass, and none in the
+  // pass under way, reads no further, so its pending switch cannot be reached
+  // and is taken at once (above). Its failure's rebuild then follows, and a
+  // group left with no active member is flushed by the read controller. A pass
+  // with a configuration write judges no group.
+  assign write_live = write_sweep && write_alive && (release_set || release_flags[write_member]);
+  assign compare_dead = group_dead[compare_slot] && !live_seen[compare_slot];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      live_seen <= '0;
+      pass_config <= 1'b0;
+      group_dead <= '0;
+    end else begin
+      if (write_sweep && write_member == 8'hff) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group_dead[g] <= !pass_config && !write_config && !live_seen[g]
+                           && !(write_live && write_new_group == 4'(g));
+        end
+        live_seen <= '0;
+        pass_config <= 1'b0;
+      end else begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (write_live && write_new_group == 4'(g)) begin
+            live_seen[g] <= 1'b1;
+          end
+        end
+        if (write_config) begin
+          pass_config <= 1'b1;
+        end
       end
     end
   end

@@ -420,6 +420,38 @@ module eos_bank_writer
 
     assign bank_overflow[j] = |(fill & live);
 
+    // the next cycle's write, and the slots that are pending after it: those
+    // that hold a byte in the next cycle and that this write does not take
+    logic [BYTE_LANES-1:0] op_mask_next;
+    logic [BYTE_LANES-1:0] pending_next;
+    logic [BYTE_LANES-1:0] plan_choice;
+
+    assign op_mask_next = commit ? plan_mask | fill_at_plan : '0;
+    assign pending_next = (live | fill) & ~op_mask_next;
+
+    // Simulation only: a planned slot holds a byte that is not yet written,
+    // checked once a reset has acted, as below.
+    logic plan_check_armed = 1'b0;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        plan_check_armed <= 1'b1;
+      end
+      if (reset_n && plan_check_armed) begin
+        assert (!(|(plan_mask & ~live)));
+      end
+    end
+
+    always_comb begin
+      if (refuse_pending) begin
+        plan_choice = (live & match) | fill_at_request;
+      end else if (replan) begin
+        plan_choice = next_line | fill_at_next;
+      end else begin
+        plan_choice = plan_mask | fill_at_plan;
+      end
+    end
+
     always_ff @(posedge clock) begin
       if (!reset_n) begin
         slot_valid <= '0;
@@ -449,14 +481,10 @@ module eos_bank_writer
         refill_merge <= refill_merge_next;
         refill_whole <= refill_whole_next;
 
-        // the pending line is taken as the plan at once
-        if (refuse_pending) begin
-          plan_mask <= (live & match) | fill_at_request;
-        end else if (replan) begin
-          plan_mask <= next_line | fill_at_next;
-        end else begin
-          plan_mask <= plan_mask | fill_at_plan;
-        end
+        // the pending line is taken as the plan at once; whatever the choice,
+        // the plan keeps only slots that are still pending in the next cycle,
+        // so a byte that the committed line writes is never planned again
+        plan_mask <= plan_choice & pending_next;
 
         // bank operation of the next cycle
         op_read <= grant_next;
@@ -464,7 +492,7 @@ module eos_bank_writer
         op_write <= commit;
         op_merge <= commit && op_rmw_read;
         op_forced <= refuse_pending || (rmw_next && force_next);
-        op_mask <= commit ? plan_mask | fill_at_plan : '0;
+        op_mask <= op_mask_next;
         rc_grant[j] <= grant_next;
       end
     end
