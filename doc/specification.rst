@@ -360,7 +360,10 @@ Each bank holds one pending byte per byte lane (a slot) with its address and
 age. A line to write next, the plan, is chosen in two cycles: a slot of the
 best rank is chosen first (hit, then urgent, then due, then any byte), and in
 the next cycle all pending slots of that slot's address become the plan if it
-outranks the planned line or the planned line is being written. The
+outranks the planned line or the planned line is being written. The plan only
+ever holds slots that are pending in the next cycle, so a byte that arrives
+for a line in the cycle in which that line is written is written with it and
+leaves the plan. The
 operation of each bank cycle (read, line write, either half of a
 read-modify-write, or none) is decided in the cycle before, and the bank pins
 are driven from flops.
@@ -574,6 +577,17 @@ Forcing the waiting switch would give that group its new set early. Until the
 rebuild, the group of the failed member goes on reading, since the lane has
 already dropped the member from ``gp_``, and the member's bytes are read as
 they are found in the banks.
+
+A group with a waiting switch whose members have all failed reads no further,
+so its read position can never reach the switch position. The sweep marks a
+group as dead after a whole pass in which no member of it was enabled, not
+failed and counted in ``gp_``, and in which no configuration was written. The
+waiting switch of a dead group with no such member seen in the pass under way
+takes effect at once, as for a group that is not read. The rebuild of the
+failures then runs, the group is left with no active member (K = 0), and the
+read controller flushes it. The same holds for every group with a waiting
+switch when all lanes go out of frame. A pass takes 1,024 cycles while no
+rebuild scans, so the flush follows the failures within about three passes.
 
 Clearing a member's enable removes it from its group at once, as a failure
 does. Its position, group and expected SQ are changed only while it is

@@ -119,9 +119,6 @@ Open, each with its figure in `signoff/pending`:
 - The reference model does not descramble in GFP's HUNT state and does
   not hunt on after a failed PRESYNC, so for the GFP header defect it
   does not follow the RTL.
-- The read path's root gate stays open while the LCAS sink waits for a
-  switch position that cannot be reached because every lane is out of
-  frame. No data is lost, but idle power is not saved then.
 - The top is routed, finished and streamed to GDS, and not signed off.
   Detailed route 12 converged with no violation (3 h 28 min at 14
   threads, peak 47.8 GB, which this machine's 48 GB holds only with a
