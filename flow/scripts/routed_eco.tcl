@@ -578,13 +578,15 @@ if { $step == "repair" } {
   }
 
   # drivers of long wires
-  # A buffer whose own output is over the slew limit drives a long wire to
-  # a few distant pins, such as the lanes' configuration and reset pins
-  # along their east edges, which neither repair above changes. It is
-  # swapped for a buffer of at least twice its drive, in the same Vt.
+  # A buffer or inverter whose own output is over the slew limit drives a
+  # long wire to a few distant pins, such as the lanes' configuration and
+  # reset pins along their east edges, which neither repair above changes.
+  # It is swapped for a cell of the same function with at least twice its
+  # drive, in the same Vt.
   if { $::env(EOS_ECO_MODE) == "func" \
       || ($::env(EOS_ECO_MODE) == "outputs" && $::env(CORNERS) == "slow") } {
-    set drives {2 BUFx2 3 BUFx3 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12 16 BUFx16f 24 BUFx24}
+    set buffer_drives {2 BUFx2 3 BUFx3 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12 16 BUFx16f 24 BUFx24}
+    set inverter_drives {2 INVx2 3 INVx3 4 INVx4 5 INVx5 6 INVx6 8 INVx8 11 INVx11 13 INVx13}
     foreach name [slew_violations] {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if { $pin == "" } {
@@ -596,7 +598,11 @@ if { $step == "repair" } {
       }
       set inst [get_cells -of_objects $pin]
       set cell [get_property $inst ref_name]
-      if { ![regexp {^BUFx(\d+)f?_(ASAP7_75t_[A-Z]+)$} $cell -> drive suffix] } {
+      if { [regexp {^BUFx(\d+)f?_(ASAP7_75t_[A-Z]+)$} $cell -> drive suffix] } {
+        set drives $buffer_drives
+      } elseif { [regexp {^INVx(\d+)_(ASAP7_75t_[A-Z]+)$} $cell -> drive suffix] } {
+        set drives $inverter_drives
+      } else {
         puts "eco: slew at $name left, [get_full_name $inst] is a $cell"
         continue
       }
@@ -606,6 +612,10 @@ if { $step == "repair" } {
           set stronger ${base}_$suffix
           break
         }
+      }
+      if { $stronger == "" } {
+        puts "eco: slew at $name left, [get_full_name $inst] is the strongest $cell"
+        continue
       }
       puts "eco: [get_full_name $inst] from $cell to $stronger"
       replace_cell $inst [get_lib_cells */$stronger]
