@@ -172,6 +172,7 @@ module eos_lcas_sink
   job_t         update_job;
   member_word_t update_word;
   logic         update_fail;
+  logic         update_released;
   logic         update_valid;
   logic [11:0]  update_frame;
   logic         write_back;
@@ -333,6 +334,7 @@ module eos_lcas_sink
   // word valid flags stand in for a clear of the memory after reset
   logic [255:0] word_valid;
   logic [255:0] fail_now;
+  logic [255:0] release_flags;
 
   assign fail_now = member_fail;
 
@@ -353,15 +355,19 @@ module eos_lcas_sink
   logic [15:0] read_high_select;
   logic        read_fail;
   logic        read_word_valid;
+  logic        read_released;
 
   always_comb begin
     read_fail = 1'b0;
     read_word_valid = 1'b0;
+    read_released = 1'b0;
     for (int high = 0; high < 16; high++) begin
       read_fail = read_fail
                   || (read_high_select[high] && |(fail_now[16*high +: 16] & read_low_select));
       read_word_valid = read_word_valid
                         || (read_high_select[high] && |(word_valid[16*high +: 16] & read_low_select));
+      read_released = read_released
+                      || (read_high_select[high] && |(release_flags[16*high +: 16] & read_low_select));
     end
   end
 
@@ -381,6 +387,7 @@ module eos_lcas_sink
       update_job <= '0;
       update_word <= '0;
       update_fail <= 1'b0;
+      update_released <= 1'b0;
       update_valid <= 1'b0;
       update_frame <= '0;
     end else begin
@@ -395,6 +402,7 @@ module eos_lcas_sink
       end
       update_valid <= forward_update || forward_write || read_word_valid;
       update_fail <= read_fail;
+      update_released <= read_released;
       update_frame <= read_job.argument[11:0] + 12'd1;
     end
   end
@@ -581,7 +589,7 @@ module eos_lcas_sink
       write_event <= update_job.kind == JOB_EVENT;
       write_sweep <= update_job.valid && update_job.kind == JOB_SWEEP;
       write_config <= update_job.valid && update_job.kind == JOB_CONFIG;
-      write_alive <= new_word.enable && !new_word.fail && new_group_on;
+      write_alive <= new_word.enable && !new_word.fail && new_group_on && (new_counted || update_released);
       write_old_active <= old_active;
       write_new_active <= new_active;
       write_order_differs <= old_key != new_key || old_word.position != new_word.position
@@ -1056,7 +1064,6 @@ module eos_lcas_sink
   // inactive one leaves only when the table in use no longer holds it
   logic         release_set;
   logic         release_clear;
-  logic [255:0] release_flags;
 
   assign cfg_release = release_flags;
 
@@ -1084,7 +1091,7 @@ module eos_lcas_sink
   // and is taken at once (above). Its failure's rebuild then follows, and a
   // group left with no active member is flushed by the read controller. A pass
   // with a configuration write judges no group.
-  assign write_live = write_sweep && write_alive && (release_set || release_flags[write_member]);
+  assign write_live = write_sweep && write_alive;
   assign compare_dead = group_dead[compare_slot] && !live_seen[compare_slot];
 
   always_ff @(posedge clock) begin
