@@ -1214,7 +1214,8 @@ module eos_tb;
   // not read, and the second while group 0's change waits for its switch position. The
   // fourth packet gives the 64 members of lane 0 new SQs, so that every step of group 0 holds
   // four members in one byte lane (review case S2), and its drain is measured before and
-  // after.
+  // after. The same packet takes group 1's late member out, and lane 2 goes into rx reset
+  // 400 positions before that switch position (dead_group_flush).
   task automatic test_lcas();
     int joining;
     int late_joining;
@@ -1306,6 +1307,17 @@ module eos_tb;
     add_epoch(0, reorder_packet);
     $display("S2: lane 0 reordered in the packet of frame %0d", reorder_packet);
 
+    // dead_group_flush: group 1 takes its late member out in the same packet
+    change_member(late_joining, CTRL_IDLE, reorder_packet);
+    change_member(2 * 64 + aug_slot(3), CTRL_EOS, reorder_packet);
+    add_epoch(1, reorder_packet);
+    group_length_min[1] = 1000;
+    group_length_max[1] = 1500;
+    group_idle_max[1] = 0;
+    fork
+      lcas_dead_group(late_joining, reorder_packet);
+    join_none
+
     // idle_group_deadlock: a failure while group 3 is not read
     wait_source_frame(first_failing, packet + 12);
     start_fault(2);
@@ -1376,6 +1388,57 @@ module eos_tb;
     check_group_alarms(0, 32'h3, 32'h0, "S2: no loss of alignment or overrun of group 0 after its drain");
     check_active(0, 64, "S2: group 0 after its drain");
     wait_frames(0, 3, 1);
+    wait (dead_group_checked);
+  endtask
+
+  // dead_group_flush. Lane 2, which carries every member of group 1, is held in rx reset
+  // from 400 positions before the switch position of the group's change, with a frame of
+  // the group open. The group can no longer read up to that position, so its change must
+  // not hold back the rebuild without its failed members. The group must be flushed, its
+  // open frame ended with client_err and K read 0, while group 0 on lane 0 goes on.
+  bit dead_group_checked = 0;
+
+  task automatic lcas_dead_group(int leaving, longint packet);
+    longint position;
+    longint reset_cycle;
+    longint closed_cycle;
+    int tolerated;
+    int good;
+    logic [31:0] data;
+    position = longint'(packet + 16) * C4_BYTES;
+    wait_group_position(1, position - 400);
+    if (mst[1][member_sq_new[leaving]] != 1) fail("dead_group_flush: member of group 1 in IDLE not reported FAIL before the rx reset");
+    while (!u_mac.open[1] && member_position[leaving] < position - 300) wait_cycles(1);
+    if (!u_mac.open[1]) fail("dead_group_flush: no frame of group 1 open before its switch position, so the case did not arise");
+    start_fault(1);
+    tolerated = frames_tolerated[1];
+    good = frames_good[0];
+    @(posedge rx_clk2);
+    #0.4;
+    rx_rst_n2 = 0;
+    reset_cycle = core_cycle;
+    $display("dead_group_flush: lane 2 in rx reset at cycle %0d, %0d positions before group 1's switch position, group 1 frame open %0d",
+             reset_cycle, position - member_position[leaving], u_mac.open[1]);
+
+    // the end word and K, polled for 25,000 cycles
+    closed_cycle = -1;
+    data = 32'h1FF0;
+    while ((closed_cycle < 0 || data[12:4] != 0) && core_cycle < reset_cycle + 25000) begin
+      wait_cycles(100);
+      if (closed_cycle < 0 && !u_mac.open[1]) closed_cycle = core_cycle;
+      reg_read(16'h0021, data);
+    end
+    if (closed_cycle < 0)
+      fail($sformatf("dead_group_flush: the frame of group 1 still open %0d cycles after lane 2 went into rx reset with every member of the group, GROUP_STATUS %h",
+                     core_cycle - reset_cycle, data));
+    else if (frames_tolerated[1] == tolerated)
+      fail("dead_group_flush: the open frame of group 1 did not end with client_err");
+    else
+      $display("dead_group_flush: group 1's open frame ended with client_err %0d cycles after the rx reset", closed_cycle - reset_cycle);
+    if (data[12:4] != 0)
+      fail($sformatf("dead_group_flush: GROUP_STATUS of group 1 reads %h, K %0d, %0d cycles after every member failed", data, data[12:4], core_cycle - reset_cycle));
+    if (frames_good[0] == good) fail("dead_group_flush: group 0 on lane 0 stopped while lane 2 was in rx reset");
+    dead_group_checked = 1;
   endtask
 
   // late_packet: the member of group 0 that the source keeps in IDLE loses multiframe, and
