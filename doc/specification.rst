@@ -586,8 +586,9 @@ waiting switch of a dead group with no such member seen in the pass under way
 takes effect at once, as for a group that is not read. The rebuild of the
 failures then runs, the group is left with no active member (K = 0), and the
 read controller flushes it. The same holds for every group with a waiting
-switch when all lanes go out of frame. A pass takes 1,024 cycles while no
-rebuild scans, so the flush follows the failures within about three passes.
+switch when all lanes go out of frame. A pass takes at least 1,024 cycles,
+so the flush comes two passes or more after the failures, once the rebuild
+has ended.
 
 Clearing a member's enable removes it from its group at once, as a failure
 does. Its position, group and expected SQ are changed only while it is
@@ -1616,7 +1617,12 @@ most twelve runs, and new cases are added to the run that fits.
        for 200 positions before the reorder and 150 after it
        (``FIGURE lcas_drain_bytes_per_cycle`` and
        ``FIGURE lcas_reordered_drain_bytes_per_cycle``). Group 0 raises no
-       overrun or loss of alignment through the drains and the reorder
+       overrun or loss of alignment through the drains and the reorder. The
+       same packet takes a member of group 1 out with IDLE, and lane 2, which
+       carries all of group 1, is held in rx reset from 400 positions before
+       that switch position with a frame of the group open. Within 25,000
+       cycles the frame must end with ``client_err`` and K must read 0, while
+       group 0 goes on
    * - idle
      - Clocks running with no lane in frame, activity for idle power, an rx
        reset of lane 0 alone while out of frame
