@@ -686,10 +686,60 @@ module eos_tb;
       "packets": test_packets();
       "source": test_source();
       "hint": test_hint();
+      "banks": test_banks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
+
+  // Four fixed groups at the nominal period, lane 0 carrying 49 members in shuffled time
+  // slots: group 0 with 12 members on lane 0 and 21 on lane 2, group 1 with 7 on lane 3,
+  // group 2 with 9 over lanes 0, 1 and 3 and delays spread over 24 bytes, and group 3 with
+  // 33 on lane 0 in positions 16 to 48 and delays spread over 18 bytes.
+  // stale_plan: in bank 1 of lane 0 the line at address 0 is written in the cycle in which
+  // one more byte of that address lands, with no other byte of the bank pending. The write
+  // unit must not keep the written byte's slot planned, or the bank stays idle for a sweep
+  // and a slot is refilled before its byte is written.
+  task automatic test_banks();
+    int common;
+    int slot [49] = '{62, 54, 34, 51, 18, 6, 49, 28, 19, 40, 37, 44, 55, 63, 2, 8,
+                      50, 13, 29, 15, 20, 5, 60, 4, 42, 9, 24, 1, 56, 30, 7, 11,
+                      36, 25, 23, 43, 46, 57, 52, 3, 45, 31, 26, 22, 35, 14, 0, 53, 59};
+    int delay [49] = '{12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 9, 6, 18, 12,
+                       9, 12, 6, 0, 9, 12, 9, 0, 9, 9, 9, 9, 12, 0, 9, 0,
+                       0, 18, 9, 0, 18, 18, 18, 9, 18, 6, 9, 6, 9, 6, 18, 18, 18};
+    int group2_delay [5] = '{24, 0, 0, 24, 18};
+    watchdog_cycles = 12 * frame_cycles();
+
+    // The common delay and the start at MFI 27 put the case in row 6 of line frame 8,
+    // soon after the groups start.
+    common = 201;
+    start_frame = 27;
+
+    for (int p = 0; p < 12; p++) add_member(0, slot[p], 0, p, p, common + delay[p], CTRL_FIXED);
+    for (int s = 0; s < 21; s++) add_member(2, aug_slot(s), 0, s, 12 + s, common + 12, CTRL_FIXED);
+    add_group(0, 0, 0, 64, 1518, 1);
+    for (int s = 0; s < 7; s++) add_member(3, aug_slot(s), 1, s, s, common + 18, CTRL_FIXED);
+    add_group(1, 1, 0, 64, 1518, 1);
+    for (int p = 12; p < 16; p++) add_member(0, slot[p], 2, p, p - 12, common + delay[p], CTRL_FIXED);
+    add_member(1, aug_slot(0), 2, 0, 4, common + group2_delay[0], CTRL_FIXED);
+    for (int s = 5; s < 9; s++) add_member(3, aug_slot(2 + s), 2, 2 + s, s, common + group2_delay[s - 4], CTRL_FIXED);
+    add_group(2, 2, 0, 64, 1518, 1);
+    for (int p = 16; p < 49; p++) add_member(0, slot[p], 3, p, p - 16, common + delay[p], CTRL_FIXED);
+    add_group(3, 3, 0, 64, 1518, 1);
+    power_up();
+    provision();
+    wait_flowing('hF, 2);
+    clear_alarms();
+
+    while (u_source0.frame_count < 9) wait_cycles(1000);
+    expect_register(16'h0003, 32'hF, 32'h0, "stale_plan: no bank write unit lost a byte");
+    for (int g = 0; g < 4; g++) begin
+      check_group_alarms(g, 32'hF, 32'h0, "stale_plan: no alarm");
+      wait_frames(g, 2, 1);
+    end
+    check_lane_alarms('hF, "stale_plan: no lane alarm");
+  endtask
 
   // Four VC-4-64v in the AUG numbering, SQ rotating over the lanes. Each group fills bank g
   // of every lane, and the 16 members of one bank word share one delay, so every line is
