@@ -94,7 +94,8 @@
       "+test=resets +rx_ps=2070",
       "+test=failures +rx_ps=2070",
       "+test=rebuilds +rx_ps=2070",
-      "+test=hint +rx_ps=2070"
+      "+test=hint +rx_ps=2070",
+      "+test=banks"
     ]
   },
   "spec": "doc/specification.rst",
