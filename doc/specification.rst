@@ -1656,6 +1656,13 @@ most twelve runs, and new cases are added to the run that fits.
        falls in the first 48 words taken, must frame it again within those
        bounds with all 64 members hunting afresh. It is one of the runs of
        the lane's own sign-off
+   * - banks
+     - Four fixed groups at the nominal period with every port ready, lane
+       0 carrying 49 members in shuffled time slots with delays spread over
+       18 bytes in bank 1. The line of bank 1 at address 0 is written in the
+       cycle in which one more byte of that address arrives, with no other
+       byte of the bank pending (stale_plan). No write unit may lose a byte
+       (``ALARM`` reads 0), and every group delivers good frames with no alarm
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
@@ -1761,6 +1768,12 @@ the window at either period. The lengths below are measured on the RTL.
      - 10.0
      - multiframe of the lanes that frame one frame late (the source starts
        at MFI 9 in this run), then lane 0 framed again after its rx reset
+   * - banks
+     - 3214.9 ps
+     - 9.2
+     - multiframe, then the groups' start, until row 6 of line frame 8,
+       where the start at MFI 27 and a common delay of 201 bytes put the
+       stale_plan case, then two frames of each group
 
 The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and
