@@ -73,3 +73,6 @@ Weaknesses left:
   packet, so no payload of it is lost, but the group's switch comes early.
 - A pass with a configuration write judges no group, so a group that keeps
   being reconfigured is never found dead.
+- The Murphi model of the sink's pipeline advances every group's line
+  whether or not its members have failed, so it cannot show the second
+  defect or its mend, and it has not been changed.
