@@ -15,19 +15,21 @@ SRAMs.
 
 The design is not signed off. The RTL was frozen at 8b7a357, and since
 then an RTL change needs a reason from a report, a review or a failing
-test. It has changed twice: at 39b8aa3, on the idle power check's report
-(the lane's member configuration went behind a clock gate with a write
-enable), and at 39e9513, which mends nine defects found by driving the
-top's ports, each with a testbench case that fails on the earlier RTL
-(runs/port-defects-2026-12-24.rst). The layout figures below come from the
-mended RTL of 39e9513 for the lane (lane detailed route 6 and lane
-sign-off 5, flow 9232e85) and from the RTL of 39b8aa3 for the top (its
-detailed route 12, routed repair 2, fifth route, first GDS and top
-sign-off 1, flow 11bc5a3), since the top on the mended RTL is routed
-(detailed route 13, flow f418b2d, runs/top-grid-2026-12-25.rst) but not
-yet repaired, streamed to GDS or signed off. The function figures come
-from the RTL of 39e9513 and the bench of the commit that each row names.
-The top's new route and repair figures come from flow 98b5e2d.
+test. It has changed three times: at 39b8aa3, on the idle power check's
+report (the lane's member configuration went behind a clock gate with a
+write enable), at 39e9513, which mends nine defects found by driving the
+top's ports (runs/port-defects-2026-12-24.rst), and at 66328c3 and
+0e472e9, which mend two more in the top's own RTL, the bank write units'
+line plan and the flush of a group whose change waits when it loses every
+member (runs/port-defects-2-2026-12-25.rst). Each mend has a testbench
+case that fails on the earlier RTL. The lane's RTL has not changed since
+39e9513, and its layout figures below come from lane detailed route 6
+and lane sign-off 5 (flow 9232e85). The top is being laid out again from
+synthesis on the RTL of 0e472e9 (runs/top-route-14-2026-12-25.rst), so
+its figures below still come from the RTL of 39b8aa3 (detailed route 12,
+routed repair 2, fifth route, first GDS and top sign-off 1, flow
+11bc5a3). The function figures come from the RTL and bench that each row
+names.
 
 ## Targets and results
 
@@ -53,10 +55,10 @@ early sign-off runs (constraints, exceptions, taps) of both levels, the
 floorplan and scan check of both placed levels, the reference model's tests
 (33, with the framer's hint rules), the Murphi models of the LCAS sink
 (`make model`), the four-state simulation of the RTL, the testbench (the
-nine runs of the top, with a case for each of the nine defects mended at
-39e9513, pass under `signoff` on the RTL of 39e9513 and the bench of
-a8772d0, and so do the lane's eight runs with the lane's own bench beside
-them), the sign-off fault that caps the read path below the throughput
+ten runs of the top, with a case for each of the eleven defects mended at
+39e9513, 66328c3 and 0e472e9, pass under `signoff` on the RTL of 0e472e9
+and the bench of ddb51b4, and the lane's eight runs with the lane's own
+bench beside them pass on the same RTL), the sign-off fault that caps the read path below the throughput
 goal, and coverage of both levels in CI (the top's runs 98.8% of lines
 and 97.3% of branches under `signoff` on the RTL of 39e9513 and the bench
 of 4d8a719; the lane's pass in the lane's sign-off 2).
@@ -79,7 +81,7 @@ The bench judges no output before the edge
 from which the interface specification defines the ports after a reset
 (Resets at the ports).
 
-The RTL is frozen at 8b7a357, with two changes since (39b8aa3 and 39e9513, above).
+The RTL is frozen at 8b7a357, with three changes since (39b8aa3, 39e9513, and 66328c3 with 0e472e9, above).
 
 Open, each with its figure in `signoff/pending`:
 
