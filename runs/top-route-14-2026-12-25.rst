@@ -1,0 +1,57 @@
+The top laid out again on the RTL of 0e472e9
+============================================
+
+The two further mends of the port defects (runs/port-defects-2-2026-12-25.rst)
+change the bank write units and the LCAS sink, which lie in the top, so the
+lane keeps its layout (lane detailed route 6, RTL 39e9513) and the top is
+laid out again from synthesis. The earlier top on the RTL of 39e9513
+(detailed route 13 and its routed repair, runs/top-grid-2026-12-25.rst) is
+superseded, and its repair's route was never finished. Every stage ran with
+the flow of this commit's line at 10 threads up to the hold step and 13 in
+the detailed route, with the lane's views of its detailed route 6
+(``TOP_LANE_VIEWS`` empty, so that a new checkout's file dates do not start
+the lane again).
+
+Synthesis gives 194,330 cells (193,545 on the RTL of 39e9513).
+
+Placement 11 (66328c3) and the cause of its stop
+-------------------------------------------------
+
+``make top-units`` on placement 11 read -69.3 ps, the worst path inside the
+LCAS sink::
+
+  UNIT u_lcas -> u_lcas  n 8 worst -69.3
+    u_lcas/candidate_member[1]$_SDFF_PN0_/QN -> u_lcas/group_dead[3]$_SDFFE_PN0P_/D
+
+Synthesis had merged the sorter's member register with the write stage's
+(both hold the update stage's member), and the first form of the dead-group
+mark picked the member's release flag from all 256 through a multiplexer
+behind that register. The run was stopped in its clock tree. At 0e472e9 the
+flag is picked in the read stage through the one-hot member selects, as the
+fail and valid flags are, and registered with the job.
+
+Placement 12 to detailed route 14 (0e472e9)
+--------------------------------------------
+
+.. csv-table::
+   :header: stage, setup WNS (ps), setup TNS (ps), hold (ps), notes
+
+   placement 12 (top-units), -64.6, "-5,116", not read, "158 endpoints in u_read (judge_low to avail), GFP -44.8, bank SRAM to rd_data -37.3; u_lcas no longer listed"
+   clock tree 12 (stage report), -0.73, -2.04, +9.87, 23 min 43 s
+   global route 14 (repair), +0.04, 0, -37.37 before the hold step, "no overflow, 2,553,043 um; the repair started at -62.0 ps on 1,087 endpoints"
+   hold step (func), -5.66, -6.91, -2.02, "chains before 3 endpoints, 1,249 buffers; four pointer RAM address pins left (-2.0 to +4.2 ps) where setup allowed no more"
+   hold step (shift), n/a, 0, -5.09, "five endpoints of u_regs left (-5.09 to -2.14 ps)"
+   detailed route 14, not read, not read, not read, "9 passes, 0 violations (110,779 after the first), 2 h 10 min 56 s at 13 threads, peak 46.5 GiB, 2,152,777 um, 2,669,478 vias"
+
+The tree's mean insertion of ``core_clk`` at the slow corner is 661.5 ps on
+the ungated branch, 623.2 ps behind the GFP gate and 626.1 ps behind the
+read gate (spreads 40.5, 31.3 and 75.1 ps), and 420.7 to 449.2 ps at the
+fast corner, against 595 ps: the same as trees 9 to 11.
+
+The routed repair (``make top-eco``) started at 17:15 on detailed route
+14. The repair's driver swap now also takes inverters, since the last
+repair left one INVx1 in the LCAS sink at 338.65 ps against the 320 ps slew
+limit.
+
+Not run on this layout yet: the repair's route, the final stage and GDS,
+sign-off of either level, and the top's own checks.

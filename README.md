@@ -38,7 +38,7 @@ names.
 | setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +8.8 ps (func, SS), hold +4.6 ps (shift, FF), worst of all modes and corners. Top (RTL 39b8aa3), first GDS under `signoff` (timing run ended): hold met in both modes at every corner; setup missed at SS by 33.8 ps on core_clk (28 endpoints), and the scan outputs miss the functional 700 ps bound by up to 491.7 ps (SS) | lane sign-off 5, RTL 39e9513, flow 9232e85; top sign-off 1, flow 11bc5a3 |
 | VCAT payload released per core cycle at least 7.95 bytes | 7.9998 bytes per cycle read by the read path in the workload drain on four ports, and 8.0006 with all groups on one port and the MAC ready 999 cycles in 1,000, each the slope of the groups' frame ends' stream positions over a window in which the packet FIFOs hold no backlog (the read controller's ceiling is 8); the sign-off fault that holds the read controller to 15 steps in 16 cycles reads 7.4999 and fails | bench under `signoff`, RTL 39e9513, bench a8772d0 |
 | bank read to packet FIFO write at most 9 core cycles | missed: 16 cycles in the lcas run, 13 in the workload, alarms and banks runs, 8 in the others, from the granted bank read of a word's last byte to its FIFO write; every word over 9 belongs to a step with a refused byte, whose first-pass bytes wait for the retry | own check cut_through, RTL 0e472e9, bench ddb51b4 |
-| about 24,000 cells per lane and 18,000 of the top's own | lane 64,503 logic cells after routing (10,029 scan flops, 2 lock-up latches), top 193,545 synthesized cells (39e9513), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 6, 39e9513; top synthesis, 39e9513; sizing record |
+| about 24,000 cells per lane and 18,000 of the top's own | lane 64,503 logic cells after routing (10,029 scan flops, 2 lock-up latches), top 194,330 synthesized cells (0e472e9; 193,545 at 39e9513), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 6, 39e9513; top synthesis, 0e472e9; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
 | partition at 58%, top at 52% utilization | lane 59.7% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
