@@ -85,21 +85,21 @@ The RTL is frozen at 8b7a357, with three changes since (39b8aa3, 39e9513, and 66
 
 Open, each with its figure in `signoff/pending`:
 
-- The nine defects' mends are laid out in the lane (lane detailed route
-  6) and routed in the top, which is not yet repaired, streamed to GDS
-  or signed off. The top is synthesized (193,545 cells), placed on the
-  lane's new views and the mended grid (top placement 10; placement 9
-  read -65.9 ps at the slow corner, GFP's worst endpoint -30.2 ps), its
-  tree built (clock tree 11: setup -0.65 ps, hold +7.65 ps in the stage's
-  own report), globally routed with no overflow (global route 12: setup
-  -0.05 ps; after the hold step +9.70 ps in the functional mode and
-  -37.4 ps on five shift endpoints whose setup slack allowed no more) and
-  routed in detail with no violation (detailed route 13: 2 h 10 min at 14
-  threads, 2,142,077 um). Its routed repair (`make top-eco`) ran its six
-  steps (in the flow's figures setup +2.07 ps at SS, hold +10.00 ps at
-  FF, one slew of 338.65 ps left on an inverter); its route did not run
-  to its end. The top's figures below are of the RTL of 39b8aa3 and its
-  earlier lane.
+- The top is being laid out again on the RTL of 0e472e9, and is not yet
+  repaired after its route, streamed to GDS or signed off
+  (runs/top-route-14-2026-12-25.rst). It is synthesized (194,330 cells),
+  placed on the views of lane detailed route 6 and the mended grid (top
+  placement 12: -64.6 ps before the tree, the read controller's group
+  state), its tree built (clock tree 12: setup -0.73 ps, hold +9.87 ps in
+  the stage's own report), globally routed with no overflow (global route
+  14: setup +0.04 ps after its repair; after the hold step -5.66 ps, hold
+  -2.02 ps on four pointer RAM address pins and -5.09 ps on five shift
+  endpoints whose setup slack allowed no more) and routed in detail with
+  no violation (detailed route 14: 2 h 11 min at 13 threads, 2,152,777
+  um). Its routed repair (`make top-eco`) runs next, then the repair's
+  route, the final stage and GDS. The top's figures below are of the RTL
+  of 39b8aa3 and its earlier lane. The top of the RTL of 39e9513 (detailed
+  route 13 and its repair, runs/top-grid-2026-12-25.rst) is superseded.
 - The lane's whole `signoff` has not ended on its new layout. Lane
   sign-off 6 (every check, -j 3, from 01:19 on 2026-12-25) passed 25
   checks, none failing, before it was stopped in its mutants: among them
@@ -121,8 +121,8 @@ Open, each with its figure in `signoff/pending`:
 - The reference model does not descramble in GFP's HUNT state and does
   not hunt on after a failed PRESYNC, so for the GFP header defect it
   does not follow the RTL.
-- The top is routed, finished and streamed to GDS, and not signed off.
-  Detailed route 12 converged with no violation (3 h 28 min at 14
+- The top of the RTL of 39b8aa3 was routed, finished and streamed to
+  GDS, and not signed off. Detailed route 12 converged with no violation (3 h 28 min at 14
   threads, peak 47.8 GB, which this machine's 48 GB holds only with a
   swap file, see Tools). Routed repair 2 added hold buffers in both
   modes, a chain of buffers in front of each of the 132 line inputs
@@ -170,9 +170,9 @@ Open, each with its figure in `signoff/pending`:
   is mended but not run again. Not yet run on the top: scan shift, idle
   power, and `make signoff` from a clean checkout.
 - The lane's whole `signoff` has not passed: mutants miss (below).
-- The top's tree gives `core_clk` 624.6 to 665.3 ps of mean insertion
-  by branch at the slow corner, against 595 ps (tree 11; 420.2 to 448.7
-  ps at the fast corner); tree 9 read 610 to 641 ps.
+- The top's tree gives `core_clk` 623.2 to 661.5 ps of mean insertion
+  by branch at the slow corner, against 595 ps (tree 12; 420.7 to 449.2
+  ps at the fast corner); trees 9 to 11 read 610 to 665 ps.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
 - Mutants: on the gated lane RTL (39b8aa3) the CI run on fd1e4a5 caught
