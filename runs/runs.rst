@@ -93,7 +93,7 @@ before the uncommitted RTL that the run read.
    bench 9, 51cb740, "9 of 9 pass (17 items), drain 8.07 bytes per cycle, 8.02 stalled, 559 s at 3 threads; the lane's seven runs pass (11 items, 333 s at 2 threads); the lane's mutants catch 21 of 30 and 16 of 20 on the bench of fcf54f2 (7,953 s at 4 threads)"
    bench 10, 10c0317 (RTL 39b8aa3), "the top's runs pass under signoff (lock, design, bench), drain 8.07 bytes per cycle, 8.02 stalled; the lcas run reads review case S2's reordered group at 1.69 bytes per cycle against 1.75 of line; late_packet runs in the rebuilds run; the lane's runs pass in lane sign-off 4"
    bench 11, a8772d0 (RTL 39e9513), "the top's nine runs pass under signoff (17 items, 485 s at 4 threads), with a case for each of the nine defects at the ports (runs/port-defects-2026-12-24.rst); the read path's own rate 7.9998 bytes per cycle, 8.0006 stalled (the client count read 8.07 with the packet FIFOs' backlog); the lane's eight runs and its own bench pass; the cut-through check fails at 16 cycles (lcas), 13 (workload, alarms)"
-   bench 12, ddb51b4 (RTL 0e472e9), "the top's ten runs pass under signoff (18 items, 1,157 s of runs at 2 threads), with the cases of the two further defects (dead_group_flush in lcas, stale_plan in the new banks run; runs/port-defects-2-2026-12-25.rst); the lane's eight runs pass (12 items, 461 s at 2 threads), payload 7.9998 bytes per cycle, 8.0006 stalled"
+   bench 12, ddb51b4 (RTL 0e472e9), "the top's ten runs pass under signoff (18 items, 1,157 s of runs at 2 threads), with the cases of the two further defects (dead_group_flush in lcas, stale_plan in the new banks run; runs/port-defects-2-2026-12-25.rst); the lane's eight runs pass (12 items, 461 s at 2 threads), payload 7.9998 bytes per cycle, 8.0006 stalled; the top's coverage 99.1% of lines and 97.5% of branches (808 s at 2 threads); the cut-through check fails at 16 cycles (lcas), 13 (workload, alarms, banks)"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:

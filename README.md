@@ -59,9 +59,9 @@ ten runs of the top, with a case for each of the eleven defects mended at
 39e9513, 66328c3 and 0e472e9, pass under `signoff` on the RTL of 0e472e9
 and the bench of ddb51b4, and the lane's eight runs with the lane's own
 bench beside them pass on the same RTL), the sign-off fault that caps the read path below the throughput
-goal, and coverage of both levels in CI (the top's runs 98.8% of lines
-and 97.3% of branches under `signoff` on the RTL of 39e9513 and the bench
-of 4d8a719; the lane's pass in the lane's sign-off 2).
+goal, and coverage of both levels in CI (the top's runs 99.1% of lines
+and 97.5% of branches under `signoff` on the RTL of 0e472e9 and the bench
+of ddb51b4; the lane's 98.7% and 98.4% in lane sign-off 6).
 
 The lane, rebuilt on the mended RTL (39e9513, lane detailed route 6,
 runs/lane-route-6-2026-12-24.rst), routes with no DRC violation in the
