@@ -78,6 +78,7 @@ before the uncommitted RTL that the run read.
    top clock tree 12, 0e472e9, "clock tree on top placement 12, the stage's own report", -0.73, -2.04, +9.87, not run, not run, n/a
    top global route 14, 0e472e9, "global route with setup repair (from -62.0 ps), then the hold step", "+0.04 after the repair; -5.66 after the hold step", -6.91, "-2.02 (func, pointer RAM address); -5.09 (shift, 5 endpoints of u_regs)", 0, not run, n/a
    top detailed route 14, 0e472e9, "detailed route of global route 14 at 13 threads, 9 passes, 2 h 11 min, peak 46.5 GiB, 2,152,777 um (runs/top-route-14-2026-12-25.rst)", not read, not read, not read, 0, 0, n/a
+   top routed repair 3, 0e472e9, "routed repair on detailed route 14, six steps, before its route (flow's estimate)", +2.12, 0, "+10.00 (fast)", n/a, route not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome

@@ -48,10 +48,29 @@ the ungated branch, 623.2 ps behind the GFP gate and 626.1 ps behind the
 read gate (spreads 40.5, 31.3 and 75.1 ps), and 420.7 to 449.2 ps at the
 fast corner, against 595 ps: the same as trees 9 to 11.
 
-The routed repair (``make top-eco``) started at 17:15 on detailed route
-14. The repair's driver swap now also takes inverters, since the last
-repair left one INVx1 in the LCAS sink at 338.65 ps against the 320 ps slew
-limit.
+Routed repair
+-------------
 
-Not run on this layout yet: the repair's route, the final stage and GDS,
-sign-off of either level, and the top's own checks.
+The repair's six steps ran on the extraction of detailed route 14 at 13
+threads, from 17:15 to 17:50. Its driver swap now also takes inverters,
+since the last repair left one INVx1 in the LCAS sink at 338.65 ps against
+the 320 ps slew limit. In the flow's own figures on that extraction:
+
+.. csv-table::
+   :header: step, before, after, cells added
+
+   fast shift, "hold -35.84 ps (88 endpoints)", hold +10.00 ps, 846
+   fast func, "hold -149.51 ps (132 endpoints, the line inputs)", hold +10.00 ps, "1,419 (the line chains)"
+   slow shift, "hold +26.27 ps", unchanged, 0
+   slow func, "setup -49.18 ps; 38 slews over 320 ps, the worst 477.3 ps at u_core_clock_mux/_4_/A2, then INVx1 drivers in the LCAS sink up to 411.8 ps", "setup +2.12 ps, no slew listed; 22 drivers swapped (BUFx3 to BUFx6f, INVx1 to INVx2)", 2
+   slow outputs, "setup -27.40 ps (bank writer match flops, on the estimate of the changed nets)", setup +2.12 ps, "260 (port buffers)"
+   fast outputs, hold +10.00 ps, hold +10.00 ps, 0
+
+The INVx1 drivers that the swap took are those of the LCAS sink's one-hot
+member selects, which drive the fail, valid and now the release flag
+planes. The slews at the core clock mux were not read further; none is
+listed after the slow func step.
+
+Not run on this layout yet: the repair's route (``make top-eco`` goes on
+from the repaired database), the final stage and GDS, sign-off of either
+level, and the top's own checks.

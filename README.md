@@ -96,8 +96,10 @@ Open, each with its figure in `signoff/pending`:
   -2.02 ps on four pointer RAM address pins and -5.09 ps on five shift
   endpoints whose setup slack allowed no more) and routed in detail with
   no violation (detailed route 14: 2 h 11 min at 13 threads, 2,152,777
-  um). Its routed repair (`make top-eco`) runs next, then the repair's
-  route, the final stage and GDS. The top's figures below are of the RTL
+  um). Its routed repair (`make top-eco`) ran its six steps (in the
+  flow's figures on its extraction setup +2.12 ps at SS, hold +10.00 ps
+  at FF, no slew listed after 22 drivers were swapped); the repair's
+  route, the final stage and GDS have not run. The top's figures below are of the RTL
   of 39b8aa3 and its earlier lane. The top of the RTL of 39e9513 (detailed
   route 13 and its repair, runs/top-grid-2026-12-25.rst) is superseded.
 - The lane's whole `signoff` has not ended on its new layout. Lane
