@@ -43,7 +43,7 @@ names.
 | partition at 58%, top at 52% utilization | lane 59.7% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
 | SLVT at most 32% of cells | lane 2.0% of logic cells after routing; 1.2% of the 445,968 logic cells of the top with its four lanes (RTL 39b8aa3) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
-| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 305.9 ps mean insertion and 42.4 ps skew (slow), 209.7 ps and 36.2 ps (fast); rx_clk 177.0 ps and 19.0 ps (slow), 114.2 ps and 10.9 ps (fast). Top, tree 9 on placement 8 (the stage's own report, not on routed databases): core_clk mean insertion 609.9 to 641.4 ps by branch at the slow corner, over 595 ps, spread within a branch 43.5 to 68.6 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 6, 39e9513; top clock tree 9, 39b8aa3 |
+| core_clk skew 80 ps within a partition, 100 ps across, insertion 595 ps; rx_clk skew 80 ps, insertion 350 ps | lane, routed: core_clk 305.9 ps mean insertion and 42.4 ps skew (slow), 209.7 ps and 36.2 ps (fast); rx_clk 177.0 ps and 19.0 ps (slow), 114.2 ps and 10.9 ps (fast). Top, tree 12 on placement 12 (the stage's own report, not on routed databases): core_clk mean insertion 623.2 to 661.5 ps by branch at the slow corner, over 595 ps, spread within a branch 31.3 to 75.1 ps; across the hierarchy not measured | own check on the routed lane, lane detailed route 6, 39e9513; top clock tree 12, 0e472e9 |
 | Gray pointer buses under 700 ps, spread under 250 ps | 348.4 ps longest, 173.7 ps spread (10.6 ps on lane detailed route 5), routed lane with its extracted parasitics. The spread is the read pointer's bus into rx_clk: its bit 3 starts at the binary pointer's top register (u_buffer_read/read_pointer[3]), into which synthesis merged the Gray register of equal next state, 320.0 ps from the first synchronizer stage against 140.6 to 142.3 ps for bits 0 to 2 | own check on the routed lane, lane detailed route 6, 39e9513 |
 | idle power at most 15% of full load | met at the lane level: the routed lane's netlist, run beside each RTL lane under the top's RTL, draws 9.396 mW in idle against 114.242 mW at full load over the four lanes, 8.2% (17.7% before the member configuration's clock gate, on the lane of 8b7a357). The top is not measured: it is not routed on this RTL | own check at the lane level, lane detailed route 6 (39e9513) under the top's RTL of 66328c3 |
 | static IR drop at most 3% per rail, shared out as 1% in the lane and 2% at the top | lane 0.58% (4.09 mV, the worse rail) from 24.13 mW of workload power; the top (RTL 39b8aa3) misses: 6.12% on VSS and 3.78% on VDD against its 2%, both in the row next to a lane at the west end of a channel between two lanes, whose outermost rail had no via to the grid. The grid is mended (flow f418b2d: those rails reach the straps, M8 and M9 at 12.5 um) and not yet judged by sign-off | lane sign-off 5, 39e9513; top sign-off 1, flow 11bc5a3; runs/top-grid-2026-12-25.rst |
