@@ -760,7 +760,10 @@ HUNT the bytes after the last examined header also enter the history, and the
 bytes of the header that is found leave it again, up to three of them from
 earlier steps. At the header that ends the hunt the history thus holds the last
 payload bits sent before it, as in ITU-T G.7041, and the frame after an idle
-frame that brings PRESYNC is descrambled correctly. The context keeps 67 bits
+frame that brings PRESYNC is descrambled correctly once the group has read
+those bits. In the first bytes that a group reads after it is enabled or
+flushed they are missing, and that frame can then fail its tHEC and raise the
+header error alarm. The context keeps 67 bits
 of history for this, and the number (0 to 3) of the stream's last bytes that
 are in it.
 
