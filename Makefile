@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all ci lock bench bench-lane model-test model signoff signoff-run-lane signoff-run-top clean
+.PHONY: all ci lock bench bench-lane model-test model signoff signoff-run-lane signoff-run-top clean restamp
 
 all: bench
 
@@ -42,3 +42,6 @@ signoff-run-top:
 
 clean:
 	rm -rf build/*
+
+restamp:
+	$(PYTHON) scripts/restamp.py

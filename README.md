@@ -260,7 +260,13 @@ machine with 48 GB it ran beside other jobs only with a 64 GB swap file
 | `make lane-check`, `top-check` | the floorplan and scan check on the placed database |
 | `make checks-lane`, `checks-top`, `check-fourstate`, `check-cut-through` | the project's own measurements (scan shift, SLVT share, utilization, Gray buses, clock trees, four-state simulation, the cut-through monitor on every bench run (`check-cut-through`), and at the top flat timing of both routed levels in each mode at the slow and fast corners, and idle against full-load power of the standard cells from the bench's idle and workload runs on the gate-level netlists), each ending in `CHECK name PASS` or `FAIL` |
 | `make check-idle-power CHECK_POWER_LEVEL=lane` | idle power of the routed lane's netlist, run beside each of the four RTL lanes under the top's RTL, before the top is routed (about 32 minutes at `CHECK_THREADS=2`, 9 of them for the build) |
+| `make restamp` | dates each unchanged tracked file by its last commit, before make is run on a kept build folder in a fresh checkout |
 | `make signoff` | every level from the sources to GDS, `signoff run` on both levels (in `build/signoff/eos_lane` and `eos_top`) and the own checks of both levels; every step runs, and the target fails if any failed. It takes many hours |
 
 `build/` may be a link to a folder elsewhere. Every stage is rebuilt by make
-from the committed files.
+from the committed files. Make judges a stage by file dates, and a fresh
+checkout dates every file now, so that a kept build folder looks out of date
+as a whole. `make restamp` gives each tracked file without uncommitted
+changes the time of the last commit that changed it, so that a kept stage
+is redone only when a later commit changed one of its inputs (it cannot
+tell a checkout of an older commit from the results of a newer one).
