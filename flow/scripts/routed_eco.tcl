@@ -716,12 +716,22 @@ if { $step == "route" } {
 
   set report $::env(REPORTS_DIR)/${eco_round}_drc.rpt
   file delete $report
-  detailed_route -output_drc $report -verbose 1
+  # The route of the top's third repair was still at 19 violations in its
+  # 43rd pass, each pass slower than the last. EOS_ECO_END_ITER ends the
+  # router earlier, and the violations that it leaves go to a repair of
+  # their own on the database written below.
+  set route_args {}
+  if { [info exists ::env(EOS_ECO_END_ITER)] } {
+    lappend route_args -droute_end_iter $::env(EOS_ECO_END_ITER)
+  }
+  detailed_route -output_drc $report -verbose 1 {*}$route_args
   set stream [open $report]
   set violations [regexp -all -line {^violation type} [read $stream]]
   close $stream
   puts "eco: $violations routing violations"
   if { $violations > 0 } {
+    # kept for a repair of the last violations, never taken as the route
+    write_db $::env(RESULTS_DIR)/${eco_round}_violations.odb
     error "ECO routing left $violations violations"
   }
   if { ![design_is_routed -verbose] } {
