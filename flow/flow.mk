@@ -200,14 +200,20 @@ $(top_results)/5_4_eco_repair.odb: $(top_results)/5_3_fillcell.odb
 	done; \
 	cp $$input $@
 
+# The router ends at pass TOP_ECO_END_ITER; the violations that it leaves
+# are routed again with the nets around them (the violations step).
+TOP_ECO_END_ITER ?= 14
 $(top_results)/5_4_eco.odb: $(top_results)/5_4_eco_repair.odb
-	rm -f $(top_results)/5_4_eco_access_pins.txt
+	rm -f $(top_results)/5_4_eco_access_pins.txt $(top_results)/5_4_eco_violations.odb
 	for try in 1 2 3 4; do \
-	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
+	  EOS_ECO_END_ITER=$(TOP_ECO_END_ITER) $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
 	    EOS_ECO_INPUT=$(abspath $<) && break; \
+	  test -f $(top_results)/5_4_eco_violations.odb && break; \
 	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_4_eco_route.log \
 	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_4_eco_access_pins.txt || exit 1; \
-	done; test -f $@
+	done
+	test -f $@ || $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_violations EOS_ECO_STEP=violations
+	test -f $@
 	cp $@ $(top_results)/5_route.odb
 
 # A second round, on the first round's routed database and its own

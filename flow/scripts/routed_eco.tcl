@@ -743,4 +743,82 @@ if { $step == "route" } {
   exit
 }
 
+# last violations
+# A route that ended with violations left its database and DRC report.
+# Every signal net with a wire or a pin within EOS_ECO_HALO um of a
+# violation, and every net that the report names, is routed again, so
+# that the router has room around it.
+if { $step == "violations" } {
+  read_db $::env(RESULTS_DIR)/${eco_round}_violations.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr { [info exists ::env(EOS_ECO_HALO)] ? $::env(EOS_ECO_HALO) : 1.0 }]
+
+  set stream [open $::env(REPORTS_DIR)/${eco_round}_drc.rpt]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr { round(($x0 - $halo) * $dbu) }] [expr { round(($y0 - $halo) * $dbu) }] \
+      [expr { round(($x1 + $halo) * $dbu) }] [expr { round(($y1 + $halo) * $dbu) }]]
+    puts "eco: violation at ($x0, $y0) - ($x1, $y1)"
+  }
+  if { [llength $boxes] == 0 } {
+    error "no violation read from ${eco_round}_drc.rpt"
+  }
+
+  # nets near a violation, by their instances' pins
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { [$inst_box xMax] < $x0 || [$inst_box xMin] > $x1 || [$inst_box yMax] < $y0 || [$inst_box yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "no net $name from ${eco_round}_drc.rpt"
+    }
+    if { [$net getSigType] ni {POWER GROUND} } {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: wires taken off [dict size $nets] nets near [llength $boxes] violation shapes"
+
+  set report $::env(REPORTS_DIR)/${eco_round}_violations_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  set stream [open $report]
+  set violations [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  puts "eco: $violations routing violations"
+  if { $violations > 0 } {
+    write_db $::env(RESULTS_DIR)/${eco_round}_violations_2.odb
+    error "the last violations' route left $violations violations"
+  }
+  if { ![design_is_routed -verbose] } {
+    error "ECO left unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/$eco_round.odb
+  exit
+}
+
 error "unknown ECO step $step"
