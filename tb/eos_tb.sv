@@ -948,6 +948,8 @@ module eos_tb;
     int lom_member;
     int mfi2_member;
     int single_member;
+    int engine_member [3];
+    longint engine_multiframe [3];
     int moved;
     longint frame;
     longint lom_frame;
@@ -1029,6 +1031,20 @@ module eos_tb;
     h4_error_frame.push_back(multiframe + 2);
     h4_error_step.push_back(3);
 
+    // The same single errors on a member of group 0 in each of the slot engines that the
+    // member above does not use (the engine is the member's index modulo 4).
+    foreach (engine_member[e]) begin
+      engine_member[e] = group_slot(0, (e == 2) ? 6 : 2 * e + 1);
+      engine_multiframe[e] = (h4_frame[engine_member[e]] / 16 + 1) * 16;
+      if (h4_frame[engine_member[e]] % 16 > 13) engine_multiframe[e] += 16;
+      h4_error_member.push_back(engine_member[e]);
+      h4_error_frame.push_back(engine_multiframe[e]);
+      h4_error_step.push_back(3);
+      h4_error_member.push_back(engine_member[e]);
+      h4_error_frame.push_back(engine_multiframe[e] + 2);
+      h4_error_step.push_back(3);
+    end
+
     // A member of group 3 is disabled and then given group 12 with its enable set. It must
     // read back as written and count in no group, group 0 included.
     group_case[3] = "item 7, MEMBER_CONFIG with group 12: ";
@@ -1066,6 +1082,16 @@ module eos_tb;
     end
     if (data[2]) fail($sformatf("item 2: single errored H4 bytes put the member in LOM, MEMBER_STATUS %h", data));
     check_member_mfi(single_member, "item 2: member after single errored H4 bytes at MFI1 = 0 and 2");
+    foreach (engine_member[e]) begin
+      data = 0;
+      while (h4_frame[engine_member[e]] < engine_multiframe[e] + 4 && !data[2]) begin
+        wait_cycles(2000);
+        reg_read(lane_address(0, 16'h040 + engine_member[e]), data);
+      end
+      if (data[2]) fail($sformatf("item 2: single errored H4 bytes put lane 0 member %0d (slot engine %0d) in LOM, MEMBER_STATUS %h",
+                                  engine_member[e], engine_member[e] % 4, data));
+      check_member_mfi(engine_member[e], $sformatf("item 2: lane 0 member %0d after single errored H4 bytes at MFI1 = 0 and 2", engine_member[e]));
+    end
     for (int g = 0; g < 4; g++) group_case[g] = "";
   endtask
 
