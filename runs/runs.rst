@@ -79,6 +79,7 @@ before the uncommitted RTL that the run read.
    top global route 14, 0e472e9, "global route with setup repair (from -62.0 ps), then the hold step", "+0.04 after the repair; -5.66 after the hold step", -6.91, "-2.02 (func, pointer RAM address); -5.09 (shift, 5 endpoints of u_regs)", 0, not run, n/a
    top detailed route 14, 0e472e9, "detailed route of global route 14 at 13 threads, 9 passes, 2 h 11 min, peak 46.5 GiB, 2,152,777 um (runs/top-route-14-2026-12-25.rst)", not read, not read, not read, 0, 0, n/a
    top routed repair 3, 0e472e9, "routed repair on detailed route 14, six steps, before its route (flow's estimate)", +2.12, 0, "+10.00 (fast)", n/a, route not run, n/a
+   lane sign-off 7, 39e9513 (top RTL 0e472e9 and bench ddb51b4), "every check, -j 4, 4 h 4 min: 25 pass, mutants open (23 of 30 whole, 15 of 20 control), SIGNOFF OPEN", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -138,9 +139,9 @@ the views of that lane. The records:
   held back, and its first detailed pass
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
-signoff/eos_lane.toml --record`` wrote them in lane sign-off 4 (every
-check but gatesim and mutants, on lane detailed route 5); the record check
-compares later runs with it.
+signoff/eos_lane.toml --record`` wrote them in lane sign-off 7 (every
+check, on lane detailed route 6); the record check compares later runs
+with it.
 
 Lane placement 7 is the placed lane of a clean clone, made by the CI's
 flow steps with the grid and scan enable changes of the lane's second

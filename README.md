@@ -61,7 +61,7 @@ and the bench of ddb51b4, and the lane's eight runs with the lane's own
 bench beside them pass on the same RTL), the sign-off fault that caps the read path below the throughput
 goal, and coverage of both levels in CI (the top's runs 99.1% of lines
 and 97.5% of branches under `signoff` on the RTL of 0e472e9 and the bench
-of ddb51b4; the lane's 98.7% and 98.4% in lane sign-off 6).
+of ddb51b4; the lane's 98.7% and 98.4% in lane sign-off 7).
 
 The lane, rebuilt on the mended RTL (39e9513, lane detailed route 6,
 runs/lane-route-6-2026-12-24.rst), routes with no DRC violation in the
@@ -74,8 +74,10 @@ placement, size, grid, routing, DRC (as `signoff` draws its windows),
 power and IR, and its bench passes on the same RTL. Its own checks on the
 routed database pass the scan shift simulation (32 chains, 10,029 flops),
 SLVT share (2.0%), utilization (59.7%), Gray buses and its clock tree.
-Lane sign-off 6 (below, stopped before its verdict) has since passed
-gatesim (16 items), coverage and rtl on this lane as well. Idle power at the lane level
+Lane sign-off 7, the whole run on this lane under the top's RTL of
+0e472e9 and the bench of ddb51b4 (runs/lane-signoff-7-2026-12-26.txt, 4 h 4
+min at -j 4), ends SIGNOFF OPEN: 25 checks pass, gatesim (16 items),
+coverage and rtl among them, and mutants is open (below). Idle power at the lane level
 passes on this lane (8.2% of full load, under the top's RTL of 66328c3).
 The bench judges no output before the edge
 from which the interface specification defines the ports after a reset
@@ -102,13 +104,9 @@ Open, each with its figure in `signoff/pending`:
   route, the final stage and GDS have not run. The top's figures below are of the RTL
   of 39b8aa3 and its earlier lane. The top of the RTL of 39e9513 (detailed
   route 13 and its repair, runs/top-grid-2026-12-25.rst) is superseded.
-- The lane's whole `signoff` has not ended on its new layout. Lane
-  sign-off 6 (every check, -j 3, from 01:19 on 2026-12-25) passed 25
-  checks, none failing, before it was stopped in its mutants: among them
-  timing, electrical, coverage (98.7% of lines, 98.4% of branches by the
-  design's own bench), drc, power, ir, gatesim (16 items) and rtl
-  (runs/lane-signoff-6-2026-12-25.txt); mutants, faults, goals and record
-  did not run to their end, so it has no verdict and wrote no record.
+- The lane's whole `signoff` (lane sign-off 7) ends SIGNOFF OPEN on its
+  mutants; its figures are in runs/signoff.csv, which the record check
+  compares later runs with.
 - The cut-through budget is missed: 16 cycles at worst from a bank read
   to the packet FIFO write (lcas run), 13 in the workload, alarms and
   banks runs, in steps where a byte is refused and read again
@@ -171,25 +169,24 @@ Open, each with its figure in `signoff/pending`:
   edge carry no parasitics. The flat clock check stopped on ORD-2010 and
   is mended but not run again. Not yet run on the top: scan shift, idle
   power, and `make signoff` from a clean checkout.
-- The lane's whole `signoff` has not passed: mutants miss (below).
 - The top's tree gives `core_clk` 623.2 to 661.5 ps of mean insertion
   by branch at the slow corner, against 595 ps (tree 12; 420.7 to 449.2
   ps at the fast corner); trees 9 to 11 read 610 to 665 ps.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
-- Mutants: on the gated lane RTL (39b8aa3) the CI run on fd1e4a5 caught
-  23 of 30 in the whole draw (2 more proved equivalent; 76.7% against
-  85%) and 15 of 20 in the control draw (2,218 s at 8 threads). One
-  survivor, the pair merge of the lane's group scan, is explained: with
-  the merge forced whenever two members' groups are equal, counted or
-  not, in a scratch copy of the bench, the lane's seven runs and the
-  top's lcas run pass and the top's failures run fails (a loss of
-  alignment), and the lane's bench did not run that case; it does since
-  4e1c3e3, and the draw on it is judged by the next CI run. The other
-  six change no output that the specification defines (the record in
-  `signoff/pending`), so the draw can reach at most 24 of 30, under the
-  bar of 26. The top's draw is not run whole, since a surviving mutant
-  costs about 2,200 thread-seconds of runs.
+- Mutants: lane sign-off 7 caught 23 of 30 in the whole draw (2 more
+  proved equivalent; 76.7% against 85%) and 15 of 20 in the control draw
+  (75.0%, which passes). The pair merge of the group scan, which survived
+  on earlier RTL, is caught. One survivor, engine 3's multiframe count
+  with bit 0 stuck at 1 (a member in multiframe goes into LOM on one wrong
+  MFI1), showed that the groups run sent single errored H4 bytes to a
+  member of engine 0 alone; since 02f40ab it sends them to a member of
+  each engine, and in a scratch copy with that mutant the run fails. No
+  draw has judged that bench yet. The other six change no output that the
+  specification defines (the record in `signoff/pending`), so the draw
+  can reach at most 24 of 30, under the bar of 26. The top's draw is not
+  run whole, since a surviving mutant costs about 2,200 thread-seconds of
+  runs.
 - Review case S2 stays open: the lcas run's group of 64 members,
   reordered to four per byte lane in every step, is read at 1.69 bytes per
   cycle against 1.75 of line at its 2.07 ns rx period, every frame
