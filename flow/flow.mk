@@ -212,7 +212,13 @@ $(top_results)/5_4_eco.odb: $(top_results)/5_4_eco_repair.odb
 	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_4_eco_route.log \
 	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_4_eco_access_pins.txt || exit 1; \
 	done
-	test -f $@ || $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_violations EOS_ECO_STEP=violations
+	rm -f $(top_results)/5_4_eco_violations_access_pins.txt
+	for try in 1 2 3 4; do \
+	  test -f $@ && break; \
+	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_violations EOS_ECO_STEP=violations && break; \
+	  grep -o 'Pin [^ ]* does not have access point' $(top_logs)/5_4_eco_violations.log \
+	    | sed 's/^Pin //; s/ does not have access point$$//' >> $(top_results)/5_4_eco_violations_access_pins.txt || exit 1; \
+	done
 	test -f $@
 	cp $@ $(top_results)/5_route.odb
 

@@ -79,6 +79,7 @@ before the uncommitted RTL that the run read.
    top global route 14, 0e472e9, "global route with setup repair (from -62.0 ps), then the hold step", "+0.04 after the repair; -5.66 after the hold step", -6.91, "-2.02 (func, pointer RAM address); -5.09 (shift, 5 endpoints of u_regs)", 0, not run, n/a
    top detailed route 14, 0e472e9, "detailed route of global route 14 at 13 threads, 9 passes, 2 h 11 min, peak 46.5 GiB, 2,152,777 um (runs/top-route-14-2026-12-25.rst)", not read, not read, not read, 0, 0, n/a
    top routed repair 3, 0e472e9, "routed repair on detailed route 14, six steps, before its route (flow's estimate)", +2.12, 0, "+10.00 (fast)", n/a, route not run, n/a
+   top repair route 3, 0e472e9, "route of routed repair 3: first try DRT-1231 in pass 2, second stopped at pass 44 (19 to 22 left), third ended at pass 14 with its database (1 h 26 min at 11 threads, peak 46.4 GiB)", not read, not read, not read, n/a, "33, all in the 2.16 um strip west of the lanes", n/a
    lane sign-off 7, 39e9513 (top RTL 0e472e9 and bench ddb51b4), "every check, -j 4, 4 h 4 min: 25 pass, mutants open (23 of 30 whole, 15 of 20 control), SIGNOFF OPEN", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
 
 .. csv-table::

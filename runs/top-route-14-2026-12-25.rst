@@ -71,6 +71,40 @@ member selects, which drive the fail, valid and now the release flag
 planes. The slews at the core clock mux were not read further; none is
 listed after the slow func step.
 
-Not run on this layout yet: the repair's route (``make top-eco`` goes on
-from the repaired database), the final stage and GDS, sign-off of either
-level, and the top's own checks.
+Repair route
+------------
+
+The route takes off the wires of the 3,874 nets that the repair changed and
+of the 506 scan-enable nets, and routes them again around the rest. Three
+tries ran on 2026-12-25 and 26, at 11 threads beside lane sign-off 7:
+
+.. csv-table::
+   :header: try, passes, violations after each pass, end
+
+   1, 3, "18,321, 1,919, then DRT-1231 in pass 2", "two D pins without access (g_writer[1] early_valid[0], u_gfp s1_data[31]), listed for the next try"
+   2, 44, "18,335, 1,926, 960, 121, 85, 84, 84, 56, 56, 53, 53, 35, 35, 33 ... 19 from pass 34, 22 in pass 42", "stopped: each stubborn pass slower, and at pass 64 the script would have raised its error before writing the database"
+   3, 15 (``EOS_ECO_END_ITER`` 14), "the same as try 2 to pass 14: 33", "database and DRC report written with the violations, 1 h 26 min, peak 46.4 GiB"
+
+Try 3 repeats try 2 pass for pass, as the router does at a fixed thread
+count. All 33 violations of its report lie west of the lanes, between the
+die's edge (x = 0) and the lanes' west edges (x = 2.16 um), at the line and
+scan ports of lanes 0, 1 and 2 (y near 89 to 92, 174 to 181 and 261 to
+263 um)::
+
+  violation type: Short
+  	srcs: net:eco_port_scan_in_32__net net:eco_port_scan_in_51__net
+  	bbox = (1.8000, 175.0270) - (1.8180, 175.1330) on Layer M3
+  violation type: Metal Spacing
+  	srcs: inst:g_lane\[1\].u_lane net:rx_data1[3]
+  	bbox = (2.1470, 175.0560) - (2.1600, 175.0800) on Layer M4
+
+By kind: 18 spacing, 11 shorts and 4 end-of-line, on M2 to M6, 17 of them
+against a lane's pins or edge. Every net named is a port net of a lane:
+the new port buffers (``eco_port_scan_in_*``), the line chains'
+(``eco_line_fast_*``), and rx_data and scan_out nets that pass them. Before
+this repair each such port met its lane pin straight across the 2.16 um
+strip; with a buffer placed in the channel between two lanes, each now runs
+along the strip, and the strip holds more wires than its tracks. Detailed
+route 14, which had no port buffers, routed clean in 9 passes. Room for
+these wires needs the lanes further from the die's edge (a new floorplan)
+or the port buffers outside the strip's run.

@@ -745,9 +745,10 @@ if { $step == "route" } {
 
 # last violations
 # A route that ended with violations left its database and DRC report.
-# Every signal net with a wire or a pin within EOS_ECO_HALO um of a
+# Every signal net on a standard cell within EOS_ECO_HALO um of a
 # violation, and every net that the report names, is routed again, so
-# that the router has room around it.
+# that the router has room around it. A hardened block's pins are left
+# out, or every net of a lane next to a violation would be taken.
 if { $step == "violations" } {
   read_db $::env(RESULTS_DIR)/${eco_round}_violations.odb
   set block [ord::get_db_block]
@@ -771,6 +772,9 @@ if { $step == "violations" } {
   # nets near a violation, by their instances' pins
   set nets [dict create]
   foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
     set inst_box [$inst getBBox]
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
@@ -800,6 +804,25 @@ if { $step == "violations" } {
     }
   }
   puts "eco: wires taken off [dict size $nets] nets near [llength $boxes] violation shapes"
+
+  # pins without access, as in the route step
+  set access_file $::env(RESULTS_DIR)/${eco_round}_violations_access_pins.txt
+  if { [file exists $access_file] } {
+    set stream [open $access_file]
+    foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if { $inst == "NULL" } {
+        error "no instance for the pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: wires taken off [$net getName] for the pin $name"
+    }
+    close $stream
+  }
 
   set report $::env(REPORTS_DIR)/${eco_round}_violations_drc.rpt
   file delete $report
