@@ -100,8 +100,17 @@ Open, each with its figure in `signoff/pending`:
   no violation (detailed route 14: 2 h 11 min at 13 threads, 2,152,777
   um). Its routed repair (`make top-eco`) ran its six steps (in the
   flow's figures on its extraction setup +2.12 ps at SS, hold +10.00 ps
-  at FF, no slew listed after 22 drivers were swapped); the repair's
-  route, the final stage and GDS have not run. The top's figures below are of the RTL
+  at FF, no slew listed after 22 drivers were swapped). The repair's route
+  does not converge: it ended at pass 14 with 33 violations (1 h 26 min
+  at 11 threads), and an earlier try still had 19 to 22 at pass 44. All
+  lie in the 2.16 um strip between the die's west edge and the lanes, on
+  the lanes' port nets, since each port net that the repair buffers now
+  runs along that strip to its buffer in a channel and back. The
+  violations step (`make top-eco` routes the nets at each violation
+  again) had not ended when this was written, so the final stage, GDS,
+  the top's sign-off and its own checks have not run on this layout.
+  Room for those wires needs a new floorplan (the lanes further from the
+  die's edge, with rows for the port buffers in front of them). The top's figures below are of the RTL
   of 39b8aa3 and its earlier lane. The top of the RTL of 39e9513 (detailed
   route 13 and its repair, runs/top-grid-2026-12-25.rst) is superseded.
 - The lane's whole `signoff` (lane sign-off 7) ends SIGNOFF OPEN on its
