@@ -108,3 +108,14 @@ along the strip, and the strip holds more wires than its tracks. Detailed
 route 14, which had no port buffers, routed clean in 9 passes. Room for
 these wires needs the lanes further from the die's edge (a new floorplan)
 or the port buffers outside the strip's run.
+
+The violations step took off 29 nets (those named, and those on standard
+cells within 1 um of a violation, the lanes' own pins left out). Each of its
+first three runs stopped on DRT-1231 in its first pass, at the SE pin of a
+scan flop that no change touched (g_writer[2] slot_address[55], then u_read
+early_min[81]); the second had reached 108 violations at 40% of that pass,
+as the unrouted nets were laid in. The route step avoids this by routing
+every scan-enable net again, which here would make the step as long as the
+route. The fourth run was stopped with the session. The top therefore has
+no clean routed database on this RTL, and no final stage, GDS, sign-off or
+own checks.

@@ -107,8 +107,9 @@ Open, each with its figure in `signoff/pending`:
   the lanes' port nets, since each port net that the repair buffers now
   runs along that strip to its buffer in a channel and back. The
   violations step (`make top-eco` routes the nets at each violation
-  again) had not ended when this was written, so the final stage, GDS,
-  the top's sign-off and its own checks have not run on this layout.
+  again) stopped three times on DRT-1231 at scan-enable pins that no
+  change touched, so the final stage, GDS, the top's sign-off and its own
+  checks have not run on this layout.
   Room for those wires needs a new floorplan (the lanes further from the
   die's edge, with rows for the port buffers in front of them). The top's figures below are of the RTL
   of 39b8aa3 and its earlier lane. The top of the RTL of 39e9513 (detailed
