@@ -98,6 +98,9 @@ export PRE_DETAIL_ROUTE_TCL = $(EOS_SCRIPTS)/top_detail_route.tcl
 export EOS_LINE_CHAINS = 1
 # Its route takes the wires off every scan-enable net too (routed_eco.tcl).
 export EOS_ECO_REROUTE_SCAN_ENABLE = 1
+# Its input port buffers stand past the line chains at the channels' west
+# ends (routed_eco.tcl, scan ports of the lanes), in um from the port.
+export EOS_PORT_BUFFER_INSET = 30
 
 # final report
 # The stage's own static IR analysis is left out at the top, where it costs

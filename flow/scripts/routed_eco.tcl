@@ -337,9 +337,15 @@ proc repair_line_inputs {corner margin} {
 # "outputs" puts one buffer on each output port's net that a lane pin
 # alone drives, at the free row place nearest the lane's pin, and one on
 # each input port's net that reaches a lane pin alone (scan inputs and
-# rx resets), at the free row place nearest the port; both are then
-# legalised. Sign-off's port buffer check had found these 260 ports
-# meeting the lanes with nothing between.
+# rx resets), at the free row place nearest the point EOS_PORT_BUFFER_INSET
+# east of the port; both are then legalised. Sign-off's port buffer check
+# had found these 260 ports meeting the lanes with nothing between.
+# The inset keeps the input buffers out of the channels' west ends, which
+# the line chains fill (up to 20 um from the die's edge): with the buffers
+# at the free place nearest the port (inset 0) they were legalised just
+# east of the chains, every port net and chain net met at the corner of
+# the channel and the strip west of the lanes, and the route after the
+# repair ended with 33 violations there (top route 14).
 # The mode then repairs setup by sizing at the slow corner, as the
 # functional mode does, swaps the drivers of long wires there, or repairs
 # hold at the fast corner, and nothing else, so that a late round on a
@@ -427,6 +433,7 @@ proc buffer_beside {net pin x y name stretches} {
 proc buffer_scan_ports {} {
   set block [ord::get_db_block]
   set stretches [free_row_stretches]
+  set inset [ord::microns_to_dbu $::env(EOS_PORT_BUFFER_INSET)]
   set outputs 0
   set inputs 0
   foreach bterm [$block getBTerms] {
@@ -450,7 +457,7 @@ proc buffer_scan_ports {} {
       incr outputs
     } else {
       set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 + $inset }]
       set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
       buffer_beside $net $bterm $x $y $name $stretches
       incr inputs
