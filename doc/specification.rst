@@ -1027,7 +1027,8 @@ shorter than the core tree from whose mean arrival the scan ports' budgets
 count. Their ``scan_out`` bits therefore change after the falling edge of
 ``scan_clk``. The top ports ``scan_in`` and ``scan_out`` are 176 bits
 wide. Bit 32k + i is chain i of lane k, and bit 128 + j is top chain j. The
-ports of a lane's chains are placed on the west edge beside that lane.
+ports of a lane's chains are placed on the west edge, beside the channel
+below lanes 0 and 1 and beside lanes 2 and 3 (Floorplan).
 
 Floorplan
 =========
@@ -1044,6 +1045,13 @@ power.
 The lanes form the west column, lane 0 at the north, separated by 10 um
 channels. Each lane has its ``rx_`` pins on the die's west edge and its
 ``pw_``, ``gp_``, ``me_``, ``cfg_`` and ``st_`` pins on its east edge.
+The lane's line pins lie near its south edge, and the hold buffer chains in
+front of them and the buffers on its scan ports stand in the channel below
+it (above it for lane 3, which meets the die's south edge). The top's
+``rx_dataN`` and ``rx_fsN`` ports are therefore placed beside that channel,
+with the lane's scan ports and ``rx_rst_nN`` where the channel has room
+(lanes 0 and 1), so that their wires do not run along the 2.16 um strip
+between the die's edge and the lanes. ``rx_clkN`` stays beside its lane.
 Inside a lane, the rx-domain logic and the elastic buffer sit at the west
 edge, with the buffer's synchronizers beside it, and the slot engines and
 tables fill the rest toward the east pins.

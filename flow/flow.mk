@@ -185,6 +185,7 @@ top_eco_steps = fast.shift fast.func slow.shift slow.func slow.outputs fast.outp
 # on from its last finished step.
 $(top_results)/5_4_eco_repair.odb: $(top_results)/5_3_fillcell.odb
 	test $(top_results)/5_4_eco_extract.done -nt $< || { \
+	  rm -f $(top_results)/5_4_eco_access_pins.txt; \
 	  $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_extract EOS_ECO_STEP=extract \
 	  && touch $(top_results)/5_4_eco_extract.done; }
 	input=$(abspath $<); n=0; \
@@ -203,8 +204,10 @@ $(top_results)/5_4_eco_repair.odb: $(top_results)/5_3_fillcell.odb
 # The router ends at pass TOP_ECO_END_ITER; the violations that it leaves
 # are routed again with the nets around them (the violations step).
 TOP_ECO_END_ITER ?= 14
+# The pins that stopped an earlier route of the same detailed route stay
+# listed, since the router stops on them again in its second pass.
 $(top_results)/5_4_eco.odb: $(top_results)/5_4_eco_repair.odb
-	rm -f $(top_results)/5_4_eco_access_pins.txt $(top_results)/5_4_eco_violations.odb
+	rm -f $(top_results)/5_4_eco_violations.odb
 	for try in 1 2 3 4; do \
 	  EOS_ECO_END_ITER=$(TOP_ECO_END_ITER) $(top_eco) RUN_LOG_NAME_STEM=5_4_eco_route EOS_ECO_STEP=route \
 	    EOS_ECO_INPUT=$(abspath $<) && break; \

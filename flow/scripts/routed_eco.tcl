@@ -294,6 +294,102 @@ proc move_line_ports {} {
   return $moved
 }
 
+# ports of the lanes beside the channels below them
+# The ports of a lane with a lane below it stood beside the lane, while
+# its chains and port buffers stand in the channel below. Every line and
+# scan port's net then ran down the 2.16 um strip between the die's edge
+# and the lanes to that channel, and a chain's last wire ran back up to
+# the lane's pin, about 130 wires at each lane's south-west corner. The
+# routes after the repair ended with 31 to 33 violations there, on those
+# nets (top routes 14 and 15). The line ports therefore move beside the
+# channel below, in their order and on their tracks, and so do the scan
+# ports and the rx reset when all of them fit there too, so that only the
+# chains' last wires climb the strip. A rebuilt top places them there
+# (top_pins.tcl), and then nothing moves here.
+proc move_lane_ports {} {
+  set block [ord::get_db_block]
+  set pitch 96
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "eos_lane" } {
+      set box [$inst getBBox]
+      lappend lanes [list [$box yMin] [$box yMax] $inst]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set chains $::env(EOS_LANE_CHAINS)
+  set moved 0
+  for {set i 1} {$i < [llength $lanes]} {incr i} {
+    lassign [lindex $lanes $i] low high inst
+    set floor [lindex $lanes [expr { $i - 1 }] 1]
+    if { ![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] } {
+      error "no lane number in [$inst getName]"
+    }
+
+    # ports beside the lane, and free tracks beside the channel
+    set line {}
+    set scan {}
+    set taken [dict create]
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      if { [$box xMin] >= 1000 } {
+        continue
+      }
+      if { [$box yMin] >= $floor && [$box yMax] <= $low } {
+        dict set taken [expr { [$box yMin] / $pitch }] $name
+        continue
+      }
+      if { [$box yMin] < $low || [$box yMax] > $high } {
+        continue
+      }
+      if { [string match "rx_data$lane\\\[*" $name] || $name == "rx_fs$lane" } {
+        lappend line [list [$box yMin] $bterm]
+      } elseif { $name == "rx_rst_n$lane" } {
+        lappend scan [list [$box yMin] $bterm]
+      } elseif { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain / $chains == $lane } {
+        lappend scan [list [$box yMin] $bterm]
+      }
+    }
+    if { ![llength $line] } {
+      continue
+    }
+    set tracks {}
+    for {set track [expr { $low / $pitch - 2 }]} {$track * $pitch > $floor + $pitch} {incr track -1} {
+      if { ![dict exists $taken $track] && ![dict exists $taken [expr { $track - 1 }]] \
+          && ![dict exists $taken [expr { $track + 1 }]] } {
+        lappend tracks $track
+      }
+    }
+    set ports $line
+    if { [llength $line] + [llength $scan] <= [llength $tracks] } {
+      lappend ports {*}$scan
+    }
+    if { [llength $ports] > [llength $tracks] } {
+      error "the line ports of [$inst getName] do not fit beside the channel below it"
+    }
+
+    # nearest the lane first, in their order
+    set ports [lsort -integer -decreasing -index 0 $ports]
+    foreach port $ports track [lrange $tracks 0 [expr { [llength $ports] - 1 }]] {
+      set bterm [lindex $port 1]
+      set bpin [lindex [$bterm getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      set layer [$box getTechLayer]
+      set y [expr { $track * $pitch + [$box yMin] % $pitch }]
+      set shape [list [$box xMin] $y [$box xMax] [expr { $y + [$box yMax] - [$box yMin] }]]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}$shape
+      $bpin setPlacementStatus $status
+      incr moved
+    }
+    puts "eco: [llength $ports] ports of [$inst getName] moved beside the channel below it ([llength $line] line ports)"
+  }
+  return $moved
+}
+
 proc repair_line_inputs {corner margin} {
   move_line_ports
   set delay [dict get $::line_delay $corner]
@@ -564,6 +660,7 @@ if { $step == "repair" } {
     repair_line_inputs $::env(CORNERS) $::env(HOLD_SLACK_MARGIN)
   }
   if { $::env(EOS_ECO_MODE) == "outputs" && $::env(CORNERS) == "slow" } {
+    move_lane_ports
     buffer_scan_ports
     # The setup repair below stopped on EST-0104 (inconsistent parasitics
     # state) right after these buffers. The parasitics are set up again as
@@ -710,7 +807,8 @@ if { $step == "route" } {
       set cut [string last / $name]
       set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
       if { $inst == "NULL" } {
-        error "no instance for the pin $name"
+        puts "eco: no instance for the listed pin $name, which a later repair removed"
+        continue
       }
       set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
       if { [$net getWire] != "NULL" } {
@@ -820,7 +918,8 @@ if { $step == "violations" } {
       set cut [string last / $name]
       set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
       if { $inst == "NULL" } {
-        error "no instance for the pin $name"
+        puts "eco: no instance for the listed pin $name, which a later repair removed"
+        continue
       }
       set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
       if { [$net getWire] != "NULL" } {

@@ -20,30 +20,57 @@ set macros [block_instances]
 # Each lane's line pins and its own scan ports go on the west edge beside
 # it. Scan ports on the south edge left lane 0's scan_in wires 300 um long,
 # over their 700 ps bound.
-# A lane whose south edge meets the die's has its line data and frame
-# sync ports beside the channel above it instead: the routed repair puts
-# a chain of hold buffers in front of each line pin, in the nearest rows,
-# and a lane against the die's edge has those only in that channel.
+# The routed repair puts a chain of hold buffers in front of each line pin
+# and a buffer on each scan port's net, in the channel nearest the lane's
+# pins, which lie near its south edge. Their ports therefore stand beside
+# that channel, so that their wires do not run along the 2.16 um strip
+# between the die's edge and the lane: the line pins beside the channel
+# below the lane, or above it for a lane whose south edge meets the die's,
+# and the scan ports and rx reset with them where the channel has room.
 set lane_chains $::env(EOS_LANE_CHAINS)
 set die_low [expr { double([[$block getDieArea] yMin]) / [[ord::get_db_tech] getDbUnitsPerMicron] }]
+set port_pitch 0.096
 foreach lane {0 1 2 3} {
-  lassign [box_um [dict get $macros "g_lane\[$lane\].u_lane"]] x1 y1 x2 y2
-  set pins [port_names "rx_clk$lane rx_rst_n$lane"]
+  set lane_box($lane) [box_um [dict get $macros "g_lane\[$lane\].u_lane"]]
+}
+proc against_die {lane} {
+  return [expr { [lindex $::lane_box($lane) 1] - $::die_low < 10 }]
+}
+foreach lane {0 1 2 3} {
+  lassign $lane_box($lane) x1 y1 x2 y2
+  set pins [port_names "rx_clk$lane"]
   set line_pins [port_names "rx_data${lane}* rx_fs$lane"]
-  if { $y1 - $die_low < 10 } {
-    set above 1e9
-    foreach other {0 1 2 3} {
-      set other_low [lindex [box_um [dict get $macros "g_lane\[$other\].u_lane"]] 1]
-      if { $other_low > $y2 } {
-        set above [expr { min($above, $other_low) }]
-      }
-    }
-    set_io_pin_constraint -region [format "left:%.3f-%.3f" $y2 $above] -pin_names $line_pins
-  } else {
-    lappend pins {*}$line_pins
-  }
+  set scan_pins [port_names "rx_rst_n$lane"]
   for {set chain [expr {$lane * $lane_chains}]} {$chain < ($lane + 1) * $lane_chains} {incr chain} {
-    lappend pins [get_full_name [get_ports "scan_in\[$chain\]"]] [get_full_name [get_ports "scan_out\[$chain\]"]]
+    lappend scan_pins [get_full_name [get_ports "scan_in\[$chain\]"]] [get_full_name [get_ports "scan_out\[$chain\]"]]
+  }
+  set above 1e9
+  set below -1
+  foreach other {0 1 2 3} {
+    lassign $lane_box($other) other_west other_low other_east other_high
+    if { $other_low > $y2 } {
+      set above [expr { min($above, $other_low) }]
+    }
+    if { $other_high < $y1 && $other_high > $below } {
+      set below $other_high
+      set lane_below $other
+    }
+  }
+  if { [against_die $lane] } {
+    set_io_pin_constraint -region [format "left:%.3f-%.3f" $y2 $above] -pin_names $line_pins
+    lappend pins {*}$scan_pins
+  } else {
+    set channel_pins $line_pins
+    set room [expr { int(($y1 - $below) / $port_pitch) - 4 }]
+    if { [against_die $lane_below] } {
+      set room [expr { $room - [llength [port_names "rx_data${lane_below}* rx_fs$lane_below"]] }]
+    }
+    if { [llength $line_pins] + [llength $scan_pins] <= $room } {
+      lappend channel_pins {*}$scan_pins
+    } else {
+      lappend pins {*}$scan_pins
+    }
+    set_io_pin_constraint -region [format "left:%.3f-%.3f" $below $y1] -pin_names $channel_pins
   }
   set_io_pin_constraint -region [format "left:%.3f-%.3f" $y1 $y2] -pin_names $pins
 }
