@@ -70,6 +70,29 @@ proc changed_nets {reference} {
   return $changed
 }
 
+# wires of every net on a scan flop's SE pin
+proc take_off_scan_enable_nets {} {
+  set scan_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if { $net != "NULL" } {
+      dict set scan_nets [$net getName] $net
+    }
+  }
+  if { [dict size $scan_nets] == 0 } {
+    error "no scan-enable net found"
+  }
+  dict for {name net} $scan_nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: wires taken off [dict size $scan_nets] scan-enable nets"
+}
+
 proc read_reference {} {
   set reference [odb::dbDatabase_create]
   odb::read_db $reference $::env(RESULTS_DIR)/$::eco_base.odb
@@ -301,7 +324,7 @@ proc move_line_ports {} {
 # and the lanes to that channel, and a chain's last wire ran back up to
 # the lane's pin, about 130 wires at each lane's south-west corner. The
 # routes after the repair ended with 31 to 33 violations there, on those
-# nets (top routes 14 and 15). The line ports therefore move beside the
+# nets (top repair routes 3 and 4). The line ports therefore move beside the
 # channel below, in their order and on their tracks, and so do the scan
 # ports and the rx reset when all of them fit there too, so that only the
 # chains' last wires climb the strip. A rebuilt top places them there
@@ -437,11 +460,8 @@ proc repair_line_inputs {corner margin} {
 # east of the port; both are then legalised. Sign-off's port buffer check
 # had found these 260 ports meeting the lanes with nothing between.
 # The inset keeps the input buffers out of the channels' west ends, which
-# the line chains fill (up to 20 um from the die's edge): with the buffers
-# at the free place nearest the port (inset 0) they were legalised just
-# east of the chains, every port net and chain net met at the corner of
-# the channel and the strip west of the lanes, and the route after the
-# repair ended with 33 violations there (top route 14).
+# the line chains fill (up to 20 um from the die's edge); with inset 0
+# they were legalised in a block just east of the chains.
 # The mode then repairs setup by sizing at the slow corner, as the
 # functional mode does, swaps the drivers of long wires there, or repairs
 # hold at the fast corner, and nothing else, so that a late round on a
@@ -774,25 +794,7 @@ if { $step == "route" } {
   # is no chance. With EOS_ECO_REROUTE_SCAN_ENABLE = 1, every net on a scan
   # flop's SE pin is routed again, from the access points of this run.
   if { [env_var_equals EOS_ECO_REROUTE_SCAN_ENABLE 1] } {
-    set scan_nets [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      if { ![string match SDFH* [[$inst getMaster] getName]] } {
-        continue
-      }
-      set net [[$inst findITerm SE] getNet]
-      if { $net != "NULL" } {
-        dict set scan_nets [$net getName] $net
-      }
-    }
-    if { [dict size $scan_nets] == 0 } {
-      error "no scan-enable net found"
-    }
-    dict for {name net} $scan_nets {
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: wires taken off [dict size $scan_nets] scan-enable nets"
+    take_off_scan_enable_nets
   }
 
   # pins without access
@@ -909,6 +911,14 @@ if { $step == "violations" } {
     }
   }
   puts "eco: wires taken off [dict size $nets] nets near [llength $boxes] violation shapes"
+
+  # Its first runs stopped on DRT-1231 in the first pass, each at the SE
+  # pin of a scan flop far from every violation (g_writer[2]
+  # slot_address[55], u_read early_min[81], u_read ring[5][67]), as the
+  # route step did before it routed those nets again.
+  if { [env_var_equals EOS_ECO_REROUTE_SCAN_ENABLE 1] } {
+    take_off_scan_enable_nets
+  }
 
   # pins without access, as in the route step
   set access_file $::env(RESULTS_DIR)/${eco_round}_violations_access_pins.txt
