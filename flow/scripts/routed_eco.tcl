@@ -896,6 +896,39 @@ if { $step == "violations" } {
       }
     }
   }
+  # Nets on a hardened block's pins or on the top's ports near a violation
+  # are taken too. The last violation of repair route 5 stayed through all
+  # 64 passes of this step, with only its own net routed again, a short
+  # between a line chain's last wire and lane 1's pin shapes in the strip
+  # west of the lanes, where no standard cell stands and the wires beside
+  # it are those of the lane's other line pins.
+  set pin_halo [expr { round(([info exists ::env(EOS_ECO_PIN_HALO)] ? $::env(EOS_ECO_PIN_HALO) : 10.0) * $dbu) }]
+  set pin_nets 0
+  set terms [$block getBTerms]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend terms {*}[$inst getITerms]
+    }
+  }
+  foreach term $terms {
+    set net [$term getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]] } {
+      continue
+    }
+    set term_box [$term getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { [$term_box xMax] < $x0 - $pin_halo || [$term_box xMin] > $x1 + $pin_halo
+           || [$term_box yMax] < $y0 - $pin_halo || [$term_box yMin] > $y1 + $pin_halo } {
+        continue
+      }
+      dict set nets [$net getName] $net
+      incr pin_nets
+      break
+    }
+  }
+  puts "eco: $pin_nets nets on block pins or ports near a violation"
+
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
     if { $net == "NULL" } {
