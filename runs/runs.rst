@@ -80,6 +80,12 @@ before the uncommitted RTL that the run read.
    top detailed route 14, 0e472e9, "detailed route of global route 14 at 13 threads, 9 passes, 2 h 11 min, peak 46.5 GiB, 2,152,777 um (runs/top-route-14-2026-12-25.rst)", not read, not read, not read, 0, 0, n/a
    top routed repair 3, 0e472e9, "routed repair on detailed route 14, six steps, before its route (flow's estimate)", +2.12, 0, "+10.00 (fast)", n/a, route not run, n/a
    top repair route 3, 0e472e9, "route of routed repair 3: first try DRT-1231 in pass 2, second stopped at pass 44 (19 to 22 left), third ended at pass 14 with its database (1 h 26 min at 11 threads, peak 46.4 GiB)", not read, not read, not read, n/a, "33, all in the 2.16 um strip west of the lanes", n/a
+   top routed repair 4, 0e472e9, "steps 5 and 6 of routed repair 3 again, the input port buffers placed 30 um east of their ports (ac5988b); flow's estimate", +2.12, 0, "+29.08 (slow, step 5)", n/a, route below, n/a
+   top repair route 4, 0e472e9, "route of routed repair 4 at 14 threads: first try DRT-1231 in pass 2 at the same two D pins, second ended at pass 14 (runs/top-ports-2026-12-26.rst)", not read, not read, not read, n/a, "31, in the same strip, 20 at lane 1's corner", n/a
+   top routed repair 5, 0e472e9, "steps 5 and 6 again, the lanes' line and scan ports moved beside the channels below them (09c6729); flow's estimate", +2.12, 0, "+9.53 (fast)", n/a, route below, n/a
+   top repair route 5, 0e472e9, "route of routed repair 5, 45 min in the router at 14 threads, peak 47.7 GB", not read, not read, not read, n/a, "2, shorts between one line chain's last wire and lane 1's pin shapes", n/a
+   top violations step 1, 0e472e9, "the violations step with every scan-enable net routed again (73f9e7e), 64 passes, 46 min", not read, not read, not read, n/a, "1, the same short", n/a
+   top violations step 2, 0e472e9, "the violations step with the nets on lane pins and ports within 10 um as well (738b564), stopped with the session after 21 passes", not read, not read, not read, n/a, "1 when stopped (not read)", n/a
    lane sign-off 7, 39e9513 (top RTL 0e472e9 and bench ddb51b4), "every check, -j 4, 4 h 4 min: 25 pass, mutants open (23 of 30 whole, 15 of 20 control), SIGNOFF OPEN", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
 
 .. csv-table::
@@ -138,6 +144,24 @@ the views of that lane. The records:
 - rebuild-2026-12-22: both levels built again on the gated RTL, twice, the
   lock-up latches at the rx chains' ends, the top's global route with M2
   held back, and its first detailed pass
+- read-path-2-2026-12-23: two weaknesses of the read controller and the
+  changes that would remove them, not in the RTL
+- top-route-12-2026-12-23: the top of RTL 39b8aa3 from placement to its
+  first GDS
+- top-eco-2-2026-12-23: the top's routed repair run again, with its port
+  buffers in a second round
+- top-signoff-1-2026-12-23: excerpt of the top's first sign-off runs
+- port-defects-2026-12-24: nine defects at the top's ports, their causes,
+  mends and testbench cases
+- lane-route-6-2026-12-24: the lane built again on the mended RTL
+- port-defects-2-2026-12-25: two further defects at the top's ports
+- lane-signoff-6-2026-12-25 and lane-signoff-7-2026-12-26: excerpts of the
+  lane's whole sign-off runs on lane detailed route 6
+- top-grid-2026-12-25: the top of RTL 39e9513 and the mended grid
+- top-route-14-2026-12-25: the top of RTL 0e472e9 from synthesis to its
+  routed repair, and why the repair's route did not converge
+- top-ports-2026-12-26: the input port buffers, the lanes' ports beside the
+  channels below them, and the repair route's last violations
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them in lane sign-off 7 (every

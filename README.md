@@ -25,7 +25,8 @@ member (runs/port-defects-2-2026-12-25.rst). Each mend has a testbench
 case that fails on the earlier RTL. The lane's RTL has not changed since
 39e9513, and its layout figures below come from lane detailed route 6
 and lane sign-off 5 (flow 9232e85). The top is being laid out again from
-synthesis on the RTL of 0e472e9 (runs/top-route-14-2026-12-25.rst), so
+synthesis on the RTL of 0e472e9 (runs/top-route-14-2026-12-25.rst and
+runs/top-ports-2026-12-26.rst), so
 its figures below still come from the RTL of 39b8aa3 (detailed route 12,
 routed repair 2, fifth route, first GDS and top sign-off 1, flow
 11bc5a3). The function figures come from the RTL and bench that each row
@@ -88,8 +89,8 @@ The RTL is frozen at 8b7a357, with three changes since (39b8aa3, 39e9513, and 66
 Open, each with its figure in `signoff/pending`:
 
 - The top is being laid out again on the RTL of 0e472e9, and is not yet
-  repaired after its route, streamed to GDS or signed off
-  (runs/top-route-14-2026-12-25.rst). It is synthesized (194,330 cells),
+  streamed to GDS or signed off (runs/top-route-14-2026-12-25.rst,
+  runs/top-ports-2026-12-26.rst). It is synthesized (194,330 cells),
   placed on the views of lane detailed route 6 and the mended grid (top
   placement 12: -64.6 ps before the tree, the read controller's group
   state), its tree built (clock tree 12: setup -0.73 ps, hold +9.87 ps in
@@ -99,21 +100,25 @@ Open, each with its figure in `signoff/pending`:
   endpoints whose setup slack allowed no more) and routed in detail with
   no violation (detailed route 14: 2 h 11 min at 13 threads, 2,152,777
   um). Its routed repair (`make top-eco`) ran its six steps (in the
-  flow's figures on its extraction setup +2.12 ps at SS, hold +10.00 ps
-  at FF, no slew listed after 22 drivers were swapped). The repair's route
-  does not converge: it ended at pass 14 with 33 violations (1 h 26 min
-  at 11 threads), and an earlier try still had 19 to 22 at pass 44. All
-  lie in the 2.16 um strip between the die's west edge and the lanes, on
-  the lanes' port nets, since each port net that the repair buffers now
-  runs along that strip to its buffer in a channel and back. The
-  violations step (`make top-eco` routes the nets at each violation
-  again) stopped three times on DRT-1231 at scan-enable pins that no
-  change touched, so the final stage, GDS, the top's sign-off and its own
-  checks have not run on this layout.
-  Room for those wires needs a new floorplan (the lanes further from the
-  die's edge, with rows for the port buffers in front of them). The top's figures below are of the RTL
-  of 39b8aa3 and its earlier lane. The top of the RTL of 39e9513 (detailed
-  route 13 and its repair, runs/top-grid-2026-12-25.rst) is superseded.
+  flow's figures on its extraction setup +2.12 ps at SS, hold +9.53 ps
+  at FF, no slew listed after 22 drivers were swapped). Its route ended
+  with 33 violations, and 31 with the input port buffers moved past the
+  line chains, all in the 2.16 um strip between the die's west edge and
+  the lanes: each lane's line and scan port nets ran along that strip to
+  their chains and buffers in the channel below the lane and back. The
+  repair now moves those ports beside the channel below the lane (all 98
+  of lanes 0 and 1, the 33 line ports of lane 2; `top_pins.tcl` places
+  them there in a rebuilt top), and its route (repair route 5) then ended
+  with two shorts between one line chain's last wire and lane 1's pin
+  shapes. The violations step that follows (every net near a violation,
+  every scan-enable net, and since 738b564 every net on a lane pin or
+  port within 10 um) stayed at one such short for all 64 passes before
+  that last change, and after it was again at one violation by its 21st
+  pass when it was stopped with the session. So the final stage, GDS, the
+  top's sign-off and its own checks have not run on this layout.
+  The top's figures below are of the RTL of 39b8aa3 and its earlier lane.
+  The top of the RTL of 39e9513 (detailed route 13 and its repair,
+  runs/top-grid-2026-12-25.rst) is superseded.
 - The lane's whole `signoff` (lane sign-off 7) ends SIGNOFF OPEN on its
   mutants; its figures are in runs/signoff.csv, which the record check
   compares later runs with.
@@ -247,7 +252,8 @@ Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog
 `make model`. `.ci/run` installs what the machine lacks
 from the package registries.
 
-The top's detailed route peaks at about 46 GB (detailed route 11). On a
+The top's detailed route peaks at about 46 GB (detailed route 11), and the
+route after its repair at 47.7 GB (repair route 5). On a
 machine with 48 GB it ran beside other jobs only with a 64 GB swap file
 (`fallocate`, `mkswap`, `swapon`), which the flow does not set up.
 
@@ -277,3 +283,7 @@ as a whole. `make restamp` gives each tracked file without uncommitted
 changes the time of the last commit that changed it, so that a kept stage
 is redone only when a later commit changed one of its inputs (it cannot
 tell a checkout of an older commit from the results of a newer one).
+The detailed router's result depends on its thread count (`FLOW_CORES`,
+8 unless given). The top's detailed route 14 ran at 13 threads, its routed
+repair at 12, and the repair's route and violations step at 14, and each
+run record names the count that made its figures.
