@@ -1673,7 +1673,13 @@ most twelve runs, and new cases are added to the run that fits.
        18 bytes in bank 1. The line of bank 1 at address 0 is written in the
        cycle in which one more byte of that address arrives, with no other
        byte of the bank pending (stale_plan). No write unit may lose a byte
-       (``ALARM`` reads 0), and every group delivers good frames with no alarm
+       (``ALARM`` reads 0), and every group delivers good frames with no alarm.
+       After a core reset, four fixed groups of 17, 32, 43 and 64 members over
+       the four lanes, every member delayed by its own AU-4 pointer (186 to
+       218), and then one line frame of random pointer justifications on
+       every member, as G.707 allows them (justify_rate). Every frame must
+       leave within 600 core cycles of its last byte on the line, with no
+       alarm and no frame lost or damaged
    * - source
      - The testbench's own decoder checks the line source (not one of the
        design's runs)
@@ -1781,10 +1787,13 @@ the window at either period. The lengths below are measured on the RTL.
        at MFI 9 in this run), then lane 0 framed again after its rx reset
    * - banks
      - 3214.9 ps
-     - 9.2
+     - 17.1
      - multiframe, then the groups' start, until row 6 of line frame 8,
        where the start at MFI 27 and a common delay of 201 bytes put the
-       stale_plan case, then two frames of each group
+       stale_plan case, then two frames of each group. The core reset in
+       line frame 9 and the lines' restart at frame 10 give justify_rate
+       its multiframe 5.2 frames later, then one frame of justifications
+       and two frames of each group
 
 The cases from model checking are built as below. Each checks the client
 stream with the byte scoreboard, the ``lcas_`` bus, ``GROUP_STATUS`` and

@@ -82,7 +82,10 @@ module eos_line_source #(
     end else begin
       position = vc_frame[t] * C4_BYTES + vc_row[t] * 260 + vc_column[t] - 1;
       member_position[m] = position;
-      value = payload_byte(m, position);
+
+      // The members may already be those of the next provisioning, whose stream positions
+      // count only from the restart, so a line about to restart sends no payload.
+      value = lane_restart[LANE] ? 8'h00 : payload_byte(m, position);
     end
     vc_column[t]++;
     if (vc_column[t] == VC4_COLUMNS) begin
@@ -171,8 +174,12 @@ module eos_line_source #(
       started = 1;
     end
 
-    // justifications and path changes take effect from the frame start
+    // restarts, justifications and path changes take effect from the frame start
     if (row == 0 && column == 0) begin
+      if (lane_restart[LANE]) begin
+        start_members();
+        lane_restart[LANE] = 0;
+      end
       for (int t = 0; t < 64; t++) begin
         justify[t] = member_justify[LANE * 64 + t];
         member_justify[LANE * 64 + t] = 0;

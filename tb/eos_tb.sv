@@ -700,6 +700,7 @@ module eos_tb;
   // one more byte of that address lands, with no other byte of the bank pending. The write
   // unit must not keep the written byte's slot planned, or the bank stays idle for a sweep
   // and a slot is refilled before its byte is written.
+  // The run then provisions the lanes afresh for justify_rate (banks_justify_rate).
   task automatic test_banks();
     int common;
     int slot [49] = '{62, 54, 34, 51, 18, 6, 49, 28, 19, 40, 37, 44, 55, 63, 2, 8,
@@ -739,6 +740,161 @@ module eos_tb;
       wait_frames(g, 2, 1);
     end
     check_lane_alarms('hF, "stale_plan: no lane alarm");
+
+    banks_justify_rate();
+  endtask
+
+  // members of one group on one lane at consecutive positions, each delayed by its AU-4
+  // pointer, which counts in steps of three VC-4 bytes
+  function automatic void add_pointer_run(int lane, int group, int position, int member [$], int sq [$], int pointer [$]);
+    if (sq.size() != member.size() || pointer.size() != member.size())
+      fail($sformatf("group %0d on lane %0d: %0d members, %0d SQs and %0d pointers", group, lane, member.size(), sq.size(), pointer.size()));
+    for (int i = 0; i < member.size(); i++) begin
+      if (member_used[lane * 64 + member[i]]) fail($sformatf("lane %0d member %0d provisioned twice", lane, member[i]));
+      add_member(lane, member[i], group, position + i, sq[i], 3 * pointer[i], CTRL_FIXED);
+    end
+  endfunction
+
+  // next line frame whose start a source is still to take, or -1 in the rx cycle in which
+  // it has counted a frame but not yet taken its start
+  function automatic longint next_line_frame(int lane);
+    case (lane)
+      0: return (u_source0.row == 0 && u_source0.column == 0) ? -1 : u_source0.frame_count + 1;
+      1: return (u_source1.row == 0 && u_source1.column == 0) ? -1 : u_source1.frame_count + 1;
+      2: return (u_source2.row == 0 && u_source2.column == 0) ? -1 : u_source2.frame_count + 1;
+      default: return (u_source3.row == 0 && u_source3.column == 0) ? -1 : u_source3.frame_count + 1;
+    endcase
+  endfunction
+
+  // Pointer justifications of every provisioned member over the next given line frames of
+  // each lane, as G.707 allows them: in a frame at least four frames after the member's
+  // last one, with a chance of one in five, an increment or a decrement at random, the net
+  // count kept within three. A frame's requests are set during the frame before, because
+  // the source takes them at the frame start, and the task returns once every lane has
+  // sent the last of these frames.
+  task automatic justify_members(int frames, output int increments, output int decrements);
+    longint planned [4];
+    longint final_frame [4];
+    longint last [MEMBERS];
+    int net [MEMBERS];
+    longint frame;
+    bit done;
+    int m;
+    int step;
+    logic [31:0] h;
+    increments = 0;
+    decrements = 0;
+    for (int i = 0; i < MEMBERS; i++) begin
+      last[i] = -100;
+      net[i] = 0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      while (next_line_frame(l) < 0) wait_cycles(1);
+      planned[l] = next_line_frame(l) - 1;
+      final_frame[l] = planned[l] + frames;
+    end
+
+    done = 0;
+    while (!done) begin
+      done = 1;
+      for (int l = 0; l < 4; l++) begin
+        frame = next_line_frame(l);
+        if (frame > planned[l] && frame <= final_frame[l]) begin
+          planned[l] = frame;
+          for (int i = 0; i < provisioned.size(); i++) begin
+            m = provisioned[i];
+            h = mix(m, 32'(frame), 13);
+            if (m / 64 == l && frame - last[m] >= 4 && h[15:0] % 5 == 0) begin
+              step = h[16] ? 1 : -1;
+              if (net[m] + step > 3 || net[m] + step < -3) step = -step;
+              member_justify[m] = step;
+              net[m] += step;
+              last[m] = frame;
+              if (step > 0) increments++;
+              else decrements++;
+            end
+          end
+        end
+        if (frame <= final_frame[l] + 1) done = 0;
+      end
+      if (!done) wait_cycles(1000);
+    end
+  endtask
+
+  // justify_rate: four fixed groups of 17, 32, 43 and 64 members over the four lanes, every
+  // member starting at one MFI and delayed by its own AU-4 pointer (186 to 218). Once the
+  // groups deliver, the pointers of all members are justified at random for one line
+  // frame. Every group must be read at its line rate, each frame leaving within
+  // latency_limit of its last byte, with no alarm and no frame lost or damaged.
+  task automatic banks_justify_rate();
+    int increments;
+    int decrements;
+    int active [4] = '{17, 32, 43, 64};
+
+    // The core is reset near the end of a line frame, and every line restarts at the next
+    // frame start with the new members. The lanes stay in frame and count rows from that
+    // start, so a start at MFI 13 puts MFI1 = 15 in the first H4 byte that they read.
+    while (u_source0.row != 7) wait_cycles(1000);
+    watchdog_cycles = core_cycle + 10 * frame_cycles();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    reset_source();
+    provisioned.delete();
+    start_frame = 13;
+
+    add_pointer_run(1, 0, 0, '{56, 5, 2, 22, 36, 9, 52, 33, 0, 25}, '{0, 1, 2, 4, 5, 9, 10, 11, 14, 16},
+                    '{195, 195, 197, 200, 195, 209, 209, 195, 197, 195});
+    add_pointer_run(2, 0, 0, '{13, 15, 43, 63, 37, 11, 57}, '{3, 6, 7, 8, 12, 13, 15}, '{197, 197, 209, 195, 195, 200, 200});
+    add_group(0, 3, 0, 64, 1518, 1);
+
+    add_pointer_run(1, 1, 10, '{14, 35, 30, 49, 27, 48, 28, 61, 57, 23, 12}, '{0, 2, 8, 11, 14, 15, 18, 21, 26, 28, 29}, '{11{200}});
+    add_pointer_run(2, 1, 7, '{32, 12, 54, 61, 35, 24, 44, 59, 55, 58}, '{1, 4, 7, 10, 12, 19, 22, 23, 24, 30}, '{10{200}});
+    add_pointer_run(3, 1, 0, '{62, 52, 5, 40, 54, 49, 6, 51, 1, 23, 31}, '{3, 5, 6, 9, 13, 16, 17, 20, 25, 27, 31}, '{11{200}});
+    add_group(1, 1, 0, 64, 1518, 1);
+
+    add_pointer_run(1, 2, 21, '{24, 19, 60, 4, 6, 11, 45, 43, 10, 62, 29, 21, 32, 8, 7, 15, 13, 20, 47, 53, 31, 1,
+                                38, 54, 17, 63, 46, 34, 37, 39, 26, 51, 50, 55, 40, 3, 16, 18, 44, 59, 42, 41, 58},
+                    '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21,
+                      22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42},
+                    '{199, 214, 199, 214, 192, 192, 199, 192, 214, 186, 192, 186, 214, 192, 192, 192, 199, 192, 199, 214, 214, 199,
+                      186, 186, 186, 214, 214, 214, 199, 214, 186, 192, 186, 214, 214, 186, 186, 214, 199, 192, 192, 199, 199});
+    add_group(2, 3, 0, 64, 1518, 1);
+
+    add_pointer_run(0, 3, 0, '{32, 12, 16, 44, 37, 3, 18, 43, 40, 14, 57, 31, 22, 47, 24, 55, 20, 53},
+                    '{12, 13, 17, 18, 20, 23, 25, 28, 32, 37, 38, 46, 49, 51, 52, 56, 58, 60},
+                    '{200, 199, 200, 195, 200, 200, 195, 200, 200, 200, 195, 199, 199, 195, 218, 199, 218, 200});
+    add_pointer_run(2, 3, 17, '{46, 0, 31, 5, 33, 14, 2, 30, 48, 6, 60, 26, 62, 1, 4, 19, 53, 34, 52, 18, 28, 20, 10, 22, 47, 36},
+                    '{1, 3, 8, 10, 14, 15, 19, 24, 26, 27, 29, 34, 35, 36, 39, 40, 41, 43, 44, 45, 47, 48, 55, 57, 62, 63},
+                    '{199, 218, 218, 200, 218, 195, 200, 200, 200, 218, 218, 199, 199, 218, 218, 200, 199, 200, 199, 218, 199, 218,
+                      200, 200, 199, 218});
+    add_pointer_run(3, 3, 11, '{45, 56, 15, 44, 46, 20, 11, 30, 10, 43, 22, 36, 21, 16, 61, 53, 47, 0, 17, 59},
+                    '{0, 2, 4, 5, 6, 7, 9, 11, 16, 21, 22, 30, 31, 33, 42, 50, 53, 54, 59, 61},
+                    '{200, 200, 200, 199, 200, 195, 195, 199, 200, 200, 200, 199, 218, 200, 200, 199, 200, 218, 199, 200});
+    add_group(3, 1, 0, 64, 1518, 1);
+
+    for (int l = 0; l < 4; l++) lane_restart[l] = 1;
+    wait_cycles(20);
+    #0.05;
+    core_rst_n = 1;
+    repeat (8) @(posedge core_clk);
+    provision();
+    wait_flowing('hF, 2);
+    clear_alarms();
+
+    // justifications with every frame timed
+    latency_check = 1;
+    justify_members(1, increments, decrements);
+    $display("justify_rate: %0d increments and %0d decrements in one line frame, sent by cycle %0d", increments, decrements, core_cycle);
+    if (increments == 0 || decrements == 0) fail("justify_rate: the pointers were not justified both ways");
+    expect_register(16'h0003, 32'hF, 32'h0, "justify_rate: no bank write unit lost a byte");
+    for (int g = 0; g < 4; g++) begin
+      expect_register(16'h0020 + 16'(g), 32'h1FF7, (32'(active[g]) << 4) | 32'h5, "justify_rate: group released, in sync and whole");
+      check_group_alarms(g, 32'hF, 32'h0, "justify_rate: no alarm");
+      wait_frames(g, 2, 1);
+    end
+    check_lane_alarms('hF, "justify_rate: no lane alarm");
+    for (int i = 0; i < provisioned.size(); i++) check_member_mfi(provisioned[i], "justify_rate: member after the justifications");
   endtask
 
   // Four VC-4-64v in the AUG numbering, SQ rotating over the lanes. Each group fills bank g

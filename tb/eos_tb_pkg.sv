@@ -70,6 +70,10 @@ package eos_tb_pkg;
   int lane_hint_word [4];
   longint lane_words [4];
 
+  // set to restart a line at its next frame start, with the members' delays and start_frame
+  // as they are then
+  bit lane_restart [4];
+
   // source members, index lane * 64 + slot
   bit member_used [MEMBERS];
   int member_group [MEMBERS];
@@ -525,6 +529,7 @@ package eos_tb_pkg;
       lane_hint[l] = HINT_FRAME;
       lane_hint_word[l] = 0;
       lane_framing_bad[l] = 0;
+      lane_restart[l] = 0;
     end
     for (int m = 0; m < MEMBERS; m++) begin
       member_used[m] = 0;
