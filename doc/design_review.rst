@@ -114,10 +114,10 @@ The runs are those of the top-level testbench unless named otherwise.
        monitor holds every FIFO word to 9 cycles from the granted bank read
        of its last byte to its macro write. The groups run has frames at
        all eight offsets.
-     - fails: a word whose last byte is granted in a pass before a refused
-       byte of its step waits for the retry, 13 cycles in workload and
-       alarms and 16 in lcas. Counted from the step's last grant, every word
-       takes 8 or 9 cycles (d6c3a1a).
+     - fails: a word whose last byte is granted before a refused byte of
+       its step, or of an older step, waits for the read again, 12 cycles
+       in workload, alarms and resets, 14 in groups, 16 in lcas and 28 in
+       banks. Failures and rebuilds take 8 cycles.
    * - R10
      - 64 members of about 82 bits need 5,300 flops, so the planned 72 x 66
        um lane is too small and four lanes do not fit the die.

@@ -713,13 +713,13 @@ Requests that meet
        cycle
      - The read is served and the write waits. A forced write (section Bank
        write units of the specification) takes the bank instead, and the
-       read is refused and made again five cycles later. The two halves of
+       read is refused and made again four cycles later. The two halves of
        a read-modify-write are separate bank cycles, and a read can come
        between them unless the write is forced.
    * - bank read of an address with a pending write, merging or queued
      - The read is refused and the bank is read all the same as the first
        half of the pending line's read-modify-write, which is written in the
-       next cycle. The read is made again five cycles after the refused one
+       next cycle. The read is made again four cycles after the refused one
        and returns the written data.
    * - two bytes with equal bank and address in one sweep
      - They are merged into one line.

@@ -474,18 +474,21 @@ at the address only with a read.
      - banks read, grant registered in the write units (``rc_grant``)
    * - 4
      - grant registered in the read controller, byte lane select and
-       crossbar into the 8-byte register
+       crossbar into the step's ring entry, or into the 8-byte register
+       when the step is the oldest
    * - 5
      - ``rd_`` word to GFP when the step is complete
 
 A bank conflict occurs when two bytes of a step sit in the same byte lane of
 one lane, which is possible only when a group has more than 16 members on one
 lane and LCAS has removed some of them. Such a step takes one pass per cycle,
-the lower byte first. When a write unit refuses a read, the bytes that were
-granted are kept, the passes made in the three cycles since are dropped, the
-next cycle makes no request, and the requests start again at the oldest step
-with the bytes it still needs, so a refusal costs five cycles. The step is
-complete when all its bytes have been read.
+the lower byte first. When a write unit refuses a read, the refused bytes
+are requested again in the next cycle, ahead of the next pass, and the
+passes in flight go on, so a refusal costs one cycle and the bank is read
+again four cycles after the refused read. Each ring entry keeps the bytes
+read so far, because a later step can then be complete before the refused
+one. A step is complete when all its bytes have been read, and its word
+leaves for GFP once it is the oldest step.
 
 The byte mask, the conflict pairs and the bank of every byte of the step being
 requested are copied from the ring into registers of their own. They are
@@ -1263,16 +1266,17 @@ While a backlog drains, a group can read one bank in each cycle. A whole
 line then waits for a cycle without a read until its first slot is about to
 refill, about one word time, and is forced only after that. Groups with a
 multiple of eight members in whole bank words write full lines, one cycle per
-bank per sweep, which is why the workload run uses them. In that run 4 of the
-first 30,529 steps were refused.
+bank per sweep, which is why the workload run uses them. In that run 30
+passes were refused in 22,978 steps.
 
 A forced write refuses the read of its cycle, and each refusal costs the read
-controller five cycles, as described in section Read controller. The reads
-of the three passes dropped after a refusal still take their banks. With the
-worst provisioning, 16 forced read-modify-writes per sweep on a bank that a
-draining group reads in every cycle cost up to 80 cycles of that group per
-sweep, so such a group drains well below eight bytes per cycle. At the line
-rate a bank is read at most 16 times per sweep, and the column above holds.
+controller one cycle, as described in section Read controller. The refused
+bytes are read again four cycles later, which adds a bank read to the column
+above for each refusal of that bank. With the worst provisioning, 32 forced
+cycles per sweep on a bank that a draining group reads in every cycle cost
+that group up to 32 cycles per sweep. At the line rate a bank is read at
+most 16 times per sweep, and with up to six refusals of one bank per sweep
+the column above holds.
 
 Window margin
 -------------
@@ -1327,10 +1331,15 @@ per cycle. A group of K members needs ceil(K/8) steps per N.
 
 Over all groups, the steps per N are at most sum ceil(K/8) <= 256/8 + GROUPS,
 48 with 16 groups, 40 with 8 and 36 with 4. That is at most 85% of the 56.77
-cycles per N. The rest covers refused reads at five cycles each, one per N
-with 16 groups and four with 4. A read soon after its position is released
-can find its line still pending or being forced. In the groups run 460 of
-the first 5,157 steps were refused, 455 of them by one lane's write unit.
+cycles per N. The rest covers refused passes at one cycle each, 20.8 per N
+with 4 groups, 16.8 with 8 and 8.8 with 16. A read soon after its position
+is released can find its line still pending, and a read of a bank that holds
+many addresses often meets a forced write. The justify_rate case of the
+banks run, four groups that need 21 steps per N in banks that hold up to 16
+addresses, had 8.8 refused passes per N before its justifications and 14.3
+per N during them, at most 25 in any 57 cycles, so it stays within the
+budget of 4 groups. A build with 16 groups would fall behind with that
+provisioning, and its budget must be judged again.
 
 A K that is a multiple of eight gives eight bytes in each step. A group with
 a backlog drains at up to 8 bytes per cycle, 1.8 times the rate of a full
@@ -1407,7 +1416,8 @@ step selection, pointer table read and entry register, the seven stages of the
 cut-through budget up to the FIFO write, skid register and margin). A word is
 counted when it reaches the FIFO, so the SRAM input register adds nothing to
 this count. GFP gives at most two words per cycle, so 32 words
-can still arrive. The flag is high while the port holds more than
+can still arrive. A refused read delays these words and adds none, because
+the controller starts no step once it has seen the flag. The flag is high while the port holds more than
 160 words, counting the skid registers and a word taken in the cycle before.
 When the client stops, the port fills to at most 192 words. When the client
 resumes, the flag falls after a few words, and the port still holds well over

@@ -11,6 +11,9 @@ module eos_cut_through_monitor #(
 
   // read controller: bytes served from the registered grants, and steps
   input logic [7:0] served,
+  input logic [2:0] served_index,
+  input logic [2:0] head_index,
+  input logic refused,
   input logic rd_valid,
   input logic [3:0] rd_group,
   input logic [63:0] rd_data,
@@ -45,7 +48,10 @@ module eos_cut_through_monitor #(
   localparam int CLIENT = 3;
 
   longint now = 0;
-  longint grant_cycle [8];
+  longint grant_cycle [8][8];
+  int last_head = 0;
+  longint refused_passes = 0;
+  longint steps = 0;
 
   // stream parser of each group
   int state [GROUP_IDS];
@@ -247,8 +253,12 @@ module eos_cut_through_monitor #(
   always @(posedge clock) begin
     // steps, with the grants of their bytes
     if (rd_valid)
-      for (int i = 0; i < int'(rd_count); i++) parse(int'(rd_group), rd_data[8*i +: 8], grant_cycle[i]);
-    for (int i = 0; i < 8; i++) if (served[i]) grant_cycle[i] = now - 1;
+      for (int i = 0; i < int'(rd_count); i++) parse(int'(rd_group), rd_data[8*i +: 8], grant_cycle[last_head][i]);
+    for (int i = 0; i < 8; i++) if (served[i]) grant_cycle[served_index][i] = now - 1;
+    last_head = int'(head_index);
+    if (refused) refused_passes++;
+    if (rd_valid) steps++;
+    if (now % 65536 == 65535) $display("FIGURE refused_passes %0d of %0d steps at cycle %0d", refused_passes, steps, now);
     if (group_flush_valid) begin
       state[group_flush_group] = HUNT;
       fill[group_flush_group] = 0;

@@ -22,6 +22,9 @@ module eos_cut_through_tb;
   eos_cut_through_monitor u_monitor (
     .clock(bench.dut.core_clock),
     .served(bench.dut.u_read.served),
+    .served_index(bench.dut.u_read.data_index),
+    .head_index(bench.dut.u_read.ring_read),
+    .refused(bench.dut.u_read.refused),
     .rd_valid(bench.dut.rd_valid),
     .rd_group(bench.dut.rd_group),
     .rd_data(bench.dut.rd_data),

@@ -777,6 +777,7 @@ module eos_read_ctrl
   logic [RING_BITS-1:0] bank_index;
   logic [STEP_BYTES-1:0] bank_bytes;
   logic data_valid;
+  logic [RING_BITS-1:0] data_index;
   logic [STEP_BYTES-1:0] data_bytes;
   logic [63:0] data_entry;
   logic [4*LANES-1:0] data_grant;
@@ -784,25 +785,39 @@ module eos_read_ctrl
   // grants of the reads made in the previous cycle
   logic [STEP_BYTES-1:0] served;
   logic refused;
+  logic [STEP_BYTES-1:0] retry_bytes;
+  logic [4*LANES-1:0] retry_read;
 
   always_comb begin
     for (int i = 0; i < STEP_BYTES; i++) begin
       served[i] = data_valid && data_bytes[i] && data_grant[data_entry[8*i+4 +: 4]];
     end
+    retry_bytes = data_valid ? data_bytes & ~served : '0;
+    retry_read = '0;
+    for (int i = 0; i < STEP_BYTES; i++) begin
+      if (retry_bytes[i]) begin
+        retry_read[data_entry[8*i+4 +: 4]] = 1'b1;
+      end
+    end
   end
 
-  assign refused = data_valid && served != data_bytes;
+  assign refused = retry_bytes != '0;
 
-  // head of the ring, whose bytes are still to be served
-  logic [STEP_BYTES-1:0] head_remaining;
-  logic head_fresh;
-  logic [STEP_BYTES-1:0] head_open;
-  logic [STEP_BYTES-1:0] head_left;
+  // Each entry keeps the bytes read so far, because the passes after a
+  // refused one go on and can complete later steps before it. An entry is
+  // issued once its last pass is requested, which marks a step without bytes.
+  logic [STEP_BYTES-1:0] entry_got [RING];
+  logic [63:0] entry_data [RING];
+  logic [RING-1:0] entry_issued;
+
+  // head of the ring
+  logic [STEP_BYTES-1:0] head_got;
   logic head_done;
+  logic [8*STEP_BYTES-1:0] crossbar;
 
-  assign head_open = head_fresh ? count_mask(ring[ring_read].count) : head_remaining;
-  assign head_left = head_open & ~(data_valid ? served : '0);
-  assign head_done = data_valid && !refused && head_left == '0;
+  assign head_got = entry_got[ring_read] | ((data_index == ring_read) ? served : '0);
+  assign head_done = ring_count != '0 && entry_issued[ring_read]
+                     && head_got == count_mask(ring[ring_read].count);
 
   // step being requested, and the steps after it
   logic [RING_BITS-1:0] issue_index;
@@ -820,6 +835,9 @@ module eos_read_ctrl
   logic [STEP_BYTES-1:0] normal_open;
   logic [STEP_BYTES-1:0] normal_winner;
   logic [4*LANES-1:0] normal_read;
+  logic [STEP_BYTES-1:0] normal_left;
+  logic normal_go;
+  logic normal_last;
 
   // Byte mask, conflicts and bank of every byte of the step at issue_index
   // are held in their own registers, loaded whenever issue_index moves or its
@@ -845,34 +863,24 @@ module eos_read_ctrl
     end
   end
 
-  // A refusal drops the three passes made since, leaves the next cycle
-  // without a request and restarts the requests at the head with the bytes
-  // it still needs, so that no grant reaches the request registers.
-  logic [RING_BITS-1:0] source_index;
-  logic [STEP_BYTES-1:0] source_open;
-  logic [RING_BITS-1:0] source_count;
+  assign normal_left = normal_open & ~normal_winner;
+
+  // A refusal costs one cycle: the refused bytes are requested again at
+  // once, ahead of the next normal pass, and the passes in flight go on.
+  assign normal_go = normal_valid && !refused;
+  assign normal_last = normal_go && normal_left == '0;
+
   logic source_valid;
-  logic [STEP_BYTES-1:0] winner;
-  logic [STEP_BYTES-1:0] source_left;
+  logic [RING_BITS-1:0] source_index;
+  logic [STEP_BYTES-1:0] source_bytes;
   logic [4*LANES-1:0] source_read;
 
-  assign source_index = issue_index;
-  assign source_open = normal_open;
-  assign source_count = issue_count;
-  assign source_valid = normal_valid;
-  assign winner = normal_winner;
-  assign source_read = normal_read;
-  assign source_left = source_open & ~winner;
+  assign source_valid = refused || normal_valid;
+  assign source_index = refused ? data_index : issue_index;
+  assign source_bytes = refused ? retry_bytes : normal_winner;
+  assign source_read = refused ? retry_read : normal_read;
 
-  always_comb begin
-    if (refused) begin
-      issue_index_next = ring_read;
-    end else if (source_valid && source_left == '0) begin
-      issue_index_next = issue_after;
-    end else begin
-      issue_index_next = issue_index;
-    end
-  end
+  assign issue_index_next = normal_last ? issue_after : issue_index;
 
   // ring pointers
   always_ff @(posedge clock) begin
@@ -880,8 +888,6 @@ module eos_read_ctrl
       ring_read <= '0;
       ring_write <= '0;
       ring_count <= '0;
-      head_remaining <= '0;
-      head_fresh <= 1'b1;
       issue_index <= '0;
       issue_after <= RING_BITS'(1);
       issue_remaining <= '0;
@@ -896,49 +902,64 @@ module eos_read_ctrl
       end
       ring_count <= ring_count + RING_BITS'(transfer_valid) - RING_BITS'(head_done);
 
-      if (head_done) begin
-        head_fresh <= 1'b1;
-      end else if (data_valid) begin
-        head_fresh <= 1'b0;
-        head_remaining <= head_left;
-      end
-
       issue_index <= issue_index_next;
       issue_after <= ring_after(issue_index_next);
-      if (refused) begin
-        issue_fresh <= 1'b0;
-        issue_remaining <= head_left;
-        issue_count <= ring_count + RING_BITS'(transfer_valid);
-      end else if (!source_valid) begin
+      if (!normal_go) begin
         issue_count <= issue_count + RING_BITS'(transfer_valid);
-      end else if (source_left == '0) begin
+      end else if (normal_last) begin
         issue_fresh <= 1'b1;
-        issue_count <= source_count - 1'b1 + RING_BITS'(transfer_valid);
+        issue_count <= issue_count - 1'b1 + RING_BITS'(transfer_valid);
       end else begin
         issue_fresh <= 1'b0;
-        issue_remaining <= source_left;
-        issue_count <= source_count + RING_BITS'(transfer_valid);
+        issue_remaining <= normal_left;
+        issue_count <= issue_count + RING_BITS'(transfer_valid);
+      end
+    end
+  end
+
+  // bytes read per entry
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      entry_issued <= '0;
+    end else begin
+      for (int e = 0; e < RING; e++) begin
+        if (transfer_valid && ring_write == RING_BITS'(e)) begin
+          entry_issued[e] <= 1'b0;
+        end else if (normal_last && issue_index == RING_BITS'(e)) begin
+          entry_issued[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int e = 0; e < RING; e++) begin
+      if (transfer_valid && ring_write == RING_BITS'(e)) begin
+        entry_got[e] <= '0;
+      end else if (data_index == RING_BITS'(e)) begin
+        entry_got[e] <= entry_got[e] | served;
+      end
+      for (int i = 0; i < STEP_BYTES; i++) begin
+        if (served[i] && data_index == RING_BITS'(e)) begin
+          entry_data[e][8*i +: 8] <= crossbar[8*i +: 8];
+        end
       end
     end
   end
 
   // step fields for the next issue_index
-  step_t head_step;
   step_t after_step;
   step_t load_step;
   logic load_issue;
 
-  assign head_step = ring[ring_read];
   assign after_step = (transfer_valid && ring_write == issue_after) ? transfer_step : ring[issue_after];
 
   always_comb begin
     load_issue = 1'b1;
     load_step = transfer_step;
-    if (refused) begin
-      load_step = head_step;
-    end else if (!source_valid) begin
-      load_issue = transfer_valid && ring_write == issue_index;
-    end else if (source_left == '0) begin
+    if (!normal_go) begin
+      load_issue = !normal_valid && transfer_valid && ring_write == issue_index;
+    end else if (normal_last) begin
       load_step = after_step;
     end else begin
       load_issue = 1'b0;
@@ -966,18 +987,18 @@ module eos_read_ctrl
       request_read <= '0;
       data_grant <= '0;
     end else begin
-      request_valid <= source_valid && !refused;
-      transit_valid <= request_valid && !refused;
-      bank_valid <= transit_valid && !refused;
-      data_valid <= bank_valid && !refused;
-      request_read <= refused ? '0 : source_read;
+      request_valid <= source_valid;
+      transit_valid <= request_valid;
+      bank_valid <= transit_valid;
+      data_valid <= bank_valid;
+      request_read <= source_read;
       data_grant <= rc_grant;
     end
   end
 
   always_ff @(posedge clock) begin
     request_index <= source_index;
-    request_bytes <= winner;
+    request_bytes <= source_bytes;
     // A lane's copy of the address loads only when the step has bytes on
     // that lane. The writers look at it only with a read, and the enable is
     // kept off the byte choice.
@@ -990,6 +1011,7 @@ module eos_read_ctrl
     transit_bytes <= request_bytes;
     bank_index <= transit_index;
     bank_bytes <= transit_bytes;
+    data_index <= bank_index;
     data_bytes <= bank_bytes;
     data_entry <= ring[bank_index].entry;
   end
@@ -1002,7 +1024,6 @@ module eos_read_ctrl
   // each byte from its lane. Lane k's copy carries only the bytes on lane k.
   logic [48*LANES-1:0] select_copy;
   logic [LANES-1:0] lane_select [STEP_BYTES];
-  logic [8*STEP_BYTES-1:0] crossbar;
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < LANES; k++) begin
@@ -1032,10 +1053,13 @@ module eos_read_ctrl
     end
   end
 
+  // the head's word, with the bytes that complete it in this cycle
   always_ff @(posedge clock) begin
     for (int i = 0; i < STEP_BYTES; i++) begin
-      if (served[i]) begin
+      if (served[i] && data_index == ring_read) begin
         rd_data[8*i +: 8] <= crossbar[8*i +: 8];
+      end else begin
+        rd_data[8*i +: 8] <= entry_data[ring_read][8*i +: 8];
       end
     end
   end
