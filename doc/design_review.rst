@@ -147,9 +147,11 @@ The runs are those of the top-level testbench unless named otherwise.
      - Open. Positions are fixed by provisioning, and the retry keeps the
        data correct but not at line rate.
      - lcas: a reordered 64-member group, read rate reported
-     - open: the lcas run reads the reordered group at 1.69 bytes per
+     - open: the lcas run reads the reordered group at 1.88 bytes per
        cycle against 1.75 of line at its 2.07 ns rx period, with every
-       frame correct (bench under signoff, 10c0317)
+       frame correct, since a refused read costs one cycle (65a5816).
+       Steps with more pairs in one byte lane can still be read below the
+       line rate
    * - S3
      - Removing the slowest member lets the reader take that member's bytes
        before they are written.

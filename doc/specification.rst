@@ -1353,13 +1353,10 @@ below its line rate (see section Rules from the second review).
 
 The lcas run measures this case. Its 64 members of lane 0 are reordered so
 that every step holds four members in each of two byte lanes, four passes per
-step, and the group then drains a backlog at 1.69 bytes per cycle, against
-5.69 before the reorder. At the run's rx period of 2.07 ns its line carries
-1.75 bytes per cycle, so the group is read about 3% below its line rate. Its
-backlog would then grow by about one position in 30 and reach the window in
-some 7,700 positions, far longer than the run lasts after the reorder. At the
-nominal rx period the line carries 1.13 bytes per cycle, which the group keeps
-up with.
+step, and the group then drains a backlog at 1.88 bytes per cycle, against
+6.30 before the reorder. At the run's rx period of 2.07 ns its line carries
+1.75 bytes per cycle, so the group is read 7% above its line rate. At the
+nominal rx period the line carries 1.13 bytes per cycle.
 
 Pointer table capacity
 ----------------------
@@ -1718,10 +1715,8 @@ The workload and idle runs keep every clock at its nominal period, so that the
 throughput figure and the activity for power are those of the line rate. The
 other runs give the four recovered clocks a period of 2.07 ns, which shortens
 a frame from 125 us to 80.5 us. At that period only the provisionings of
-these runs are shown to stay inside the design's rate limits, apart from the
-lcas run's group after its reorder, which is read about 3% below its line
-rate (section Read capacity). Any other provisioning is rated at the nominal
-period alone. The loads of these runs at 2.07 ns are:
+these runs are shown to stay inside the design's rate limits. Any other
+provisioning is rated at the nominal period alone. The loads of these runs at 2.07 ns are:
 
 * A word arrives every 2.2 core cycles. The lane as built takes a word from its
   elastic buffer at most every second core cycle (1.882 ns), so 9% is spare.
