@@ -33,8 +33,9 @@ set port_pitch 0.096
 foreach lane {0 1 2 3} {
   set lane_box($lane) [box_um [dict get $macros "g_lane\[$lane\].u_lane"]]
 }
-proc against_die {lane} {
-  return [expr { [lindex $::lane_box($lane) 1] - $::die_low < 10 }]
+# the hook is sourced inside a procedure, so the box and edge are passed in
+proc against_die {box die_low} {
+  return [expr { [lindex $box 1] - $die_low < 10 }]
 }
 foreach lane {0 1 2 3} {
   lassign $lane_box($lane) x1 y1 x2 y2
@@ -56,13 +57,13 @@ foreach lane {0 1 2 3} {
       set lane_below $other
     }
   }
-  if { [against_die $lane] } {
+  if { [against_die $lane_box($lane) $die_low] } {
     set_io_pin_constraint -region [format "left:%.3f-%.3f" $y2 $above] -pin_names $line_pins
     lappend pins {*}$scan_pins
   } else {
     set channel_pins $line_pins
     set room [expr { int(($y1 - $below) / $port_pitch) - 4 }]
-    if { [against_die $lane_below] } {
+    if { [against_die $lane_box($lane_below) $die_low] } {
       set room [expr { $room - [llength [port_names "rx_data${lane_below}* rx_fs$lane_below"]] }]
     }
     if { [llength $line_pins] + [llength $scan_pins] <= $room } {
