@@ -87,6 +87,8 @@ before the uncommitted RTL that the run read.
    top violations step 1, 0e472e9, "the violations step with every scan-enable net routed again (73f9e7e), 64 passes, 46 min", not read, not read, not read, n/a, "1, the same short", n/a
    top violations step 2, 0e472e9, "the violations step with the nets on lane pins and ports within 10 um as well (738b564), stopped with the session after 21 passes", not read, not read, not read, n/a, "1 when stopped (not read)", n/a
    lane sign-off 7, 39e9513 (top RTL 0e472e9 and bench ddb51b4), "every check, -j 4, 4 h 4 min: 25 pass, mutants open (23 of 30 whole, 15 of 20 control), SIGNOFF OPEN", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
+   lane detailed route 7, 39e9513, "the lane built again from an empty build folder with the flow at 65a5816 (make lane-views FLOW_CORES=8), 1 h 38 min; final report after the routed repair", +8.15, 0, "+10.07 (the final report's min path)", 0, "0 (after the reroute)", n/a
+   top synthesis 15, 65a5816, "synthesis, 195,818 cells (runs/read-refusal-2026-12-27.rst)", n/a, n/a, n/a, n/a, n/a, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -103,6 +105,7 @@ before the uncommitted RTL that the run read.
    bench 10, 10c0317 (RTL 39b8aa3), "the top's runs pass under signoff (lock, design, bench), drain 8.07 bytes per cycle, 8.02 stalled; the lcas run reads review case S2's reordered group at 1.69 bytes per cycle against 1.75 of line; late_packet runs in the rebuilds run; the lane's runs pass in lane sign-off 4"
    bench 11, a8772d0 (RTL 39e9513), "the top's nine runs pass under signoff (17 items, 485 s at 4 threads), with a case for each of the nine defects at the ports (runs/port-defects-2026-12-24.rst); the read path's own rate 7.9998 bytes per cycle, 8.0006 stalled (the client count read 8.07 with the packet FIFOs' backlog); the lane's eight runs and its own bench pass; the cut-through check fails at 16 cycles (lcas), 13 (workload, alarms)"
    bench 12, ddb51b4 (RTL 0e472e9), "the top's ten runs pass under signoff (18 items, 1,157 s of runs at 2 threads), with the cases of the two further defects (dead_group_flush in lcas, stale_plan in the new banks run; runs/port-defects-2-2026-12-25.rst); the lane's eight runs pass (12 items, 461 s at 2 threads), payload 7.9998 bytes per cycle, 8.0006 stalled; the top's coverage 99.1% of lines and 97.5% of branches (808 s at 2 threads); the cut-through check fails at 16 cycles (lcas), 13 (workload, alarms, banks)"
+   bench 13, ef9c06e (RTL 65a5816), "the top's ten runs pass under signoff (lock, design, bench), with the justify_rate case in the banks run, which fails on 84ffe90 (runs/read-refusal-2026-12-27.rst); payload 7.9998 bytes per cycle, 8.0006 stalled; lcas drain 6.30, review case S2's reordered group 1.8763 against 1.75 of line"
 
 Lane placement 4 and top placement 1 were one run of both levels, the top on
 the views of that lane. The records:
@@ -162,6 +165,8 @@ the views of that lane. The records:
   routed repair, and why the repair's route did not converge
 - top-ports-2026-12-26: the input port buffers, the lanes' ports beside the
   channels below them, and the repair route's last violations
+- read-refusal-2026-12-27: four justified groups below their line rate, and
+  refused reads at one cycle each
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them in lane sign-off 7 (every

@@ -15,31 +15,35 @@ SRAMs.
 
 The design is not signed off. The RTL was frozen at 8b7a357, and since
 then an RTL change needs a reason from a report, a review or a failing
-test. It has changed three times: at 39b8aa3, on the idle power check's
+test. It has changed five times: at 39b8aa3, on the idle power check's
 report (the lane's member configuration went behind a clock gate with a
 write enable), at 39e9513, which mends nine defects found by driving the
-top's ports (runs/port-defects-2026-12-24.rst), and at 66328c3 and
-0e472e9, which mend two more in the top's own RTL, the bank write units'
-line plan and the flush of a group whose change waits when it loses every
-member (runs/port-defects-2-2026-12-25.rst). Each mend has a testbench
-case that fails on the earlier RTL. The lane's RTL has not changed since
-39e9513, and its layout figures below come from lane detailed route 6
-and lane sign-off 5 (flow 9232e85). The top is being laid out again from
-synthesis on the RTL of 0e472e9 (runs/top-route-14-2026-12-25.rst and
-runs/top-ports-2026-12-26.rst), so
-its figures below still come from the RTL of 39b8aa3 (detailed route 12,
-routed repair 2, fifth route, first GDS and top sign-off 1, flow
-11bc5a3). The function figures come from the RTL and bench that each row
-names.
+top's ports (runs/port-defects-2026-12-24.rst), at 66328c3 and 0e472e9,
+which mend two more in the top's own RTL, the bank write units' line plan
+and the flush of a group whose change waits when it loses every member
+(runs/port-defects-2-2026-12-25.rst), and at 65a5816, where a read that a
+bank write unit refuses costs the read controller one cycle instead of
+five, so that four groups with justified pointers are read at their line
+rate (runs/read-refusal-2026-12-27.rst). Each mend has a testbench case
+that fails on the earlier RTL. The lane's RTL has not changed since
+39e9513. Its layout was built again from an empty build folder with the
+flow at 65a5816 (lane detailed route 7), and its final report reads the
+worst slack of lane detailed route 6 (+8.15 ps). The top is being laid
+out again from synthesis on the RTL of 65a5816, and no layout of the top
+holds any of the mends since 39b8aa3: the last finished layout of the top
+is of the RTL of 39b8aa3 (detailed route 12, routed repair 2, fifth
+route, first GDS and top sign-off 1, flow 11bc5a3), and the top's figures
+below come from it unless a row says otherwise. The function figures come
+from the RTL and bench that each row names.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 | --- | --- | --- |
 | setup and hold at 941 ps, both modes, slow and fast corners with OCV | lane met under `signoff` in both modes at every corner: setup +8.8 ps (func, SS), hold +4.6 ps (shift, FF), worst of all modes and corners. Top (RTL 39b8aa3), first GDS under `signoff` (timing run ended): hold met in both modes at every corner; setup missed at SS by 33.8 ps on core_clk (28 endpoints), and the scan outputs miss the functional 700 ps bound by up to 491.7 ps (SS) | lane sign-off 5, RTL 39e9513, flow 9232e85; top sign-off 1, flow 11bc5a3 |
-| VCAT payload released per core cycle at least 7.95 bytes | 7.9998 bytes per cycle read by the read path in the workload drain on four ports, and 8.0006 with all groups on one port and the MAC ready 999 cycles in 1,000, each the slope of the groups' frame ends' stream positions over a window in which the packet FIFOs hold no backlog (the read controller's ceiling is 8); the sign-off fault that holds the read controller to 15 steps in 16 cycles reads 7.4999 and fails | bench under `signoff`, RTL 39e9513, bench a8772d0 |
-| bank read to packet FIFO write at most 9 core cycles | missed: 16 cycles in the lcas run, 13 in the workload, alarms and banks runs, 8 in the others, from the granted bank read of a word's last byte to its FIFO write; every word over 9 belongs to a step with a refused byte, whose first-pass bytes wait for the retry | own check cut_through, RTL 0e472e9, bench ddb51b4 |
-| about 24,000 cells per lane and 18,000 of the top's own | lane 64,503 logic cells after routing (10,029 scan flops, 2 lock-up latches), top 194,330 synthesized cells (0e472e9; 193,545 at 39e9513), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 6, 39e9513; top synthesis, 0e472e9; sizing record |
+| VCAT payload released per core cycle at least 7.95 bytes | 7.9998 bytes per cycle read by the read path in the workload drain on four ports, and 8.0006 with all groups on one port and the MAC ready 999 cycles in 1,000, each the slope of the groups' frame ends' stream positions over a window in which the packet FIFOs hold no backlog (the read controller's ceiling is 8); the sign-off fault that holds the read controller to 15 steps in 16 cycles reads 7.4999 and fails | bench under `signoff`, RTL 65a5816, bench ef9c06e (fault: RTL 39e9513, bench a8772d0) |
+| bank read to packet FIFO write at most 9 core cycles | missed: 28 cycles in the banks run, 16 in lcas, 14 in groups, 12 in workload, alarms and resets, 8 in failures and rebuilds, from the granted bank read of a word's last byte to its FIFO write; every word over 9 waits for a refused byte of its own step or of an older step to be read again | own check cut_through, RTL 65a5816, bench ef9c06e |
+| about 24,000 cells per lane and 18,000 of the top's own | lane 64,503 logic cells after routing (10,029 scan flops, 2 lock-up latches), top 195,818 synthesized cells (65a5816; 194,330 at 0e472e9), at GROUPS 4; the planned size is corrected to these | own checks on the routed lane of lane detailed route 6, 39e9513; top synthesis, 65a5816; sizing record |
 | GROUPS 8 planned, 4 to 16 accepted | 4, nearest the planned size | sizing record, d31b246 |
 | partition at 58%, top at 52% utilization | lane 59.7% after routing, top 53.6% on its first GDS (own checks, each within the band of 4 points) | own checks on the routed lane, lane detailed route 6, 39e9513, and on the top's first GDS, flow 11bc5a3 |
 | plain channels between partitions at most 12 um | 10.01 um | top placement 1, d31b246 |
@@ -56,13 +60,14 @@ early sign-off runs (constraints, exceptions, taps) of both levels, the
 floorplan and scan check of both placed levels, the reference model's tests
 (33, with the framer's hint rules), the Murphi models of the LCAS sink
 (`make model`), the four-state simulation of the RTL, the testbench (the
-ten runs of the top, with a case for each of the eleven defects mended at
-39e9513, 66328c3 and 0e472e9, pass under `signoff` on the RTL of 0e472e9
-and the bench of ddb51b4, and the lane's eight runs with the lane's own
-bench beside them pass on the same RTL), the sign-off fault that caps the read path below the throughput
-goal, and coverage of both levels in CI (the top's runs 99.1% of lines
-and 97.5% of branches under `signoff` on the RTL of 0e472e9 and the bench
-of ddb51b4; the lane's 98.7% and 98.4% in lane sign-off 7).
+ten runs of the top, with a case for each of the twelve defects mended at
+39e9513, 66328c3, 0e472e9 and 65a5816, pass under `signoff` on the RTL of
+65a5816 and the bench of ef9c06e; the lane's eight runs with the lane's own
+bench beside them passed on the RTL of 0e472e9 in lane sign-off 7), the
+sign-off fault that caps the read path below the throughput goal, and
+coverage of both levels in CI (the top's runs 99.1% of lines and 97.5% of
+branches under `signoff` on the RTL of 65a5816 and the bench of ef9c06e;
+the lane's 98.7% and 98.4% in lane sign-off 7).
 
 The lane, rebuilt on the mended RTL (39e9513, lane detailed route 6,
 runs/lane-route-6-2026-12-24.rst), routes with no DRC violation in the
@@ -84,7 +89,7 @@ The bench judges no output before the edge
 from which the interface specification defines the ports after a reset
 (Resets at the ports).
 
-The RTL is frozen at 8b7a357, with three changes since (39b8aa3, 39e9513, and 66328c3 with 0e472e9, above).
+The RTL is frozen at 8b7a357, with four changes since (39b8aa3, 39e9513, 66328c3 with 0e472e9, and 65a5816, above).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -202,20 +207,23 @@ Open, each with its figure in `signoff/pending`:
   can reach at most 24 of 30, under the bar of 26. The top's draw is not
   run whole, since a surviving mutant costs about 2,200 thread-seconds of
   runs.
-- Review case S2 stays open: the lcas run's group of 64 members,
-  reordered to four per byte lane in every step, is read at 1.69 bytes per
-  cycle against 1.75 of line at its 2.07 ns rx period, every frame
-  correct (bench under `signoff`, 10c0317). The model-checking case
-  late_packet runs in the rebuilds run since 10c0317, whose line source
-  can lengthen a member's path by whole frames during a failure.
+- Review case S2 stays open for steps with more pairs in one byte lane.
+  The lcas run's group of 64 members, reordered to four per byte lane in
+  every step, is read at 1.8763 bytes per cycle against 1.75 of line at
+  its 2.07 ns rx period, every frame correct (bench under `signoff`, RTL
+  65a5816, bench ef9c06e; 1.7503 on the RTL of 84ffe90). The
+  model-checking case late_packet runs in the rebuilds run since 10c0317,
+  whose line source can lengthen a member's path by whole frames during a
+  failure.
 - Weaknesses found while these cases were built, not resolved:
   the read controller serialises byte-lane clashes that the data path has
   not needed since 2f4662b (without it the S2 drain reached 4.37 bytes
-  per cycle in a copy of the RTL); a single group drains 5.7 bytes per
-  cycle because refused reads of lines still being written cost five
-  cycles each (7.23 in the copy when a position is read only once the
-  next is released). Both changes are described in the read path's
-  second record and are not in the RTL; the "no switch" part of
+  per cycle in a copy of the RTL). A single group drains 6.30 bytes per
+  cycle in the lcas run, since reads of lines still being written are
+  refused, now at one cycle each (65a5816). Refused reads also run at 8.8
+  to 14.3 per N in the banks run's justify_rate case, within the 20.8 per
+  N that four groups leave, but above the 8.8 that a build with 16 groups
+  would leave (runs/read-refusal-2026-12-27.rst). The "no switch" part of
   sink rule 2 cannot be reached by a source that follows the protocol, so
   only the Murphi model covers it.
 - Sink rule 8 is built, but how long a group can be held is not bounded by
