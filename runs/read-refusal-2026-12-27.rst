@@ -64,9 +64,11 @@ What got worse, and trials not taken
 The cut-through budget, missed before, is missed by more: the bytes of
 later steps that the passes in flight read are granted early and wait in
 the ring for the older step's retry, and a retry can be refused again.
-``make check-cut-through`` on the mended RTL (in a scratch copy of the tree
-with the same RTL and bench) read 28 cycles in banks, 16 in lcas, 14 in
-groups and 12 in workload, alarms and resets.
+``make check-cut-through CHECK_THREADS=3`` on 3740c90 (RTL 65a5816,
+bench ef9c06e) read 28 cycles in banks, 16 in lcas, 14 in groups and 12 in
+workload, alarms and resets, and 8 in failures and rebuilds. Words over the
+budget: banks 86,219, lcas 167,610, groups 10,044, alarms 3,856, workload
+951, resets 48.
 
 Two trials were measured and not taken. Starting a read-modify-write that is
 not forced only when the next cycle has no read (``rq_read`` as it arrives)
