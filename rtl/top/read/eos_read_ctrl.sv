@@ -780,6 +780,8 @@ module eos_read_ctrl
   logic [RING_BITS-1:0] data_index;
   logic [STEP_BYTES-1:0] data_bytes;
   logic [63:0] data_entry;
+  logic [LANES-1:0] data_lanes;
+  logic [7:0] data_address;
   logic [4*LANES-1:0] data_grant;
 
   // grants of the reads made in the previous cycle
@@ -879,6 +881,14 @@ module eos_read_ctrl
   assign source_index = refused ? data_index : issue_index;
   assign source_bytes = refused ? retry_bytes : normal_winner;
   assign source_read = refused ? retry_read : normal_read;
+
+  // a retry takes its lanes and address from the data stage's own copies,
+  // so that the ring's read multiplexer stays ahead of the refusal
+  logic [LANES-1:0] source_lanes;
+  logic [7:0] source_address;
+
+  assign source_lanes = refused ? data_lanes : ring[issue_index].lanes;
+  assign source_address = refused ? data_address : ring[issue_index].position[7:0];
 
   assign issue_index_next = normal_last ? issue_after : issue_index;
 
@@ -1003,8 +1013,8 @@ module eos_read_ctrl
     // that lane. The writers look at it only with a read, and the enable is
     // kept off the byte choice.
     for (int k = 0; k < LANES; k++) begin
-      if (ring[source_index].lanes[k]) begin
-        request_address[8*k +: 8] <= ring[source_index].position[7:0];
+      if (source_lanes[k]) begin
+        request_address[8*k +: 8] <= source_address;
       end
     end
     transit_index <= request_index;
@@ -1014,6 +1024,8 @@ module eos_read_ctrl
     data_index <= bank_index;
     data_bytes <= bank_bytes;
     data_entry <= ring[bank_index].entry;
+    data_lanes <= ring[bank_index].lanes;
+    data_address <= ring[bank_index].position[7:0];
   end
 
   assign rq_read = request_read;
