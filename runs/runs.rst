@@ -89,6 +89,11 @@ before the uncommitted RTL that the run read.
    lane sign-off 7, 39e9513 (top RTL 0e472e9 and bench ddb51b4), "every check, -j 4, 4 h 4 min: 25 pass, mutants open (23 of 30 whole, 15 of 20 control), SIGNOFF OPEN", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
    lane detailed route 7, 39e9513, "the lane built again from an empty build folder with the flow at 65a5816 (make lane-views FLOW_CORES=8), 1 h 38 min; final report after the routed repair", +8.15, 0, "+10.07 (the final report's min path)", 0, "0 (after the reroute)", n/a
    top synthesis 15, 65a5816, "synthesis, 195,818 cells (runs/read-refusal-2026-12-27.rst)", n/a, n/a, n/a, n/a, n/a, n/a
+   lane sign-off 8, 39e9513 (top RTL 65a5816 and bench ef9c06e), "lane detailed route 7: lock, logic, layout, decks, timing and goals (-j 5, 21 pass); design, bench and coverage (98.7% and 98.4%); gatesim (16 items, 5,719 s); mutants not run (runs/top-rebuild-2026-12-27.rst)", +8.8, 0, "+4.6 (shift, FF)", 0, "drc passes", "8,746"
+   top placement 13, 65a5816, "placement at 8 threads, read by the top_units script (u_gfp -123.6, u_read -95.3 into rq_address)", -123.6, "-7,015", not read, not run, not run, n/a
+   top clock tree 13, 65a5816, "clock tree on top placement 13, the stage's own report, 7,047 hold buffers", -0.93, -3.90, +8.56, not run, not run, n/a
+   top global route 15, 65a5816, "global route with setup repair, then the hold step", "-138.8 (seven of lane 2's scan outputs, unbuffered)", "-617 before the hold step", "+4.16 (func); -49.9 (shift, five u_regs endpoints)", 0, not run, n/a
+   top placement 13b, a16fed0, "placement at 4 threads in a second build folder, read by the top_units script (u_gfp -74.7, u_read -12.1)", -74.7, "-2,076", not read, not run, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome
@@ -167,6 +172,8 @@ the views of that lane. The records:
   channels below them, and the repair route's last violations
 - read-refusal-2026-12-27: four justified groups below their line rate, and
   refused reads at one cycle each
+- top-rebuild-2026-12-27: both levels from an empty build folder, the lane's
+  sign-off 8, and the top of RTL 65a5816 and a16fed0 to its global route
 
 ``signoff.csv`` holds the lane's main figures as ``signoff run
 signoff/eos_lane.toml --record`` wrote them in lane sign-off 7 (every

@@ -29,7 +29,8 @@ that fails on the earlier RTL. The lane's RTL has not changed since
 39e9513. Its layout was built again from an empty build folder with the
 flow at 65a5816 (lane detailed route 7), and its final report reads the
 worst slack of lane detailed route 6 (+8.15 ps). The top is being laid
-out again from synthesis on the RTL of 65a5816, and no layout of the top
+out again from synthesis on the RTL of 65a5816 and of a16fed0 (the same
+function), and no layout of the top
 holds any of the mends since 39b8aa3: the last finished layout of the top
 is of the RTL of 39b8aa3 (detailed route 12, routed repair 2, fifth
 route, first GDS and top sign-off 1, flow 11bc5a3), and the top's figures
@@ -83,7 +84,13 @@ SLVT share (2.0%), utilization (59.7%), Gray buses and its clock tree.
 Lane sign-off 7, the whole run on this lane under the top's RTL of
 0e472e9 and the bench of ddb51b4 (runs/lane-signoff-7-2026-12-26.txt, 4 h 4
 min at -j 4), ends SIGNOFF OPEN: 25 checks pass, gatesim (16 items),
-coverage and rtl among them, and mutants is open (below). Idle power at the lane level
+coverage and rtl among them, and mutants is open (below). The lane built
+again from an empty build folder (lane detailed route 7) gives the same
+figures in lane sign-off 8 (runs/top-rebuild-2026-12-27.rst): its logic,
+layout, decks and timing groups pass (21 checks, setup +8.8 ps, hold +4.6
+ps), and under the top's RTL of 65a5816 its design, bench, coverage (98.7%
+of lines, 98.4% of branches) and gatesim (16 items) pass. Its mutants are
+left to the draw that CI runs. Idle power at the lane level
 passes on this lane (8.2% of full load, under the top's RTL of 66328c3).
 The bench judges no output before the edge
 from which the interface specification defines the ports after a reset
@@ -93,37 +100,25 @@ The RTL is frozen at 8b7a357, with four changes since (39b8aa3, 39e9513, 66328c3
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is being laid out again on the RTL of 0e472e9, and is not yet
-  streamed to GDS or signed off (runs/top-route-14-2026-12-25.rst,
-  runs/top-ports-2026-12-26.rst). It is synthesized (194,330 cells),
-  placed on the views of lane detailed route 6 and the mended grid (top
-  placement 12: -64.6 ps before the tree, the read controller's group
-  state), its tree built (clock tree 12: setup -0.73 ps, hold +9.87 ps in
-  the stage's own report), globally routed with no overflow (global route
-  14: setup +0.04 ps after its repair; after the hold step -5.66 ps, hold
-  -2.02 ps on four pointer RAM address pins and -5.09 ps on five shift
-  endpoints whose setup slack allowed no more) and routed in detail with
-  no violation (detailed route 14: 2 h 11 min at 13 threads, 2,152,777
-  um). Its routed repair (`make top-eco`) ran its six steps (in the
-  flow's figures on its extraction setup +2.12 ps at SS, hold +9.53 ps
-  at FF, no slew listed after 22 drivers were swapped). Its route ended
-  with 33 violations, and 31 with the input port buffers moved past the
-  line chains, all in the 2.16 um strip between the die's west edge and
-  the lanes: each lane's line and scan port nets ran along that strip to
-  their chains and buffers in the channel below the lane and back. The
-  repair now moves those ports beside the channel below the lane (all 98
-  of lanes 0 and 1, the 33 line ports of lane 2; `top_pins.tcl` places
-  them there in a rebuilt top), and its route (repair route 5) then ended
-  with two shorts between one line chain's last wire and lane 1's pin
-  shapes. The violations step that follows (every net near a violation,
-  every scan-enable net, and since 738b564 every net on a lane pin or
-  port within 10 um) stayed at one such short for all 64 passes before
-  that last change, and after it was again at one violation by its 21st
-  pass when it was stopped with the session. So the final stage, GDS, the
-  top's sign-off and its own checks have not run on this layout.
-  The top's figures below are of the RTL of 39b8aa3 and its earlier lane.
-  The top of the RTL of 39e9513 (detailed route 13 and its repair,
-  runs/top-grid-2026-12-25.rst) is superseded.
+- The top is being laid out again from synthesis, and is not streamed to
+  GDS or signed off (runs/top-rebuild-2026-12-27.rst). The machine that held
+  its layout on the RTL of 0e472e9 was replaced, and that build folder was
+  lost at the violations step that followed its repair's route (one
+  violation left, runs/top-ports-2026-12-26.rst). On the RTL of 65a5816,
+  at 8 threads: synthesis 195,818 cells, placement 13 -123.6 ps before the
+  tree (GFP's delineation step, and the read controller's refusal into the
+  request address at -95.3 ps), clock tree 13 (setup -0.93 ps, hold +8.56
+  ps in the stage's own report), and global route 15 with no overflow
+  (2,600,298 um) and its hold step: hold +4.16 ps in func, -49.9 ps in
+  shift on five u_regs endpoints whose setup slack (33 ps) allowed no
+  more, and setup -138.8 ps on seven of lane 2's scan outputs, which run
+  150 to 200 um unbuffered from the lane's south edge to their ports until
+  the routed repair buffers them. a16fed0 moves the refusal's path off the
+  ring's read multiplexer, with no change of function; on it placement 13b
+  (4 threads, a second build folder) reads -74.7 ps (GFP), the read
+  controller -12.1 ps, and its tree and global route were still running at
+  this commit. Detailed route, the routed repair, the final stage, GDS,
+  sign-off and the top's own checks have not run on either.
 - The lane's whole `signoff` (lane sign-off 7) ends SIGNOFF OPEN on its
   mutants; its figures are in runs/signoff.csv, which the record check
   compares later runs with.
@@ -135,9 +130,11 @@ Open, each with its figure in `signoff/pending`:
   bench may neither name nor bind the design's inner nets; the own check
   stands in (a `tool:` row).
 - The mends lengthen two paths whose timing is not yet known from a
-  layout of the top: GFP's delineation step (a 67-bit history per group
-  and a second hunt from each byte offset) and the group scan's modular
-  position compares (the lane's worst endpoint at its global route).
+  routed top: GFP's delineation step (a 67-bit history per group and a
+  second hunt from each byte offset; -123.6 ps at placement 13 and -74.7
+  ps at 13b, before the tree, whose repair brought the whole top to -0.93
+  ps) and the group scan's modular position compares (the lane's worst
+  endpoint at its global route, met in the routed lane).
 - The reference model does not descramble in GFP's HUNT state and does
   not hunt on after a failed PRESYNC, so for the GFP header defect it
   does not follow the RTL.
@@ -189,9 +186,9 @@ Open, each with its figure in `signoff/pending`:
   edge carry no parasitics. The flat clock check stopped on ORD-2010 and
   is mended but not run again. Not yet run on the top: scan shift, idle
   power, and `make signoff` from a clean checkout.
-- The top's tree gives `core_clk` 623.2 to 661.5 ps of mean insertion
-  by branch at the slow corner, against 595 ps (tree 12; 420.7 to 449.2
-  ps at the fast corner); trees 9 to 11 read 610 to 665 ps.
+- The top's tree gives `core_clk` 630.2 to 680.9 ps of mean insertion
+  by branch at the slow corner, against 595 ps (tree 13; 425.8 to 462.0
+  ps at the fast corner); trees 9 to 12 read 610 to 665 ps.
 - Size: both levels are far above the planned size (the sizing record),
   and the top's synthesized netlist is above the `size` bar.
 - Mutants: lane sign-off 7 caught 23 of 30 in the whole draw (2 more
@@ -292,6 +289,8 @@ changes the time of the last commit that changed it, so that a kept stage
 is redone only when a later commit changed one of its inputs (it cannot
 tell a checkout of an older commit from the results of a newer one).
 The detailed router's result depends on its thread count (`FLOW_CORES`,
-8 unless given). The top's detailed route 14 ran at 13 threads, its routed
-repair at 12, and the repair's route and violations step at 14, and each
-run record names the count that made its figures.
+8 unless given). The top's placement 13, clock tree 13 and global route
+15 (RTL 65a5816) ran at 8 threads and placement 13b (a16fed0) at 4; the
+top's detailed route 14 ran at 13 threads, its routed repair at 12, and
+the repair's route and violations step at 14. Each run record names the
+count that made its figures.
