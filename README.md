@@ -67,7 +67,7 @@ ten runs of the top, with a case for each of the twelve defects mended at
 bench beside them passed on the RTL of 0e472e9 in lane sign-off 7), the
 sign-off fault that caps the read path below the throughput goal, and
 coverage of both levels in CI (the top's runs 99.1% of lines and 97.5% of
-branches under `signoff` on the RTL of 65a5816 and the bench of ef9c06e;
+branches under `signoff` on the RTL of 65a5816 and again of a16fed0, with the bench of ef9c06e;
 the lane's 98.7% and 98.4% in lane sign-off 7).
 
 The lane, rebuilt on the mended RTL (39e9513, lane detailed route 6,
