@@ -94,6 +94,8 @@ before the uncommitted RTL that the run read.
    top clock tree 13, 65a5816, "clock tree on top placement 13, the stage's own report, 7,047 hold buffers", -0.93, -3.90, +8.56, not run, not run, n/a
    top global route 15, 65a5816, "global route with setup repair, then the hold step", "-138.8 (seven of lane 2's scan outputs, unbuffered)", "-617 before the hold step", "+4.16 (func); -49.9 (shift, five u_regs endpoints)", 0, not run, n/a
    top placement 13b, a16fed0, "placement at 4 threads in a second build folder, read by the top_units script (u_gfp -74.7, u_read -12.1)", -74.7, "-2,076", not read, not run, not run, n/a
+   top clock tree 13b, a16fed0, "clock tree on top placement 13b at 4 threads, the stage's own report", 0.00, 0, +9.82, not run, not run, n/a
+   top global route 15b, a16fed0, "global route at 4 threads; its repair and hold step stopped with the session", not read, not read, not read, 0, not run, n/a
 
 .. csv-table::
    :header: bench run, RTL, outcome

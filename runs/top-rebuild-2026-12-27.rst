@@ -99,4 +99,14 @@ lane's folder linked in)::
   UNIT u_fifo -> u_fifo               n  1 worst -24.7
   UNIT u_read -> u_read               n 39 worst -12.1
 
-Its clock tree and global route were started after it.
+Clock tree 13b (4 threads, the stage's own report): setup met (0.00 ps, TNS
+0), hold +9.82 ps, 29 min 17 s; mean insertion of ``core_clk`` at the slow
+corner 664.2 ps ungated, 639.4 ps behind the GFP gate and 638.6 ps behind
+the read gate. Global route 15b: no overflow, 2,648,819 um, 12 min 46 s in
+the router. Its setup repair and hold step were running when the session
+ended, so their figures are not known.
+
+Not run on either top: detailed route, routed repair, final stage, GDS,
+sign-off and the top's own checks. The top of a16fed0 (placement 13b and
+on) is the one to carry on, being on the RTL of the tree and better before
+the tree.

@@ -116,8 +116,9 @@ Open, each with its figure in `signoff/pending`:
   the routed repair buffers them. a16fed0 moves the refusal's path off the
   ring's read multiplexer, with no change of function; on it placement 13b
   (4 threads, a second build folder) reads -74.7 ps (GFP), the read
-  controller -12.1 ps, and its tree and global route were still running at
-  this commit. Detailed route, the routed repair, the final stage, GDS,
+  controller -12.1 ps, clock tree 13b meets setup (hold +9.82 ps in the
+  stage's own report) and global route 15b has no overflow (2,648,819
+  um); its repair and hold step had not ended at this commit. Detailed route, the routed repair, the final stage, GDS,
   sign-off and the top's own checks have not run on either.
 - The lane's whole `signoff` (lane sign-off 7) ends SIGNOFF OPEN on its
   mutants; its figures are in runs/signoff.csv, which the record check
